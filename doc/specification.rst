@@ -143,7 +143,7 @@ The twiddle is ``W(e) = (round(16384*cos(2*pi*e/256)),
 is the exact complex product before rounding.
 
 Each butterfly stage ``s`` (BF2I of pair ``q`` is stage ``2q``, BF2II is
-``2q+1``) either halves, ``s(v) = rnd(v, 1)``, or keeps the sum,
+``2q+1``) either halves, ``s(v) = sat16(rnd(v, 1))``, or keeps the sum,
 ``s(v) = sat16(v)``, as its frame's shift mask says:
 
 .. list-table::
@@ -166,9 +166,13 @@ Each butterfly stage ``s`` (BF2I of pair ``q`` is stage ``2q``, BF2II is
      - DFT/4
      - input and output, ``(a, b) -> (a, sat16(-b))``
 
-A halving stage cannot overflow. A keeping stage saturates. The inverse
-frame therefore gives ``y = 64 * IDFT(Y)``, and with ``Y = DFT(x)/64`` the
-output is ``x`` again.
+A halving stage reaches +32768 only for the sum of 32767 and 32767 (or
+the difference of 32767 and -32768), which is saturated. The inverse frame
+gives ``y = 64 * IDFT(Y)``, and with ``Y = DFT(x)/64`` the output is ``x``
+again. Round half up in the two halving stages of the inverse adds a bias
+that the six keeping stages multiply by 64. It falls mainly on the first
+output samples, which are dropped as overlap, and leaves about 4 LSB rms on
+the kept samples.
 
 The delay lines of 128 and 64 words are in the two two-port 256x32 macros,
 one word a cycle written and one read. Words are ``{re[31:16], im[15:0]}``.
@@ -182,8 +186,8 @@ Spectral unit
 Position ``i`` of the forward output holds ``Z[k]``, ``k = bitrev8(i)``. For
 bin ``k`` in 1 to 127, with ``Z[k] = (a, b)`` and ``Z[256-k] = (c, d)``:
 
-* ``X[k] = (rnd(a + c, 1), rnd(b - d, 1))``
-* ``X2[k] = (rnd(b + d, 1), rnd(c - a, 1))``
+* ``X[k] = (sat16(rnd(a + c, 1)), sat16(rnd(b - d, 1)))``
+* ``X2[k] = (sat16(rnd(b + d, 1)), sat16(rnd(c - a, 1)))``
 
 For bins 0 and 128, ``X = a`` and ``X2 = b`` (real). Then
 

@@ -1,0 +1,208 @@
+Gourami-DPD design review
+=========================
+
+Before design work started, the plan was reviewed by readers who had no part
+in it and who had only the requirements and the plan. They worked concrete
+cases through it against the requirements, recomputed its area, timing and
+clock budgets, and reported only faults that they could show with a failing
+case. Nothing was run at that time, so the figures in the failing cases are
+hand calculations. Each fault changed the plan as stated below. The last
+three rows come from a second review.
+
+The last column names the testbench run or the project script that shows
+that the fix holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 34 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - In bit-reversed order the last output group completes all 64
+       odd-bin pairs in its final 64 cycles. Each needs a partner read and
+       two writes, 192 ping-pong accesses against 128 port cycles, so the
+       pair pass overran by 64 to 128 cycles and pushed the inverse frame
+       past the end of the period.
+     - serious
+     - Only first members are stored. In the last group half of the pairs
+       complete at once and half are completed after the stream. The pass
+       ends by cycle 575 + d + p and the inverse frame starts at
+       576 + d + p, with d + p = 40, below 64.
+     - ``workload`` run, port-use assertions on every SRAM
+   * - 2
+     - The observation frame's output overlapped the pair pass, so the
+       averager could not read the held bank until the pass had drained.
+     - serious
+     - The observation frame starts at 320 + p, so its output begins at
+       576 + d + p, after the pass. The inverse frame and the averager then
+       use one ping-pong port each.
+     - ``workload`` run, the same assertions in observed periods
+   * - 3
+     - A full coefficient load took at least 787 core cycles of beats while
+       the coefficient reads pause for about 640 cycles, and two sets of
+       129 words do not fit in 256 words. A load could not take effect at
+       one block boundary.
+     - serious
+     - The DC and Nyquist coefficients share one word, so a set is 128
+       words and two sets fit. Writes go to the inactive set, which becomes
+       active at a block boundary. A mask of configured bins keeps a
+       configuration write ahead of the update on the same bin.
+     - ``coefficients`` run
+   * - 4
+     - Blocks advance 224 samples, so a tone at bin k turns by 7k/8 of a
+       cycle per block. A fixed amplitude is continuous only when k is a
+       multiple of 8, 15 bins in 1 to 127. At bin 12 the tone changed sign
+       every block and the measured gain came out 2.5 dB low.
+     - serious
+     - Tone k is turned by (7k·n mod 8) eighths of a turn in block n
+       before Y is stored, so the averager correlates against the tone as
+       sent.
+     - ``probes`` run, phase at block seams for an odd, an even and a
+       multiple-of-8 bin
+   * - 5
+     - With the signal in bins 40 to 88 the squared signal fills bins 0 to
+       48 and 80 to 128, so every guard bin carries X2. A tone that replaced
+       the bin left its second-order distortion uncorrected.
+     - serious
+     - The tone is added to Y instead of replacing it.
+     - ``probes`` run, mid-band signal with tones in guard bins
+   * - 6
+     - A bin read from a single-port accumulator at edge t is registered at
+       t + 1 and written at t + 2, the edge at which the next bin must be
+       read.
+     - minor
+     - Bins are handled in pairs, in the order read a, read b, write a,
+       write b.
+     - ``workload`` run, port-use assertions, and ``adapt`` run
+   * - 7
+     - The schedule was anchored once to an asynchronous framer. At 20 ppm
+       the framer gains or loses 614 samples a second, and after a framer
+       stall or a ``clk_fh`` reset the forward frame read samples that had
+       not arrived, in every later block.
+     - serious
+     - The framer's rate is specified equal to the DAC rate on average. The
+       core compares the received sample count with the schedule once per
+       period and restarts the schedule on a difference.
+     - ``stall``, ``resets`` and ``ppm`` runs
+   * - 8
+     - A coefficient packet at burst rate stalled the parser on a busy
+       coefficient port, filled the FIFO and held the next sample beats up
+       to 48 cycles, against an allowed latency spread of 4. Bursty sample
+       beats alone gave a spread of 18.
+     - serious
+     - The interface document sets the framer contract, one sample beat per
+       four ``clk_fh`` cycles on average and at most one configuration beat
+       between two sample beats. Configuration writes are queued and go
+       ahead of update writes, so ``fh_ready`` stays high.
+     - ``latency`` run with configuration beats at the largest rate the
+       contract allows, latency spread figure
+   * - 9
+     - At 20 ppm between ``clk_obs`` and ``clk_dac`` the ADC grid slides a
+       sample about every 224 blocks. A window at fixed addresses runs out
+       of slack, and a window that follows the write pointer turns the
+       cross-spectrum by 2πk/256 at each slide, which the update takes for a
+       delay.
+     - serious
+     - Each window is placed from the synchronized ADC sample count, and an
+       averaging set that contains a slide is discarded.
+     - ``ppm`` run with ``clk_obs`` offset
+   * - 10
+     - A core reset alone, with the FIFO write pointer at 11 and the read
+       pointer at 9, left the core seeing 11 beats in an eight-beat FIFO,
+       replaying beats and changing three Gray bits at once. A DAC reset
+       alone left ``dac_valid`` low until the next core reset.
+     - serious
+     - Every structure that crosses two domains is cleared as one unit by
+       either side's reset, through a synchronized copy of the other side's
+       reset, held at least three cycles of its slower clock. After a DAC
+       reset the core starts the DAC side again at the fixed DAC cycle of
+       the next block.
+     - ``resets`` run
+   * - 11
+     - In shift mode ``scan_clk`` reaches every flop through the four clock
+       multiplexers, so its 2.7 ns insertion and 0.5 ns skew limits cover
+       all four trees. The ``clk_fh`` tree by the framer pins arrived at
+       about 1.2 ns against 2.1 to 2.4 ns for ``clk_core``, and a
+       separately clocked group of capture flops made it worse.
+     - serious
+     - All four trees share one insertion target at the flops, about
+       2.3 ns, with the small trees padded at their roots. No group of flops
+       is clocked apart, and only the SRAM clock pins are scheduled.
+     - Clock script, both modes, on the routed database
+   * - 12
+     - The turned accumulator macros could not be built as one column. Two
+       40 µm halos filled each 50 µm channel and left no sites for capture
+       registers or buffers, their Metal4 supply bars ran parallel to the
+       Metal5 straps, and their read-data wires reached 0.09 pF against a
+       0.064 pF limit.
+     - serious
+     - No macro is rotated. The accumulators sit upright on the east edge,
+       two back to back, with 160 µm channels of register rows facing their
+       pins.
+     - Floorplan check script
+   * - 13
+     - With the spectrum ping-pong on the south edge between the input and
+       output buffers, the framer and DAC pins had no logic rows within
+       about 260 µm.
+     - minor
+     - The ping-pong moves to the north edge, and each south pin group has
+       rows of logic beside it. The review's macro area of 1.003 mm² was
+       wrong, since it counted four 512x16 macros instead of three, and the
+       plan's 0.914 mm² stands.
+     - Floorplan check script
+   * - 14
+     - Costed per operator in this kit (no full-adder cell, about 960 cells
+       for a 16-bit multiplier), the FFT engine alone came to about 13,000
+       cells and the averager to about 8,500, and nothing was left for
+       clock, hold and repair buffers. ``PROBE_COUNT`` moves the total by
+       only about 1,400.
+     - serious
+     - The estimate was derived again per operator, 33,500 cells after
+       synthesis and about 37,000 placed, with three-multiplier complex
+       products and averager multipliers shared with the update. If the
+       first synthesis confirms the excess, the planned size is corrected,
+       and nothing is cut or padded.
+     - First synthesis cell count, by unit, with ``PROBE_COUNT`` set
+       afterwards
+   * - 15
+     - The 512x32 macro reads in 6.56 to 6.86 ns at the slow corner, not
+       6.36 to 6.56 ns, which leaves about 0.4 ns at zero offset. Its data
+       and mask inputs need 0.98 to 1.02 ns of hold at the slow corner (up
+       to 1.11 ns with a slow clock edge) and 0.36 to 0.43 ns at the fast
+       one, more than the address pins' 0.85 and 0.34 ns. The fast SRAM
+       model is characterized at −55 °C.
+     - minor
+     - SRAM figures are taken per macro and per pin group, and each offset
+       is sized from the data and mask hold.
+     - Offset script, placed and routed timing at both corners
+   * - 16
+     - ``clk_obs`` is asynchronous, so the residual delay between the DAC
+       and ADC sample grids drifts within a sample. A residual delay t
+       turns ``O·conj(Y)`` at bin k by 2πkt/256. At 1 ppm t sweeps from 0
+       to 1 sample in about 33 ms, and at bin 64 the phase error reaches 90
+       degrees, which the update writes into ``H1``.
+     - serious
+     - Open, with no fix in this design yet. The candidate fix is to
+       estimate the linear phase across the bins of each averaging set and
+       remove it before the update.
+     - None yet
+   * - 17
+     - The update never writes the shared DC and Nyquist word. With whole
+       sets swapped, a configuration write of one bin followed by a swap
+       brought back the 127 older words of the other set.
+     - serious
+     - Fixed. Each word has its own active bit, and a swap toggles it only
+       for the words written since the previous swap.
+     - ``coefficients`` run
+   * - 18
+     - A slip smaller than the input margin was absorbed, so every later
+       beat kept a latency changed by the slip.
+     - serious
+     - Fixed. The schedule restarts on any difference of one beat, with the
+       sample count taken midway between expected beats. The input margin
+       M is kept only as a buffering margin.
+     - ``stall`` and ``latency`` runs
