@@ -1,0 +1,1587 @@
+// Gourami-DPD top-level testbench
+`timescale 1ns / 1ps
+
+module gourami_dpd_tb;
+
+  // Sizes
+  localparam int BLOCK_NEW = 224;
+  localparam int BLOCK_CYCLES = 896;
+  localparam int SAMPLE_WORDS = 16384;
+  localparam int EXPECTED_WORDS = 32768;
+  localparam int CONFIG_WORDS = 8192;
+  localparam int MAX_BEATS = 16384;
+  localparam int MAX_SEGMENTS = 256;
+  localparam int MAX_BLOCKS = 64;
+  localparam int MAX_PLANS = 16;
+  localparam int MAX_CANDIDATES = 64;
+  localparam int RING = 64;
+  localparam int LOOKAHEAD = 4;
+  localparam int MAX_ERRORS = 20;
+
+  // Reset selections
+  localparam int RESET_CORE = 1;
+  localparam int RESET_FH = 2;
+  localparam int RESET_DAC = 4;
+  localparam int RESET_OBS = 8;
+  localparam int RESET_ALL = 15;
+
+  // Minimum reset lengths from the reset table
+  localparam real CORE_RESET_NS = 98.0;
+  localparam real FH_RESET_NS = 49.0;
+  localparam real DAC_RESET_NS = 98.0;
+  localparam real OBS_RESET_NS = 98.0;
+
+  // Checking plans. Each DAC segment (a run of dac_valid) follows a plan of
+  // candidate tables: fixed candidates keep their place over the segment,
+  // phase candidates (2 * phase + block type) turn from block 0 to steady
+  // blocks, and block candidates are chosen afresh in every block.
+  localparam int PLAN_FIXED = 1;
+  localparam int PLAN_PHASE = 2;
+  localparam int PLAN_BLOCK = 3;
+
+  // Ports
+  logic        clk_core = 1'b0;
+  logic        clk_fh = 1'b0;
+  logic        clk_dac = 1'b0;
+  logic        clk_obs = 1'b0;
+  logic        scan_clk = 1'b0;
+  logic        rst_core_n = 1'b1;
+  logic        rst_fh_n = 1'b1;
+  logic        rst_dac_n = 1'b1;
+  logic        rst_obs_n = 1'b1;
+  logic        scan_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = 8'h00;
+  logic [7:0]  scan_out;
+  logic        fh_valid = 1'b0;
+  logic        fh_ready;
+  logic [31:0] fh_data = 32'h0;
+  logic        dac_valid;
+  logic [15:0] dac_data;
+  logic [13:0] adc_data = 14'h0;
+
+  gourami_dpd dut (
+    .clk_core   (clk_core),
+    .clk_fh     (clk_fh),
+    .clk_dac    (clk_dac),
+    .clk_obs    (clk_obs),
+    .scan_clk   (scan_clk),
+    .rst_core_n (rst_core_n),
+    .rst_fh_n   (rst_fh_n),
+    .rst_dac_n  (rst_dac_n),
+    .rst_obs_n  (rst_obs_n),
+    .scan_mode  (scan_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out),
+    .fh_valid   (fh_valid),
+    .fh_ready   (fh_ready),
+    .fh_data    (fh_data),
+    .dac_valid  (dac_valid),
+    .dac_data   (dac_data),
+    .adc_data   (adc_data)
+  );
+
+  // Run settings
+  string       test_name;
+  int unsigned seed;
+  real         period = 8.138;
+  real         fh_period;
+  real         dac_period;
+  real         obs_period;
+  real         fh_ppm = 0.0;
+  real         obs_ppm = 0.0;
+  real         core_start;
+  real         fh_start;
+  real         dac_start;
+  real         obs_start;
+  bit          clocks_go = 1'b0;
+  bit          checking = 1'b0;
+  bit          trace = 1'b0;
+
+  // Pseudo-random numbers, independent of the simulator's generator
+  int unsigned random_state = 32'h1234_5678;
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic real uniform();
+    return real'(next_random()) / 4294967296.0;
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(next_random() % (high - low + 1));
+  endfunction
+
+  // Error reporting
+  int    errors = 0;
+  string first_error = "";
+
+  function automatic string now_text();
+    return $sformatf("%11.1f ns", $realtime);
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s (%0d errors)", first_error, errors);
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors == 1)
+      first_error = message;
+    $display("%s ERROR %s", now_text(), message);
+    if (errors >= MAX_ERRORS) begin
+      $display("%s too many errors, stopping", now_text());
+      finish_run();
+    end
+  endtask
+
+  task automatic note(input string message);
+    $display("%s %s", now_text(), message);
+  endtask
+
+  // Case files
+  logic [15:0] sample_mem [0:SAMPLE_WORDS-1];
+  logic [15:0] expected_mem [0:EXPECTED_WORDS-1];
+  logic [31:0] config_mem [0:CONFIG_WORDS-1];
+  int          sample_base [0:15];
+  int          sample_length [0:15];
+  int          table_base [0:127];
+  int          table_length [0:127];
+  int          table_count = 0;
+  int          list_base [0:15];
+  int          list_length [0:15];
+  int          list_count = 0;
+
+  task automatic load_cases(input string name, input bit with_expected);
+    int count;
+    int base;
+    $readmemh({"tests/cases/", name, "_samples.hex"}, sample_mem);
+    $readmemh({"tests/cases/", name, "_config.hex"}, config_mem);
+
+    // Index the sample vectors
+    count = int'(sample_mem[0]);
+    base = 1 + count;
+    for (int i = 0; i < count; i++) begin
+      sample_length[i] = int'(sample_mem[1 + i]);
+      sample_base[i] = base;
+      base += sample_length[i];
+    end
+
+    // Index the configuration lists
+    list_count = int'(config_mem[0]);
+    base = 1 + list_count;
+    for (int i = 0; i < list_count; i++) begin
+      list_length[i] = int'(config_mem[1 + i]);
+      list_base[i] = base;
+      base += 2 * list_length[i];
+    end
+
+    // Index the expected tables
+    table_count = 0;
+    if (with_expected) begin
+      $readmemh({"tests/cases/", name, "_expected.hex"}, expected_mem);
+      table_count = int'(expected_mem[0]);
+      base = 1 + table_count;
+      for (int i = 0; i < table_count; i++) begin
+        table_length[i] = int'(expected_mem[1 + i]);
+        table_base[i] = base;
+        base += table_length[i];
+      end
+    end
+    note($sformatf("loaded %s: %0d sample vectors, %0d configuration lists, %0d expected tables",
+                   name, count, list_count, table_count));
+  endtask
+
+  function automatic int sample_at(input int vector, input int index);
+    return int'($signed(sample_mem[sample_base[vector] + index][13:0]));
+  endfunction
+
+  function automatic int expected_at(input int table_number, input int offset);
+    return int'($signed(expected_mem[table_base[table_number] + offset]));
+  endfunction
+
+  function automatic logic [31:0] list_slot(input int list, input int entry);
+    return config_mem[list_base[list] + 2 * entry];
+  endfunction
+
+  function automatic logic [31:0] list_beat(input int list, input int entry);
+    return config_mem[list_base[list] + 2 * entry + 1];
+  endfunction
+
+  // Clocks
+  initial begin : core_clock
+    wait (clocks_go);
+    #(core_start);
+    forever begin
+      clk_core = 1'b1;
+      #(period / 2.0);
+      clk_core = 1'b0;
+      #(period / 2.0);
+    end
+  end
+
+  // Count core cycles
+  longint core_cycles = 0;
+  always @(posedge clk_core)
+    core_cycles <= core_cycles + 1;
+
+  // Framer beat ring, filled by the stream source and emptied by the framer
+  real         ring_nominal [0:RING-1];
+  logic [31:0] ring_data [0:RING-1];
+  int          ring_id [0:RING-1];
+  int          ring_head = 0;
+  int          ring_tail = 0;
+
+  // Beats accepted at the framer port
+  real acc_time [0:MAX_BEATS-1];
+  bit  acc_done [0:MAX_BEATS-1];
+  int  acc_first [0:MAX_BEATS-1];
+  int  acc_second [0:MAX_BEATS-1];
+  int  beats_pushed = 0;
+  int  beats_accepted = 0;
+  int  config_accepted = 0;
+  real last_sample_accept = 0.0;
+  event sample_accepted;
+
+  // Framer state
+  bit          current_valid = 1'b0;
+  logic [31:0] current_data = 32'h0;
+  int          current_id = -1;
+  bit          flush_request = 1'b0;
+  real         force_time = -1.0;
+  real         ready_exempt_until = 0.0;
+  int          first_access_count = 0;
+
+  task automatic ring_push(input real nominal, input logic [31:0] data, input int id);
+    ring_nominal[ring_tail % RING] = nominal;
+    ring_data[ring_tail % RING] = data;
+    ring_id[ring_tail % RING] = id;
+    ring_tail++;
+  endtask
+
+  // Framer clock and driver; samples the port 1 ps before each edge. A
+  // requested phase shift lengthens one low phase, as when the framer's
+  // recovered clock locks again.
+  real fh_shift = 0.0;
+
+  initial begin : framer_clock
+    real edge_time;
+    real next_edge;
+    bit  pre_valid;
+    bit  pre_ready;
+    bit  in_reset;
+    int  k;
+    wait (clocks_go);
+    k = 0;
+    forever begin
+      edge_time = fh_start + real'(k) * fh_period;
+      next_edge = edge_time + fh_period;
+      #(edge_time - 0.001 - $realtime);
+      pre_valid = fh_valid;
+      pre_ready = fh_ready;
+      in_reset = !rst_core_n || !rst_fh_n;
+      #(edge_time - $realtime);
+      clk_fh = 1'b1;
+
+      // Check the handshake at the port
+      if (checking) begin
+        if (in_reset && pre_ready)
+          fail("fh_ready high while the clk_fh or clk_core side is in reset");
+        if (pre_valid && !pre_ready && !in_reset && edge_time > ready_exempt_until)
+          fail("fh_ready low in normal operation");
+        if (force_time > 0.0 && force_time < edge_time && force_time >= edge_time - fh_period) begin
+          first_access_count++;
+          note($sformatf("first clk_fh edge after release: fh_valid %0b, fh_ready %0b, beat %s",
+                         pre_valid, pre_ready, (pre_valid && pre_ready) ? "taken" : "refused"));
+        end
+      end
+
+      // Take the accepted beat
+      if (pre_valid && pre_ready) begin
+        if (current_id >= 0) begin
+          acc_time[current_id] = edge_time;
+          acc_done[current_id] = 1'b1;
+          acc_first[current_id] = int'($signed(current_data[13:0]));
+          acc_second[current_id] = int'($signed(current_data[27:14]));
+          last_sample_accept = edge_time;
+          beats_accepted++;
+          -> sample_accepted;
+        end
+        else
+          config_accepted++;
+        current_valid = 1'b0;
+      end
+      if (flush_request) begin
+        current_valid = 1'b0;
+        flush_request = 1'b0;
+      end
+
+      // Present the next beat at the first edge at or after its nominal time
+      if (!current_valid && ring_head != ring_tail) begin
+        if (ring_nominal[ring_head % RING] <= next_edge + 0.0005
+            || (force_time >= edge_time && force_time < next_edge)) begin
+          current_valid = 1'b1;
+          current_data = ring_data[ring_head % RING];
+          current_id = ring_id[ring_head % RING];
+          ring_head++;
+        end
+      end
+      #(0.1);
+      fh_valid = current_valid;
+      fh_data = current_valid ? current_data : next_random();
+      #(edge_time + fh_period / 2.0 - $realtime);
+      clk_fh = 1'b0;
+      fh_start += fh_shift;
+      fh_shift = 0.0;
+      k++;
+    end
+  end
+
+  // Stream source
+  bit          feed_on = 1'b0;
+  int          feed_vector;
+  int          feed_start;
+  int          feed_beats;
+  int          feed_list;
+  int          feed_slip;
+  bit          feed_periodic;
+  real         feed_t0;
+  int          feed_next;
+  int          feed_pointer;
+  logic [31:0] inject_beats [0:15];
+  int          inject_head = 0;
+  int          inject_tail = 0;
+
+  function automatic real beat_time(input int j);
+    int slot;
+    slot = j;
+    if (feed_slip >= 0 && j >= feed_slip)
+      slot = j + 1;
+    return feed_t0 + real'(slot) * 8.0 * period;
+  endfunction
+
+  always @(posedge clk_core) begin : stream_source
+    int          index;
+    int          x0;
+    int          x1;
+    real         nominal;
+    logic [31:0] beat;
+    while (feed_on && ring_tail - ring_head < LOOKAHEAD) begin
+      if (feed_beats >= 0 && feed_next >= feed_beats) begin
+        feed_on = 1'b0;
+        break;
+      end
+
+      // Push one sample beat
+      index = feed_start + 2 * feed_next;
+      if (feed_periodic) begin
+        x0 = sample_at(feed_vector, index % sample_length[feed_vector]);
+        x1 = sample_at(feed_vector, (index + 1) % sample_length[feed_vector]);
+      end
+      else begin
+        x0 = sample_at(feed_vector, index);
+        x1 = sample_at(feed_vector, index + 1);
+      end
+      beat = {4'b0000, x1[13:0], x0[13:0]};
+      nominal = beat_time(feed_next);
+      ring_push(nominal, beat, beats_pushed);
+      beats_pushed++;
+
+      // Push the configuration beat that follows it
+      nominal = nominal + 4.0 * period;
+      if (feed_list >= 0 && feed_pointer < list_length[feed_list]
+          && int'(list_slot(feed_list, feed_pointer)) == feed_next + 1) begin
+        ring_push(nominal, list_beat(feed_list, feed_pointer), -1);
+        feed_pointer++;
+      end
+      else if (inject_head != inject_tail) begin
+        ring_push(nominal, inject_beats[inject_head % 16], -1);
+        inject_head++;
+      end
+      feed_next++;
+    end
+  end
+
+  // Start a stream and return the id of its first sample beat
+  task automatic start_stream(input int vector, input int start, input int beats, input int list,
+                              input bit periodic, input int slip, output int first_id);
+    int  lead;
+    real now;
+    now = $realtime;
+    lead = 0;
+
+    // Send the configuration beats that come before the samples, one per
+    // sample-beat period as the framer contract allows
+    if (list >= 0) begin
+      feed_pointer = 0;
+      while (feed_pointer < list_length[list] && list_slot(list, feed_pointer) == 32'd0) begin
+        wait (ring_tail - ring_head < RING - 1);
+        ring_push(now + real'(lead) * 8.0 * period, list_beat(list, feed_pointer), -1);
+        feed_pointer++;
+        lead++;
+      end
+    end
+    feed_vector = vector;
+    feed_start = start;
+    feed_beats = beats;
+    feed_list = list;
+    feed_periodic = periodic;
+    feed_slip = slip;
+    feed_next = 0;
+    feed_t0 = now + real'(lead + 2) * 8.0 * period + uniform() * 8.0 * period;
+    first_id = beats_pushed;
+    feed_on = 1'b1;
+    note($sformatf("stream starts: vector %0d from sample %0d, %0d beats, first beat id %0d",
+                   vector, start, beats, first_id));
+  endtask
+
+  // Stop the stream and drop the beats not yet taken
+  task automatic stop_stream();
+    feed_on = 1'b0;
+    ring_head = ring_tail;
+    flush_request = 1'b1;
+    inject_head = inject_tail;
+  endtask
+
+  task automatic inject_list(input int list);
+    for (int i = 0; i < list_length[list]; i++) begin
+      inject_beats[inject_tail % 16] = list_beat(list, i);
+      inject_tail++;
+    end
+  endtask
+
+  // Monitor link: the ADC edge at time t samples the DAC sample launched at
+  // the last clk_dac edge at or before t - link_delay sample periods, scaled
+  // by link_gain / 16384 and rounded down
+  int  dac_history [0:1023];
+  int  dac_edges = 0;
+  int  link_mode = 0;
+  int  link_gain = 13107;
+  int  link_delay = 20;
+
+  function automatic logic [13:0] link_sample(input real sampling);
+    real target;
+    int  n;
+    int  value;
+    if (link_mode == 0)
+      return 14'h0;
+    target = sampling - real'(link_delay) * dac_period;
+    n = int'($floor((target - dac_start) / dac_period + 1.0e-6));
+    if (n < 0 || n >= dac_edges - 1)
+      return 14'h0;
+    value = (link_gain * dac_history[n % 1024]) >>> 14;
+    if (value > 8191)
+      value = 8191;
+    if (value < -8192)
+      value = -8192;
+    return value[13:0];
+  endfunction
+
+  initial begin : observation_clock
+    real edge_time;
+    int  k;
+    wait (clocks_go);
+    k = 0;
+    forever begin
+      edge_time = obs_start + real'(k) * obs_period;
+      #(edge_time - $realtime);
+      clk_obs = 1'b1;
+      #(1.0);
+      adc_data = link_sample(edge_time + obs_period);
+      #(edge_time + obs_period / 2.0 - $realtime);
+      clk_obs = 1'b0;
+      k++;
+    end
+  end
+
+  // Checking plans: candidate tables that a DAC segment must follow
+  int plan_kind [0:MAX_PLANS-1];
+  int plan_candidates [0:MAX_PLANS-1];
+  int plan_table [0:MAX_PLANS-1][0:MAX_CANDIDATES-1];
+  int plan_anchor [0:MAX_PLANS-1][0:MAX_CANDIDATES-1];
+  int plan_ideal [0:MAX_PLANS-1];
+  int plan_tolerance [0:MAX_PLANS-1];
+  bit plan_sticky [0:MAX_PLANS-1];
+  int plan_match [0:MAX_PLANS-1];
+  int plan_count = 0;
+  int plan_next = 0;
+
+  function automatic int new_plan(input int kind, input bit sticky);
+    int p;
+    p = plan_count;
+    plan_count++;
+    plan_kind[p] = kind;
+    plan_candidates[p] = 0;
+    plan_ideal[p] = -1;
+    plan_tolerance[p] = 0;
+    plan_sticky[p] = sticky;
+    plan_match[p] = 0;
+    return p;
+  endfunction
+
+  function automatic void plan_add(input int p, input int table_number, input int anchor);
+    plan_table[p][plan_candidates[p]] = table_number;
+    plan_anchor[p][plan_candidates[p]] = anchor;
+    plan_candidates[p]++;
+  endfunction
+
+  // DAC segments: runs of dac_valid between gaps
+  bit          in_segment = 1'b0;
+  int          segment_count = 0;
+  real         segment_start [0:MAX_SEGMENTS-1];
+  int          segment_blocks [0:MAX_SEGMENTS-1];
+  logic [63:0] segment_first_mask [0:MAX_SEGMENTS-1];
+  bit          segment_failed [0:MAX_SEGMENTS-1];
+  real         segment_latency_min [0:MAX_SEGMENTS-1];
+  real         segment_latency_max [0:MAX_SEGMENTS-1];
+  int          block_choice [0:MAX_BLOCKS-1];
+  real         block_time [0:MAX_BLOCKS-1];
+  int          active_plan = -1;
+  int          position = 0;
+  logic [63:0] mask = '0;
+  bit          ideal_failed = 1'b0;
+  real         latency_min = 1.0e9;
+  real         latency_max = -1.0e9;
+  int          latency_count = 0;
+  real         last_block_start = 0.0;
+  int          head_value [0:7];
+  real         head_launch [0:7];
+  int          match_anchor = -1;
+
+  function automatic logic [63:0] all_candidates(input int count);
+    if (count >= 64)
+      return '1;
+    return (64'd1 << count) - 64'd1;
+  endfunction
+
+  function automatic int lowest_candidate(input logic [63:0] value);
+    for (int c = 0; c < 64; c++)
+      if (value[c])
+        return c;
+    return -1;
+  endfunction
+
+  task automatic start_segment(input real launch);
+    int s;
+    s = segment_count;
+    if (plan_next < plan_count) begin
+      active_plan = plan_next;
+      plan_next++;
+    end
+    else if (plan_count > 0 && plan_sticky[plan_count - 1])
+      active_plan = plan_count - 1;
+    else
+      active_plan = -1;
+    segment_start[s] = launch;
+    segment_blocks[s] = 0;
+    segment_first_mask[s] = '0;
+    segment_failed[s] = 1'b0;
+    segment_latency_min[s] = 1.0e9;
+    segment_latency_max[s] = -1.0e9;
+    position = 0;
+    mask = active_plan >= 0 ? all_candidates(plan_candidates[active_plan]) : '0;
+    ideal_failed = 1'b0;
+    match_anchor = -1;
+    in_segment = 1'b1;
+    segment_count++;
+    if (segment_count >= MAX_SEGMENTS) begin
+      fail("too many DAC segments");
+      finish_run();
+    end
+    note($sformatf("DAC segment %0d starts (plan %0d)", s, active_plan));
+    if (active_plan < 0)
+      fail($sformatf("DAC output in segment %0d where none is expected", s));
+  endtask
+
+  task automatic close_block(input int block);
+    int s;
+    s = segment_count - 1;
+    if (block < MAX_BLOCKS)
+      block_choice[block] = segment_failed[s] ? -1 : lowest_candidate(mask);
+    if (block == 0)
+      segment_first_mask[s] = mask;
+    segment_blocks[s] = block + 1;
+    if (block % 4 == 3 || block < 2)
+      note($sformatf("DAC segment %0d block %0d done, candidate %0d", s, block,
+                     block < MAX_BLOCKS ? block_choice[block] : -1));
+  endtask
+
+  task automatic end_segment();
+    int s;
+    s = segment_count - 1;
+    if (position % BLOCK_NEW != 0 && position / BLOCK_NEW < MAX_BLOCKS)
+      block_choice[position / BLOCK_NEW] = segment_failed[s] ? -1 : lowest_candidate(mask);
+    in_segment = 1'b0;
+    note($sformatf("DAC segment %0d ends after %0d samples (%0d whole blocks)", s, position,
+                   segment_blocks[s]));
+  endtask
+
+  function automatic int candidate_offset(input int p, input int c, input int block, input int offset);
+    int t;
+    int last;
+    t = plan_table[p][c];
+    if (plan_kind[p] == PLAN_PHASE)
+      return offset;
+    if (plan_kind[p] == PLAN_BLOCK) begin
+      last = table_length[t] / BLOCK_NEW - 1;
+      return (block < last ? block : last) * BLOCK_NEW + offset;
+    end
+    return block * BLOCK_NEW + offset;
+  endfunction
+
+  task automatic record_latency(input int id, input real launch);
+    int  s;
+    real latency;
+    s = segment_count - 1;
+    if (id < 0 || id >= MAX_BEATS || !acc_done[id])
+      return;
+    latency = (launch - acc_time[id]) / period;
+    if (latency < latency_min)
+      latency_min = latency;
+    if (latency > latency_max)
+      latency_max = latency;
+    if (latency < segment_latency_min[s])
+      segment_latency_min[s] = latency;
+    if (latency > segment_latency_max[s])
+      segment_latency_max[s] = latency;
+    latency_count++;
+  endtask
+
+  function automatic int accepted_sample(input int id, input int k);
+    int beat;
+    beat = id + k / 2;
+    if (beat < 0 || beat >= MAX_BEATS || !acc_done[beat])
+      return 1 << 20;
+    return k % 2 == 0 ? acc_first[beat] : acc_second[beat];
+  endfunction
+
+  // Match the identity path by nearest value: find the beat that the first
+  // eight DAC samples follow, then take every beat whose first sample is
+  // within the tolerance as a latency measurement
+  task automatic match_identity(input int value, input real launch);
+    int p;
+    int planned;
+    int cost;
+    int best;
+    int best_cost;
+    int difference;
+    p = active_plan;
+    planned = plan_anchor[p][plan_candidates[p] / 2];
+    if (position < 8) begin
+      head_value[position] = value;
+      head_launch[position] = launch;
+    end
+    if (position == 7) begin
+      best = -1;
+      best_cost = 1 << 30;
+      for (int a = planned - 64; a <= planned + 64; a++) begin
+        cost = 0;
+        for (int k = 0; k < 8; k++) begin
+          difference = head_value[k] - accepted_sample(a, k);
+          if (difference < 0)
+            difference = -difference;
+          if (difference > cost)
+            cost = difference;
+        end
+        if (cost < best_cost) begin
+          best_cost = cost;
+          best = a;
+        end
+      end
+      if (best_cost <= plan_match[p]) begin
+        match_anchor = best;
+        if (best != planned)
+          note($sformatf("DAC segment %0d follows beat %0d, not the first beat %0d of its stream",
+                         segment_count - 1, best, planned));
+        for (int k = 0; k < 8; k += 2)
+          record_latency(best + k / 2, head_launch[k]);
+      end
+      else
+        fail($sformatf("DAC segment %0d: first samples follow no beat within %0d (nearest off by %0d)",
+                       segment_count - 1, plan_match[p], best_cost));
+    end
+    if (position >= 8 && match_anchor >= 0 && position % 2 == 0) begin
+      difference = value - accepted_sample(match_anchor, position);
+      if (difference <= plan_match[p] && difference >= -plan_match[p])
+        record_latency(match_anchor + position / 2, launch);
+    end
+  endtask
+
+  task automatic check_sample(input int value, input real launch);
+    int          s;
+    int          p;
+    int          block;
+    int          offset;
+    int          off;
+    int          t;
+    int          c;
+    bit          compared;
+    logic [63:0] next_mask;
+    string       others;
+    s = segment_count - 1;
+    if (trace)
+      $display("TRACE %0d %0d %0d %0.3f", s, position, value, launch);
+    p = active_plan;
+    block = position / BLOCK_NEW;
+    offset = position % BLOCK_NEW;
+
+    // Close the previous block and move the candidates on
+    if (offset == 0) begin
+      if (position > 0) begin
+        close_block(block - 1);
+        if (p >= 0 && plan_kind[p] == PLAN_PHASE) begin
+          next_mask = '0;
+          for (int phase = 0; phase < 32; phase++)
+            next_mask[2 * phase + 1] = mask[2 * phase] | mask[2 * phase + 1];
+          mask = next_mask;
+        end
+        if (p >= 0 && plan_kind[p] == PLAN_BLOCK && !segment_failed[s])
+          mask = all_candidates(plan_candidates[p]);
+      end
+      if (block < MAX_BLOCKS)
+        block_time[block] = launch;
+      last_block_start = launch;
+    end
+
+    // Compare with every remaining candidate
+    if (p >= 0 && !segment_failed[s]) begin
+      next_mask = '0;
+      compared = 1'b0;
+      for (c = 0; c < plan_candidates[p]; c++) begin
+        if (mask[c]) begin
+          t = plan_table[p][c];
+          off = candidate_offset(p, c, block, offset);
+          if (off < table_length[t]) begin
+            compared = 1'b1;
+            if (expected_at(t, off) == value)
+              next_mask[c] = 1'b1;
+          end
+          else
+            next_mask[c] = 1'b1;
+        end
+      end
+      if (compared && next_mask == '0) begin
+        c = lowest_candidate(mask);
+        off = candidate_offset(p, c, block, offset);
+        others = plan_candidates[p] > 1 ? ", and no other candidate matches" : "";
+        fail($sformatf("DAC segment %0d block %0d sample %0d: dac_data %0d, expected %0d (table %0d)%s",
+                       s, block, offset, value, expected_at(plan_table[p][c], off), plan_table[p][c],
+                       others));
+        segment_failed[s] = 1'b1;
+      end
+      else
+        mask = next_mask;
+
+      // Compare with the continuous reference within its tolerance
+      if (plan_ideal[p] >= 0 && position < table_length[plan_ideal[p]] && !ideal_failed) begin
+        off = expected_at(plan_ideal[p], position) - value;
+        if (off > plan_tolerance[p] || off < -plan_tolerance[p]) begin
+          fail($sformatf("DAC segment %0d sample %0d: dac_data %0d departs from the continuous tones (%0d) by %0d",
+                         s, position, value, expected_at(plan_ideal[p], position), off));
+          ideal_failed = 1'b1;
+        end
+      end
+
+      // Measure the latency of the beat that carries this sample
+      c = lowest_candidate(mask);
+      if (plan_match[p] == 0 && position % 2 == 0 && c >= 0 && (mask & (mask - 64'd1)) == '0
+          && plan_anchor[p][c] >= 0)
+        record_latency(plan_anchor[p][c] + position / 2, launch);
+    end
+    if (p >= 0 && plan_match[p] > 0)
+      match_identity(value, launch);
+    position++;
+  endtask
+
+  task automatic dac_observe(input logic valid, input logic [15:0] data, input real launch);
+    int value;
+    value = int'($signed(data));
+    dac_history[dac_edges % 1024] = valid ? value : 0;
+    dac_edges++;
+    if (!checking)
+      return;
+    if (valid && (!rst_core_n || !rst_dac_n))
+      fail("dac_valid high while the core or DAC side is in reset");
+    if (valid) begin
+      if (!in_segment)
+        start_segment(launch);
+      check_sample(value, launch);
+    end
+    else if (in_segment)
+      end_segment();
+  endtask
+
+  // DAC clock, locked to clk_core; samples the port 1 ps before each edge
+  initial begin : dac_clock
+    real edge_time;
+    int  k;
+    wait (clocks_go);
+    k = 0;
+    forever begin
+      edge_time = dac_start + real'(k) * dac_period;
+      #(edge_time - 0.001 - $realtime);
+      if (k > 0)
+        dac_observe(dac_valid, dac_data, edge_time - dac_period);
+      #(edge_time - $realtime);
+      clk_dac = 1'b1;
+      #(edge_time + dac_period / 2.0 - $realtime);
+      clk_dac = 1'b0;
+      k++;
+    end
+  end
+
+  // Resets
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic assert_resets(input int which);
+    if ((which & RESET_CORE) != 0)
+      rst_core_n = 1'b0;
+    if ((which & RESET_FH) != 0)
+      rst_fh_n = 1'b0;
+    if ((which & RESET_DAC) != 0)
+      rst_dac_n = 1'b0;
+    if ((which & RESET_OBS) != 0)
+      rst_obs_n = 1'b0;
+  endtask
+
+  task automatic release_resets(input int which);
+    if ((which & RESET_CORE) != 0)
+      rst_core_n = 1'b1;
+    if ((which & RESET_FH) != 0)
+      rst_fh_n = 1'b1;
+    if ((which & RESET_DAC) != 0)
+      rst_dac_n = 1'b1;
+    if ((which & RESET_OBS) != 0)
+      rst_obs_n = 1'b1;
+    if ((which & (RESET_CORE | RESET_FH)) != 0)
+      ready_exempt_until = $realtime + 400.0 * period;
+  endtask
+
+  function automatic string reset_names(input int which);
+    string text;
+    text = "";
+    if ((which & RESET_CORE) != 0)
+      text = {text, " rst_core_n"};
+    if ((which & RESET_FH) != 0)
+      text = {text, " rst_fh_n"};
+    if ((which & RESET_DAC) != 0)
+      text = {text, " rst_dac_n"};
+    if ((which & RESET_OBS) != 0)
+      text = {text, " rst_obs_n"};
+    return text;
+  endfunction
+
+  // Pulse resets now for the given length; optionally present a beat at the
+  // first clk_fh edge after the release
+  task automatic pulse_resets(input int which, input real length, input bit access);
+    note($sformatf("assert%s for %0.1f ns", reset_names(which), length));
+    assert_resets(which);
+    if (access)
+      force_time = $realtime + length;
+    #(length);
+    release_resets(which);
+    note($sformatf("release%s", reset_names(which)));
+  endtask
+
+  function automatic real min_length(input int which);
+    real length;
+    length = 0.0;
+    if (((which & RESET_CORE) != 0) && CORE_RESET_NS > length)
+      length = CORE_RESET_NS;
+    if (((which & RESET_FH) != 0) && FH_RESET_NS > length)
+      length = FH_RESET_NS;
+    if (((which & RESET_DAC) != 0) && DAC_RESET_NS > length)
+      length = DAC_RESET_NS;
+    if (((which & RESET_OBS) != 0) && OBS_RESET_NS > length)
+      length = OBS_RESET_NS;
+    return length;
+  endfunction
+
+  // Power-on reset with every reset released at its own random instant. The
+  // resets fall only after a few clock edges: a two-state simulator starts the
+  // reset synchronizers at zero, and a reset held low from time zero never
+  // reaches flops on stopped clocks whose reset value is not zero.
+  task automatic power_on_reset();
+    wait_core(8);
+    #(uniform() * period);
+    assert_resets(RESET_ALL);
+    #(200.0 + 40.0 * uniform());
+    checking = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      #(3.0 * uniform());
+      release_resets(1 << i);
+    end
+    note("power-on reset released");
+    wait_core(300);
+  endtask
+
+  // Waits
+  task automatic wait_blocks(input int s, input int blocks, input int timeout_cycles, input string what);
+    longint limit;
+    limit = core_cycles + longint'(timeout_cycles);
+    while (!(segment_count > s && segment_blocks[s] >= blocks)) begin
+      @(posedge clk_core);
+      if (core_cycles > limit) begin
+        fail($sformatf("%s: DAC segment %0d did not reach %0d whole blocks within %0d cycles",
+                       what, s, blocks, timeout_cycles));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_segment_end(input int s, input int timeout_cycles);
+    longint limit;
+    limit = core_cycles + longint'(timeout_cycles);
+    while (!(segment_count > s && !(in_segment && segment_count == s + 1))) begin
+      @(posedge clk_core);
+      if (core_cycles > limit) begin
+        fail($sformatf("DAC segment %0d did not end within %0d cycles", s, timeout_cycles));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_stream_done();
+    while (feed_on || ring_head != ring_tail || current_valid)
+      @(posedge clk_core);
+  endtask
+
+  task automatic wait_accept(output real when);
+    @(sample_accepted);
+    when = last_sample_accept;
+  endtask
+
+  task automatic wait_until(input real when);
+    if (when > $realtime)
+      #(when - $realtime);
+  endtask
+
+  function automatic bit whole_cycles(input real difference, input int cycles);
+    real ratio;
+    ratio = difference / (real'(cycles) * period);
+    return (ratio - $floor(ratio + 0.5)) * real'(cycles) < 0.01
+        && (ratio - $floor(ratio + 0.5)) * real'(cycles) > -0.01;
+  endfunction
+
+  function automatic int listed_beats(input int list);
+    int count;
+    count = 0;
+    for (int i = 0; i < list_length[list]; i++)
+      if (list_slot(list, i) <= 32'(feed_beats))
+        count++;
+    return count;
+  endfunction
+
+  task automatic report_latency(input string what);
+    if (latency_count == 0)
+      fail($sformatf("%s: no beat latency measured", what));
+    else
+      note($sformatf("%s: %0d beats, latency %0.2f to %0.2f core cycles", what, latency_count,
+                     latency_min, latency_max));
+  endtask
+
+  // Sustained workload: bit-exact output, throughput, activity for power
+  task automatic test_workload();
+    int p;
+    int first;
+    int blocks;
+    real cycles;
+    load_cases("workload", 1'b1);
+    link_mode = 1;
+    link_gain = 14746;
+    link_delay = 20;
+    power_on_reset();
+    p = new_plan(PLAN_FIXED, 1'b0);
+    plan_match[p] = 48;
+    start_stream(0, 0, sample_length[0] / 2, 0, 1'b0, -1, first);
+    plan_add(p, 0, first);
+    blocks = sample_length[0] / BLOCK_NEW - 3;
+    wait_blocks(0, blocks, (blocks + 4) * BLOCK_CYCLES + 3000, "workload");
+    if (segment_count != 1 || !in_segment)
+      fail("dac_valid dropped during the sustained stream");
+    cycles = (block_time[blocks - 1] - block_time[2]) / period / real'(blocks - 3);
+    note($sformatf("%0d blocks compared bit-exactly, %0.3f core cycles per 224 output samples",
+                   table_length[0] / BLOCK_NEW, cycles));
+    report_latency("workload");
+    $display("FIGURE block_cycles %0d", int'($floor(cycles + 0.5)));
+  endtask
+
+  // Latency over resets at random phases, with configuration beats at the largest rate
+  task automatic test_latency();
+    int  p;
+    int  first;
+    int  which [0:3];
+    int  kind;
+    real spread;
+    load_cases("latency", 1'b1);
+    which[0] = RESET_CORE;
+    which[1] = RESET_ALL;
+    which[2] = RESET_FH;
+    which[3] = RESET_CORE | RESET_DAC;
+    power_on_reset();
+    for (int round = 0; round < 12; round++) begin
+      if (round > 0) begin
+        kind = which[(round - 1) % 4];
+        #(uniform() * 8.0 * period);
+        stop_stream();
+        fh_shift = uniform() * fh_period;
+        pulse_resets(kind, min_length(kind) + 200.0 * uniform(), 1'b0);
+        wait_core(random_range(300, 700) + (kind == RESET_FH ? 1100 : 0));
+      end
+      p = new_plan(PLAN_FIXED, 1'b0);
+      plan_match[p] = 48;
+      start_stream(0, 0, sample_length[0] / 2, 0, 1'b0, -1, first);
+      plan_add(p, 0, first);
+      wait_blocks(round, 3, 8 * BLOCK_CYCLES, "latency");
+      wait_segment_end(round, 3 * BLOCK_CYCLES);
+      note($sformatf("round %0d: latency %0.2f to %0.2f core cycles", round,
+                     segment_latency_min[round], segment_latency_max[round]));
+    end
+    if (config_accepted != 12 * listed_beats(0))
+      fail($sformatf("%0d configuration beats taken, %0d sent", config_accepted, 12 * listed_beats(0)));
+    report_latency("latency");
+    spread = latency_max - latency_min;
+    note($sformatf("latency spread %0.2f core cycles over %0d rounds", spread, 12));
+    if (latency_count > 0) begin
+      $display("FIGURE latency_cycles %0d", int'($ceil(latency_max)));
+      $display("FIGURE latency_spread_cycles %0d", int'($floor(spread + 0.5)));
+    end
+  endtask
+
+  // Wait until a DAC segment that starts at or after segment number s has
+  // the given number of whole blocks; restarts in between are allowed
+  task automatic wait_recovered(input int s, input int blocks, input int timeout_cycles, input string what);
+    longint limit;
+    limit = core_cycles + longint'(timeout_cycles);
+    while (!(segment_count > s && segment_blocks[segment_count - 1] >= blocks)) begin
+      @(posedge clk_core);
+      if (core_cycles > limit) begin
+        fail($sformatf("%s: no DAC segment reached %0d whole blocks within %0d cycles", what, blocks,
+                       timeout_cycles));
+        return;
+      end
+    end
+  endtask
+
+  task automatic settle(input string what);
+    wait_recovered(in_segment ? segment_count - 1 : segment_count, 2, 5 * BLOCK_CYCLES, what);
+  endtask
+
+  function automatic int current_phase();
+    return lowest_candidate(mask) / 2;
+  endfunction
+
+  task automatic expect_restart(input string what, input int first_segment);
+    wait_recovered(first_segment, 2, 6 * BLOCK_CYCLES, what);
+    if ((segment_first_mask[segment_count - 1] & 64'h5555_5555_5555_5555) == '0)
+      fail($sformatf("%s: output after the restart does not begin with block 0", what));
+  endtask
+
+  // Release alone-resets just before a beat is due, so the first clk_fh edge
+  // after the release presents that beat at its own time
+  task automatic reset_before_beat(input int which, input real length);
+    real due;
+    real release_at;
+    wait (ring_head != ring_tail);
+    due = ring_nominal[ring_head % RING];
+    if (due < $realtime + length + 2.0)
+      due = $realtime + length + 2.0;
+    due = fh_start + $ceil((due - fh_start) / fh_period - 0.0001) * fh_period;
+    release_at = due - (0.2 + 0.6 * uniform()) * fh_period;
+    wait_until(release_at - length);
+    force_time = release_at;
+    pulse_resets(which, length, 1'b0);
+  endtask
+
+  task automatic dac_reset_check(input string what, input int sweep);
+    int  s;
+    int  phase;
+    int  blocks;
+    int  first_block;
+    real block_start;
+    real released;
+    real grid;
+    wait (in_segment && segment_blocks[segment_count - 1] >= 1);
+    wait_core(random_range(0, 300));
+    s = segment_count - 1;
+    phase = current_phase();
+    block_start = last_block_start;
+    if (sweep < 0)
+      reset_before_beat(RESET_DAC, DAC_RESET_NS);
+    else begin
+      @(posedge clk_dac);
+      #((real'(sweep) + 0.37) * period);
+      pulse_resets(RESET_DAC, DAC_RESET_NS, 1'b0);
+    end
+    released = $realtime;
+    wait_blocks(s + 1, 1, 3 * BLOCK_CYCLES, what);
+    if (segment_count != s + 2) begin
+      fail($sformatf("%s: %0d DAC segments after the reset, expected one", what, segment_count - s - 1));
+      return;
+    end
+
+    // Resume with the next steady block at a block start of the same grid
+    grid = real'(BLOCK_CYCLES) * period;
+    blocks = int'($floor((segment_start[s + 1] - block_start) / grid + 0.5));
+    first_block = int'($ceil((released - block_start) / grid));
+    if (!segment_first_mask[s + 1][2 * phase + 1])
+      fail($sformatf("%s: DAC did not resume with a steady block of phase %0d", what, phase));
+    if (!whole_cycles(segment_start[s + 1] - block_start, BLOCK_CYCLES))
+      fail($sformatf("%s: DAC resumed %0.2f core cycles after a block start, not on the block grid",
+                     what, (segment_start[s + 1] - block_start) / period));
+    else if (blocks < first_block || blocks > first_block + 1)
+      fail($sformatf("%s: DAC resumed %0d block periods after the interrupted block started, expected %0d",
+                     what, blocks, first_block));
+    else
+      note($sformatf("%s: DAC resumed on the block grid, %0d block periods after the interrupted block started",
+                     what, blocks));
+  endtask
+
+  // Resets alone, together, swept over transfers, and the first access after each
+  task automatic test_resets();
+    int  p;
+    int  first;
+    int  s;
+    real accepted;
+    load_cases("resets", 1'b1);
+    link_mode = 1;
+    link_gain = 14746;
+    power_on_reset();
+    p = new_plan(PLAN_PHASE, 1'b1);
+    for (int c = 0; c < 64; c++)
+      plan_add(p, c, -1);
+    start_stream(0, 0, -1, 0, 1'b1, -1, first);
+    settle("start");
+
+    // Core alone in mid-traffic
+    note("step: rst_core_n alone");
+    s = segment_count;
+    #(uniform() * 40.0);
+    pulse_resets(RESET_CORE, CORE_RESET_NS, 1'b1);
+    expect_restart("rst_core_n alone", s);
+
+    // Framer side alone; the schedule restarts at its next check
+    note("step: rst_fh_n alone");
+    s = segment_count;
+    wait_accept(accepted);
+    wait_until(accepted + 0.3 * period);
+    pulse_resets(RESET_FH, FH_RESET_NS, 1'b1);
+    expect_restart("rst_fh_n alone", s);
+
+    // DAC side alone; it resumes at the fixed DAC cycle of a later block
+    note("step: rst_dac_n alone");
+    dac_reset_check("rst_dac_n alone", -1);
+
+    // Observation side alone; the DAC output must not notice
+    note("step: rst_obs_n alone");
+    wait_core(random_range(0, 300));
+    s = segment_count;
+    reset_before_beat(RESET_OBS, OBS_RESET_NS);
+    wait_core(2 * BLOCK_CYCLES);
+    if (segment_count != s || !in_segment)
+      fail("rst_obs_n alone interrupted the DAC output");
+
+    // All together from the running state
+    note("step: all resets together");
+    s = segment_count;
+    wait_core(random_range(0, 800));
+    #(uniform() * 8.0);
+    pulse_resets(RESET_ALL, min_length(RESET_ALL), 1'b1);
+    expect_restart("all resets together", s);
+
+    // Sweep the framer and core resets over a beat transfer
+    note("step: rst_fh_n and rst_core_n swept over a beat transfer");
+    for (int which = 0; which < 2; which++) begin
+      for (int k = 0; k < 8; k++) begin
+        wait_accept(accepted);
+        wait_until(accepted + (real'(k) + 0.37) * period);
+        pulse_resets(which == 0 ? RESET_FH : RESET_CORE, which == 0 ? FH_RESET_NS : CORE_RESET_NS, 1'b1);
+        wait_core(random_range(20, 60));
+      end
+    end
+    expect_restart("after the transfer sweep", segment_count);
+
+    // Sweep the DAC reset over a DAC sample
+    note("step: rst_dac_n swept over a DAC sample");
+    for (int k = 0; k < 4; k++)
+      dac_reset_check($sformatf("rst_dac_n sweep %0d", k), k);
+
+    // Sweep the observation reset over an ADC sample
+    note("step: rst_obs_n swept over an ADC sample");
+    s = segment_count;
+    for (int k = 0; k < 4; k++) begin
+      @(posedge clk_obs);
+      #((real'(k) + 0.37) * period);
+      pulse_resets(RESET_OBS, OBS_RESET_NS, 1'b0);
+      wait_core(random_range(20, 60));
+    end
+    wait_core(BLOCK_CYCLES);
+    if (segment_count != s || !in_segment)
+      fail("rst_obs_n sweep interrupted the DAC output");
+    settle("end");
+    if (first_access_count == 0)
+      fail("no access was presented in the first cycle after a reset");
+  endtask
+
+  // Coefficient load while blocks stream, then a configuration write meeting an update
+  task automatic test_coefficients();
+    int  p;
+    int  first;
+    int  predicted;
+    int  switched;
+    int  chain;
+    int  changed;
+    int  state;
+    int  previous;
+    int  current;
+    int  s;
+    load_cases("coefficients", 1'b1);
+    power_on_reset();
+
+    // Load a random set while blocks stream; COMMIT swaps it in at a block start
+    p = new_plan(PLAN_BLOCK, 1'b0);
+    plan_add(p, 0, -1);
+    plan_add(p, 1, -1);
+    start_stream(0, 0, sample_length[0] / 2, 0, 1'b0, -1, first);
+    for (int i = 0; i < list_length[0]; i++)
+      if (list_beat(0, i) == 32'h8001_0000)
+        predicted = int'($ceil((real'(list_slot(0, i)) - 1.0 - 87.25) / 112.0));
+    wait_blocks(0, sample_length[0] / BLOCK_NEW - 2, 14 * BLOCK_CYCLES, "coefficient load");
+    switched = -1;
+    for (int b = 0; b < segment_blocks[0]; b++) begin
+      if (block_choice[b] < 0)
+        fail($sformatf("block %0d matches neither coefficient set", b));
+      else if (block_choice[b] == 1 && switched < 0)
+        switched = b;
+      else if (block_choice[b] == 0 && switched >= 0)
+        fail($sformatf("block %0d went back to the old coefficient set", b));
+    end
+    if (switched != predicted)
+      fail($sformatf("new coefficient set took effect at block %0d, expected block %0d", switched, predicted));
+    else
+      note($sformatf("new coefficient set took effect at block %0d as expected", switched));
+    stop_stream();
+    wait_segment_end(0, 2 * BLOCK_CYCLES);
+
+    // Tone at one bin with updates on and zero observation, so that only that
+    // bin is updated and every block shows one value of its chain
+    note("step: configuration write meeting an update");
+    pulse_resets(RESET_ALL, min_length(RESET_ALL), 1'b0);
+    wait_core(300);
+    chain = (table_count - 2) / 2;
+    link_mode = 0;
+    p = new_plan(PLAN_BLOCK, 1'b0);
+    for (int c = 0; c < 2 * chain; c++)
+      plan_add(p, 2 + c, -1);
+    s = 1;
+    start_stream(1, 0, -1, 1, 1'b1, -1, first);
+    changed = -1;
+    state = 0;
+    for (int b = 1; b < 40 && state < 3; b++) begin
+      wait_blocks(s, b + 1, (b == 1 ? 6 : 2) * BLOCK_CYCLES, "update chain");
+      if (errors > 0 || block_choice[b] < 0)
+        break;
+      previous = block_choice[b - 1];
+      current = block_choice[b];
+
+      // Before the write, each change is one update of the identity chain
+      if (state == 0 && current != previous) begin
+        if (current >= chain || current != previous + 1)
+          fail($sformatf("block %0d: bin value %0d does not follow %0d by one update", b, current, previous));
+        else if (b >= 2) begin
+          changed = b;
+          inject_list(2);
+          state = 1;
+          note($sformatf("update seen at block %0d (chain value %0d); configuring the bin now", b, current));
+        end
+      end
+
+      // The next change must bring the configured value, not an update
+      else if (state == 1 && current != previous) begin
+        if (current != chain)
+          fail($sformatf("block %0d: an update (value %0d) won over the configuration write", b, current));
+        else
+          note($sformatf("configured value active from block %0d, %0d blocks after the update", b, b - changed));
+        state = 2;
+      end
+
+      // Then the update goes on from the configured value
+      else if (state == 2 && current != previous) begin
+        if (current != chain + 1)
+          fail($sformatf("block %0d: value %0d does not follow the configured value by one update", b, current));
+        else
+          note($sformatf("update of the configured value seen at block %0d", b));
+        state = 3;
+      end
+      if (state == 1 && b > changed + 8)
+        fail("configured value never became active");
+    end
+    if (state < 3 && errors == 0)
+      fail("update chain did not complete");
+  endtask
+
+  // Malformed packets between sample beats
+  task automatic test_malformed();
+    int p;
+    int first;
+    load_cases("malformed", 1'b1);
+    power_on_reset();
+    p = new_plan(PLAN_FIXED, 1'b0);
+    start_stream(0, 0, sample_length[0] / 2, 0, 1'b0, -1, first);
+    plan_add(p, 0, first);
+    wait_blocks(0, sample_length[0] / BLOCK_NEW - 2, 12 * BLOCK_CYCLES, "malformed");
+    if (config_accepted != listed_beats(0))
+      fail($sformatf("%0d configuration beats taken, %0d sent", config_accepted, listed_beats(0)));
+  endtask
+
+  // Stall longer than the input margin, then a one-beat slip
+  task automatic test_stall();
+    int  p;
+    int  first_a;
+    int  first_b;
+    int  beats_a;
+    int  beats_b;
+    int  slip;
+    int  chosen;
+    real resume;
+    load_cases("stall", 1'b1);
+    beats_a = int'(list_beat(1, 0));
+    beats_b = int'(list_beat(1, 1));
+    slip = int'(list_beat(1, 2));
+    power_on_reset();
+
+    // First segment, then the stall
+    p = new_plan(PLAN_FIXED, 1'b0);
+    plan_match[p] = 48;
+    start_stream(0, 0, beats_a, -1, 1'b0, -1, first_a);
+    plan_add(p, 0, first_a);
+    wait_stream_done();
+    resume = $realtime + 1100.0 * period;
+    note("framer stalls for 1100 core cycles");
+    wait_blocks(0, 3, 4 * BLOCK_CYCLES, "before the stall");
+    wait_segment_end(0, 3 * BLOCK_CYCLES);
+    wait_until(resume);
+
+    // Second segment with a slip of one beat
+    p = new_plan(PLAN_FIXED, 1'b0);
+    plan_match[p] = 48;
+    start_stream(0, 2 * beats_a, beats_b, -1, 1'b0, slip, first_b);
+    plan_add(p, 1, first_b);
+    p = new_plan(PLAN_FIXED, 1'b0);
+    plan_match[p] = 48;
+    for (int c = 0; c < list_length[2]; c++)
+      plan_add(p, 2 + c, first_b + int'(list_beat(2, c)));
+    note($sformatf("slip after beat %0d of the second segment", slip));
+    wait_blocks(1, 1, 4 * BLOCK_CYCLES, "after the stall");
+    wait_blocks(2, 3, 10 * BLOCK_CYCLES, "after the slip");
+    chosen = match_anchor - first_b;
+    note($sformatf("anchor after the slip: beat %0d of the second segment (predicted %0d)", chosen,
+                   int'(list_beat(2, list_length[2] / 2))));
+    if (chosen != int'(list_beat(2, list_length[2] / 2)))
+      fail("anchor after the slip is not the beat that the specification gives");
+    for (int s = 0; s < 3; s++)
+      note($sformatf("segment %0d: latency %0.2f to %0.2f core cycles", s, segment_latency_min[s],
+                     segment_latency_max[s]));
+    report_latency("stall");
+    if (latency_max - latency_min > 4.0)
+      fail($sformatf("latency changed by %0.2f core cycles across the stall and slip", latency_max - latency_min));
+  endtask
+
+  // Saturating samples, coefficients and probes
+  task automatic test_saturation();
+    int p;
+    int first;
+    load_cases("saturation", 1'b1);
+    power_on_reset();
+    p = new_plan(PLAN_FIXED, 1'b0);
+    start_stream(0, 0, sample_length[0] / 2, 0, 1'b0, -1, first);
+    plan_add(p, 0, first);
+    wait_blocks(0, sample_length[0] / BLOCK_NEW - 2, 14 * BLOCK_CYCLES, "saturation");
+  endtask
+
+  // Framer and monitor clocks offset in frequency
+  task automatic test_ppm();
+    int p;
+    int first;
+    int blocks;
+    load_cases("ppm", 1'b1);
+    link_mode = 1;
+    link_gain = 14746;
+    power_on_reset();
+    p = new_plan(PLAN_FIXED, 1'b0);
+    plan_match[p] = 48;
+    start_stream(0, 0, sample_length[0] / 2, 0, 1'b0, -1, first);
+    plan_add(p, 0, first);
+    blocks = sample_length[0] / BLOCK_NEW - 2;
+    wait_blocks(0, blocks, (blocks + 5) * BLOCK_CYCLES, "ppm");
+    if (segment_count != 1)
+      fail("the schedule restarted under the clock offsets");
+    report_latency("ppm");
+  endtask
+
+  // Probe tones with zero input
+  task automatic test_probes();
+    int p;
+    int first;
+    load_cases("probes", 1'b1);
+    power_on_reset();
+    p = new_plan(PLAN_FIXED, 1'b0);
+    plan_ideal[p] = 1;
+    plan_tolerance[p] = 6;
+    start_stream(0, 0, sample_length[0] / 2, 0, 1'b0, -1, first);
+    plan_add(p, 0, first);
+    wait_blocks(0, sample_length[0] / BLOCK_NEW - 2, 10 * BLOCK_CYCLES, "probes");
+  endtask
+
+  // Closed loop through a link of gain 0.8 with clk_obs locked to clk_dac, so
+  // that the observation window is a whole number of samples from its block;
+  // the output must follow the model for one window alignment bit-exactly
+  task automatic test_loop();
+    int p;
+    int first;
+    int blocks;
+    int chosen;
+    load_cases("loop", 1'b1);
+    link_mode = 1;
+    link_gain = 13107;
+    power_on_reset();
+    p = new_plan(PLAN_FIXED, 1'b0);
+    for (int c = 0; c < table_count; c++)
+      plan_add(p, c, -1);
+    start_stream(0, 0, sample_length[0] / 2, 0, 1'b0, -1, first);
+    blocks = table_length[0] / BLOCK_NEW;
+    wait_blocks(0, blocks, (blocks + 5) * BLOCK_CYCLES, "loop");
+    chosen = lowest_candidate(mask);
+    if (chosen >= 0)
+      note($sformatf("closed loop follows the model with the window %0d samples from nominal", chosen - 3));
+  endtask
+
+  // Closed loop through a link of gain 0.8. The averager is not compared
+  // bit-exactly here: the ADC window depends on the clk_obs phase, so the
+  // check is only that the output grows towards the inverse gain.
+  real adapt_output [0:MAX_BLOCKS-1];
+  real adapt_input [0:MAX_BLOCKS-1];
+
+  always @(posedge clk_dac) begin : adapt_meter
+    int index;
+    if (test_name == "adapt" && in_segment && position > 0 && position < sample_length[0]) begin
+      index = position - 1;
+      if (index / BLOCK_NEW < MAX_BLOCKS) begin
+        adapt_output[index / BLOCK_NEW] += real'(dac_history[(dac_edges - 1) % 1024]) ** 2;
+        adapt_input[index / BLOCK_NEW] += real'(sample_at(0, index)) ** 2;
+      end
+    end
+  end
+
+  task automatic test_adapt();
+    int  first;
+    int  blocks;
+    real early;
+    real late;
+    load_cases("adapt", 1'b0);
+    link_mode = 1;
+    link_gain = 13107;
+    void'($value$plusargs("link_delay=%d", link_delay));
+    for (int b = 0; b < MAX_BLOCKS; b++) begin
+      adapt_output[b] = 0.0;
+      adapt_input[b] = 0.0;
+    end
+    power_on_reset();
+    void'(new_plan(PLAN_FIXED, 1'b0));
+    start_stream(0, 0, sample_length[0] / 2, 0, 1'b0, -1, first);
+    blocks = sample_length[0] / BLOCK_NEW - 2;
+    wait_blocks(0, blocks, (blocks + 5) * BLOCK_CYCLES, "adapt");
+    for (int b = 1; b < blocks; b += 4)
+      note($sformatf("block %0d: output to input RMS %0.3f", b, $sqrt(adapt_output[b] / adapt_input[b])));
+    early = $sqrt(adapt_output[1] / adapt_input[1]);
+    late = $sqrt(adapt_output[blocks - 1] / adapt_input[blocks - 1]);
+    note($sformatf("output to input RMS: %0.3f in block 1, %0.3f in block %0d (link gain 0.8)",
+                   early, late, blocks - 1));
+    if (late < early * 1.05 || late > 1.5)
+      fail($sformatf("output RMS ratio %0.3f did not move towards 1.25", late));
+  endtask
+
+  // Watchdog, about twice each run's length
+  initial begin : watchdog
+    real cycles;
+    wait (clocks_go);
+    case (test_name)
+      "latency":      cycles = 100000.0;
+      "workload":     cycles = 70000.0;
+      "resets":       cycles = 70000.0;
+      "coefficients": cycles = 60000.0;
+      default:        cycles = 50000.0;
+    endcase
+    #(cycles * period);
+    fail($sformatf("watchdog: %s still running after %0.0f core cycles", test_name, cycles));
+    finish_run();
+  end
+
+  // Run selection
+  initial begin : main
+    real dac_offset;
+    for (int i = 0; i < MAX_BEATS; i++)
+      acc_done[i] = 1'b0;
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 8.138;
+    random_state = seed * 32'h9E37_79B9 + 32'h7F4A_7C15;
+    if (random_state == 0)
+      random_state = 1;
+    repeat (16)
+      void'(next_random());
+
+    // Clock periods and phases
+    if (test_name == "ppm") begin
+      fh_ppm = 300.0;
+      obs_ppm = -400.0;
+    end
+    fh_period = 2.0 * period / (1.0 + fh_ppm * 1.0e-6);
+    dac_period = 4.0 * period;
+    obs_period = 4.0 * period / (1.0 + obs_ppm * 1.0e-6);
+    core_start = 5.0 + uniform() * period;
+    dac_offset = (real'(random_range(0, 3)) + 0.05 + 0.9 * uniform()) * period;
+    dac_start = core_start + period + dac_offset;
+    fh_start = 5.0 + uniform() * fh_period;
+    obs_start = 5.0 + uniform() * obs_period;
+    if (test_name == "loop")
+      obs_start = dac_start + (0.2 + 0.6 * uniform()) * dac_period;
+    $display("run %s, seed %0d, clk_core %0.3f ns, clk_dac %0.2f core cycles after clk_core, clk_fh %0.0f ppm, clk_obs %0.0f ppm",
+             test_name, seed, period, dac_offset / period, fh_ppm, obs_ppm);
+    clocks_go = 1'b1;
+
+    case (test_name)
+      "workload":     test_workload();
+      "latency":      test_latency();
+      "resets":       test_resets();
+      "coefficients": test_coefficients();
+      "malformed":    test_malformed();
+      "stall":        test_stall();
+      "saturation":   test_saturation();
+      "ppm":          test_ppm();
+      "probes":       test_probes();
+      "loop":         test_loop();
+      "adapt":        test_adapt();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    note($sformatf("%0d sample beats and %0d configuration beats taken, %0d DAC segments",
+                   beats_accepted, config_accepted, segment_count));
+    finish_run();
+  end
+
+endmodule
