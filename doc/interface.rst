@@ -182,49 +182,9 @@ crosses two domains (the ingress FIFO, the output buffer and the observation
 buffer) is cleared as one unit when the reset of either side is asserted.
 While ``scan_mode`` is high every internal reset is held inactive. You may
 assert the resets in any combination and order. Each must be held for at
-least its minimum length below, with every clock running.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 12 36 40
-
-   * - Reset
-     - Minimum length
-     - What it clears
-     - What the ports show
-   * - ``rst_core_n``
-     - 98 ns (3 ``clk_dac`` cycles)
-     - Every ``clk_core`` register. The registers take their reset values,
-       every probe entry is disabled, partial packets and queued
-       coefficient words are lost, and the averager starts empty. The
-       ingress FIFO and both sides of the output and observation buffers
-       are cleared. Both copies of every coefficient word are set to the
-       identity in the 256 ``clk_core`` cycles after the release.
-     - ``fh_ready`` is low until the coefficient initialization has
-       finished, at most 270 ``clk_core`` cycles (2.2 µs) after the
-       release. ``dac_valid`` is low until the output of the first sample
-       accepted after the reset.
-   * - ``rst_fh_n``
-     - 49 ns (3 ``clk_fh`` cycles)
-     - The ``clk_fh`` side and the ingress FIFO. Beats in the FIFO are
-       lost. Registers, coefficients, probe entries and partial packets are
-       kept.
-     - ``fh_ready`` is low until at most six ``clk_fh`` cycles after the
-       release. The core keeps running, and if the lost or delayed beats
-       change the sample count at the next check, the schedule restarts
-       (see Breaking the contract).
-   * - ``rst_dac_n``
-     - 98 ns (3 ``clk_dac`` cycles)
-     - The DAC side of the output buffer.
-     - ``dac_valid`` is low. It rises with the first sample of the next
-       block whose output starts after the release, within 1,000
-       ``clk_core`` cycles (8.1 µs), at the fixed latency. The samples due
-       in between are not sent. The schedule and the other ports are not
-       affected.
-   * - ``rst_obs_n``
-     - 98 ns (3 ``clk_obs`` cycles)
-     - The capture side of the observation buffer.
-     - No port changes. The averaging set being collected is discarded.
+least its minimum length, with every clock running. The specification,
+section Resets, gives each reset's minimum length, what it clears and what
+the ports show while and after it acts.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``fh_ready`` is low while the ``clk_fh`` side or the core is in reset and
@@ -275,13 +235,14 @@ Any difference, of one beat or more, early or late, restarts the schedule.
 
 A restart stops the schedule and discards every block in the pipeline.
 ``dac_valid`` falls, and samples that were accepted but not yet sent are
-lost. The averaging set being collected is discarded, and an update pass in
-progress is abandoned (the words it has written take effect at the next
-swap). Registers, probe entries, coefficients and partial packets are kept,
-and ``fh_ready`` stays high. The schedule anchors again on the next sample
-received, and ``dac_valid`` rises with the output of that sample at the
-fixed latency, so the DAC gets no samples for about one latency. Probe tones
-start again with the rotation of block 0.
+lost. The averaging set being collected is discarded if the restart cuts one
+of its observations, and otherwise goes on. An update pass in progress stops
+writing and only clears the rest of its set (the words it has written take
+effect at the next swap). Registers, probe entries, coefficients and partial
+packets are kept, and ``fh_ready`` stays high. The schedule anchors again on
+the next sample received, and ``dac_valid`` rises with the output of that
+sample at the fixed latency, so the DAC gets no samples for about one
+latency. Probe tones start again with the rotation of block 0.
 
 .. list-table::
    :header-rows: 1
@@ -291,11 +252,11 @@ start again with the rotation of block 0.
      - What the block does
      - What the DAC sees
    * - Presents sample beats late and catches up before the next check,
-       each beat less than 64 ``clk_core`` cycles late
+       each beat at most 58 ``clk_core`` cycles late
      - Takes the beats in their places, no restart
      - An unbroken stream. Each late beat's own latency is shorter by its
        delay.
-   * - Presents a beat more than 64 ``clk_core`` cycles late and catches up
+   * - Presents a beat more than 58 ``clk_core`` cycles late and catches up
        before the next check
      - May compute the block from an input sample that has not yet arrived,
        no restart

@@ -1,450 +1,633 @@
 Gourami-DPD specification
 =========================
 
-Gourami-DPD linearizes the directly modulated laser of an analog fronthaul
-transmitter. It takes the framer's IF samples, predistorts them in the
-frequency domain with per-bin linear and second-order coefficients, and
-drives the DAC. A monitor ADC observes the laser output, and the block
-estimates the link response from it and updates its own coefficients.
+Gourami-DPD linearizes the directly modulated laser of an analog fronthaul transmitter. It
+takes the framer's IF samples, predistorts them in the frequency domain with per-bin linear
+and second-order coefficients, and drives the DAC. A monitor ADC observes the laser output,
+and the block estimates the link response from it and updates its own coefficients.
 
-The block is one flat level, ``gourami_dpd``, in IHP SG13G2 at 122.88 MHz.
-Ports, registers and the configuration packets are specified in the
-interface document. This document gives the data path, the block schedule,
-the number formats, the clocks and resets, and the floorplan.
+The block is one flat level, ``gourami_dpd``, in IHP SG13G2 at 122.88 MHz. You find its
+ports, registers and configuration packets in the interface document. Samples are 14-bit two's
+complement, two per framer beat. A block has 256 samples, of which 224 are new and 32 repeat
+the end of the previous block (overlap-save). One block period is 896 ``clk_core`` cycles,
+exactly 224 samples at 30.72 MS/s, so the whole data path runs on one schedule that repeats
+every period.
 
-Data path
----------
-
-Samples are 14-bit two's complement, two per framer beat. A block has 256
-samples, of which 224 are new and 32 repeat the end of the previous block
-(overlap-save). One block period is 896 ``clk_core`` cycles, which is exactly
-224 samples at 30.72 MS/s.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Unit
-     - Module
-     - Function
-     - Memories
-   * - Ingress and configuration
-     - ``ingress``
-     - 8-deep asynchronous FIFO of flip-flops from ``clk_fh`` to
-       ``clk_core``, packet parser, control registers, probe table,
-       coefficient write queue
-     - none
-   * - Block assembler
-     - ``assembler``
-     - Block schedule, input buffer, squarer, forward and observation
-       frames into the engine, observation capture on ``clk_obs``
-     - input buffer, observation buffer (two-port 512x16)
-   * - FFT engine
-     - ``fft_engine``
-     - Radix-2² single-path delay feedback pipeline, 256 points, one
-       sample a cycle, natural order in, bit-reversed order out
-     - two delay lines (two-port 256x32)
-   * - Spectral unit
-     - ``spectral``, ``coefficient_store``
-     - Separation of X and X2, coefficients, probe tones, bank writes,
-       inverse frame into the engine, coefficient sets
-     - spectrum ping-pong (two-port 512x32), coefficients (single-port
-       256x64)
-   * - Averager
-     - ``averager``
-     - Cross-spectra and powers per bin, coefficient update
-     - three accumulators (single-port 256x48)
-   * - Output stage
-     - ``output_stage``
-     - Drops the overlap, output buffer, DAC side on ``clk_dac``
-     - output buffer (two-port 512x16)
+===============  ======================  ==================================================  =====================================
+Unit             Module                  Function                                            Memories
+===============  ======================  ==================================================  =====================================
+ingress          ``ingress``             8-beat FIFO from ``clk_fh``, parser, registers,     none
+                                         probe table, 4-word coefficient queue
+block assembler  ``assembler``           schedule, squarer, forward and observation frames,  input and observation buffers
+                                         ADC capture, window placement                       (two-port 512x16)
+FFT engine       ``fft_engine``          radix-2² single-path delay feedback, 256 points,    two delay lines (two-port 256x32)
+                                         natural order in, bit-reversed order out
+spectral unit    ``spectral``,           separation, coefficients, probe tones, inverse      spectrum ping-pong (two-port 512x32),
+                 ``coefficient_store``   frame, coefficient sets                             coefficients (single-port 256x64)
+averager         ``averager``            cross-spectra and powers, coefficient update        three accumulators (single-port 256x48)
+output stage     ``output_stage``        drops the overlap, DAC side                         output buffer (two-port 512x16)
+===============  ======================  ==================================================  =====================================
 
 Number formats
 --------------
 
-The operator ``rnd(v, s)`` is ``(v + 2^(s-1)) >>> s`` for ``s > 0`` and ``v``
-for ``s = 0`` (round half up, arithmetic shift). ``sat16`` clamps to
-[-32768, 32767], ``sat24`` to [-2^23, 2^23-1] and ``usat24`` to
-[0, 2^24-1]. Every intermediate value is exact until a ``rnd`` or ``sat``
-is named.
+The operator ``rnd(v, s)`` is ``(v + 2^(s-1)) >>> s`` for ``s > 0`` and ``v`` for ``s = 0``
+(round half up, arithmetic shift). ``sat16`` clamps to [-32768, 32767], ``sat24`` to
+[-2^23, 2^23-1] and ``usat24`` to [0, 2^24-1]. Every intermediate value is exact until a
+``rnd`` or ``sat`` is named. Complex values are 16+16 bits unless the table says otherwise.
 
-.. list-table::
-   :header-rows: 1
+=====================  ===============  =====================================================
+Quantity               Format           Definition
+=====================  ===============  =====================================================
+input sample ``x``     14-bit signed    ``fh_data[13:0]`` then ``fh_data[27:14]`` of a beat
+square ``x2``          14-bit signed    ``min(rnd(x*x, 13), 8191)``
+forward frame          complex          ``(4*x, 4*x2)`` for each of the 256 samples
+observation frame      complex          ``(4*o, 0)``, ``o`` the 14-bit ADC sample
+``Z``, ``O``           complex          forward and observation engine outputs
+``X``, ``X2``, ``Y``   complex          see Spectral unit
+``H1``, ``H2``         complex, Q2.13   8192 is 1.0
+probe amplitude ``A``  complex          rotated, then added to ``Y``
+output sample ``y``    16-bit signed    real part of the inverse frame, on ``dac_data``
+``C1``, ``C2``         24+24 bits       saturating sums of cross-spectra
+``P1``, ``P2``         24-bit unsigned  saturating sums of powers
+=====================  ===============  =====================================================
 
-   * - Quantity
-     - Format
-     - Definition
-   * - Input sample ``x``
-     - 14-bit signed
-     - ``fh_data[13:0]`` then ``fh_data[27:14]`` of a sample beat
-   * - Square ``x2``
-     - 14-bit signed
-     - ``min(rnd(x*x, 13), 8191)``
-   * - Forward frame
-     - 16+16 bits
-     - ``(4*x, 4*x2)`` for each of the 256 samples of the block
-   * - Observation frame
-     - 16+16 bits
-     - ``(4*o, 0)``, ``o`` the 14-bit ADC sample
-   * - Engine output ``Z``, ``O``
-     - 16+16 bits
-     - See the FFT engine section. Forward scale is DFT/256.
-   * - ``X``, ``X2``
-     - 16+16 bits
-     - See the spectral unit section
-   * - ``H1``, ``H2``
-     - 16+16 bits, Q2.13
-     - 8192 is 1.0
-   * - Probe amplitude ``A``
-     - 16+16 bits
-     - Added to ``Y`` after rotation
-   * - ``Y``
-     - 16+16 bits
-     - ``sat16(rnd(H1*X + H2*X2, 13) + P)``
-   * - Output sample ``y``
-     - 16-bit signed
-     - Real part of the inverse frame, on ``dac_data``
-   * - Cross-spectra ``C1``, ``C2``
-     - 24+24 bits
-     - Saturating sums, see the averager section
-   * - Powers ``P1``, ``P2``
-     - 24-bit unsigned
-     - Saturating sums
-
-With the identity coefficients (``H1`` = 1.0, ``H2`` = 0) and no probe, the
-output sample equals the input sample within the rounding of the two
-transforms.
+With the identity coefficients (``H1`` = 1.0, ``H2`` = 0) and no probe, the output sample
+equals the input sample within the rounding of the two transforms.
 
 FFT engine
 ----------
 
-The engine takes frames of 256 complex samples, one sample a cycle, each
-with a tag (forward, observation, inverse). Frame starts must be at least
-256 cycles apart, and the input between frames is idle. Sample ``n`` of a
-frame entering at cycle ``t0 + n`` gives output position ``i`` at cycle
-``t0 + 256 + d + i`` exactly, with ``d`` = 24. Output position ``i`` holds
-bin ``k = bitrev8(i)``.
+The engine takes frames of 256 complex samples, one a cycle, each tagged forward,
+observation or inverse. Frame starts are at least 256 cycles apart, and the input between
+frames is idle. Sample ``n`` of a frame that enters at cycle ``t0 + n`` gives output
+position ``i`` at cycle ``t0 + 256 + d + i`` exactly, with the pipeline latency ``d`` = 24.
+Position ``i`` holds bin ``k = bitrev8(i)``.
 
-The transform is decimation in frequency, radix 2², in four stage pairs
-``q`` = 0 to 3 of block length ``L = 256 / 4^q``. Inside a block the index is
-``n = n1*L/2 + n2*L/4 + n3``. Each pair computes:
+The transform is decimation in frequency, radix 2², in four stage pairs ``q`` = 0 to 3 of
+block length ``L = 256 / 4^q``. Inside a block the index is ``n = n1*L/2 + n2*L/4 + n3``.
+Each pair computes:
 
-1. BF2I: ``u[k1][n2][n3] = s1(x[n2*L/4 + n3] ± x[L/2 + n2*L/4 + n3])``, sum
-   for ``k1 = 0``, difference for ``k1 = 1``.
-2. Trivial factor: ``u[1][1][n3]`` is multiplied by ``-j``, exactly
-   (``(a, b) -> (b, -a)``).
+1. BF2I: ``u[k1][n2][n3] = s1(x[n2*L/4 + n3] ± x[L/2 + n2*L/4 + n3])``, the sum for
+   ``k1 = 0`` and the difference for ``k1 = 1``.
+2. Trivial factor: ``u[1][1][n3]`` is multiplied by ``-j`` exactly, ``(a, b) -> (b, -a)``.
 3. BF2II: ``v[k1][k2][n3] = s2(u[k1][0][n3] ± u[k1][1][n3])``.
-4. For ``q`` = 0, 1, 2: ``v[k1][k2][n3]`` is multiplied by the twiddle
-   ``W(e)`` with ``e = n3*(k1 + 2*k2)*(256/L)``, then rounded
-   ``rnd(., 14)`` and saturated ``sat16`` per component.
+4. For ``q`` = 0, 1, 2: ``v[k1][k2][n3]`` is multiplied by the twiddle ``W(e)`` with
+   ``e = n3*(k1 + 2*k2)*(256/L)``, then rounded ``rnd(., 14)`` and saturated ``sat16`` per
+   component.
 
-The sub-block ``(k1, k2)`` goes on as block ``2*k1 + k2`` of the next pair.
-The twiddle is ``W(e) = (round(16384*cos(2*pi*e/256)),
--round(16384*sin(2*pi*e/256)))`` (round half away from zero), and the product
-is the exact complex product before rounding.
+The sub-block ``(k1, k2)`` goes on as block ``2*k1 + k2`` of the next pair. The twiddle is
+``W(e) = (round(16384*cos(2*pi*e/256)), -round(16384*sin(2*pi*e/256)))``, rounded half away
+from zero, and the product is exact before its rounding. Each butterfly stage ``s`` (BF2I of
+pair ``q`` is stage ``2q``, BF2II is ``2q+1``) either halves, ``s(v) = sat16(rnd(v, 1))``,
+or keeps the sum, ``s(v) = sat16(v)``:
 
-Each butterfly stage ``s`` (BF2I of pair ``q`` is stage ``2q``, BF2II is
-``2q+1``) either halves, ``s(v) = sat16(rnd(v, 1))``, or keeps the sum,
-``s(v) = sat16(v)``, as its frame's shift mask says:
+====================  =================  =======  ==================================================
+Frame                 Stages that halve  Scale    Conjugation
+====================  =================  =======  ==================================================
+forward, observation  all eight          DFT/256  none
+inverse               0 and 1            DFT/4    input and output, ``(a, b) -> (a, sat16(-b))``
+====================  =================  =======  ==================================================
 
-.. list-table::
-   :header-rows: 1
-
-   * - Frame
-     - Stages that halve
-     - Scale
-     - Conjugation
-   * - Forward
-     - all eight
-     - DFT/256
-     - none
-   * - Observation
-     - all eight
-     - DFT/256
-     - none
-   * - Inverse
-     - 0 and 1
-     - DFT/4
-     - input and output, ``(a, b) -> (a, sat16(-b))``
-
-A halving stage reaches +32768 only for the sum of 32767 and 32767 (or
-the difference of 32767 and -32768), which is saturated. The inverse frame
-gives ``y = 64 * IDFT(Y)``, and with ``Y = DFT(x)/64`` the output is ``x``
-again. Round half up in the two halving stages of the inverse adds a bias
-that the six keeping stages multiply by 64. It falls mainly on the first
-output samples, which are dropped as overlap, and leaves about 4 LSB rms on
-the kept samples.
-
-The delay lines of 128 and 64 words are in the two two-port 256x32 macros,
-one word a cycle written and one read. Words are ``{re[31:16], im[15:0]}``.
-The shorter delay lines are flip-flops. Idle input cycles are fed as zero,
-and every stage keeps shifting while idle, so that a frame leaves the engine
-at its fixed latency whatever follows it.
+The inverse frame gives ``y = 64 * IDFT(Y)``, so with ``Y = DFT(x)/64`` the output is ``x``
+again. The 128-word and 64-word delay lines of stages 0 and 1 are the two 256x32 macros,
+with words ``{re[31:16], im[15:0]}``. The shorter delay lines are flip-flops. Idle input
+cycles are fed as zero, and every stage shifts while any frame is in flight, so a frame
+leaves at its fixed latency whatever follows it.
 
 Spectral unit
 -------------
 
-Position ``i`` of the forward output holds ``Z[k]``, ``k = bitrev8(i)``. For
-bin ``k`` in 1 to 127, with ``Z[k] = (a, b)`` and ``Z[256-k] = (c, d)``:
+Position ``i`` of the forward output holds ``Z[k]``, ``k = bitrev8(i)``. For bin ``k`` in
+1 to 127, with ``Z[k] = (a, b)`` and ``Z[256-k] = (c, d)``:
 
 * ``X[k] = (sat16(rnd(a + c, 1)), sat16(rnd(b - d, 1)))``
 * ``X2[k] = (sat16(rnd(b + d, 1)), sat16(rnd(c - a, 1)))``
+* ``Y[k] = sat16(rnd(H1[k]*X[k] + H2[k]*X2[k], 13) + P[k])`` per component
 
-For bins 0 and 128, ``X = a`` and ``X2 = b`` (real). Then
+For bins 0 and 128, ``X = a`` and ``X2 = b`` (real), and
+``Y[0] = sat16(rnd(H1dc*X[0] + H2dc*X2[0], 13))``, the same for 128 with the Nyquist
+coefficients and no probe. Both complex products use the same three real multipliers,
+``H1·X`` in one pass and ``H2·X2`` in the next, so pairs enter the product pipeline at least
+two cycles apart.
 
-* ``Y[k] = sat16(rnd(H1[k]*X[k] + H2[k]*X2[k], 13) + P[k])`` per component,
-  for ``k`` = 1 to 127
-* ``Y[0] = sat16(rnd(H1dc*X[0] + H2dc*X2[0], 13))`` and the same for 128
-  with the Nyquist coefficients.
-
-A bank of the spectrum ping-pong holds 256 words: word ``m`` (1 to 127) is
-``Y[m]``, word ``128 + m`` is ``X2[m]``, word 0 is ``{Y[0], Y[128]}`` and word
-128 is ``{X2[0], X2[128]}``. Bank ``b`` is at word addresses ``256*b`` to
-``256*b + 255``.
+A bank of the spectrum ping-pong holds 256 words. Word ``m`` (1 to 127) is ``Y[m]``, word
+``128 + m`` is ``X2[m]``, word 0 is ``{Y[0], Y[128]}`` and word 128 is ``{X2[0], X2[128]}``.
+Bank ``b`` is at addresses ``256*b`` to ``256*b + 255``. A block normally takes the bank that
+the block before it did not use. The bank of an observed block ``n`` is held until the
+averager has read it in period ``n+2``, so blocks ``n+1`` and ``n+2`` both take the other
+bank.
 
 Pair pass
 ~~~~~~~~~
 
-In bit-reversed order the two members of a pair fall in the same group of
-positions ``[2^g, 2^(g+1))``, the first member in the group's first half
-and the second in its second half. The first member is written to the Y
-word of its bin. In the second half of each group, pairs are completed at
-once and deferred in turn. A completed pair needs the partner read and two
-result writes. A deferred pair writes its second member to the X2 word and
-is completed during the first half of the next group, or, for the last
-group, in the 64 cycles after the stream. The pass never uses more than two
-ping-pong accesses in a cycle, and its last write is at cycle ``575+d+p`` of
-the block period at the latest, with ``p`` = 16.
+In bit-reversed order the two members of a pair fall in the same group of positions
+``[2^g, 2^(g+1))``, the first member in the group's first half and the second in its second
+half. The first member is stored raw in the Y word of its pair. A second member at an even
+position, or in groups 0 and 1, is completed at once, with its first member read back on
+port A. A second member at an odd position of groups 2 to 7 is stored raw in the X2 word,
+and its pair is deferred. The 63 deferred pairs are completed when a port and the product
+pipeline are free, the 31 of groups 2 to 6 during the stream and the 32 of the last group
+after it, from its highest position down. A deferred pair reads both raw words. Every result
+goes through a three-entry queue to port B, except word 128, which is written from the
+stream.
+
+The pass makes 636 accesses (255 stream accesses, 126 reads for deferred pairs and 255
+result writes) and reads the coefficients once for each of the 128 words of ``Y``. The RTL
+asserts that it never makes more than two accesses in a cycle and that it is complete by
+cycle 616.
 
 Probe tones
 ~~~~~~~~~~~
 
-The probe table has ``PROBE_COUNT`` entries (bin, enable, amplitude
-``A``). For bin ``k`` in 1 to 127, ``P[k]`` is the rotated amplitude of the
-lowest-numbered enabled entry whose bin is ``k``, or zero when none matches
-or probes are disabled. In block ``n`` (counted from the schedule's start,
-modulo 8) the rotation is ``r = (7*k*n) mod 8`` eighths of a turn in the
+The probe table has ``PROBE_COUNT`` entries (bin, enable, amplitude ``A``). For bin ``k`` in
+1 to 127, ``P[k]`` is the rotated amplitude of the lowest-numbered enabled entry whose bin
+is ``k``, or zero when none matches or probes are disabled. In block ``n`` (counted from the
+schedule's anchor, modulo 8) the rotation is ``r = (7*k*n) mod 8`` eighths of a turn in the
 positive sense:
 
 * ``r`` even: ``A * j^(r/2)``, exact.
-* ``r`` odd: ``B = (rnd((Ar - Ai)*23170, 15), rnd((Ar + Ai)*23170, 15))``,
-  then ``B * j^((r-1)/2)``.
+* ``r`` odd: ``B = (rnd((Ar - Ai)*23170, 15), rnd((Ar + Ai)*23170, 15))``, then
+  ``B * j^((r-1)/2)``.
 
-Blocks advance 224 samples, so a tone at bin ``k`` turns by ``7k/8`` of a cycle
-from one block to the next. The rotation keeps the tone continuous at every
-block seam, and the averager correlates against the value actually sent.
+Blocks advance 224 samples, so a tone at bin ``k`` turns by ``7k/8`` of a cycle from one
+block to the next. The rotation keeps the tone continuous at every block seam, and the
+averager correlates against the value actually sent.
 
 Inverse frame
 ~~~~~~~~~~~~~
 
-At cycles ``576+d+p`` to ``831+d+p`` the spectral unit reads the block's bank
-in natural order and feeds ``Y[n]`` for ``n`` = 0 to 255: ``Y[n]`` for
-``n`` up to 128 (``n`` = 0 and 128 with zero imaginary part), and
-``conj(Y[256-n])`` above. The engine conjugates at input and output.
+The spectral unit reads the block's bank in natural order on port A and feeds ``Y[n]`` for
+``n`` = 0 to 255 into the engine, ``Y[n]`` up to ``n`` = 128 (``n`` = 0 and 128 with zero
+imaginary part) and ``conj(Y[256-n])`` above, the negation saturated. The engine conjugates
+at input and output.
 
 Coefficients
 ------------
 
-The coefficient memory holds two sets of 128 words. Word ``k`` (1 to 127)
-is ``{H1r, H1i, H2r, H2i}`` (bits 63:48, 47:32, 31:16, 15:0). Word 0 is
-``{H1dc, H2dc, H1nyq, H2nyq}``. Set ``s`` is at addresses ``128*s + k``.
+The coefficient memory holds two copies of 128 words. Word ``k`` (1 to 127) is
+``{H1r, H1i, H2r, H2i}`` (bits 63:48, 47:32, 31:16, 15:0). Word 0 is
+``{H1dc, H2dc, H1nyq, H2nyq}``. Copy ``s`` is at addresses ``128*s + k``.
 
-Every word has its own active-set bit. The spectral unit and the update
-read the active copy of a word. Configuration and update writes go to the
-inactive copy and set the word's written bit. A commit (a write to the
-COMMIT register, or the end of an update pass) requests a swap, which takes
-place at the next cycle 0 of a block period, or at once while the schedule
-is stopped. The swap toggles the active bit of exactly the words written
-since the last swap and clears the written bits. Words that were not
-written keep their active copy, so a swap never brings back an older value.
+Every word has its own active bit. The spectral unit and the update read the active copy.
+Configuration and update writes go to the inactive copy and set the word's written bit. A
+commit (a write to COMMIT, or the end of an update pass that wrote) requests a swap. The
+store decides the swap in cycle 894 and applies it in cycle 895, so every read from cycle 0
+on sees it, and ``cfg_ready`` is low in cycle 895 so that no configuration write meets it.
+While the schedule is stopped, reads see the swap two cycles after the request. The swap
+toggles the active bit of exactly the words written since the previous swap and clears the
+written bits, so a swap never brings back an older value.
 
-A configuration write sets the bin's configured bit. The update skips the
-write to a configured bin, so the configuration write wins whatever the
-order within one update interval. The configured bits clear at the swap.
-
-After a core reset both copies of every word are written with the identity
-(``H1`` = 8192, ``H2`` = 0, word 0 ``{8192, 0, 8192, 0}``) in the first
+A configuration write also sets the bin's configured bit. The update skips its write to a
+configured bin, so the configuration write wins whatever the order between two swaps. The
+configured bits clear at the swap. After a core reset both copies of every word are written
+with the identity (``H1`` = 8192, ``H2`` = 0, word 0 ``{8192, 0, 8192, 0}``) in the first
 256 cycles, and the schedule does not start before that.
 
 Averager
 --------
 
-Observed blocks
-~~~~~~~~~~~~~~~
+Accumulation
+~~~~~~~~~~~~
 
-With observation enabled, every second block (``n`` even) is observed. Its
-observation window is captured from the ADC and transformed in the
-observation slot of period ``n+2``. In the observation output, position
-``i`` gives ``O[k]``. Bins 1 to 127 are at even positions, so each bin has
-two cycles for the reads of ``Y[k]`` and ``X2[k]`` from the held bank of
-block ``n``. For each such bin:
+With ``observe_enable`` set at the start of an even block ``n``, the block is observed. Its
+observation window (see Observation window) is transformed in the observation slot of period
+``n+2``, and the averager reads ``Y`` and ``X2`` of block ``n`` from its held bank. Bin ``k``
+in 1 to 127 comes out of the observation transform at an even position ``i``, and the
+averager reads ``Y[k]`` at cycle ``616 + i`` and ``X2[k]`` at ``617 + i``. For each such bin,
+per component:
 
-* ``C1 += sat24(rnd(O*conj(Y), 12))``, saturating to 24 bits per component
-* ``C2 += sat24(rnd(O*conj(X2), 12))``
-* ``P1 += rnd(|Y|^2, 12)``, ``P2 += rnd(|X2|^2, 12)``, saturating unsigned
+* ``C1 = sat24(C1 + rnd(O*conj(Y), 12))``
+* ``C2 = sat24(C2 + rnd(O*conj(X2), 12))``
+* ``P1 = usat24(P1 + rnd(|Y|^2, 12))``, ``P2 = usat24(P2 + rnd(|X2|^2, 12))``
 
-Accumulator 0 holds ``{C1r, C1i}``, accumulator 1 ``{C2r, C2i}`` and
-accumulator 2 ``{P1, P2}`` (bits 47:24 and 23:0). Set ``s`` is at addresses
-``128*s + k``. Bins are handled in pairs, so a single-port accumulator sees
-read a, read b, write a, write b.
+Accumulator 0 holds ``{C1r, C1i}``, accumulator 1 ``{C2r, C2i}`` and accumulator 2
+``{P1, P2}``, in bits 47:24 and 23:0. Set ``s`` is at addresses ``128*s + k``. A
+single-port accumulator cannot read one bin and write the previous one in the same cycle,
+so bins are handled in pairs, in the order read a, read b, write a, write b.
 
-An averaging set holds ``2^L`` observed blocks (``L`` from the CONTROL
-register, 1 to 7, 0 read as 1). Sets alternate between the two address
-halves. A set is discarded if its observation window moved against the
-schedule or the ``clk_obs`` side was reset while it was collected.
+An averaging set holds ``2^L`` observed blocks, with ``L`` from ``average_length`` (1 to 7,
+0 acts as 1) taken at the set's first observation. Sets alternate between the two address
+halves. A set is discarded if its window moved against the schedule, OBS_DELAY changed, the
+``clk_obs`` side was reset, or a restart cut one of its observations. The update pass still
+reads and clears a discarded set, but writes nothing.
 
-Update
-~~~~~~
+Update pass
+~~~~~~~~~~~
 
-After a set completes, the update pass reads every bin of that set, clears
-it, and, if the set was not discarded and updates are enabled, writes new
-coefficients for bins 1 to 127 and commits. The pass handles 32 bins in a
-block period, in cycles 0 to 255: accumulator and coefficient reads at
-cycles ``4b``, accumulator clears at ``4b + 1``, coefficient writes at
-``4b + 2 + 128`` (fixed pipeline of 128 cycles). Bins 1 to 127 take four
-periods.
+When the last observation of a set has been accumulated (cycle 880 of its period), the
+update pass takes ``update_enable`` and ``step`` and starts at the next cycle 0. It runs in
+cycles 0 to 253 of four periods. In period ``q`` (0 to 3) it handles bin ``32*q + b`` for
+``b`` = 0 to 31, skipping bin 0. The coefficient read and the rows from ``4b + 23`` on
+happen only in a pass that writes (updates enabled and the set not discarded).
 
-For each bin, with the step ``s`` from CONTROL:
+============  ==================================================  ===========================
+Cycle         Accumulators                                        Coefficients
+============  ==================================================  ===========================
+``4b``        read the bin (all three)                            read ``H1``, ``H2``
+``4b + 1``    clear the bin (all three)
+``4b + 23``   accumulator 1 takes ``H2'``
+``4b + 26``   accumulator 0 takes ``H1'`` and the write flag,
+              only for a bin with ``P1 >= 64``
+``4b + 128``  read back (accumulators 0 and 1)
+``4b + 129``  clear (accumulators 0 and 1)
+``4b + 130``                                                      write ``{H1', H2'}`` if flagged
+============  ==================================================  ===========================
+
+The coefficient write of each bin is fixed at ``4b + 130``, so the results wait in the bin's
+cleared accumulator words instead of a register file. A pass that writes commits at cycle
+255 of its last period. For each bin, with the step ``s``:
 
 1. If ``P1 < 64`` the bin is not written.
-2. ``recip(P)``: ``e`` is the index of the leading one of ``P``, ``m = P <<
-   (23 - e)`` (24 bits), ``seg = m[22:19]``, ``t = m[18:7]``,
-   ``R0[i] = round(32768 / (1 + i/16))`` for ``i`` = 0 to 16,
-   ``S[i] = R0[i] - R0[i+1]``, mantissa ``r = R0[seg] - rnd(S[seg]*t, 12)``.
-   Then ``1/P ≈ r * 2^-(15+e)``.
+2. ``recip(P)``: ``e`` is the index of the leading one of ``P``, ``m = P << (23 - e)``
+   (24 bits), ``seg = m[22:19]``, ``t = m[18:7]``, ``R0[i] = round(32768 / (1 + i/16))``
+   for ``i`` = 0 to 16, ``S[i] = R0[i] - R0[i+1]``, and the mantissa is
+   ``r = R0[seg] - rnd(S[seg]*t, 12)``. Then ``1/P ≈ r * 2^-(15+e)``.
 3. ``G1 = sat16(rnd(C1 * r1, e1 + 2))``, the link gain on ``Y`` in Q2.13.
 4. ``E2 = sat16(rnd(C2 * r2, e2 + 2))`` if ``P2 >= 64``, else zero.
 5. ``T = sat16(rnd(G1 * H1, 13))``, ``U = (sat16(8192 - Tr), sat16(-Ti))``.
 6. ``D1 = sat16(rnd(H1 * U, 13))``, ``H1' = sat16(H1 + rnd(D1, s))``.
 7. ``D2 = sat16(rnd(E2 * H1, 13))``, ``H2' = sat16(H2 - rnd(D2, s))``.
 
-Near convergence the product of link gain and ``H1`` is 1, so step 6 moves
-``H1`` towards the inverse of the link. Step 7 drives the residual
-second-order term to zero.
+Near convergence the product of link gain and ``H1`` is 1, so step 6 moves ``H1`` towards
+the inverse of the link. Step 7 drives the residual second-order term to zero.
 
 Block schedule
 --------------
 
-The schedule repeats every 896 cycles. Offsets are cycles from the start of
-the forward frame of block ``n`` (cycle 0 of its period), with ``d`` = 24
-and ``p`` = 16.
+Cycle ``t`` of a block period runs from rising edge ``t`` of ``clk_core`` to edge ``t + 1``,
+counted from the start of the forward frame of block ``n``. An SRAM access listed at cycle
+``t`` has its enable high in cycle ``t`` and takes place at edge ``t + 1``.
 
-.. list-table::
-   :header-rows: 1
+======================  ============  =========================================
+Engine frame            Input cycles  Output cycles
+======================  ============  =========================================
+forward, block n        0 to 255      280 to 535
+observation, block n-2  336 to 591    616 to 871, in observed periods only
+inverse, block n        616 to 871    0 to 255 of period n+1
+======================  ============  =========================================
 
-   * - Cycles
-     - Engine input
-     - Spectrum ping-pong
-     - Coefficients
-     - Accumulators
-   * - 0 to 255
-     - forward frame of block ``n``
-     - idle
-     - update reads and writes, configuration writes, swap at 0
-     - update reads and clears
-   * - 256+d to 511+d
-     - idle
-     - pair pass, at most 2 accesses a cycle
-     - one read per completed pair
-     - idle
-   * - 320+p to 575+p
-     - observation frame, in observed periods
-     -
-     -
-     -
-   * - 512+d to 575+d+p
-     - idle
-     - deferred pairs, 2 accesses a cycle
-     - reads for deferred pairs
-     - idle
-   * - 576+d+p to 831+d+p
-     - inverse frame of block ``n``
-     - 1 read a cycle for the inverse, 1 for the averager (held bank)
-     - configuration writes
-     - accumulation: read a, read b, write a, write b
-   * - 832+d+p to 895
-     - idle, 64-d-p = 24 cycles of margin
-     -
-     -
-     -
+The slots follow from the pair pass. The forward spectrum leaves the engine at cycles
+``256 + d`` to ``511 + d``. The last group's deferred pairs take the 64 cycles after the
+stream, and the spectral unit's latency is ``p`` = 16, so the pass is over by cycle
+``575 + d + p``. The inverse frame therefore enters at ``576 + d + p`` = 616. The
+observation frame enters at ``320 + p`` = 336, so that its spectrum also arrives at 616,
+when the pass no longer uses the ping-pong. The inverse frame ends at ``831 + d + p``, which
+must come before the next forward frame. With ``d + p`` = 40, below 64, the engine input has
+24 idle cycles of margin (872 to 895).
 
-The exact per-cycle port use of every macro is checked by assertions in the
-testbench.
+Every SRAM port makes at most one access a cycle, and the single-port memories never get two
+requests in a cycle, which the RTL asserts. The table lists every access that you see in one
+period.
+
+==================  =======  =================================================  ==================================
+Memory              Port     Accesses                                           Cycles
+==================  =======  =================================================  ==================================
+input buffer        A        one write per sample, two cycles a beat            as samples arrive
+input buffer        B        256 forward reads                                  891 to 895 of the period before, 0 to 250
+observation buffer  A        one write every ``clk_obs`` cycle                  always
+observation buffer  B        256 window reads                                   333 to 588, observed periods
+output buffer       A        224 writes, one cycle after each inverse output    2 to 256
+                             position whose natural index is 32 or more
+output buffer       B        one read every ``clk_dac`` cycle                   while the DAC side runs
+each delay line     A, B     one write on A and one read on B every cycle       observed periods all cycles, others
+                             while a frame is in flight                         0 to 535 and 617 to 895
+spectrum ping-pong  A        pair pass (stream accesses, deferred-pair reads)   282 to 606
+spectrum ping-pong  B        pair pass (deferred-pair reads, result writes)     288 to 612 and 614
+spectrum ping-pong  A        256 inverse reads                                  613 to 868
+spectrum ping-pong  B        254 averager reads                                 618 to 871, observed periods
+coefficients        single   128 spectral reads                                 282 to 606
+coefficients        single   update reads at ``4b``, writes at ``4b + 130``     0 to 254, update periods
+coefficients        single   configuration writes                               any other cycle but 895
+accumulators        single   accumulator 0: read a, read b, write a, write b    623 to 878, observed periods
+                             at ``622 + 4m`` to ``625 + 4m`` (``m`` = 0 to
+                             63, bin 0 skipped), accumulators 1 and 2 one
+                             cycle later
+accumulators        single   update pass, see Update pass                       0 to 253, update periods
+==================  =======  =================================================  ==================================
+
+The spectrum ping-pong carries the most varied traffic. Its cycles per period are these:
+
+==========  ============  ==========  =========
+Period      Two accesses  One access  No access
+==========  ============  ==========  =========
+observed    556           34          306
+unobserved  305           282         309
+==========  ============  ==========  =========
 
 Latency and rate
 ----------------
 
-The schedule is anchored to the sample stream. After a reset or a restart
-the assembler waits for the first sample written to the input buffer (cycle
-``ta``). Block 0 then starts at ``ta + 634 + M`` with the input margin
-``M`` = 64, so that the last sample of every block is in the input buffer
-``M`` cycles before the engine takes it. The overlap of block 0 is read as
-zero.
+Anchoring and slips
+~~~~~~~~~~~~~~~~~~~
 
-Once in every period, at cycle 2, the assembler compares the number of
-samples written since ``ta`` with the number expected, ``176 + 224*n``.
-That instant lies midway between two expected beats. Any difference
-restarts the schedule, as a core reset does, so a slip of one beat changes
-neither the latency nor the alignment for later blocks.
+The schedule is anchored to the sample stream. After a reset or a restart the assembler
+waits for the first sample written to the input buffer (cycle ``ta``). The last new sample of
+block 0 is written at ``ta + 889`` and the forward frame presents it at cycle 255, so block
+0 starts at ``ta + 634 + M``, that is ``ta + 698`` with the input margin ``M`` = 64. The
+last new sample of every block is thus written ``M`` cycles before the engine takes it and
+59 cycles before the input buffer is read, so a beat up to 58 cycles late is still used in
+its place. The overlap of block 0 is read as zero.
 
-The first new sample of block ``n`` reaches the DAC about ``1,666 + 2d + p +
-M`` core cycles after it was accepted. The specification's limit is 2,048.
-The output stage starts the DAC side at a fixed cycle of the block
-schedule, so every beat sees the same latency within one DAC sample.
+At cycle 2 of every period the assembler compares the number of samples written since
+``ta`` with ``176 + 224*n``. That instant lies midway between two expected beats. Any
+difference restarts the schedule, so a slip of one beat changes neither the latency nor the
+alignment of later blocks. ``M`` is only a buffering margin and absorbs no slip.
+
+Beat latency
+~~~~~~~~~~~~
+
+The latency of a beat runs from the ``clk_fh`` edge that accepts it to the ``clk_dac`` edge
+that launches its earlier sample. The first new sample of block ``n`` is written at
+``ta + 896*n``. The output stage raises its start level at cycle 200 of period ``n+1``, and
+the DAC side launches the sample five ``clk_dac`` edges after it sees the level
+(synchronizer, start, read, capture and port register). The launch edge is thus 220 to 224
+cycles into period ``n+1``. The RTL names the latest of these ``DAC_LAUNCH_CYCLE`` = 224.
+
+======================================================  ==============
+Step                                                    Core cycles
+======================================================  ==============
+accepting edge to the FIFO write                        2
+write pointer through the synchronizer                  1 to 2
+beat register and sample register, to cycle ``ta``      2
+``ta`` to cycle 0 of block 0                            698
+cycle 0 of block 0 to cycle 200 of period 1             1,096
+start level to the first ``clk_dac`` edge               0 to 4
+five ``clk_dac`` edges to the launch                    20
+total                                                   1,819 to 1,824
+======================================================  ==============
+
+The two variable steps depend on the same edge positions, and their sum varies over less
+than 4 cycles. Every later sample is written and launched at the same spacing of four
+cycles, and the DAC side runs from one fixed start, so with a phase-stable ``clk_fh`` every
+beat of a run has the same latency. Latency is quantized to ``clk_dac`` edges. Across
+resets, restarts and clock phases it moves within that window, one DAC sample. A drifting ``clk_fh``
+moves each beat's accepting edge by up to one ``clk_fh`` period (2 core cycles) against the
+beat's nominal time, which adds to the spread. The testbench's latency run measures 1,819.65
+to 1,822.74 cycles over 12 resets (``latency_cycles`` 1,823, ``latency_spread_cycles`` 3),
+and its run with ``clk_fh`` off in frequency 1,822.46 to 1,824.46. The worst case stays
+below 1,826 cycles, 222 under the limit of 2,048.
+
+Observation window
+~~~~~~~~~~~~~~~~~~
+
+The observation window of block ``n`` is the 256 consecutive ADC samples that line up with
+the block's 256 output samples (the 32 sent before its first new sample and its 224 new
+ones) delayed by OBS_DELAY, ``D`` samples. At cycle 224 of period ``n+1`` the assembler takes
+the synchronized ADC write count ``N``. That is the address of the first sample written
+after edge 222, which the ADC captured at about the launch of the block's first new sample.
+The window starts at address ``N - 32 + D``. The set is discarded unless ``N`` is 448 past
+the previous window's count and OBS_DELAY is unchanged.
+
+Address ``N + k`` is written before edge ``226 + 4k`` of period ``n+1``. The last window
+sample, ``k = 223 + D``, is therefore written before edge ``222 + 4D`` of period ``n+2``,
+and the observation frame reads it at edge 589. With two ADC samples of margin,
+``222 + 4D + 8 <= 589``, so ``D`` is at most 89. If you write a larger OBS_DELAY, the parser
+drops the write.
 
 Clocks, resets and modes
 ------------------------
 
-.. list-table::
-   :header-rows: 1
+=============  ===========  ================================================================
+Clock          Period (ns)  Notes
+=============  ===========  ================================================================
+``clk_core``   8.138        main clock
+``clk_fh``     16.276       asynchronous
+``clk_dac``    32.552       locked 1:4 to ``clk_core`` at unknown phase, timed as asynchronous
+``clk_obs``    32.552       asynchronous
+``scan_clk``   40.0         shift mode only
+=============  ===========  ================================================================
 
-   * - Clock
-     - Period (ns)
-     - Notes
-   * - ``clk_core``
-     - 8.138
-     - main clock
-   * - ``clk_fh``
-     - 16.276
-     - asynchronous
-   * - ``clk_dac``
-     - 32.552
-     - locked 1:4 to ``clk_core`` at unknown phase, timed as asynchronous
-   * - ``clk_obs``
-     - 32.552
-     - asynchronous
-   * - ``scan_clk``
-     - 40.0
-     - shift mode only
+Each functional clock passes a ``clock_mux`` that selects ``scan_clk`` while ``scan_mode`` is
+high. Setup uncertainty is 3% of each period and hold uncertainty 50 ps. Crossings pass
+Gray-coded counts (the FIFO pointers and the ADC write count) and single levels (the FIFO's
+read-side state and the DAC start) through two-flop ``sync_bit`` chains. The data that these
+guard, the FIFO entries and the DAC start address, are held stable while they are read.
 
-Each functional clock passes a ``clock_mux`` that selects ``scan_clk`` while
-``scan_mode`` is high. Each domain has its own active-low reset, asserted
-asynchronously and released through a ``reset_sync`` in its domain. A
-structure that crosses two domains is reset when either side's reset is
-asserted.
+Resets
+~~~~~~
 
-.. list-table::
-   :header-rows: 1
+Each domain has its own active-low reset port, asserted asynchronously and released through
+a ``reset_sync`` in its domain. The ingress FIFO, the output buffer's DAC side and the
+observation buffer's capture side cross two domains, and each is cleared when either side's
+reset is asserted. The core follows the DAC and capture sides through copies of their resets
+that are released only after those sides are. You must hold each reset for at least its
+minimum length, three cycles of the slowest clock whose logic it clears, with every clock
+running.
 
-   * - Reset
-     - Clears
-     - Effect on the other domains
-     - Minimum length
-   * - ``rst_core_n``
-     - everything in ``clk_core``, the FIFO, both sides of the output and
-       observation buffer pointers
-     - ``fh_ready`` low, ``dac_valid`` low, schedule restarts
-     - 3 cycles of ``clk_dac`` (98 ns)
-   * - ``rst_fh_n``
-     - the FIFO and the ``clk_fh`` side
-     - ``fh_ready`` low, beats in the FIFO are lost, the schedule restarts
-       at its next check
-     - 3 cycles of ``clk_fh`` (49 ns)
-   * - ``rst_dac_n``
-     - the DAC side of the output buffer
-     - ``dac_valid`` low, the DAC side restarts at the fixed DAC cycle of
-       the next block
-     - 3 cycles of ``clk_dac`` (98 ns)
-   * - ``rst_obs_n``
-     - the capture side of the observation buffer
-     - the current averaging set is discarded
-     - 3 cycles of ``clk_obs`` (98 ns)
+==============  ==============  ====================================  ==========================================
+Reset           Minimum length  What it clears                        What the other domains and the ports see
+==============  ==============  ====================================  ==========================================
+``rst_core_n``  98 ns, three    Every ``clk_core`` register, so       ``fh_ready`` is low until the
+                ``clk_dac``     probe entries are disabled, partial   initialization has finished, at most 270
+                cycles          packets and queued coefficient words  ``clk_core`` cycles (2.2 µs) after the
+                                are lost and the averager starts      release. ``dac_valid`` is low until the
+                                empty. Also the ingress FIFO and      output of the first sample accepted after
+                                both sides of the output and          the reset.
+                                observation buffers. Both copies of
+                                every coefficient word are set to
+                                the identity in the 256 cycles after
+                                the release.
+``rst_fh_n``    49 ns, three    The ``clk_fh`` side and the ingress   ``fh_ready`` is low until at most six
+                ``clk_fh``      FIFO, whose beats are lost.           ``clk_fh`` cycles after the release. The
+                cycles          Registers, coefficients, probe        core keeps running. No signal from this
+                                entries and partial packets are       reset reaches the schedule, so it restarts
+                                kept.                                 only if lost or delayed beats change the
+                                                                      sample count at the next check.
+``rst_dac_n``   98 ns, three    The DAC side of the output buffer.    ``dac_valid`` is low. The core starts the
+                ``clk_dac``                                           DAC side again at cycle 200 of the next
+                cycles                                                period that carries an inverse output, so
+                                                                      ``dac_valid`` rises within 1,000
+                                                                      ``clk_core`` cycles (8.1 µs) of the
+                                                                      release, at the fixed latency. The
+                                                                      samples due in between are not sent. The
+                                                                      schedule and the other ports are not
+                                                                      affected.
+``rst_obs_n``   98 ns, three    The capture side of the observation   No port changes. The averaging set that
+                ``clk_obs``     buffer.                               holds the affected observation is
+                cycles                                                discarded.
+==============  ==============  ====================================  ==========================================
+
+Schedule restart
+~~~~~~~~~~~~~~~~
+
+A failed check at cycle 2 (see Anchoring and slips) restarts the schedule.
+
+* The DAC side stops. ``dac_valid`` falls and ``dac_data`` goes to zero within three
+  ``clk_dac`` cycles, and samples accepted but not yet sent are lost. Frames already in the
+  engine run out unused.
+* The averaging set being collected is discarded if the restart cuts one of its
+  observations (cycles 616 to 880 of an observed period). Otherwise the set goes on with the
+  observations after the restart.
+* A running update pass stops writing and does not commit. The quarter in progress is done
+  again without writes, and the rest of the pass only reads and clears. Words that it has
+  written stay in the inactive copy until the next swap.
+* Registers, probe entries, coefficients and partial packets are kept.
+* The schedule anchors on the first sample of the next beat, and block numbering and the
+  probe rotation start again at block 0.
+
+Scan
+~~~~
+
+The modes are functional (``scan_mode`` and ``scan_en`` low) and shift (both high), each
+with its own constraints. In shift mode ``scan_clk`` clocks every flop through the four
+clock muxes, every ``reset_sync`` output is held inactive, the SRAM enables are forced low,
+and every clock gate is held open through its test enable. After the floorplan every flop is
+swapped to its scan twin. The eight chains, from ``scan_in[7:0]`` to ``scan_out[7:0]``, are
+to be stitched after global placement and balanced within 10%, with a lock-up latch where a
+chain passes from one clock tree to another and no chain ending on a synchronizer's first
+stage. The flow does not stitch them yet, and ``scan_out`` is tied low until it does.
+
+Clock gating
+~~~~~~~~~~~~
+
+Each ``clock_gate`` wraps ``sg13g2_slgcp_1`` with its test enable on ``scan_en``. There are
+85 gates at ``PROBE_COUNT`` = 32.
+
+=================  =====  ===================================  ================================================
+Unit               Gates  Enable                               Registers behind the gate
+=================  =====  ===================================  ================================================
+FFT engine         1      a frame in flight                    every pipeline register and both delay-line
+                                                               macros, all but the input registers
+spectral unit      6      pair pass window                     stream delay, bin and rotation pipeline,
+                                                               multipliers, result queue
+spectral unit             port A read, port B read             the two read captures (B also serves the
+                                                               averager)
+spectral unit             inverse output, product entry,       inverse output, product operands and probe
+                          first product pass                   amplitude, probe rotation
+coefficient store  2      read, state change                   read capture, active, written and configured
+                                                               bits
+averager           10     read of each accumulator             its read capture (three gates)
+averager                  even and odd observation cycles      held ``O``, ``Y`` and ``X2`` increments
+averager                  observation or update window         multipliers and pair sums
+averager                  each of the four update phases       update registers of that phase
+ingress            66     CONTROL write, OBS_DELAY write       that register
+ingress                   write of a probe entry               its enable and bin, one cycle later its
+                                                               amplitude (two gates an entry)
+=================  =====  ===================================  ================================================
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with its long edge south. The floorplan stage sizes the core
+so that the synthesized cell and macro area fill 53% of it, in whole rows and sites about
+10 µm inside the die. With the synthesis in section Size the die is 2,903.04 by 1,451.52 µm
+and the core 2,882.88 by 1,428.84 µm. The outline is fixed at RTL freeze. Signals use
+Metal1 to Metal5.
+
+The data buses are on the south edge in Metal2 at a 4.8 µm pitch, each in ascending bit order
+from west to east with its strobes on its west side. The framer bus starts at x = 40.3 µm,
+the DAC bus is centred on the edge, and the ADC bus is centred at four fifths of the width.
+The clocks sit at the middle of the west edge in Metal3 at a 9.6 µm pitch, with the resets
+below them and the scan ports above. The port registers of each south bus are held in a
+region 60 µm deep beside its pins.
+
+Every macro has its pins on its south edge. R0 keeps them there and MX turns them north. No
+macro is rotated, so the SRAMs' upright Metal4 supply bars always cross the horizontal
+Metal5 straps. Lower-left corners are in µm in die coordinates.
+
+==============================  ================  ======  =========
+Macro                           Lower left        Orient  Pins face
+==============================  ================  ======  =========
+delay line of stage 0, 256x32   10.1, 1,300.3     R0      south
+delay line of stage 1, 256x32   10.1, 1,001.7     MX      north
+spectrum ping-pong, 512x32      1,067.5, 1,217.2  R0      south
+coefficients, 256x64            2,108.2, 1,319.2  R0      south
+accumulator 0, 256x48           2,296.3, 1,039.5  MX      north
+accumulator 1, 256x48           2,296.3, 918.5    R0      south
+accumulator 2, 256x48           2,296.3, 638.8    MX      north
+input buffer, 512x16            258.7, 11.3       MX      north
+output buffer, 512x16           950.4, 11.3       MX      north
+observation buffer, 512x16      1,828.3, 11.3     MX      north
+==============================  ================  ======  =========
+
+The placement follows the data flow. The input, output and observation buffers stand on the
+south edge, 60 µm from the framer, DAC and ADC pins. The delay lines take the north-west
+corner, with a 160 µm channel between their pins for the first two engine stages. The
+ping-pong sits on the north edge midway between the engine and the coefficients in the
+north-east corner. The accumulators stand on the east edge below the coefficients, 0 and 1
+back to back, with 160 µm channels of register rows facing their pins. Macro halos are
+40 µm, and channels 80 to 250 µm wide between the sides of two macros carry soft placement
+blockages.
+
+Power grid
+~~~~~~~~~~
+
+The grid uses Metal5 and TopMetal1 above the Metal1 rails, and TopMetal2 is left to the chip.
+TopMetal1 straps 3.6 µm wide at a 50.4 µm pitch connect the rails and are the block's supply
+pins. Over each SRAM, Metal5 straps 2.0 µm wide at a 16.8 µm pitch cross the macro's Metal4
+supply bars and connect up to TopMetal1, and the grid stage checks that every Metal4 bar
+has a via to a strap. Static IR drop must stay within 3% on each rail, from feed points on
+the TopMetal1 straps. It has not been analysed yet.
+
+Clock tree
+~~~~~~~~~~
+
+The clock tree has not been built yet. In shift mode ``scan_clk`` reaches every flop through
+all four trees and is held to 2.7 ns of insertion delay and 0.5 ns of skew, so all four
+trees get one insertion target at the flops, about 2.3 ns, with the small trees padded at
+their roots. That also meets 3.0 ns on ``clk_core``, 2.7 ns on the other clocks, and flop
+skew of 0.6 ns in ``clk_core`` and 0.5 ns elsewhere. No group of flops is clocked apart.
+
+The scheduled groups are the SRAMs' ``clk_core`` clock pins, each clocked early by a planned
+offset that helps the read and the input hold and costs input setup. Each offset lies
+between its two bounding paths, the read into the capture register and the write into the
+macro, and the functional constraints record both. The delay lines' offset is carried by the
+engine's clock gate, and the ``clk_dac`` and ``clk_obs`` ports keep none. Each offset must
+come within 150 ps of its plan and none may exceed 1.5 ns, and hold buffers stay under 8% of
+standard-cell area.
+
+Size
+----
+
+The flow's synthesis maps for delay at the slow corner. On the current RTL with
+``PROBE_COUNT`` = 32 it gives 1.267 mm² of standard cells and 0.914 mm² of macros:
+
+======================  =======  ========  ======
+Unit                    Cells    Buffers   Flops
+======================  =======  ========  ======
+FFT engine              32,871   5,818     3,687
+averager                28,972   5,675     2,114
+spectral unit           17,785   1,084     1,344
+ingress                 7,113    483       2,134
+coefficient store       2,670    285       460
+assembler               1,945    95        315
+output stage            276      3         84
+top                     85       12        14
+total                   91,717   13,455    10,152
+======================  =======  ========  ======
+
+``PROBE_COUNT`` (planned 32, allowed 16 to 48) costs about 112 cells a tone, and the total is
+89,890 at 16 and 93,594 at 48. The block is therefore nearly three times the 33,000 cells
+of the requirement whatever the value, and ``PROBE_COUNT`` stays at 32. The multipliers are
+the reason. This kit has no full-adder cell, and a
+16-bit or 17-bit multiplier with its pipeline registers maps to about 2,000 to 2,600 cells
+(synthesized alone, the averager's 17x17 gives 2,597 and the spectral unit's 16x17 gives
+2,191). The design needs 18 of them, 9 in the engine's three twiddle products, 3 in the
+spectral unit and 6 in the averager, about 40,000 cells before any other logic. Nothing is
+cut to reach the planned size, and nothing is padded.
+
+Known weaknesses
+----------------
+
+* Round half up in the two halving stages of the inverse adds a bias that the six keeping
+  stages multiply by 64. It falls mainly on the first output samples, which are dropped as
+  overlap. With the identity coefficients the kept samples still differ from the input by
+  about 4 LSB rms (4.2 in the reference model on random input of ±4,000), this bias and the
+  rounding of both transforms together.
+* Weak bins bias the gain estimate, because each block's product is rounded before it is
+  summed. At ``|Y|`` = 128 and ``L`` = 4 the estimate of ``G1`` is off by up to 12.7% in
+  magnitude and 3.7 degrees in phase.
+* Step 1 of the update (``P1 < 64``) also blocks the ``H2`` update, so ``H2`` trains only in
+  bins where ``Y`` has power.
+* ``E2`` picks up ``G·H1·X·conj(X2)`` wherever ``X`` and ``X2`` correlate, so ``H2`` needs
+  long sets to average that term out.
+* The update law converges only while the phase error of the link response times ``H1``
+  stays well under 90 degrees. A monitor delay off the window by half a sample or more, or
+  the drifting fractional delay of an asynchronous ``clk_obs`` (case 16 of the design review,
+  still open), makes it diverge at high bins. The testbench's adaptation run fails for this
+  reason, with an output RMS ratio of 2.637.
+* A set that spans a restart without losing an observation is kept, and the window check
+  starts again after the restart, so such a set can mix windows placed in the two runs.
+* The latency window across restarts and the drift of a ``clk_fh`` that is not phase-stable
+  add, so their sum can exceed one DAC sample. No testbench run combines the two.
