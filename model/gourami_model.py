@@ -7,7 +7,7 @@ import numpy as np
 BLOCK = 256
 NEW_SAMPLES = 224
 OVERLAP = 32
-PROBE_COUNT = 32
+PROBE_COUNT = 16
 IDENTITY = 8192
 
 # Halving stages and separation sums that reached +32768 before their

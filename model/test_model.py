@@ -383,8 +383,8 @@ def test_packets():
     assert gm.encode_register_write(0x001, 0xBEEF) == 0x8001BEEF
     beats = gm.encode_coefficient_packet(100, 0x1111_2222_3333_4444)
     assert beats == [0x90641111, 0x94642222, 0x98643333, 0x9C644444]
-    probe = gm.encode_probe_packet(31, 90, 1, -2, 300)
-    assert probe == [0xA01FFFFE, 0xA41F012C, 0xA81F805A]
+    probe = gm.encode_probe_packet(15, 90, 1, -2, 300)
+    assert probe == [0xA00FFFFE, 0xA40F012C, 0xA80F805A]
 
     stream = [gm.encode_sample_beat(-8192, 8191)]
     stream += beats[:2] + [gm.encode_sample_beat(5, -5)] + beats[2:]
@@ -392,7 +392,7 @@ def test_packets():
     events = gm.parse_beats(stream)
     assert events == [("sample", -8192), ("sample", 8191), ("sample", 5), ("sample", -5),
                       ("coefficient", 100, 0x1111_2222_3333_4444),
-                      ("probe", 31, 90, 1, -2, 300), ("register", 0, 0x0447)]
+                      ("probe", 15, 90, 1, -2, 300), ("register", 0, 0x0447)]
 
     # Drop broken packets
     shuffled = [beats[0], beats[2], beats[1], beats[3]]
@@ -411,7 +411,7 @@ def test_halving_range():
     before = gm.range_events["halving"]
     z_re = np.zeros(256, dtype=np.int64)
     z_im = np.zeros(256, dtype=np.int64)
-    table = [(10, 1, 32767, 0), (118, 1, -32768, 0)] + [None] * 30
+    table = [(10, 1, 32767, 0), (118, 1, -32768, 0)] + [None] * (gm.PROBE_COUNT - 2)
     _, y_natural = gm.spectral(z_re, z_im, identity_set(), table, True, 0)
     assert y_natural[10][0] == 32767 and y_natural[138][0] == -32768
     gm.fft_engine([v[0] for v in y_natural], [v[1] for v in y_natural], "inverse")
@@ -534,7 +534,8 @@ def test_closed_loop_second_order():
     blocks = 3000
     samples = np.clip(band_stream(blocks * 224, 2500, 60, 100), -8192, 8191)
     probes = [(0, entry, k, 1, 200, 0) for entry, k in enumerate(GUARD_BINS)]
-    config = {"blocks": blocks, "avg_length": 6, "step": 2,
+    # The study of the law probes all 32 guard bins, more than the built table holds
+    config = {"blocks": blocks, "avg_length": 6, "step": 2, "probe_count": len(GUARD_BINS),
               "probe_enable": True, "probes": probes}
     _, history, store = gm.run_closed_loop(samples, config, observe_second_order)
 

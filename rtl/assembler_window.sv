@@ -18,12 +18,15 @@ module assembler_window
   output logic [8:0] window_start
 );
 
-  // Cycle of period n+1 at which the DAC launches the first new sample of
-  // block n. The output stage derives its start cycle from the same value.
-  localparam logic [9:0] DAC_LAUNCH_CYCLE = 10'd224;
-  localparam logic [9:0] LAST_CYCLE       = 10'(BLOCK_CYCLES - 1);
-  localparam logic [8:0] OVERLAP          = 9'd32;
-  localparam logic [8:0] TWO_BLOCKS       = 9'd448;
+  localparam logic [9:0] LAST_CYCLE = 10'(BLOCK_CYCLES - 1);
+  localparam logic [8:0] OVERLAP    = 9'd32;
+  localparam logic [8:0] TWO_BLOCKS = 9'd448;
+
+  // Start the window one address later than the overlap alone gives. The
+  // port flop, the buffer write and the synchronizer leave the count taken
+  // at the launch cycle one sample behind the DAC launch on average, and the
+  // clk_dac phase moves that by up to half a sample either way.
+  localparam logic [8:0] WINDOW_LEAD = OVERLAP - 9'd1;
 
   logic [8:0] count_gray_core;
   logic [8:0] count_binary;
@@ -64,7 +67,7 @@ module assembler_window
   // Take the enable at the start of an even block and place its window at
   // the block's DAC launch in the next period
   assign even_start   = sched_run & ~sched_lead & (sched_cycle == 10'd0) & ~sched_block[0];
-  assign even_launch  = sched_run & ~sched_lead & (sched_age != 2'd0) & (sched_cycle == DAC_LAUNCH_CYCLE) & sched_block[0];
+  assign even_launch  = sched_run & ~sched_lead & (sched_age != 2'd0) & (sched_cycle == 10'(DAC_LAUNCH_CYCLE)) & sched_block[0];
   assign window_moved = (obs_count != expected_count) | (ctrl_obs_delay != reference_delay);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -115,7 +118,7 @@ module assembler_window
     if (even_launch & observe_taken) begin
       expected_count  <= obs_count + TWO_BLOCKS;
       reference_delay <= ctrl_obs_delay;
-      window_start    <= obs_count - OVERLAP + ctrl_obs_delay;
+      window_start    <= obs_count - WINDOW_LEAD + ctrl_obs_delay;
     end else if (even_launch) begin
       expected_count <= expected_count + TWO_BLOCKS;
     end

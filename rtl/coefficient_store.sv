@@ -145,7 +145,8 @@ module coefficient_store
 
   assign write_mask   = (update_write | config_write) ? (128'd1 << write_bin) : '0;
   assign config_mask  = config_write ? (128'd1 << cfg_bin) : '0;
-  assign state_enable = update_write | config_write | swap_apply;
+  // Keep the clock running in reset so that the state bits clear from any start
+  assign state_enable = update_write | config_write | swap_apply | ~rst_n;
 
   clock_gate u_state_gate (
     .clk     (clk),

@@ -16,7 +16,7 @@ module fft_stage_memory #(
 
   // A word written from the write register is read DELAY - 3 cycles later, so that with the
   // read cycle and the capture register it meets the input DELAY cycles after it was formed.
-  localparam logic [7:0] READ_START = 8'(3 - DELAY);
+  localparam logic [7:0] READ_OFFSET = 8'(3 - DELAY);
 
   logic [7:0]         write_address;
   logic [7:0]         read_address;
@@ -28,16 +28,19 @@ module fft_stage_memory #(
   logic signed [15:0] feedback_re;
   logic signed [15:0] feedback_im;
 
-  // Advance both addresses every cycle
+  // Advance the write address every cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_address <= 8'd0;
-      read_address  <= READ_START;
     end else begin
       write_address <= write_address + 8'd1;
-      read_address  <= read_address + 8'd1;
     end
   end
+
+  // Read at a fixed offset from the write address. A second counter reset to a nonzero value
+  // falls out of step in a two-state simulation that holds the reset from time zero, because
+  // this gated clock does not tick during that reset.
+  assign read_address = write_address + READ_OFFSET;
 
   // Delay line, port A writes and port B reads
   sram_2p_256x32 u_line (

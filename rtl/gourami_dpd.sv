@@ -2,7 +2,7 @@
 module gourami_dpd
   import gourami_pkg::*;
 #(
-  parameter int PROBE_COUNT = 32
+  parameter int PROBE_COUNT = 16
 ) (
   input  logic        clk_core,
   input  logic        clk_fh,

@@ -14,6 +14,9 @@ package gourami_pkg;
   localparam int OBS_OUT_START = OBS_START + 256 + FFT_LATENCY;
   localparam int INV_OUT_START = INV_START + 256 + FFT_LATENCY - BLOCK_CYCLES;
 
+  // cycle of period n+1 at which the DAC launches the first new sample of block n
+  localparam int DAC_LAUNCH_CYCLE = 224;
+
   // frame tags
   localparam logic [1:0] TAG_FORWARD = 2'd0;
   localparam logic [1:0] TAG_OBSERVE = 2'd1;

@@ -1,6 +1,6 @@
 // Ingress FIFO, parser and probe table
 module ingress #(
-  parameter int PROBE_COUNT = 32
+  parameter int PROBE_COUNT = 16
 ) (
   input  logic        clk_fh,
   input  logic        rst_fh_n,

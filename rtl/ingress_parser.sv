@@ -64,6 +64,8 @@ module ingress_parser #(
   // register writes
   logic        control_write;
   logic        delay_write;
+  logic        commit_write;
+  logic        commit_held;
   logic        control_clk;
   logic        delay_clk;
 
@@ -149,19 +151,25 @@ module ingress_parser #(
   // Decode register writes
   assign control_write = act & (flags == FLAGS_REGISTER) & (address == ADDRESS_CONTROL);
   assign delay_write   = act & (flags == FLAGS_REGISTER) & (address == ADDRESS_OBS_DELAY) & (value <= OBS_DELAY_MAX);
+  assign commit_write  = act & (flags == FLAGS_REGISTER) & (address == ADDRESS_COMMIT);
 
+  // Hold a commit until the coefficient queue is empty, so that it never overtakes a word queued
+  // before it. Words queued while it waits go into the same swap.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      commit_held    <= 1'b0;
       commit_request <= 1'b0;
     end else begin
-      commit_request <= act & (flags == FLAGS_REGISTER) & (address == ADDRESS_COMMIT);
+      commit_held    <= (commit_write | commit_held) & (queue_count != 3'd0);
+      commit_request <= (commit_write | commit_held) & (queue_count == 3'd0);
     end
   end
 
   // Control register
+  // Run its clock in reset so that the register clears from any start
   clock_gate u_control_gate (
     .clk     (clk),
-    .enable  (control_write),
+    .enable  (control_write | ~rst_n),
     .scan_en (scan_en),
     .gclk    (control_clk)
   );
@@ -185,7 +193,7 @@ module ingress_parser #(
   // Observation delay register
   clock_gate u_delay_gate (
     .clk     (clk),
-    .enable  (delay_write),
+    .enable  (delay_write | ~rst_n),
     .scan_en (scan_en),
     .gclk    (delay_clk)
   );

@@ -56,9 +56,10 @@ module ingress_probe_table #(
     logic [15:0] amplitude_re;
     logic [15:0] amplitude_im;
 
+    // Run the tag clock in reset so that every entry starts disabled
     clock_gate u_tag_gate (
       .clk     (clk),
-      .enable  (write & (write_entry == 6'(i))),
+      .enable  ((write & (write_entry == 6'(i))) | ~rst_n),
       .scan_en (scan_en),
       .gclk    (tag_clk[i])
     );

@@ -22,17 +22,14 @@ module output_stage
   output logic [15:0] dac_data
 );
 
-  // Cycle of period n+1 at which the DAC launches the first new sample of
-  // block n, the same value as in the assembler's window placement. The DAC
-  // side launches 20 to 24 core cycles after the start level rises: one to
-  // four for the first clk_dac edge, then four clk_dac edges through the
-  // synchronizer, the read, the capture and the port register. Position 228
-  // (natural index 39) is then written at least 10 cycles before its read.
-  localparam logic [9:0] DAC_LAUNCH_CYCLE = 10'd224;
-  localparam logic [9:0] DAC_START_CYCLE  = DAC_LAUNCH_CYCLE - 10'd24;
-  localparam logic [9:0] LAST_CYCLE       = 10'(BLOCK_CYCLES - 1);
-  localparam logic [8:0] BLOCK_ADVANCE    = 9'd224;
-  localparam logic [7:0] OVERLAP          = 8'd32;
+  // The DAC side launches 20 to 24 core cycles after the start level rises:
+  // one to four for the first clk_dac edge, then four clk_dac edges through
+  // the synchronizer, the read, the capture and the port register. Position
+  // 228 (natural index 39) is then written at least 10 cycles before its read.
+  localparam logic [9:0] DAC_START_CYCLE = 10'(DAC_LAUNCH_CYCLE - 24);
+  localparam logic [9:0] LAST_CYCLE      = 10'(BLOCK_CYCLES - 1);
+  localparam logic [8:0] BLOCK_ADVANCE   = 9'd224;
+  localparam logic [7:0] OVERLAP         = 8'd32;
 
   // core side
   logic [7:0]  natural_index;

@@ -909,8 +909,19 @@ module spectral
     amplitude_sum_e1        <= 17'(amplitude_re) + 17'(amplitude_im);
   end
 
-  // Keep the scaled amplitude until the rotation two cycles later
+  // Share one multiplier by 23170, the difference in the first pass and the sum in the cycle
+  // after. Entries are at least two cycles apart, so the two uses never meet.
+  logic               scale_sum;
+  logic signed [16:0] scale_operand;
+  logic signed [31:0] scaled;
+
+  assign scale_sum     = kind_e2 != KIND_NONE;
+  assign scale_operand = first_pass ? amplitude_difference_e1 : amplitude_sum_e1;
+  assign scaled        = 32'(scale_operand) * 32'sd23170;
+
+  // Keep the scaled amplitude until the rotation
   logic               probe_clock;
+  logic               sum_clock;
   logic               probe_used_e3;
   logic signed [15:0] amplitude_re_e3;
   logic signed [15:0] amplitude_im_e3;
@@ -924,12 +935,22 @@ module spectral
     .gclk    (probe_clock)
   );
 
+  clock_gate u_sum_gate (
+    .clk     (clk),
+    .enable  (scale_sum),
+    .scan_en (scan_en),
+    .gclk    (sum_clock)
+  );
+
   always_ff @(posedge probe_clock) begin
     probe_used_e3        <= probe_used_e1;
     amplitude_re_e3      <= amplitude_re_e1;
     amplitude_im_e3      <= amplitude_im_e1;
-    scaled_difference_e3 <= 32'(amplitude_difference_e1) * 32'sd23170;
-    scaled_sum_e3        <= 32'(amplitude_sum_e1) * 32'sd23170;
+    scaled_difference_e3 <= scaled;
+  end
+
+  always_ff @(posedge sum_clock) begin
+    scaled_sum_e3 <= scaled;
   end
 
   logic signed [16:0] shifted_difference;
@@ -1118,6 +1139,7 @@ module spectral
       assert (!(step_active && step < 10'(STREAM_END) && !(fwd_valid && fwd_tag == TAG_FORWARD && fwd_index == step[7:0] && fwd_first == (step == 10'd0))));
       assert (!(step_active && step == 10'(PASS_END) && (queue_count != 3'd0 || deferred_count != 7'(DEFERRED_PAIRS) || kind_e5 != KIND_NONE)));
       assert (!(avg_rd_en && !average_read));
+      assert (!(first_pass && scale_sum));
     end
   end
 

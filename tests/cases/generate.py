@@ -317,14 +317,14 @@ def malformed_beats(rng):
         beats += [packet[3]]
 
     # Probe beats with index 3, a reserved field, a bad entry or out of order
-    for entry, k in ((2, 30), (31, 77)):
+    for entry, k in ((2, 30), (gm.PROBE_COUNT - 1, 77)):
         packet = gm.encode_probe_packet(entry, k, 1, 6000, -3000)
         beats += [packet[0], packet[1], (packet[2] & ~(3 << 26)) | (3 << 26)]
         beats += [packet[0], packet[1] | (1 << 22), packet[2]]
         beats += [packet[1], packet[2]]
         beats += [packet[0], packet[2]]
         beats += [packet[0], packet[1], gm.encode_probe_packet(entry ^ 1, k, 1, 0, 0)[2]]
-    for entry in (32, 40, 63):
+    for entry in (gm.PROBE_COUNT, gm.PROBE_COUNT + 8, 63):
         beats += gm.encode_probe_packet(entry, 100, 1, 5000, 5000)
 
     # Registers that are not mapped
@@ -447,7 +447,7 @@ PROBES = [
     (7, 22, 1, -2000, 2500),
     (12, 40, 1, 1500, -3000),
     (1, 50, 0, 4000, 4000),
-    (20, 13, 1, -5000, 0),
+    (14, 13, 1, -5000, 0),
 ]
 
 
