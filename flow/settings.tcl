@@ -1,0 +1,156 @@
+# Flow settings and checks shared by the OpenROAD stages
+
+# Runs repeat only with a fixed thread count
+set_thread_count 4
+
+set flow_dir build/flow
+set reports_dir $flow_dir/reports
+file mkdir $reports_dir
+
+# Kit views
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set macro_masters {
+  RM_IHPSG13_2P_512x16_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+  RM_IHPSG13_1P_256x48_c2_bm_bist
+}
+set corner_files {
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+
+# Signals use Metal2 to Metal5 and the grid Metal5 and TopMetal1, as TopMetal2 is the chip's
+set signal_layers Metal2-Metal5
+set block_pin_layer TopMetal1
+
+# Floorplan targets, also read by the floorplan check
+set target_utilization 0.53
+set macro_halo 40.0
+set port_region_depth 60.0
+
+# Read the technology, the cells and the macros
+proc read_views {} {
+  global tech_lef cell_lef kit macro_masters
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach master $macro_masters {
+    read_lef $kit/sg13g2_sram/lef/$master.lef
+  }
+}
+
+# Read the slow and fast Liberty of the cells and macros, one corner each
+proc read_timing_views {} {
+  global kit macro_masters corner_files platform
+  define_corners {*}[dict keys $corner_files]
+  dict for {corner names} $corner_files {
+    lassign $names cells macros
+    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/$cells.lib
+    foreach master $macro_masters {
+      read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_$macros.lib
+    }
+  }
+}
+
+# Wire resistance and capacitance per layer, from the platform's correlation
+proc set_parasitics {} {
+  global platform
+  source $platform/setRC.tcl
+}
+
+# Read the functional constraints, stopping on a name that matches nothing
+proc read_constraints {} {
+  with_output_to_variable messages { read_sdc constraints/func.sdc }
+  puts $messages
+  set misses [regexp -all -inline -line {^.*(not found|matches nothing|No .* matched).*$} $messages]
+  if {[llength $misses]} {
+    error "constraints/func.sdc names objects that do not exist:\n[join $misses \n]"
+  }
+}
+
+# Stop on endpoints or registers that no constraint reaches
+proc check_constraints {stage} {
+  global reports_dir
+  with_output_to_variable report { check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks }
+  set handle [open $reports_dir/${stage}_check_setup.rpt w]
+  puts $handle $report
+  close $handle
+  if {[string trim $report] ne ""} {
+    puts $report
+    error "$stage: check_setup reports unconstrained endpoints, unclocked registers or loops"
+  }
+  puts "$stage: every endpoint is constrained"
+}
+
+# Stop on a macro that is unplaced, turned, off the grid, outside the core or overlapping
+proc check_macros {stage} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set problems {}
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend problems "status [$inst getPlacementStatus]" }
+    if {[$inst getOrient] ni {R0 MX}} { lappend problems "orientation [$inst getOrient]" }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid || $y % $grid} { lappend problems "origin off the manufacturing grid" }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend problems "outside the core"
+    }
+    foreach {other other_box} $boxes {
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend problems "overlaps $other"
+      }
+    }
+    lappend boxes $name $box
+    if {[llength $problems]} {
+      error "$stage: macro $name is illegal: [join $problems {, }]"
+    }
+  }
+  puts "$stage: [expr {[llength $boxes] / 2}] macros placed legally"
+}
+
+# Stop on a supply pin that is on no net
+proc check_supplies {stage} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+      if {[$iterm getNet] eq "NULL"} { lappend open "[$inst getName]/[[$iterm getMTerm] getName]" }
+    }
+  }
+  if {[llength $open]} {
+    error "$stage: [llength $open] supply pins are on no net, such as [lrange $open 0 4]"
+  }
+  puts "$stage: every supply pin is connected"
+}
+
+# Connect the supply pins of cells and macros to the two nets
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+  add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+  global_connect
+}
+
+# Read the previous stage's database with its views and constraints
+proc open_stage {checkpoint} {
+  read_timing_views
+  read_db $checkpoint
+  set_parasitics
+  read_constraints
+}
+
+# Report the time a stage took
+proc report_runtime {stage start} {
+  puts [format "%s: %.1f minutes" $stage [expr {([clock milliseconds] - $start) / 60000.0}]]
+}
