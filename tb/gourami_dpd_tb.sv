@@ -6,8 +6,8 @@ module gourami_dpd_tb;
   // Sizes
   localparam int BLOCK_NEW = 224;
   localparam int BLOCK_CYCLES = 896;
-  localparam int SAMPLE_WORDS = 16384;
-  localparam int EXPECTED_WORDS = 32768;
+  localparam int SAMPLE_WORDS = 32768;
+  localparam int EXPECTED_WORDS = 131072;
   localparam int CONFIG_WORDS = 8192;
   localparam int MAX_BEATS = 16384;
   localparam int MAX_SEGMENTS = 256;
@@ -209,8 +209,16 @@ module gourami_dpd_tb;
     return int'($signed(expected_mem[table_base[table_number] + offset]));
   endfunction
 
+  // A slot word holds the slot in bits 23:0 and, in bits 27:24, the core
+  // cycles from its sample beat to the configuration beat (0 for the usual 4)
   function automatic logic [31:0] list_slot(input int list, input int entry);
-    return config_mem[list_base[list] + 2 * entry];
+    return {8'd0, config_mem[list_base[list] + 2 * entry][23:0]};
+  endfunction
+
+  function automatic int list_lead(input int list, input int entry);
+    int lead;
+    lead = int'(config_mem[list_base[list] + 2 * entry][27:24]);
+    return lead == 0 ? 4 : lead;
   endfunction
 
   function automatic logic [31:0] list_beat(input int list, input int entry);
@@ -397,14 +405,14 @@ module gourami_dpd_tb;
       beats_pushed++;
 
       // Push the configuration beat that follows it
-      nominal = nominal + 4.0 * period;
       if (feed_list >= 0 && feed_pointer < list_length[feed_list]
           && int'(list_slot(feed_list, feed_pointer)) == feed_next + 1) begin
-        ring_push(nominal, list_beat(feed_list, feed_pointer), -1);
+        ring_push(nominal + real'(list_lead(feed_list, feed_pointer)) * period,
+                  list_beat(feed_list, feed_pointer), -1);
         feed_pointer++;
       end
       else if (inject_head != inject_tail) begin
-        ring_push(nominal, inject_beats[inject_head % 16], -1);
+        ring_push(nominal + 4.0 * period, inject_beats[inject_head % 16], -1);
         inject_head++;
       end
       feed_next++;
@@ -811,6 +819,8 @@ module gourami_dpd_tb;
       return;
     if (valid && (!rst_core_n || !rst_dac_n))
       fail("dac_valid high while the core or DAC side is in reset");
+    if (!valid && data != 16'd0)
+      fail($sformatf("dac_data %0d while dac_valid is low", value));
     if (valid) begin
       if (!in_segment)
         start_segment(launch);
@@ -1398,7 +1408,7 @@ module gourami_dpd_tb;
       fail($sformatf("latency changed by %0.2f core cycles across the stall and slip", latency_max - latency_min));
   endtask
 
-  // Saturating samples, coefficients and probes
+  // Saturating samples, coefficients and probes, then full-scale tones alone
   task automatic test_saturation();
     int p;
     int first;
@@ -1408,6 +1418,16 @@ module gourami_dpd_tb;
     start_stream(0, 0, sample_length[0] / 2, 0, 1'b0, -1, first);
     plan_add(p, 0, first);
     wait_blocks(0, sample_length[0] / BLOCK_NEW - 2, 14 * BLOCK_CYCLES, "saturation");
+    stop_stream();
+    wait_segment_end(0, 2 * BLOCK_CYCLES);
+
+    note("step: full-scale tones");
+    pulse_resets(RESET_ALL, min_length(RESET_ALL), 1'b0);
+    wait_core(300);
+    p = new_plan(PLAN_FIXED, 1'b0);
+    start_stream(1, 0, sample_length[1] / 2, 1, 1'b0, -1, first);
+    plan_add(p, 1, first);
+    wait_blocks(1, sample_length[1] / BLOCK_NEW - 2, 8 * BLOCK_CYCLES, "full-scale tones");
   endtask
 
   // Framer and monitor clocks offset in frequency
@@ -1430,10 +1450,13 @@ module gourami_dpd_tb;
     report_latency("ppm");
   endtask
 
-  // Probe tones with zero input
+  // Probe tones with zero input, then one entry switched on while the pair
+  // pass looks its bin up: every block must carry the old or the new entry
   task automatic test_probes();
     int p;
     int first;
+    int blocks;
+    int on;
     load_cases("probes", 1'b1);
     power_on_reset();
     p = new_plan(PLAN_FIXED, 1'b0);
@@ -1442,11 +1465,31 @@ module gourami_dpd_tb;
     start_stream(0, 0, sample_length[0] / 2, 0, 1'b0, -1, first);
     plan_add(p, 0, first);
     wait_blocks(0, sample_length[0] / BLOCK_NEW - 2, 10 * BLOCK_CYCLES, "probes");
+    stop_stream();
+    wait_segment_end(0, 2 * BLOCK_CYCLES);
+
+    note("step: probe entry switched on during its lookup");
+    pulse_resets(RESET_ALL, min_length(RESET_ALL), 1'b0);
+    wait_core(300);
+    p = new_plan(PLAN_BLOCK, 1'b0);
+    for (int c = 2; c < table_count; c++)
+      plan_add(p, c, -1);
+    start_stream(1, 0, sample_length[1] / 2, 1, 1'b0, -1, first);
+    blocks = sample_length[1] / BLOCK_NEW - 2;
+    wait_blocks(1, blocks, (blocks + 5) * BLOCK_CYCLES, "probe sweep");
+    if (!segment_failed[1]) begin
+      on = 0;
+      for (int b = 0; b < blocks; b++)
+        if (block_choice[b] > 0)
+          on++;
+      note($sformatf("probe sweep: %0d of %0d blocks carry the new entry, the others the old one", on, blocks));
+    end
   endtask
 
-  // Closed loop through a link of gain 0.8 with clk_obs locked to clk_dac, so
-  // that the observation window is a whole number of samples from its block;
-  // the output must follow the model for one window alignment bit-exactly
+  // Closed loop with clk_obs locked to clk_dac, so that the observation window
+  // is a whole number of samples from its block; the output must follow the
+  // model for one window alignment bit-exactly. The first segment runs
+  // through a link of gain 0.8, the second through an inverting link.
   task automatic test_loop();
     int p;
     int first;
@@ -1454,17 +1497,28 @@ module gourami_dpd_tb;
     int chosen;
     load_cases("loop", 1'b1);
     link_mode = 1;
-    link_gain = 13107;
-    power_on_reset();
-    p = new_plan(PLAN_FIXED, 1'b0);
-    for (int c = 0; c < table_count; c++)
-      plan_add(p, c, -1);
-    start_stream(0, 0, sample_length[0] / 2, 0, 1'b0, -1, first);
-    blocks = table_length[0] / BLOCK_NEW;
-    wait_blocks(0, blocks, (blocks + 5) * BLOCK_CYCLES, "loop");
-    chosen = lowest_candidate(mask);
-    if (chosen >= 0)
-      note($sformatf("closed loop follows the model with the window %0d samples from nominal", chosen - 3));
+    for (int segment = 0; segment < 2; segment++) begin
+      if (segment == 0)
+        power_on_reset();
+      else begin
+        stop_stream();
+        wait_segment_end(0, 2 * BLOCK_CYCLES);
+        note("step: inverting link");
+        pulse_resets(RESET_ALL, min_length(RESET_ALL), 1'b0);
+        wait_core(300);
+      end
+      link_gain = int'(list_beat(2, segment));
+      p = new_plan(PLAN_FIXED, 1'b0);
+      for (int c = 0; c < 7; c++)
+        plan_add(p, 7 * segment + c, -1);
+      start_stream(segment, 0, sample_length[segment] / 2, segment, 1'b0, -1, first);
+      blocks = table_length[7 * segment] / BLOCK_NEW;
+      wait_blocks(segment, blocks, (blocks + 10) * BLOCK_CYCLES, "loop");
+      chosen = lowest_candidate(mask);
+      if (chosen >= 0)
+        note($sformatf("closed loop with link gain %0d/16384 follows the model with the window %0d samples from nominal",
+                       link_gain, chosen - 3));
+    end
   endtask
 
   // Closed loop through a link of gain 0.8. The averager is not compared
@@ -1521,6 +1575,8 @@ module gourami_dpd_tb;
       "workload":     cycles = 70000.0;
       "resets":       cycles = 70000.0;
       "coefficients": cycles = 60000.0;
+      "loop":         cycles = 90000.0;
+      "probes":       cycles = 70000.0;
       default:        cycles = 50000.0;
     endcase
     #(cycles * period);

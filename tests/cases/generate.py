@@ -34,8 +34,15 @@ LINK_DELAY = 20
 
 # A configuration entry is a (slot, beat) pair. Slot 0 is before the first
 # sample beat and slot j + 1 follows sample beat j; a deferred beat waits
-# until the bench's test sends it.
+# until the bench's test sends it. Bits 27:24 of a slot, when set, give the
+# core cycles from the sample beat to the configuration beat (1 to 6; the
+# usual place is 4).
 DEFERRED = 0xFFFFFFFF
+
+
+def with_lead(slot, lead):
+    assert 1 <= lead <= 6
+    return slot | (lead << 24)
 
 
 # Writers
@@ -400,6 +407,17 @@ def stall():
 
 # Saturation
 
+# Full-scale tones at five bins with zero input. Their inverse frame grows
+# past 16 bits in the imaginary sums of stage 5, a stage that keeps its sum.
+STRONG_PROBES = [
+    (0, 52, 1, -32768, -32768),
+    (1, 123, 1, 32767, -32768),
+    (2, 106, 1, 32767, 32767),
+    (3, 102, 1, 32767, 32767),
+    (4, 2, 1, -32768, 32767),
+]
+
+
 def saturation():
     # Full-scale samples, coefficients up to 4.0 and strong probes drive the
     # squarer clamp, the spectral sum and the inverse stages into saturation.
@@ -419,10 +437,21 @@ def saturation():
     for _, entry, k, enable, ar, ai in probes:
         config += [(0, beat) for beat in gm.encode_probe_packet(entry, k, enable, ar, ai)]
     config.append((0, register(COMMIT, 0)))
-    write_samples("saturation_samples.hex", "saturation: full-scale random samples", [samples])
-    write_config("saturation_config.hex", "saturation: coefficients up to 4.0, two strong probes, commit",
-                 [config])
-    write_expected("saturation_expected.hex", "saturation: DAC samples", [expected])
+
+    # Strong tones alone
+    zeros = [0] * (blocks * NEW)
+    strong = [(0,) + probe for probe in STRONG_PROBES]
+    tones = blocks_of(zeros, blocks, {"probe_enable": True, "probes": strong})
+    tone_config = [(0, register(CONTROL, control(PROBE, 4, 4)))]
+    for entry, k, enable, ar, ai in STRONG_PROBES:
+        tone_config += [(0, beat) for beat in gm.encode_probe_packet(entry, k, enable, ar, ai)]
+    write_samples("saturation_samples.hex", "saturation: full-scale random samples (0), zero samples (1)",
+                  [samples, zeros])
+    write_config("saturation_config.hex",
+                 "saturation: coefficients up to 4.0, two strong probes, commit (0), five full-scale tones (1)",
+                 [config, tone_config])
+    write_expected("saturation_expected.hex", "saturation: DAC samples (0), full-scale tones alone (1)",
+                   [expected, tones])
 
 
 # Clock offsets
@@ -442,13 +471,36 @@ def ppm():
 
 # Probe tones
 
+# Entry 9 comes first, so that the packets after it would show in its tone
+# if they reached its amplitude
 PROBES = [
+    (9, 31, 1, 2500, -1500),
     (3, 13, 1, 3000, 1000),
     (7, 22, 1, -2000, 2500),
     (12, 40, 1, 1500, -3000),
     (1, 50, 0, 4000, 4000),
     (14, 13, 1, -5000, 0),
 ]
+
+# Entry 3 is switched on at one bin while the pair pass looks that bin up,
+# and every block must show the old or the new entry whole. A configuration
+# beat is taken at a framer clock edge, so against the anchor its write lands
+# on cycles of one parity only and never in the cycle of a sample beat. The
+# four bins, with the lookup cycles of a traced pair pass, cover both
+# parities and two places each against the beat grid. Each bin is swept over
+# six writes two cycles apart, one a block.
+SWEEP_ENTRY = 3
+SWEEP_BINS = ((3, 473), (20, 365), (2, 542), (4, 418))
+SWEEP_LEADS = (2, 4, 6)
+SWEEP_OFF = (6000, -4000)
+SWEEP_ON = (-3000, 5000)
+
+# Block 0 starts ANCHOR_TO_BLOCK cycles after the anchor. A probe packet
+# whose last beat follows sample beat j by a lead of c cycles writes its
+# entry 8 j + c + WRITE_LATENCY cycles after the anchor.
+BLOCK_CYCLES = 896
+ANCHOR_TO_BLOCK = 698
+WRITE_LATENCY = -1
 
 
 def ideal_probe_output(blocks):
@@ -468,6 +520,32 @@ def ideal_probe_output(blocks):
     return output
 
 
+def sweep():
+    config = [(0, register(CONTROL, control(PROBE, 4, 4)))]
+    config += [(0, beat) for beat in gm.encode_probe_packet(SWEEP_ENTRY, SWEEP_BINS[0][0], 0, *SWEEP_OFF)]
+    block = 1
+    for k, lookup in SWEEP_BINS:
+        on = gm.encode_probe_packet(SWEEP_ENTRY, k, 1, *SWEEP_ON)
+        off = gm.encode_probe_packet(SWEEP_ENTRY, k, 0, *SWEEP_OFF)
+        for step in range(2):
+            for lead in SWEEP_LEADS:
+                cycle = ANCHOR_TO_BLOCK + BLOCK_CYCLES * block + lookup
+                slot = round((cycle - WRITE_LATENCY - 8) / 8) + step + 1
+                config += [(slot - 2, on[0]), (slot - 1, on[1]), (with_lead(slot, lead), on[2])]
+                config += [(slot + 40 + i, beat) for i, beat in enumerate(off)]
+                block += 1
+    blocks = block + 2
+    slots = [slot & 0xFFFFFF for slot, _ in config]
+    assert all(b > a for a, b in zip(slots[3:], slots[4:])), "sweep slots overlap"
+    check_parser(config, {"probe", "register"})
+    samples = [0] * (blocks * NEW)
+    tables = [blocks_of(samples, blocks)]
+    for k, _ in SWEEP_BINS:
+        probe = (0, SWEEP_ENTRY, k, 1, *SWEEP_ON)
+        tables.append(blocks_of(samples, blocks, {"probe_enable": True, "probes": [probe]}))
+    return samples, config, tables
+
+
 def probes():
     blocks = 8
     samples = [0] * (blocks * NEW)
@@ -479,47 +557,86 @@ def probes():
     config = [(0, register(CONTROL, control(PROBE, 4, 4)))]
     for entry, k, enable, ar, ai in PROBES:
         config += [(0, beat) for beat in gm.encode_probe_packet(entry, k, enable, ar, ai)]
-    write_samples("probes_samples.hex", "probes: zero samples", [samples])
-    write_config("probes_config.hex", "probes: five table entries, three tones", [config])
-    write_expected("probes_expected.hex", "probes: model output (0), continuous tones (1)",
-                   [expected, ideal])
+    sweep_samples, sweep_config, sweep_tables = sweep()
+    write_samples("probes_samples.hex", "probes: zero samples (0), zero samples of the sweep (1)",
+                  [samples, sweep_samples])
+    write_config("probes_config.hex",
+                 "probes: six table entries, four tones (0), entry 3 switched on during lookups (1)",
+                 [config, sweep_config])
+    write_expected("probes_expected.hex",
+                   "probes: model output (0), continuous tones (1), sweep with no tone (2) and "
+                   "with the tone at one of its bins (3 on)",
+                   [expected, ideal] + sweep_tables)
     print(f"probes: model within {difference} of the continuous tones")
 
 
 # Closed loop
 
 LINK_GAIN = 13107
+INVERTING_GAIN = -16384
 
 
-def link(value):
-    return max(-8192, min(8191, (LINK_GAIN * value) >> 14))
+def link(value, gain=LINK_GAIN):
+    return max(-8192, min(8191, (gain * value) >> 14))
 
 
-def loop():
+def closed_loop_tables(samples, blocks, config, gain):
     # The monitor clock is locked to the DAC clock here, so the observation
     # window is a whole number of samples away from the block; one table per
     # alignment around the nominal one.
-    blocks = 18
-    samples = random_samples(909, (blocks + 2) * NEW)
-    config = [
-        (0, register(OBS_DELAY, LINK_DELAY)),
-        (0, register(CONTROL, control(OBSERVE | UPDATE, 1, 2))),
-    ]
     tables = []
     for shift in range(-3, 4):
         def observe(n, chain, shift=shift):
             output = chain.output
             start = NEW * n - gm.OVERLAP + shift
-            return [link(int(output[i])) if 0 <= i < len(output) else 0
+            return [link(int(output[i]), gain) if 0 <= i < len(output) else 0
                     for i in range(start, start + gm.BLOCK)]
-        output, history, _ = gm.run_closed_loop(
-            samples, {"blocks": blocks, "avg_length": 1, "step": 2}, observe)
+        settings = dict(config, blocks=blocks, avg_length=1, step=2)
+        output, history, _ = gm.run_closed_loop(samples, settings, observe)
         assert len(history) >= 2, "no update within the run"
         tables.append([int(v) for v in output])
-    write_samples("loop_samples.hex", "loop: random samples", [samples])
-    write_config("loop_config.hex", "loop: observation and updates on", [config])
+    return tables
+
+
+def loop():
+    # Full-scale samples through a link of gain 0.8, so that X2 carries
+    # enough power for E2 to act and the cross-spectra take many carries
+    blocks = 24
+    samples = random_samples(909, (blocks + 2) * NEW, peak=8191)
+    config = [
+        (0, register(OBS_DELAY, LINK_DELAY)),
+        (0, register(CONTROL, control(OBSERVE | UPDATE, 1, 2))),
+    ]
+    tables = closed_loop_tables(samples, blocks, {}, LINK_GAIN)
+
+    # An inverting link against H1 near 2 + 2j, so that U is large and D1
+    # saturates in the first update
+    inverting_blocks = 13
+    inverting_samples = random_samples(912, (inverting_blocks + 2) * NEW, peak=1000)
+    rng = np.random.default_rng(911)
+    words = {0: gm.identity_word(0)}
+    for k in range(1, 128):
+        h1r, h1i = [int(v) for v in rng.integers(14000, 18000, 2)]
+        words[k] = gm.pack_coefficients(h1r, h1i, 0, 0)
+    inverting_config = [
+        (0, register(OBS_DELAY, LINK_DELAY)),
+        (0, register(CONTROL, control(OBSERVE | UPDATE, 1, 2))),
+    ]
+    for k in range(128):
+        inverting_config += [(0, beat) for beat in gm.encode_coefficient_packet(k, words[k])]
+    inverting_config.append((0, register(COMMIT, 0)))
+    tables += closed_loop_tables(inverting_samples, inverting_blocks, {"coefficients": [(0, words)]},
+                                 INVERTING_GAIN)
+    gains = [(0, LINK_GAIN), (1, INVERTING_GAIN)]
+
+    write_samples("loop_samples.hex", "loop: full-scale random samples (0), samples of the inverting link (1)",
+                  [samples, inverting_samples])
+    write_config("loop_config.hex",
+                 "loop: observation and updates on (0), the same with H1 near 2 + 2j (1), link gains (2)",
+                 [config, inverting_config, gains])
     write_expected("loop_expected.hex",
-                   "loop: closed-loop DAC samples per window alignment, -3 to +3 samples",
+                   "loop: closed-loop DAC samples per window alignment, -3 to +3 samples, "
+                   "gain 0.8 (0 to 6), gain -1 (7 to 13)",
                    tables)
 
 
