@@ -73,7 +73,7 @@ early: $(FLOW)/6_place.odb
 	signoff run $(CONFIG) --early $(FLOW)/6_place.odb
 
 ci:
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check

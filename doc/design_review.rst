@@ -188,8 +188,11 @@ that the fix holds.
      - serious
      - Open, with no fix in this design yet. The candidate fix is to
        estimate the linear phase across the bins of each averaging set and
-       remove it before the update.
-     - None yet
+       remove it before the update. The window is now placed to within half
+       a sample, but a half-sample residual still turns the highest bins by
+       up to 90 degrees.
+     - ``adapt`` run, which passes at its seed but diverges at 7 of 24
+       clock phases tried (listed as open)
    * - 17
      - The update never writes the shared DC and Nyquist word. With whole
        sets swapped, a configuration write of one bin followed by a swap
