@@ -59,4 +59,12 @@ module sram_2p_512x32 (
     .B_BIST_BM   ({32{1'b0}})
   );
 
+  // Check port use: one access a port a cycle by construction; never two ports on one word
+  // in one cycle when either writes, since the macro leaves that word undefined
+  always @(posedge a_clk) begin
+    if (a_en && b_en && a_addr == b_addr) begin
+      assert (!a_we && !b_we);
+    end
+  end
+
 endmodule
