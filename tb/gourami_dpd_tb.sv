@@ -1244,12 +1244,26 @@ module gourami_dpd_tb;
       fail("no access was presented in the first cycle after a reset");
   endtask
 
-  // Coefficient load while blocks stream, then a configuration write meeting an update
+  // Coefficient sets of the first segment, as candidates 0 to 3
+  function automatic string set_name(input int c);
+    case (c)
+      0:       return "the identity";
+      1:       return "the loaded set";
+      2:       return "the loaded set with one word changed";
+      3:       return "the identity with that word changed";
+      default: return "no coefficient set";
+    endcase
+  endfunction
+
+  // Coefficient load while blocks stream, one word changed after the swap, a
+  // COMMIT with nothing written, then a configuration write meeting an update
   task automatic test_coefficients();
     int  p;
     int  first;
-    int  predicted;
-    int  switched;
+    int  predicted [0:2];
+    int  commits;
+    int  blocks;
+    int  wanted;
     int  chain;
     int  changed;
     int  state;
@@ -1259,28 +1273,43 @@ module gourami_dpd_tb;
     load_cases("coefficients", 1'b1);
     power_on_reset();
 
-    // Load a random set while blocks stream; COMMIT swaps it in at a block start
+    // Load a random set while blocks stream; each COMMIT swaps at a block start
     p = new_plan(PLAN_BLOCK, 1'b0);
-    plan_add(p, 0, -1);
-    plan_add(p, 1, -1);
+    for (int c = 0; c < 4; c++)
+      plan_add(p, c, -1);
     start_stream(0, 0, sample_length[0] / 2, 0, 1'b0, -1, first);
-    for (int i = 0; i < list_length[0]; i++)
-      if (list_beat(0, i) == 32'h8001_0000)
-        predicted = int'($ceil((real'(list_slot(0, i)) - 1.0 - 87.25) / 112.0));
-    wait_blocks(0, sample_length[0] / BLOCK_NEW - 2, 14 * BLOCK_CYCLES, "coefficient load");
-    switched = -1;
-    for (int b = 0; b < segment_blocks[0]; b++) begin
-      if (block_choice[b] < 0)
-        fail($sformatf("block %0d matches neither coefficient set", b));
-      else if (block_choice[b] == 1 && switched < 0)
-        switched = b;
-      else if (block_choice[b] == 0 && switched >= 0)
-        fail($sformatf("block %0d went back to the old coefficient set", b));
+    commits = 0;
+    for (int i = 0; i < list_length[0]; i++) begin
+      if (list_beat(0, i) == 32'h8001_0000 && commits < 3) begin
+        predicted[commits] = int'($ceil((real'(list_slot(0, i)) - 1.0 - 87.25) / 112.0));
+        commits++;
+      end
     end
-    if (switched != predicted)
-      fail($sformatf("new coefficient set took effect at block %0d, expected block %0d", switched, predicted));
-    else
-      note($sformatf("new coefficient set took effect at block %0d as expected", switched));
+    if (commits != 3)
+      fail($sformatf("coefficient list holds %0d COMMIT beats, expected 3", commits));
+    blocks = sample_length[0] / BLOCK_NEW - 2;
+    wait_blocks(0, blocks, (blocks + 6) * BLOCK_CYCLES, "coefficient load");
+
+    // Expect the identity, the loaded set, then the loaded set with one word
+    // changed; the COMMIT with nothing written must leave that set in place
+    for (int b = 0; b < segment_blocks[0]; b++) begin
+      wanted = int'(b >= predicted[0]) + int'(b >= predicted[1]);
+      if (block_choice[b] < 0)
+        fail($sformatf("block %0d matches no coefficient set", b));
+      else if (block_choice[b] == 3)
+        fail($sformatf("block %0d: the swap brought back the identity in the words not rewritten", b));
+      else if (block_choice[b] != wanted)
+        fail($sformatf("block %0d uses %s, expected %s", b, set_name(block_choice[b]), set_name(wanted)));
+    end
+    if (segment_blocks[0] <= predicted[2] + 1)
+      fail($sformatf("only %0d blocks compared, too few to follow the COMMIT with nothing written",
+                     segment_blocks[0]));
+    else if (errors == 0) begin
+      note($sformatf("loaded set active from block %0d as expected", predicted[0]));
+      note($sformatf("one changed word active from block %0d, the other 127 words kept", predicted[1]));
+      note($sformatf("COMMIT with nothing written changed nothing in blocks %0d to %0d", predicted[2],
+                     segment_blocks[0] - 1));
+    end
     stop_stream();
     wait_segment_end(0, 2 * BLOCK_CYCLES);
 
@@ -1289,11 +1318,11 @@ module gourami_dpd_tb;
     note("step: configuration write meeting an update");
     pulse_resets(RESET_ALL, min_length(RESET_ALL), 1'b0);
     wait_core(300);
-    chain = (table_count - 2) / 2;
+    chain = (table_count - 4) / 2;
     link_mode = 0;
     p = new_plan(PLAN_BLOCK, 1'b0);
     for (int c = 0; c < 2 * chain; c++)
-      plan_add(p, 2 + c, -1);
+      plan_add(p, 4 + c, -1);
     s = 1;
     start_stream(1, 0, -1, 1, 1'b1, -1, first);
     changed = -1;

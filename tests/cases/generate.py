@@ -230,6 +230,40 @@ def resets():
 
 TONE_BIN = 120
 CHAIN = 6
+SWAP_BIN = 20
+SWAP_WORD = gm.pack_coefficients(-9000, 6500, 3000, -2500)
+
+# Blocks from which the load, the one-word change and the empty COMMIT act
+LOAD_BLOCK = 6
+CHANGE_BLOCK = 8
+EMPTY_BLOCK = 9
+
+
+def commit_slot(block):
+    # Beat 87 + 112 n carries new samples 174 and 175 of block n. Send COMMIT
+    # halfway between that beat of block - 1 and the last beat that still
+    # reaches block, so that the swap block is certain.
+    return 87 + (block - 1) * BEATS_PER_BLOCK + 56 + 1
+
+
+class WholeSetStore(gm.CoefficientStore):
+    # Toggle every word at a swap, as a store with one active bit per set would
+    def boundary(self):
+        if self.swap_pending:
+            self.written = [True] * 128
+        return super().boundary()
+
+
+def swap_generations(store, loaded):
+    # Run the load, the one-word change and the empty COMMIT through a store
+    generations = []
+    for words in (loaded, {SWAP_BIN: SWAP_WORD}, {}):
+        for k, word in words.items():
+            store.configure(k, word)
+        store.commit()
+        assert store.boundary()
+        generations.append(store.active_set())
+    return generations
 
 
 def update_step(word, step=4):
@@ -240,24 +274,48 @@ def update_step(word, step=4):
 
 def coefficients():
     # Load a random set while blocks stream
-    blocks = 10
+    blocks = 13
     samples = random_samples(404, blocks * NEW)
     rng = np.random.default_rng(405)
     new_set = {}
     for k in range(128):
         values = [int(v) for v in rng.integers(-12288, 12289, 4)]
         new_set[k] = gm.pack_coefficients(*values)
-    old = blocks_of(samples, blocks)
-    new = blocks_of(samples, blocks, {"coefficients": [(0, new_set)]})
     load = []
     for k in range(128):
         load += gm.encode_coefficient_packet(k, new_set[k])
     first_slot = BEATS_PER_BLOCK + 1
     part_one = [(first_slot + i, beat) for i, beat in enumerate(load)]
-    commit_beat = 87 + 5 * BEATS_PER_BLOCK + 56
-    assert part_one[-1][0] < commit_beat
-    part_one.append((commit_beat + 1, register(COMMIT, 0)))
+    assert part_one[-1][0] < commit_slot(LOAD_BLOCK)
+    part_one.append((commit_slot(LOAD_BLOCK), register(COMMIT, 0)))
+
+    # Change one word after the swap, then commit it and commit once more with nothing written
+    change_slot = commit_slot(LOAD_BLOCK) + BEATS_PER_BLOCK
+    change = gm.encode_coefficient_packet(SWAP_BIN, SWAP_WORD)
+    part_one += [(change_slot + i, beat) for i, beat in enumerate(change)]
+    part_one.append((commit_slot(CHANGE_BLOCK), register(COMMIT, 0)))
+    part_one.append((commit_slot(EMPTY_BLOCK), register(COMMIT, 0)))
+    assert part_one[-1][0] < (blocks - 3) * BEATS_PER_BLOCK
     check_parser(part_one, {"coefficient", "register"})
+
+    # Expected sets from the store, and from a store that swaps whole sets
+    identity = [gm.identity_word(k) for k in range(128)]
+    loaded, changed, empty = swap_generations(gm.CoefficientStore(), new_set)
+    changed_words = [new_set[k] for k in range(128)]
+    changed_words[SWAP_BIN] = SWAP_WORD
+    assert loaded == [new_set[k] for k in range(128)]
+    assert changed == changed_words and empty == changed
+    whole = swap_generations(WholeSetStore(), new_set)
+    stale = list(identity)
+    stale[SWAP_BIN] = SWAP_WORD
+    assert whole[1] == stale, "a whole-set swap does not bring back the identity"
+    sets = [identity, loaded, changed, whole[1]]
+    tables = [blocks_of(samples, blocks, {"coefficients": [(0, dict(enumerate(words)))]})
+              for words in sets]
+    for n in range(blocks):
+        outputs = [tuple(table[n * NEW:(n + 1) * NEW]) for table in tables]
+        assert len(set(outputs)) == len(outputs), f"coefficient sets give equal outputs in block {n}"
+    print(f"coefficients: bin {SWAP_BIN} changed alone, a whole-set swap differs in all {blocks} blocks")
 
     # Tone at one bin, so that the update writes that bin alone
     tone = [int(round(2048 * math.cos(2 * math.pi * TONE_BIN * n / 256 + 0.3)))
@@ -289,11 +347,13 @@ def coefficients():
     write_samples("coefficients_samples.hex", "coefficients: random samples (0), tone period (1)",
                   [samples, tone])
     write_config("coefficients_config.hex",
-                 "coefficients: load and commit (0), tone run (1), bin write during an update (2)",
+                 "coefficients: load, commit, one word, commit, empty commit (0), tone run (1), "
+                 "bin write during an update (2)",
                  [part_one, part_two, deferred])
     write_expected("coefficients_expected.hex",
-                   "coefficients: old set (0), new set (1), then two blocks per chain value",
-                   [old, new] + candidates)
+                   "coefficients: identity (0), loaded set (1), loaded set with one word changed (2), "
+                   "whole-set swap of that change (3), then two blocks per chain value",
+                   tables + candidates)
 
 
 # Malformed packets
