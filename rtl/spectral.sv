@@ -597,7 +597,6 @@ module spectral
   logic       port_b_1;
   logic       port_b_e0;
   logic       lower_1;
-  logic       lower_e0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -614,7 +613,6 @@ module spectral
       port_b_1    <= 1'b0;
       port_b_e0   <= 1'b0;
       lower_1     <= 1'b0;
-      lower_e0    <= 1'b0;
     end else begin
       kind_1      <= pass_window ? create_kind : KIND_NONE;
       kind_e0     <= pass_window ? kind_1 : KIND_NONE;
@@ -629,7 +627,22 @@ module spectral
       port_b_1    <= create_port_b;
       port_b_e0   <= port_b_1;
       lower_1     <= create_lower_second;
-      lower_e0    <= lower_1;
+    end
+  end
+
+  // Copy the member order once for each member, because one register would drive about 70
+  // selects through a deep buffer tree. Keep stops synthesis from merging the copies.
+  logic lower_e0;
+  logic lower_copy_e0;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lower_e0      <= 1'b0;
+      lower_copy_e0 <= 1'b0;
+    end else begin
+      lower_e0      <= lower_1;
+      lower_copy_e0 <= lower_1;
     end
   end
 
@@ -689,9 +702,9 @@ module spectral
       extremes_second = extremes(stream_delay2);
     end
     member_lower   = lower_e0 ? member_second : member_first;
-    member_upper   = lower_e0 ? member_first : member_second;
+    member_upper   = lower_copy_e0 ? member_first : member_second;
     extremes_lower = lower_e0 ? extremes_second : extremes_first;
-    extremes_upper = lower_e0 ? extremes_first : extremes_second;
+    extremes_upper = lower_copy_e0 ? extremes_first : extremes_second;
   end
 
   // Separate X and X2
@@ -801,15 +814,9 @@ module spectral
     end
   end
 
-  // Hold the operands for both multiplier passes
+  // Hold the second-pass operands
   logic               operand_enable;
   logic               operand_clock;
-  logic signed [15:0] x_re_e1;
-  logic signed [15:0] x_im_e1;
-  logic signed [16:0] x_sum_e1;
-  logic signed [15:0] h1_re_e1;
-  logic signed [16:0] h1_difference_e1;
-  logic signed [16:0] h1_sum_e1;
   logic signed [15:0] x2_re_e1;
   logic signed [15:0] x2_im_e1;
   logic signed [16:0] x2_sum_e1;
@@ -827,12 +834,6 @@ module spectral
   );
 
   always_ff @(posedge operand_clock) begin
-    x_re_e1          <= x_re_next;
-    x_im_e1          <= x_im_next;
-    x_sum_e1         <= x_sum_next;
-    h1_re_e1         <= h1_re_next;
-    h1_difference_e1 <= h1_difference_next;
-    h1_sum_e1        <= h1_sum_next;
     x2_re_e1         <= x2_re_next;
     x2_im_e1         <= x2_im_next;
     x2_sum_e1        <= x2_sum_next;
@@ -841,7 +842,8 @@ module spectral
     h2_sum_e1        <= h2_sum_next;
   end
 
-  // Multiply H1 X in the first pass and H2 X2 in the second
+  // Load H1 X at the entry and H2 X2 in the cycle after. Selecting the pass in front of these
+  // registers keeps its wide select and the mux off the multiplier inputs.
   logic signed [15:0] k1_a;
   logic signed [16:0] k1_b;
   logic signed [15:0] k2_a;
@@ -852,13 +854,25 @@ module spectral
   logic signed [32:0] k2;
   logic signed [32:0] k3;
 
-  assign k1_a       = first_pass ? h1_re_e1 : h2_re_e1;
-  assign k1_b       = first_pass ? x_sum_e1 : x2_sum_e1;
-  assign k2_a       = first_pass ? x_re_e1 : x2_re_e1;
-  assign k2_b       = first_pass ? h1_difference_e1 : h2_difference_e1;
-  assign k3_a       = first_pass ? x_im_e1 : x2_im_e1;
-  assign k3_b       = first_pass ? h1_sum_e1 : h2_sum_e1;
+  always_ff @(posedge datapath_clock) begin
+    if (operand_enable) begin
+      k1_a <= h1_re_next;
+      k1_b <= x_sum_next;
+      k2_a <= x_re_next;
+      k2_b <= h1_difference_next;
+      k3_a <= x_im_next;
+      k3_b <= h1_sum_next;
+    end else begin
+      k1_a <= h2_re_e1;
+      k1_b <= x2_sum_e1;
+      k2_a <= x2_re_e1;
+      k2_b <= h2_difference_e1;
+      k3_a <= x2_im_e1;
+      k3_b <= h2_sum_e1;
+    end
+  end
 
+  // Multiply H1 X in the first pass and H2 X2 in the second
   spectral_multiplier #(.A_WIDTH(16), .B_WIDTH(17)) u_k1 (
     .clk     (datapath_clock),
     .a       (k1_a),
