@@ -494,11 +494,12 @@ Unit               Gates  Enable                               Registers behind 
 FFT engine         1      a frame in flight                    every pipeline register and both delay-line
                                                                macros, all but the input registers
 spectral unit      6      pair pass window                     stream delay, bin and rotation pipeline,
-                                                               multipliers, result queue
+                                                               multiplier operands, multipliers, result
+                                                               queue
 spectral unit             port A read, port B read             the two read captures (B also serves the
                                                                averager)
-spectral unit             inverse output, product entry,       inverse output, product operands and probe
-                          first product pass                   amplitude, probe rotation
+spectral unit             inverse output, product entry,       inverse output, second-pass operands and
+                          first product pass                   probe amplitude, probe rotation
 coefficient store  2      read, state change                   read capture, active, written and configured
                                                                bits
 averager           10     read of each accumulator             its read capture (three gates)
@@ -601,12 +602,12 @@ top                     85       12        14
 total                   91,717   13,455    10,152
 ======================  =======  ========  ======
 
-``PROBE_COUNT`` (planned 32, allowed 16 to 48) costs about 112 cells a tone, and the total is
-89,890 at 16 and 93,594 at 48. The block is therefore nearly three times the 33,000 cells
-of the requirement whatever the value. ``PROBE_COUNT`` is set to 16, the value nearest the
-planned size, and the flow's synthesis then gives 89,323 cells, of which 13,198 are the
-mapper's buffers. The multipliers are
-the reason. This kit has no full-adder cell, and a
+``PROBE_COUNT`` (planned 32, allowed 16 to 48) costs about 112 cells a tone. On the RTL of
+the table above the total was 89,890 at 16 and 93,594 at 48, so the block is nearly three
+times the 33,000 cells of the requirement whatever the value. ``PROBE_COUNT`` is set to 16,
+the value nearest the planned size, and on the current RTL the flow's synthesis gives 88,610
+cells, of which 13,126 are the mapper's buffers. The multipliers are the reason. This kit
+has no full-adder cell, and a
 16-bit or 17-bit multiplier with its pipeline registers maps to about 2,000 to 2,600 cells
 (synthesized alone, the averager's 17x17 gives 2,597 and the spectral unit's 16x17 gives
 2,191). The design needs 18 of them, 9 in the engine's three twiddle products, 3 in the

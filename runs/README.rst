@@ -14,7 +14,9 @@ P1     d623459-  detailed placement  -12.614     -3,587.5    n/a     n/a       n
                  (no repair)                                                                         placement stage
 P2     d623459   detailed placement  -0.548      -18.18      n/a     0         n/a    95,372       long paths in the spectral
                                                                                                      multiplier operands
-P3     P3_COMMIT  detailed placement  P3_WNS      P3_TNS      n/a     P3_OVF    n/a    P3_CELLS     P3_DECIDED
+P3     bc8e222   detailed placement  +0.018      0           n/a     24        n/a    94,490       operands from registers meet
+                                                                                                     setup; overflow at the
+                                                                                                     accumulator pins is next
 =====  ========  ==================  ==========  ==========  ======  ========  =====  ===========  =================================
 
 A commit with ``+`` means the work tree held uncommitted unit RTL on top of it, and ``-``

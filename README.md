@@ -7,7 +7,7 @@ from a monitor ADC that observes the laser output. It is one flat block, `gouram
 IHP SG13G2 at 122.88 MHz, with ten SRAM macros, five clocks, and functional and scan-shift
 modes.
 
-![Placed layout](runs/placed.png)
+![Placed layout](runs/p3/placed.png)
 
 The picture shows the placed design of run P3 (see [runs](runs/README.rst)): the FFT delay
 lines in the north-west, the spectrum ping-pong and coefficient memory on the north edge,
@@ -18,21 +18,21 @@ south edge beside the framer, DAC and ADC pins.
 
 The design is not signed off. The RTL, testbench, reference model, constraints and the flow
 through detailed placement exist; clock trees, scan stitching, routing, GDS and the full
-sign-off run do not yet. Figures below come from commit FIGURE_COMMIT unless a row says
-otherwise.
+sign-off run do not yet. Figures below come from commit bc8e222, whose content a clean-clone CI run
+reproduced.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | 896 core cycles per 224 samples | 896 | bench, run workload |
 | Framer-to-DAC latency | at most 2,048 core cycles | 1,823 | bench, run latency |
 | Latency spread over beats and resets | at most 4 core cycles | 3 | bench, run latency |
-| Placed setup slack, `clk_core`, slow corner, func | no worse than -0.41 ns | PLACED_WNS ns (TNS PLACED_TNS ns) | run P3 |
-| Placed cells | about 33,000 planned | PLACED_CELLS | run P3 |
-| Synthesized cells (limit 1.5 x 66,000, buffers aside) | 99,000 | SYNTH_CELLS, of which SYNTH_BUFFERS mapper buffers | run P3 |
+| Placed setup slack, `clk_core`, slow corner, func | no worse than -0.41 ns | +0.018 ns (TNS 0) | run P3 |
+| Placed cells | about 33,000 planned | 94,490 | run P3 |
+| Synthesized cells (limit 1.5 x 66,000, buffers aside) | 99,000 | 88,610, of which 13,126 mapper buffers | run P3 |
 | Starting utilization | 53% | 52.9% | floorplan of run P3 |
-| Outline | 2:1, long edge south | 2,872.80 x 1,436.40 um | floorplan of run P3 |
-| Global-route overflow after placement | none | GR_OVERFLOW | run P3 |
-| Mutants caught | 26 of 30, 14 of 20 in control | MUTANTS | `signoff --only mutants` |
+| Outline | 2:1, long edge south | die 2,865.24 x 1,432.62 um | floorplan of run P3 |
+| Global-route overflow after placement | none | 24 edges, beside the accumulators | run P3 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants` |
 | Setup and hold in both modes after routing, insertion delay, skew, offsets, hold buffers, IR drop, DRC, LVS | see the specification | not run | open |
 
 ## What is open
@@ -46,6 +46,8 @@ Every open item stands in `signoff/pending` with its figure. In short:
 - The adapt run passes at seed 1, but 7 of 24 clock-phase seeds place the observation
   window one sample off, and the update then diverges. The drift of an asynchronous
   `clk_obs` (a fractional delay that the window cannot follow) is an open review case.
+- The global route after placement overflows on 24 edges in front of the accumulator
+  pins on the east edge. Detailed routing waits until that is gone.
 - Clock trees, scan chains, routing, GDS, the hand-off views and the whole sign-off run are
   not built. The `make` targets for the views print that they are not implemented and fail.
 
