@@ -18,15 +18,15 @@ south edge beside the framer, DAC and ADC pins.
 
 The design is not signed off. The RTL, testbench, reference model, constraints and the flow
 through detailed placement exist; clock trees, scan stitching, routing, GDS and the full
-sign-off run do not yet. Figures below come from commit bc8e222, whose content a clean-clone CI run
-reproduced.
+sign-off run do not yet. Figures below come from commit bc8e222, and a CI run on a clean
+clone of it reproduced them exactly in 14 minutes.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | 896 core cycles per 224 samples | 896 | bench, run workload |
 | Framer-to-DAC latency | at most 2,048 core cycles | 1,823 | bench, run latency |
 | Latency spread over beats and resets | at most 4 core cycles | 3 | bench, run latency |
-| Placed setup slack, `clk_core`, slow corner, func | no worse than -0.41 ns | +0.018 ns (TNS 0) | run P3 |
+| Placed setup slack, `clk_core`, slow corner, func, ideal clocks | no worse than -0.41 ns | +0.018 ns (TNS 0) | run P3 |
 | Placed cells | about 33,000 planned | 94,490 | run P3 |
 | Synthesized cells (limit 1.5 x 66,000, buffers aside) | 99,000 | 88,610, of which 13,126 mapper buffers | run P3 |
 | Starting utilization | 53% | 52.9% | floorplan of run P3 |
