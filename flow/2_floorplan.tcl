@@ -172,14 +172,15 @@ place_macro_at $coefficients $coefficients_x [expr {$core_height - $height_coeff
 lassign [macro_size $ping_pong] width height
 place_macro_at $ping_pong [expr {($width_1 + $coefficients_x - $width) / 2}] [expr {$core_height - $height}] R0
 
-# Accumulators on the east edge: 1 and 2 back to back below the coefficients, 3 below 2.
-# Accumulator 3 turns its pins south, away from accumulator 2's: with both pin rows in one
-# channel, its west mouth overflowed at global route.
+# Accumulators on the east edge below the coefficients, each with its pins south over a
+# channel of its own, where its read-modify-write logic is placed. With the first one's
+# pins turned north into the coefficients' channel, its saturated sum was placed under the
+# second one and reached its pins round the stack, 1.7 ns late (run R3).
 lassign [macro_size $accumulator_1] width height
 set x [expr {$core_width - $width}]
 set top [expr {$core_height - $height_coefficients - $channel}]
-set bottom [place_macro_at $accumulator_1 $x [expr {$top - $height}] MX]
-set bottom [place_macro_at $accumulator_2 $x [expr {$bottom - $height}] R0]
+set bottom [place_macro_at $accumulator_1 $x [expr {$top - $height}] R0]
+set bottom [place_macro_at $accumulator_2 $x [expr {$bottom - $channel - $height}] R0]
 place_macro_at $accumulator_3 $x [expr {$bottom - $channel - $height}] R0
 
 # Buffers on the south edge, pins north: input east of the framer pins, output and

@@ -22,9 +22,23 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
+# Keep signal wires off Metal4 and Metal5 over the SRAMs, where the supply bars and the
+# straps run. Open, these layers drew wires across the macros that the detailed router
+# left shorted to the supplies: 28 on Metal5 (run R2), then 2 on Metal4 (run R3).
+set block [ord::get_db_block]
+set covered 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach name {Metal4 Metal5} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  incr covered
+}
+puts "pdn: Metal4 and Metal5 closed to signals over $covered macros"
+
 # ---------------------------------------------------------------- checks
 # Every Metal4 supply bar of every SRAM must carry a via up to the Metal5 straps
-set block [ord::get_db_block]
 set via_boxes {}
 foreach net {VDD VSS} {
   foreach wire [[$block findNet $net] getSWires] {

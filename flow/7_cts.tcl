@@ -48,6 +48,30 @@ clock_tree_synthesis \
   -apply_ndr none
 set_propagated_clock [all_clocks]
 
+# The tree builder leaves some branch points with 16 loads, over the kit's fanout limit of
+# 8 (14 nets in run R2, such as the roots of the update stages' gated trees). Each is
+# split, and a split that pushes the feeding net over the limit splits that net in turn.
+proc split_wide_clock_nets {limit} {
+  set block [ord::get_db_block]
+  set split 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} continue
+      if {[llength [$net getITerms]] - 1 <= $limit} continue
+      split_clock_net $net
+      incr split
+      set again 1
+    }
+  }
+  return $split
+}
+puts "cts: [split_wide_clock_nets 8] clock nets split to the fanout limit"
+detailed_placement
+
 # Read the constraints again, so that the port budgets count from the built trees
 set ::clock_tree_built 1
 read_constraints
@@ -273,7 +297,9 @@ foreach net [$block getNets] {
 }
 puts "cts: $trunk trunk nets on the double-width rule"
 
-# Legalize the new buffers and delay cells
+# Legalize the new buffers and delay cells, after one more split for any net that the
+# spines and padding pushed over the limit
+puts "cts: [split_wide_clock_nets 8] more clock nets split to the fanout limit"
 detailed_placement
 check_placement -verbose -report_file_name $reports_dir/7_check_placement.rpt
 

@@ -49,10 +49,19 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 puts [format "route: after repair at global route, setup WNS %.3f ns, hold WNS %.3f ns" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+with_output_to_variable paths {
+  report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -fields {cap slew fanout} -digits 3
+  report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 -format end -digits 3
+}
+set handle [open $reports_dir/9_global_route_paths.rpt w]
+puts $handle $paths
+close $handle
 write_db $flow_dir/9_global_route.odb
 
-# Diodes where a net's metal would collect more charge than its gates allow
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -allow_congestion
+# Diodes where a net's metal would collect more charge than its gates allow. The margin
+# is wide, since the detailed router's wires run longer than the global route's: with 20%,
+# 16 nets still broke the rule after detailed routing (run R2).
+repair_antennas sg13g2_antennanp -iterations 10 -ratio_margin 40 -allow_congestion
 check_placement -verbose -report_file_name $reports_dir/9_check_placement.rpt
 
 # Fill the free sites ahead of detailed routing, which then routes round them
@@ -66,7 +75,7 @@ detailed_route -output_drc $reports_dir/9_route_drc.rpt -verbose 1
 set_thread_count 4
 
 # ---------------------------------------------------------------- checks
-check_antennas -report_file $reports_dir/9_antenna.rpt
+check_antennas -report_file $reports_dir/9_route_antenna.rpt
 check_supplies route
 check_macros route
 write_db $flow_dir/9_route.odb

@@ -198,3 +198,42 @@ proc open_stage {checkpoint} {
 proc report_runtime {stage start} {
   puts [format "%s: %.1f minutes" $stage [expr {([clock milliseconds] - $start) / 60000.0}]]
 }
+
+# Split a clock net between its buffer and a copy of it, fed from the same net. The copy
+# takes the loads beyond the median along the net's longer side and sits at their centre.
+set clock_splits 0
+proc split_clock_net {net} {
+  global clock_splits
+  set block [ord::get_db_block]
+  set inst [[$net getFirstOutput] getInst]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+    lappend loads [list $iterm $x $y]
+  }
+  set xs [lsort -integer [lmap load $loads { lindex $load 1 }]]
+  set ys [lsort -integer [lmap load $loads { lindex $load 2 }]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set moved [lrange [lsort -integer -index $axis $loads] [expr {[llength $loads] / 2}] end]
+  set name clock_split_[incr clock_splits]
+  while {[$block findInst $name] ne "NULL"} { set name clock_split_[incr clock_splits] }
+  set copy [odb::dbInst_create $block [$inst getMaster] $name]
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  set copy_net [odb::dbNet_create $block ${name}_net]
+  $copy_net setSigType CLOCK
+  [$copy findITerm X] connect $copy_net
+  set sum_x 0
+  set sum_y 0
+  foreach load $moved {
+    lassign $load iterm x y
+    $iterm disconnect
+    $iterm connect $copy_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+  $copy setPlacementStatus PLACED
+  return $copy
+}
