@@ -23,7 +23,7 @@ define openroad
 	if [ $$status -ne 0 ]; then echo "$(1) failed, see $(LOGS)/$(1).log"; fi; exit $$status
 endef
 
-.PHONY: synth floorplan scan pdn place cts repair route check check-bad early ci signoff clean
+.PHONY: synth floorplan scan pdn place cts repair route eco check check-bad early ci signoff clean
 .PHONY: clocks clocks-bad reset-four-state reset-four-state-bad scan-shift scan-shift-bad
 .PHONY: gds lef lib netlist spef sdc pinorder
 
@@ -36,6 +36,7 @@ place: $(FLOW)/6_place.odb
 cts: $(FLOW)/7_cts.odb
 repair: $(FLOW)/8_repair_shift.odb
 route: $(FLOW)/9_route.odb
+eco: $(FLOW)/10_eco.odb
 
 $(FLOW)/1_synth.v: $(RTL) flow/1_synth.tcl
 	@mkdir -p $(LOGS)
@@ -69,10 +70,14 @@ $(FLOW)/8_repair_shift.odb: $(FLOW)/8_repair_func.odb flow/8_repair.tcl $(SETTIN
 $(FLOW)/9_route.odb: $(FLOW)/8_repair_shift.odb flow/9_route.tcl $(SETTINGS)
 	$(call openroad,9_route,flow/9_route.tcl)
 
-$(FLOW)/final.gds: $(FLOW)/9_route.odb flow/10_gds.py
-	@echo "== 10_gds"
-	$(PYTHON) flow/10_gds.py $(FLOW)/9_route.def $(FLOW)/final.gds > $(LOGS)/10_gds.log 2>&1 || { tail -5 $(LOGS)/10_gds.log; exit 1; }
-	@grep '^gds: wrote' $(LOGS)/10_gds.log
+# Timing, slew and antenna repair against the extracted wires of the routed layout
+$(FLOW)/10_eco.odb: $(FLOW)/9_route.odb flow/10_eco.tcl $(SETTINGS)
+	$(call openroad,10_eco,flow/10_eco.tcl)
+
+$(FLOW)/final.gds: $(FLOW)/10_eco.odb flow/11_gds.py
+	@echo "== 11_gds"
+	$(PYTHON) flow/11_gds.py $(FLOW)/10_eco.def $(FLOW)/final.gds > $(LOGS)/11_gds.log 2>&1 || { tail -5 $(LOGS)/11_gds.log; exit 1; }
+	@grep '^gds: wrote' $(LOGS)/11_gds.log
 
 # ---------------------------------------------------------------- checks
 check: $(FLOW)/6_place.odb
@@ -91,7 +96,7 @@ check-bad: $(FLOW)/6_place.odb
 	@grep -E '^FAIL|^   - ' $(LOGS)/check_bad.log | head -8
 	@echo "check-bad: the check rejected the turned macro, as it must"
 
-$(FLOW)/final.v: $(FLOW)/9_route.odb scripts/write_netlist.tcl
+$(FLOW)/final.v: $(FLOW)/10_eco.odb scripts/write_netlist.tcl
 	$(call openroad,write_netlist,scripts/write_netlist.tcl)
 
 # Flush a pattern through every scan chain of the final netlist
@@ -108,9 +113,11 @@ scan-shift-bad: $(FLOW)/final.v
 	@echo "scan-shift-bad: the simulation rejected the broken chain, as it must"
 
 # Clock trees of the routed layout in both modes: insertion, skew, offsets, hold buffers
-clocks: $(FLOW)/9_route.odb
-	$(call openroad,clocks_func,scripts/clock_report.tcl,FLOW_MODE=func)
-	$(call openroad,clocks_shift,scripts/clock_report.tcl,FLOW_MODE=shift)
+clocks: $(FLOW)/10_eco.odb
+	$(call openroad,clocks_func_slow,scripts/clock_report.tcl,FLOW_MODE=func FLOW_CORNER=slow CHECK_LAYOUT=$(FLOW)/10_eco.odb)
+	$(call openroad,clocks_func_fast,scripts/clock_report.tcl,FLOW_MODE=func FLOW_CORNER=fast CHECK_LAYOUT=$(FLOW)/10_eco.odb)
+	$(call openroad,clocks_shift_slow,scripts/clock_report.tcl,FLOW_MODE=shift FLOW_CORNER=slow CHECK_LAYOUT=$(FLOW)/10_eco.odb)
+	$(call openroad,clocks_shift_fast,scripts/clock_report.tcl,FLOW_MODE=shift FLOW_CORNER=fast CHECK_LAYOUT=$(FLOW)/10_eco.odb)
 
 # The clock report must reject the placed layout, whose SRAM pins are not early
 clocks-bad: $(FLOW)/6_place.odb
@@ -166,6 +173,34 @@ gds: $(FLOW)/final.gds
 
 netlist: $(FLOW)/final.v
 
-lef lib spef sdc pinorder:
-	@echo "$@: not implemented yet"
-	@exit 1
+VIEWS_DB ?= $(FLOW)/10_eco.odb
+VIEWS_DIR ?= build/views
+VIEWS_ENV = VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR)
+
+lef: $(VIEWS_DIR)/gourami_dpd.lef
+lib: $(VIEWS_DIR)/gourami_dpd_slow.lib $(VIEWS_DIR)/gourami_dpd_fast.lib
+spef: $(VIEWS_DIR)/gourami_dpd.spef
+sdc: $(VIEWS_DIR)/gourami_dpd_func.sdc $(VIEWS_DIR)/gourami_dpd_shift.sdc
+pinorder: $(VIEWS_DIR)/gourami_dpd.pinorder
+
+$(VIEWS_DIR)/gourami_dpd.lef: $(VIEWS_DB) flow/views_lef.tcl $(SETTINGS)
+	$(call openroad,views_lef,flow/views_lef.tcl,$(VIEWS_ENV))
+
+# Each corner in a session of its own, with only its Liberty loaded
+$(VIEWS_DIR)/gourami_dpd_slow.lib: $(VIEWS_DB) flow/views_lib.tcl $(SETTINGS)
+	$(call openroad,views_lib_slow,flow/views_lib.tcl,$(VIEWS_ENV) VIEWS_CORNER=slow)
+
+$(VIEWS_DIR)/gourami_dpd_fast.lib: $(VIEWS_DB) flow/views_lib.tcl $(SETTINGS)
+	$(call openroad,views_lib_fast,flow/views_lib.tcl,$(VIEWS_ENV) VIEWS_CORNER=fast)
+
+$(VIEWS_DIR)/gourami_dpd.spef: $(VIEWS_DB) flow/views_spef.tcl $(SETTINGS)
+	$(call openroad,views_spef,flow/views_spef.tcl,$(VIEWS_ENV))
+
+$(VIEWS_DIR)/gourami_dpd_func.sdc: $(VIEWS_DB) flow/views_sdc.tcl $(SETTINGS)
+	$(call openroad,views_sdc_func,flow/views_sdc.tcl,$(VIEWS_ENV) FLOW_MODE=func)
+
+$(VIEWS_DIR)/gourami_dpd_shift.sdc: $(VIEWS_DB) flow/views_sdc.tcl $(SETTINGS) constraints/shift.sdc
+	$(call openroad,views_sdc_shift,flow/views_sdc.tcl,$(VIEWS_ENV) FLOW_MODE=shift)
+
+$(VIEWS_DIR)/gourami_dpd.pinorder: $(VIEWS_DB) flow/views_pinorder.tcl $(SETTINGS)
+	$(call openroad,views_pinorder,flow/views_pinorder.tcl,$(VIEWS_ENV))
