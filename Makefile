@@ -70,13 +70,15 @@ $(FLOW)/8_repair_shift.odb: $(FLOW)/8_repair_func.odb flow/8_repair.tcl $(SETTIN
 $(FLOW)/9_route.odb: $(FLOW)/8_repair_shift.odb flow/9_route.tcl $(SETTINGS)
 	$(call openroad,9_route,flow/9_route.tcl)
 
-# Timing, slew and antenna repair against the extracted wires of the routed layout
+# Timing, slew and antenna repair against the extracted wires of the routed layout. Its
+# second route came out worse than the first (run R4), so GDS, netlist and sign-off read
+# the route stage's database.
 $(FLOW)/10_eco.odb: $(FLOW)/9_route.odb flow/10_eco.tcl $(SETTINGS)
 	$(call openroad,10_eco,flow/10_eco.tcl)
 
-$(FLOW)/final.gds: $(FLOW)/10_eco.odb flow/11_gds.py
+$(FLOW)/final.gds: $(FLOW)/9_route.odb flow/11_gds.py
 	@echo "== 11_gds"
-	$(PYTHON) flow/11_gds.py $(FLOW)/10_eco.def $(FLOW)/final.gds > $(LOGS)/11_gds.log 2>&1 || { tail -5 $(LOGS)/11_gds.log; exit 1; }
+	$(PYTHON) flow/11_gds.py $(FLOW)/9_route.def $(FLOW)/final.gds > $(LOGS)/11_gds.log 2>&1 || { tail -5 $(LOGS)/11_gds.log; exit 1; }
 	@grep '^gds: wrote' $(LOGS)/11_gds.log
 
 # ---------------------------------------------------------------- checks
@@ -96,7 +98,7 @@ check-bad: $(FLOW)/6_place.odb
 	@grep -E '^FAIL|^   - ' $(LOGS)/check_bad.log | head -8
 	@echo "check-bad: the check rejected the turned macro, as it must"
 
-$(FLOW)/final.v: $(FLOW)/10_eco.odb scripts/write_netlist.tcl
+$(FLOW)/final.v: $(FLOW)/9_route.odb scripts/write_netlist.tcl
 	$(call openroad,write_netlist,scripts/write_netlist.tcl)
 
 # Flush a pattern through every scan chain of the final netlist
@@ -113,11 +115,11 @@ scan-shift-bad: $(FLOW)/final.v
 	@echo "scan-shift-bad: the simulation rejected the broken chain, as it must"
 
 # Clock trees of the routed layout in both modes: insertion, skew, offsets, hold buffers
-clocks: $(FLOW)/10_eco.odb
-	$(call openroad,clocks_func_slow,scripts/clock_report.tcl,FLOW_MODE=func FLOW_CORNER=slow CHECK_LAYOUT=$(FLOW)/10_eco.odb)
-	$(call openroad,clocks_func_fast,scripts/clock_report.tcl,FLOW_MODE=func FLOW_CORNER=fast CHECK_LAYOUT=$(FLOW)/10_eco.odb)
-	$(call openroad,clocks_shift_slow,scripts/clock_report.tcl,FLOW_MODE=shift FLOW_CORNER=slow CHECK_LAYOUT=$(FLOW)/10_eco.odb)
-	$(call openroad,clocks_shift_fast,scripts/clock_report.tcl,FLOW_MODE=shift FLOW_CORNER=fast CHECK_LAYOUT=$(FLOW)/10_eco.odb)
+clocks: $(FLOW)/9_route.odb
+	$(call openroad,clocks_func_slow,scripts/clock_report.tcl,FLOW_MODE=func FLOW_CORNER=slow)
+	$(call openroad,clocks_func_fast,scripts/clock_report.tcl,FLOW_MODE=func FLOW_CORNER=fast)
+	$(call openroad,clocks_shift_slow,scripts/clock_report.tcl,FLOW_MODE=shift FLOW_CORNER=slow)
+	$(call openroad,clocks_shift_fast,scripts/clock_report.tcl,FLOW_MODE=shift FLOW_CORNER=fast)
 
 # The clock report must reject the placed layout, whose SRAM pins are not early
 clocks-bad: $(FLOW)/6_place.odb
@@ -173,7 +175,7 @@ gds: $(FLOW)/final.gds
 
 netlist: $(FLOW)/final.v
 
-VIEWS_DB ?= $(FLOW)/10_eco.odb
+VIEWS_DB ?= $(FLOW)/9_route.odb
 VIEWS_DIR ?= build/views
 VIEWS_ENV = VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR)
 

@@ -80,8 +80,15 @@ dict for {net_name gates} $violations {
 puts "eco: $diodes diodes on [dict size $violations] nets that break the antenna rule"
 remove_fillers
 
-# Repair against the extracted wires
-global_route -start_incremental -allow_congestion
+# Repair against the extracted wires, with the route stage's layers and congestion model,
+# since the layout is routed again from this global route. Without them, the second route
+# of run R4 ran 3% longer and detoured nets that the repair had not seen.
+set_routing_layers -signal $signal_layers
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -start_incremental -allow_congestion -congestion_iterations 10
 
 # Upsize the clock buffers whose loads see a slow edge, or split their nets where the
 # buffer is already the largest. Sign-off holds clock pins to 150 ps at the typical
@@ -116,7 +123,7 @@ foreach net $slow_nets {
 }
 puts "eco: [llength $slow_nets] clock nets over the slew target, $upsized buffers upsized, $split nets split"
 
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.02 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 
@@ -145,7 +152,9 @@ global_route -end_incremental -allow_congestion
 # Take the detailed wires off every net and route the whole layout again from the global
 # route. Kept, the old wires were not taken as a start: the detailed router read them
 # back as non-orthogonal at off-grid pins (DRT-1010), and with those nets cleared it
-# counted 754,245 markers after its first pass (run R3).
+# counted 754,245 markers after its first pass (run R3). Routed again, run R4 came out
+# worse than its first route (setup -4.094 ns against -2.331 ns), so the stage is not
+# part of the sign-off chain.
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }

@@ -15,7 +15,7 @@ macros = [
     "RM_IHPSG13_1P_256x48_c2_bm_bist",
 ]
 top = "gourami_dpd"
-in_def = sys.argv[1] if len(sys.argv) > 1 else flow_dir + "/10_eco.def"
+in_def = sys.argv[1] if len(sys.argv) > 1 else flow_dir + "/9_route.def"
 out_gds = sys.argv[2] if len(sys.argv) > 2 else flow_dir + "/final.gds"
 
 # Read the DEF with the kit's LEF views, given by absolute paths so that vias are kept

@@ -1,7 +1,7 @@
 # Parasitics of the routed block
 source flow/settings.tcl
 
-set database [expr {[info exists ::env(VIEWS_DB)] ? $::env(VIEWS_DB) : "$flow_dir/10_eco.odb"}]
+set database [expr {[info exists ::env(VIEWS_DB)] ? $::env(VIEWS_DB) : "$flow_dir/9_route.odb"}]
 set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/views"}]
 file mkdir $views_dir
 puts "views: reading $database"
