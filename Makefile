@@ -114,12 +114,14 @@ scan-shift-bad: $(FLOW)/final.v
 	@grep -q '^scan_shift_simulation: FAIL 1 of 8 chains' $(LOGS)/scan_shift_bad.log || { tail -3 $(LOGS)/scan_shift_bad.log; exit 1; }
 	@echo "scan-shift-bad: the simulation rejected the broken chain, as it must"
 
-# Clock trees of the routed layout in both modes: insertion, skew, offsets, hold buffers
-clocks: $(FLOW)/9_route.odb
-	$(call openroad,clocks_func_slow,scripts/clock_report.tcl,FLOW_MODE=func FLOW_CORNER=slow)
-	$(call openroad,clocks_func_fast,scripts/clock_report.tcl,FLOW_MODE=func FLOW_CORNER=fast)
-	$(call openroad,clocks_shift_slow,scripts/clock_report.tcl,FLOW_MODE=shift FLOW_CORNER=slow)
-	$(call openroad,clocks_shift_fast,scripts/clock_report.tcl,FLOW_MODE=shift FLOW_CORNER=fast)
+# Clock trees of the routed layout in both modes at both corners: insertion, skew, offsets,
+# hold buffers. Each mode and corner is a session and a target of its own, so that make -k
+# runs them all.
+CLOCK_RUNS := func_slow func_fast shift_slow shift_fast
+clocks: $(addprefix clocks-,$(CLOCK_RUNS))
+
+clocks-%: $(FLOW)/9_route.odb
+	$(call openroad,clocks_$*,scripts/clock_report.tcl,FLOW_MODE=$(word 1,$(subst _, ,$*)) FLOW_CORNER=$(word 2,$(subst _, ,$*)))
 
 # The clock report must reject the placed layout, whose SRAM pins are not early
 clocks-bad: $(FLOW)/6_place.odb
@@ -166,7 +168,7 @@ signoff: $(FLOW)/final.gds $(FLOW)/final.v
 	@status=0; \
 	signoff run $(CONFIG) || status=1; \
 	for check in check clocks scan-shift scan-shift-bad reset-four-state reset-four-state-bad; do \
-	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
+	  $(MAKE) -k $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 

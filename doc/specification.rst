@@ -525,7 +525,7 @@ The outline is a 2:1 rectangle with its long edge south. The floorplan stage siz
 so that the synthesized cell and macro area fill 53% of it, in whole rows and sites about
 10 µm inside the die. With the synthesis in section Size the die is 2,865.24 by 1,432.62 µm
 (4.105 mm²) and the core 2,844.96 by 1,409.94 µm. The outline is fixed at RTL freeze. Signals
-use Metal1 to Metal5.
+use Metal2 to Metal5.
 
 The data buses are on the south edge in Metal2 at a 4.8 µm pitch, each in ascending bit order
 from west to east with its strobes on its west side. The framer bus starts at x = 40.3 µm,
@@ -546,9 +546,9 @@ delay line of stage 0, 256x32   10.08, 1,281.42     R0      south
 delay line of stage 1, 256x32   10.08, 982.80       MX      north
 spectrum ping-pong, 512x32      1,048.80, 1,198.26  R0      south
 coefficients, 256x64            2,070.24, 1,300.32  R0      south
-accumulator 0, 256x48           2,258.40, 1,020.60  MX      north
-accumulator 1, 256x48           2,258.40, 899.64    R0      south
-accumulator 2, 256x48           2,258.40, 619.92    R0      south
+accumulator 0, 256x48           2,258.40, 1,020.60  R0      south
+accumulator 1, 256x48           2,258.40, 740.88    R0      south
+accumulator 2, 256x48           2,258.40, 461.16    R0      south
 input buffer, 512x16            258.72, 11.34       MX      north
 output buffer, 512x16           931.68, 11.34       MX      north
 observation buffer, 512x16      1,798.08, 11.34     MX      north
@@ -558,12 +558,17 @@ The placement follows the data flow. The input, output and observation buffers s
 south edge, 60 µm from the framer, DAC and ADC pins. The delay lines take the north-west
 corner, with a 160 µm channel between their pins for the first two engine stages. The
 ping-pong sits on the north edge midway between the engine and the coefficients in the
-north-east corner. The accumulators stand on the east edge below the coefficients, 0 and 1
-back to back, with 160 µm channels of register rows facing their pins. Accumulator 2 faces
-south, away from accumulator 1, since with both pin rows in one channel its west mouth
-overflowed in global routing. Macro halos are
-40 µm, and channels 80 to 250 µm wide between the sides of two macros carry soft placement
-blockages.
+north-east corner. The accumulators stand on the east edge below the coefficients, each
+with its pins south over a 160 µm channel of its own, where its read-modify-write logic is
+placed. Two pin rows in one channel overflowed at its west mouth in global routing, and an
+accumulator turned north into the coefficients' channel had its saturated sum placed under
+its neighbour, 1.7 ns late at global route. Macro halos are 40 µm, and channels 80 to 250 µm
+wide between the sides of two macros carry soft placement blockages.
+
+No signal runs on Metal4 or Metal5 over an SRAM, where its supply bars and the grid's
+straps lie. Left open, these layers drew wires across the macros that the detailed router
+could not clear of the supplies. Signals therefore cross a macro's outline only on its
+pin edge, and you should expect the router to take long nets round the macros.
 
 Power grid
 ~~~~~~~~~~
@@ -589,10 +594,13 @@ clocked apart.
 
 The tree stage builds the four trees with ``sg13g2_buf_4`` to ``sg13g2_buf_16``, leaves of
 at most eight sinks, and buffers at most 400 µm apart. The SRAM clock pins are held off the
-trees while they are built. The stage then pads every branch below a clock gate or clock
-mux with buffers up to the latest branch of any clock, so that the four trees end at one
-latency. Nets that drive only clock buffers form the trunk, which the global router keeps
-on Metal4 and Metal5 with double width and spacing.
+trees while they are built. The tree builder leaves some branch points with 16 loads, so
+the stage splits every clock net over the kit's fanout limit of 8 between its buffer and a
+copy of it. The stage then pads every branch below a clock gate or clock mux with buffers
+up to the latest branch of any clock, so that the four trees end at one latency. The plan
+puts the trunk on Metal4 and Metal5 with double width and spacing. Held there, the trunk
+could not cross the SRAMs and the global route did not converge, so it is routed at
+default width on the signal layers.
 
 The scheduled groups are the SRAMs' ``clk_core`` clock pins, each clocked early by a planned
 offset that helps the read and the input hold and costs input setup. Each offset lies
@@ -605,7 +613,22 @@ from the core clock mux so that it fires ahead of the engine's registers. The ``
 and ``clk_obs`` ports of the output and observation buffers keep no offset. Each offset
 must come within 150 ps of its plan and none may exceed 1.5 ns, and hold buffers stay
 under 8% of standard-cell area. ``scripts/clock_report.tcl`` measures all of these in either
-mode, with offsets judged at the slow corner, where they were planned.
+mode on the extracted routed wires, one corner a session, and judges the limits at the slow
+corner, where the offsets were planned.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make gds netlist lef lib spef sdc pinorder`` writes the views from the routed database.
+The abstract LEF carries the block's pins on Metal2 (south) and Metal3 (west) and its
+supply stripes on TopMetal1, with every layer up to TopMetal1 obstructed, and it has no
+antenna values, so you should add a diode at each input that the top drives from far
+away. Each Liberty view is written in a session that holds its corner alone and times the
+functional mode only, so ``scan_clk``, ``scan_en`` and ``scan_mode`` have no arcs, and the
+clock port's driving cell is left out of its arcs. The SPEF holds the rules' nominal
+capacitance; the slow and fast views scale it by 1.12 and 0.88, as sign-off does. The SDC
+views are each mode's constraints as read with the built trees. The pin order lists every
+port once by side and position, with its layer and pin centre in µm.
 
 Size
 ----

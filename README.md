@@ -8,50 +8,53 @@ IHP SG13G2 at 122.88 MHz, with ten SRAM macros, five clocks, and functional and 
 modes. Since the block has no hardened partitions, its sign-off timing is already flat
 timing of the whole block.
 
-![Routed layout](runs/r1/routed.png)
+![Routed layout](runs/r4/routed.png)
 
-The picture shows the routed design of run R1 (commit 3f718d9) (see [runs](runs/README.rst)): the FFT delay
-lines in the north-west, the spectrum ping-pong and coefficient memory on the north edge,
-the accumulators on the east edge, and the input, output and observation buffers on the
-south edge beside the framer, DAC and ADC pins.
+The picture shows the routed design of run R4 (commit 1feeba0, see [runs](runs/README.rst)):
+the FFT delay lines in the north-west, the spectrum ping-pong and coefficient memory on the
+north edge, the three accumulators on the east edge, each above a channel of its own, and
+the input, output and observation buffers on the south edge beside the framer, DAC and ADC
+pins.
 
 ## Status
 
-The design is not signed off. The whole `signoff run` has been run once, on run R1 at
-commit 3f718d9 (RTL of a3c8ea0, frozen), and ends SIGNOFF FAIL. The figures below come from
-that run; its output is in `runs/r1/signoff.txt`. Commits after 3f718d9 change the flow for
-the faults R1 found: tie cells placed by pin position, the rows under a macro cut after the
-clock muxes are fixed, repair against the global route, a wider hold margin, and held
-inputs bounded by set_max_delay. Run R2 of those commits reached detailed routing (global
-route overflow 0 against 71 in R1, 28 router markers against 5); it has no sign-off run
-yet, so none of its figures stands in the table.
+The design is not signed off. The whole `signoff run` was last run on run R4 at commit
+1feeba0 (RTL of a3c8ea0, frozen) and ends SIGNOFF FAIL; its output is in
+`runs/r4/signoff.txt`, and the figures below come from it unless a row says otherwise.
+Routing, DRC and LVS are clean, and IR drop, power, crossings, equivalence, gate
+simulation, constraints and hold at every corner pass. That run failed routing, DRC and
+LVS only on their pending rows from R1, which are now removed; a second run of routing and
+LVS alone confirms them (`runs/r4/signoff_routing_lvs.txt`), and DRC was not run again.
+Setup at the slow corner, antenna, electrical and clock-pin slew remain open, with the
+project's clock script, as listed below.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | 896 core cycles per 224 samples | 896 | bench, run workload |
 | Framer-to-DAC latency | at most 2,048 core cycles | 1,823 | bench, run latency |
 | Latency spread over beats and resets | at most 4 core cycles | 3 | bench, run latency |
-| Coverage, lines and branches | 90% | 100% and 100%, three exclusions with reasons | sign-off, R1 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 93.3% and 90% | sign-off, R1 |
-| Equivalence and RTL match of the final netlist | proved | pass (7 of 31,212 points on random cycles) | sign-off, R1 |
-| Gate simulation, synthesized and final netlists | every run | 24 of 24 | sign-off, R1 |
-| Setup slack, every mode and corner | at least 0 | -8.251 ns (func, slow; 222 endpoints) | sign-off, R1 |
-| Hold slack, every mode and corner | at least 0 | -0.281 ns (slow), -0.123 ns (fast) | sign-off, R1 |
-| Clock insertion, slow corner | 3.0 ns `clk_core`, 2.7 ns others and `scan_clk` | 3.44 ns mean `clk_core`, 3.58 ns `scan_clk` | sign-off, R1 |
-| Clock skew | 0.6 ns `clk_core`, 0.5 ns others | 0.918 ns (sign-off), `scan_clk` 1.0 ns in shift | sign-off and clock script, R1 |
-| SRAM offsets | within 150 ps of plan, at most 1.5 ns | 10 of 14 within; input buffer 0.48 ns against 0.70 | clock script, R1 |
-| Hold buffers | under 8% of cell area | 0.50% | clock script, R1 |
-| Clock-pin slew at typical | at most 150 ps | 365 ps on 11 pins | sign-off, R1 |
-| Constraints: sdc, constrained, exceptions | pass | R1: 22 of 24, 18 of 19, pass; with the SDC of b520495 on R1's layout: 24 of 24, 19 of 19, 3 of 3 | sign-off, R1 and `--only` |
-| Static IR drop | 3% per rail | 0.12% (1.4 mV) | sign-off, R1 |
-| Power on the workload | none | 122.2 mW | sign-off, R1 |
-| Routing markers and shorts | none | 5 shorts of one tie net | sign-off, R1 |
-| Antenna | none | 20 nets, ratio up to 230 against 200 | sign-off, R1 |
-| DRC | no marker | 5,896 (M1.b, M1.e, NW.c), all at accumulator 2 | sign-off, R1 |
-| LVS | clean | one short, 6,275 faults at accumulator 2's edge | sign-off, R1 |
-| Scan shift simulation | every chain | 8 of 8 chains, 1,189 to 1,192 flops | `make scan-shift`, R1 |
+| Coverage, lines and branches | 90% | 100% and 100%, three exclusions with reasons | sign-off, R4 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 90% | sign-off, R4 |
+| Equivalence and RTL match of the final netlist | proved | pass (11 of 31,212 points on random cycles) | sign-off, R4 |
+| Gate simulation, synthesized and final netlists | every run | 24 of 24 | sign-off, R4 |
+| Setup slack, every mode and corner | at least 0 | -2.191 ns (func, slow; 137 endpoints), every other item passes | sign-off, R4 |
+| Hold slack, every mode and corner | at least 0 | +0.063 ns | sign-off, R4 |
+| Clock insertion, slow corner | 3.0 ns `clk_core`, 2.7 ns others and `scan_clk` | 3.602 ns mean, 4.062 ns latest `clk_core`; 3.53 to 3.65 ns latest on the others; `scan_clk` 4.212 ns latest in shift | clock script, R4 |
+| Clock skew | 0.6 ns `clk_core`, 0.5 ns others | 0.734 ns `clk_core`, 0.05 to 0.31 ns others, 0.734 ns `scan_clk` in shift | clock script, R4 |
+| SRAM offsets | within 150 ps of plan, at most 1.5 ns | 14 of 14 within | clock script, R4 |
+| Hold buffers | under 8% of cell area | 9.97% | clock script, R4 |
+| Clock-pin slew at typical | at most 150 ps | 409.6 ps, 47 of 9,536 pins over | sign-off, R4 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 72 slew and 30 capacitance misses at slow, no fanout miss | sign-off, R4 |
+| Constraints: sdc, constrained, exceptions | pass | 24 of 24, 19 of 19, 3 of 3 | sign-off, R4 |
+| Static IR drop | 3% per rail | 0.35% (4.17 mV) on VDD, 0.07% on VSS | sign-off, R4 |
+| Power on the workload | none | 126.1 mW (typical corner) | sign-off, R4 |
+| Routing markers and shorts | none | none | sign-off, R4 |
+| Antenna | none | 19 nets, ratio up to 539.6 against 200 | sign-off, R4 |
+| DRC | no marker | none (density not checked by sign-off) | sign-off, R4 |
+| LVS | clean | clean | sign-off, R4 |
+| Scan shift simulation | every chain | 8 of 8 chains, 1,189 to 1,192 flops | `make scan-shift`, R4 |
 | Four-state reset simulation | no control output unknown | pass, 5,412 core cycles | `make reset-four-state` |
-| Placed cells | about 33,000 planned | 97,289 (ceiling 66,000 synthesized logic cells: 75,425) | sign-off, R1 |
+| Placed cells | about 33,000 planned | 93,399 | placement, R4 |
 | Starting utilization | 53% | 53.1% | floorplan |
 | Outline | 2:1, long edge south | die 2,865.24 x 1,432.62 um (4.105 mm2) | floorplan |
 
@@ -66,30 +69,33 @@ needs a reason from a report, a review or a failing test.
 
 Every open item stands in `signoff/pending` with its figure. In short:
 
-- Timing. Accumulator 0's write data misses setup by up to 8.25 ns, since its pins face
-  north and the route detours round the accumulator stack, which placement does not see;
-  about 100 averager endpoints miss hold by up to 0.28 ns. The route stage now repairs at
-  global route and the hold margin is 0.3 ns; R2 read -0.908 ns at global route after that
-  repair.
-- Clock trees. Insertion at the slow corner is about 0.5 ns over its limits, skew is
-  0.9 ns, and in shift mode `scan_clk` spreads over 1.0 ns, since the small trees were
-  padded on placement estimates that extraction does not confirm. The trunk runs at default
-  width on all signal layers, not on Metal4 and Metal5 at double width.
-- Layout. R1's shorts, DRC markers and LVS faults are traced to two floorplan faults that
-  R2 removes. R2 leaves 28 shorts of accumulator 0's write-data nets to the Metal5 straps
-  over the macro, and 16 nets over the antenna ratio; DRC has not been run on it.
+- Setup. The worst paths run through `sg13g2_buf_1` fanout buffers and small gates that
+  drive 100 to 230 fF of routed wire, sized on placement estimates. Extracted, R4's route
+  reads -2.33 ns in the flow. An ECO stage (`make eco`) repairs against the extracted wires
+  and then routes the layout again, and on R4 that second route came out worse (setup
+  -4.09 ns, 224 electrical misses against 111). Reusing the old wires failed in the router,
+  so the ECO is not part of the sign-off chain.
+- Accumulator 0's write data missed setup in every run so far (-1.55 ns at global route in
+  R4): the placer puts part of its saturated sum in the next accumulator's channel, and
+  the route then runs round the stack.
+- Clock trees. Insertion is 0.6 ns over its limit on average, mostly from the core clock
+  mux (0.85 ns into 336 fF) and the padding that brings the ungated trees up to the gated
+  branches, which start at the tree's leaves. Hold buffers are 9.97% of cell area, nearly
+  all from the functional repair's 0.3 ns margin, on paths into the scan inputs. 47 clock pins see
+  more than 150 ps at the typical corner. The trunk runs at default width on all signal
+  layers, not on Metal4 and Metal5 at double width.
+- Antenna. 19 nets break the rule after detailed routing, although the repair before it
+  leaves none at a 40% margin on the global route.
 - The adapt run passes at seed 1, but 7 of 24 clock-phase seeds place the observation
   window one sample off and the update then diverges (review table, row 16).
-- The design is about 2.9 times the planned 33,000 cells, with `PROBE_COUNT` at 16, the
+- The design is about 2.8 times the planned 33,000 cells, with `PROBE_COUNT` at 16, the
   value nearest the plan. No function was cut and nothing was padded (specification,
   section Size).
-- The hand-off views other than GDS and the netlist (`make lef lib spef sdc pinorder`) are
-  not implemented and fail.
 
 ## Running it
 
 The test command is `make ci`, which `.ci/run` calls. It runs
-`signoff run signoff/gourami_dpd.toml --only lock,design,bench,mutants`, the four-state reset
+`signoff run signoff/gourami_dpd.toml --only lock,design,bench,coverage,mutants`, the four-state reset
 simulation and its run on a bad input, the flow from synthesis through detailed placement
 (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), `signoff run --early` on the placed database, and the floorplan
@@ -110,11 +116,12 @@ Outputs go to `build/`.
 | `make synth` ... `make place`, `make cts`, `make repair`, `make route`, `make gds` | one flow stage each, from its checkpoint |
 | `make netlist` | the final netlist, `build/flow/final.v` |
 | `make check`, `make check-bad` | floorplan and scan targets on the placed design, and on a damaged copy |
-| `make clocks`, `make clocks-bad` | insertion, skew, SRAM offsets and hold buffers in both modes, and a run on a layout without trees that must fail |
+| `make eco` | the ECO stage on the routed database, `build/flow/10_eco.odb`, outside the sign-off chain |
+| `make -k clocks`, `make clocks-bad` | insertion, skew, SRAM offsets and hold buffers in both modes at both corners, and a run on a layout without trees that must fail |
 | `make scan-shift`, `make scan-shift-bad` | a pattern flushed through all eight chains of the final netlist, and a run with a broken chain |
 | `make reset-four-state`, `make reset-four-state-bad` | the four-state reset simulation in Icarus, and a run with an unknown FIFO pointer |
 | `make early` | `signoff run --early` on the placed database |
-| `make lef lib spef sdc pinorder` | hand-off views, not implemented yet |
+| `make lef lib spef sdc pinorder` | hand-off views in `build/views`: abstract LEF, Liberty at the slow and fast corners (one session each), SPEF at nominal capacitance, SDC of both modes with the built trees, pin order |
 
 ## Documents
 
