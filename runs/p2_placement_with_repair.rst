@@ -9,7 +9,7 @@ With repair in the placement stage, commit ``d623459`` placed at 57.5% utilizati
     setup_tns_ns -18.180
     global_route_overflow 0
 
-The issue's figure is -0.41 ns, so the run misses it by 0.14 ns. The worst paths
+The planned figure is -0.41 ns, so the run misses it by 0.14 ns. The worst paths
 (``p2/worst_paths.txt``) all start at ``u_spectral.first_pass_reg``, which selects the
 operands of the spectral unit's shared complex product for its H1 X and H2 X2 passes. The
 select fans out to about a hundred operand bits through 1.4 ns of buffers, and the mux then
