@@ -70,6 +70,98 @@ proc split_wide_clock_nets {limit} {
   return $split
 }
 puts "cts: [split_wide_clock_nets 8] clock nets split to the fanout limit"
+
+# Buffer each clock mux beside it. The mux2_2 drove the root buffer, the SRAM branches and
+# the engine gate's branch, 370 fF with a 1.16 ns edge, and the root buffer took another
+# 0.59 ns on that edge (run R5).
+set clock_roots {}
+foreach mux {u_core_clock_mux u_fh_clock_mux u_dac_clock_mux u_obs_clock_mux} {
+  set cell [$block findInst $mux.u_cell]
+  set net [[$cell findITerm X] getNet]
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] ${mux}_root]
+  set root_net [odb::dbNet_create $block ${mux}_root_net]
+  $root_net setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  [$root findITerm A] connect $net
+  [$root findITerm X] connect $root_net
+  lassign [$cell getLocation] x y
+  $root setLocation $x $y
+  $root setPlacementStatus PLACED
+  dict set clock_roots $mux.u_cell ${mux}_root
+}
+
+# Buffer each clock gate beside it as well. The sg13g2_slgcp_1 drove the first level of
+# its tree directly: the update stage 2 gate took 1.14 ns into 227 fF of buffers spread
+# over 840 um (run R5's tree).
+set gate_roots 0
+foreach cell [$block getInsts] {
+  if {[[$cell getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set net [[$cell findITerm GCLK] getNet]
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_gate_root_$gate_roots]
+  set root_net [odb::dbNet_create $block clock_gate_root_${gate_roots}_net]
+  $root_net setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  [$root findITerm A] connect $net
+  [$root findITerm X] connect $root_net
+  lassign [$cell getLocation] x y
+  $root setLocation $x $y
+  $root setPlacementStatus PLACED
+  incr gate_roots
+}
+puts "cts: $gate_roots clock gates buffered"
+
+# Split leaf nets whose registers lie far apart. The tree builder gave some small gated
+# trees leaf nets 250 by 520 um wide, whose edges reached 324 ps at the typical corner (run
+# R5). Each half gets a copy of the leaf buffer at its centre, so that depth is unchanged.
+proc split_far_leaves {limit} {
+  set block [ord::get_db_block]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set split 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} continue
+      set sinks [lmap iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} continue
+        set iterm
+      }]
+      if {[llength $sinks] < 2} continue
+      set box [$net getTermBBox]
+      if {([$box dx] + [$box dy]) / double($units) <= $limit} continue
+      set copy [split_clock_net $net]
+      foreach buffer [list [$driver getInst] $copy] {
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+          if {[$iterm isOutputSignal]} continue
+          lassign [[$iterm getInst] getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
+          incr count
+        }
+        $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+      }
+      incr split
+      set again 1
+    }
+  }
+  return $split
+}
+puts "cts: [split_far_leaves 200] leaf nets split to 200 um"
+puts "cts: [split_wide_clock_nets 8] more clock nets split to the fanout limit"
 detailed_placement
 
 # Read the constraints again, so that the port budgets count from the built trees
@@ -106,6 +198,12 @@ proc branch_of {iterm} {
     set master [[$inst getMaster] getName]
     if {![regexp {^sg13g2_(buf|dlygate)} $master]} { return [list [$inst getName] $start] }
     set iterm [$inst findITerm A]
+
+    # A root buffer beside a clock mux, or its copy, starts no branch of its own
+    set above [[$iterm getNet] getFirstOutput]
+    if {$above ne "NULL" && [[[$above getInst] getMaster] getName] eq "sg13g2_mux2_2"} {
+      return [list [[$above getInst] getName] $start]
+    }
     set start $iterm
   }
   error "cts: no clock gate or mux above [[$iterm getInst] getName]"
@@ -128,7 +226,8 @@ proc branch_latencies {} {
 set added 0
 proc delay_pin {iterm count} {
   global added units
-  lassign [[$iterm getInst] getLocation] x y
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} { lassign [[$iterm getInst] getLocation] x y }
   set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   for {set step 0} {$step < $count} {incr step} {
     set name clock_delay_$added
@@ -143,39 +242,99 @@ foreach clock $clocks {
   puts [format "cts: %s built, mean latency %.3f ns" $clock [mean_latency $clock]]
 }
 
-# ---------------------------------------------------------------- engine clock gate
-# The FFT delay lines sit behind the engine's clock gate, which the tree builder hangs on
-# its macro tree with the other gates, too late for their offset. The gate's clock input
-# gets a branch of its own from the core clock mux instead, so that the gate fires early;
-# the balancing below then pads the gate's registers back to the common target.
-set gate [$block findInst u_fft_engine.u_clock_gate.u_cell]
-set gate_clock [$gate findITerm CLK]
-set mux_output [[$block findInst u_core_clock_mux.u_cell] findITerm X]
-lassign [[$mux_output getInst] getLocation] head_x head_y
-lassign [$gate getLocation] gate_x gate_y
-set hops [expr {max(1, int(ceil((abs($gate_x - $head_x) + abs($gate_y - $head_y)) / double($units) / 450.0)))}]
-set net [$mux_output getNet]
-$gate_clock disconnect
-for {set hop 1} {$hop <= $hops} {incr hop} {
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_gate_spine_$hop]
-  [$buffer findITerm A] connect $net
-  set net [odb::dbNet_create $block clock_gate_spine_${hop}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm X] connect $net
-  $buffer setLocation [expr {int($head_x + ($gate_x - $head_x) * $hop / double($hops))}] \
-    [expr {int($head_y + ($gate_y - $head_y) * $hop / double($hops))}]
-  $buffer setPlacementStatus PLACED
+# ---------------------------------------------------------------- spines
+# A spine carries the clock from a head cell to one far pin: buffers every 450 um along
+# the straight line, so that the tree itself carries no extra load. The spines of one head
+# share a root buffer beside it, at most six to a root, so that the head sees one more
+# load only.
+set spine 0
+set roots {}
+proc build_spine {head target} {
+  global block units spine roots
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set head_inst [[$head getInst] getName]
+  lassign [[$head getInst] getLocation] head_x head_y
+  lassign [$target getAvgXY] found pin_x pin_y
+  if {!$found} { lassign [[$target getInst] getLocation] pin_x pin_y }
+  set distance [expr {(abs($pin_x - $head_x) + abs($pin_y - $head_y)) / double($units)}]
+  set hops [expr {max(1, int(ceil($distance / 450.0)))}]
+  if {![dict exists $roots $head_inst] || [lindex [dict get $roots $head_inst] 1] >= 6} {
+    set root [odb::dbInst_create $block $master clock_spine_root_$spine]
+    [$root findITerm A] connect [$head getNet]
+    set root_net [odb::dbNet_create $block clock_spine_root_${spine}_net]
+    $root_net setSigType CLOCK
+    [$root findITerm X] connect $root_net
+    $root setLocation $head_x $head_y
+    $root setPlacementStatus PLACED
+    dict set roots $head_inst [list $root_net 0]
+  }
+  lassign [dict get $roots $head_inst] net used
+  dict set roots $head_inst [list $net [incr used]]
+  $target disconnect
+  for {set hop 1} {$hop <= $hops} {incr hop} {
+    set buffer [odb::dbInst_create $block $master clock_spine_$spine]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block clock_spine_${spine}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    set x [expr {int($head_x + ($pin_x - $head_x) * $hop / double($hops))}]
+    set y [expr {int($head_y + ($pin_y - $head_y) * $hop / double($hops))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr spine
+  }
+  $target connect $net
+  return $hops
 }
-$gate_clock connect $net
+
+# ---------------------------------------------------------------- clock gates
+# The tree builder hangs each clock gate at a leaf of the core tree and builds the gate's
+# own subtree below it, so the large gates set the insertion of every clock: the update
+# stage gates' registers came 3.3 ns after the clock pin, 0.9 ns after the mean of the free
+# registers (run R5). Each core clock gate gets a spine from the core root buffer instead,
+# so that it fires early; the balancing below pads the shallow gated trees back to the
+# common target.
+set core_root [[$block findInst u_core_clock_mux_root] findITerm X]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set clock_pin [$inst findITerm CLK]
+  if {[lindex [branch_of $clock_pin] 0] ne "u_core_clock_mux.u_cell"} continue
+  build_spine $core_root $clock_pin
+  incr gates
+}
+puts "cts: $gates core clock gates fed by spines from the core root buffer"
+
+# Remove the tree buffers that drove only a gate
+set removed 1
+set unloaded 0
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getITerms]] > 1} continue
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    incr unloaded
+  }
+}
+puts "cts: $unloaded tree buffers without loads removed"
+puts "cts: [split_wide_clock_nets 8] more clock nets split to the fanout limit"
 detailed_placement
 estimate_parasitics -placement
-puts [format "cts: engine clock gate fed by %d buffers from the core clock mux" $hops]
 
 # ---------------------------------------------------------------- balance
 # The tree builder balances gated against free branches coarsely, and the small trees
 # come out short. Every branch of every clock is padded up to the latest branch, so that
 # scan_clk also reaches all four trees alike in shift mode. A buffer_8 stage adds about
 # 0.1 ns at the slow corner; two passes correct the estimate.
+# Report the latest branches ahead of balancing
+set branches [branch_latencies]
+foreach {key mean} [lrange [lsort -real -decreasing -stride 2 -index 1 $branches] 0 15] {
+  puts [format "cts: branch under %s at %.3f ns" [lindex $key 1] $mean]
+}
 for {set pass 0} {$pass < 3} {incr pass} {
   set branches [branch_latencies]
   set target [tcl::mathfunc::max {*}[dict values $branches]]
@@ -196,50 +355,18 @@ foreach clock $clocks {
 }
 
 # ---------------------------------------------------------------- SRAM offsets
-# Each SRAM pin gets a branch of its own from the cell that clocked it before the tree
-# was built, the clock mux or a clock gate: buffers every 450 um along the straight line
-# from that cell to the pin, so that the tree itself carries no extra load. Buffers in
-# front of the pin then lengthen the branch to the core latency less the offset, within
-# about half a stage. A branch that arrives late even without them falls short.
-# The branches of one cell share a root buffer beside it, at most six to a root, so
-# that the mux or gate sees one more load only.
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
-set root_master [[ord::get_db] findMaster sg13g2_buf_16]
-set spine 0
-set roots {}
+# Each SRAM pin gets a spine from the cell that clocked it before the tree was built, the
+# clock mux or a clock gate. Buffers in front of the pin then lengthen the branch to the
+# core latency less the offset, within about half a stage. A branch that arrives late even
+# without them falls short.
 dict for {pin offset} $offsets {
   set iterm [sta::sta_to_db_pin [get_pins $pin]]
   lassign [dict get $sram_heads $pin] head_inst head_pin
-  set head [[$block findInst $head_inst] findITerm $head_pin]
-  lassign [[$head getInst] getLocation] head_x head_y
-  lassign [[$iterm getInst] getLocation] pin_x pin_y
-  set distance [expr {(abs($pin_x - $head_x) + abs($pin_y - $head_y)) / double($units)}]
-  set hops [expr {max(1, int(ceil($distance / 450.0)))}]
-  if {![dict exists $roots $head_inst] || [lindex [dict get $roots $head_inst] 1] >= 6} {
-    set root [odb::dbInst_create $block $root_master clock_spine_root_$spine]
-    [$root findITerm A] connect [$head getNet]
-    set root_net [odb::dbNet_create $block clock_spine_root_${spine}_net]
-    $root_net setSigType CLOCK
-    [$root findITerm X] connect $root_net
-    $root setLocation $head_x $head_y
-    $root setPlacementStatus PLACED
-    dict set roots $head_inst [list $root_net 0]
+  if {[dict exists $clock_roots $head_inst]} {
+    set head_inst [dict get $clock_roots $head_inst]
+    set head_pin X
   }
-  lassign [dict get $roots $head_inst] net used
-  dict set roots $head_inst [list $net [incr used]]
-  for {set hop 1} {$hop <= $hops} {incr hop} {
-    set buffer [odb::dbInst_create $block $buffer_master clock_spine_$spine]
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block clock_spine_${spine}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm X] connect $net
-    set x [expr {int($head_x + ($pin_x - $head_x) * $hop / double($hops))}]
-    set y [expr {int($head_y + ($pin_y - $head_y) * $hop / double($hops))}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr spine
-  }
-  $iterm connect $net
+  build_spine [[$block findInst $head_inst] findITerm $head_pin] $iterm
 }
 detailed_placement
 estimate_parasitics -placement
@@ -249,7 +376,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set padded 0
   dict for {pin offset} $offsets {
     set latency [pin_latency $pin]
-    set count [expr {int(floor(($target - $offset - $latency) / 0.1 + 0.3))}]
+    set count [expr {int(floor(($target - $offset - $latency) / 0.1 + 0.5))}]
     if {$count < 1} continue
     delay_pin [sta::sta_to_db_pin [get_pins $pin]] $count
     incr padded
@@ -262,7 +389,7 @@ dict for {pin offset} $offsets {
   set latency [pin_latency $pin]
   puts [format "cts: %s at %.3f ns, early by %.3f ns against a planned %.2f" $pin $latency [expr {$target - $latency}] $offset]
 }
-puts "cts: $added buffers balance the branches and set the SRAM offsets, $spine more lead the SRAM branches"
+puts "cts: $added buffers balance the branches and set the SRAM offsets, $spine more lead the gate and SRAM branches"
 
 # ---------------------------------------------------------------- trunk
 # Nets that drive other clock buffers form the trunk. They get double width and spacing

@@ -23,27 +23,40 @@ foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
 }
 
-# Global route. A little overflow is left to the detailed router, and reported.
-set route_log $reports_dir/9_global_route.rpt
-utl::teeFileBegin $route_log
-global_route -verbose -allow_congestion -congestion_iterations 10 -congestion_report_file $reports_dir/9_congestion.rpt
-utl::teeFileEnd
-set handle [open $route_log]
-set routing [read $handle]
-close $handle
-if {![regexp -line {^Total\s+\d+\s+\d+\s+([0-9.]+)%\s+(\d+) / +(\d+) / +(\d+)} $routing -> usage horizontal vertical overflow]} {
-  error "route: the global route report has no total"
+# Route every net and return the overflow that the router reports
+proc route_all {} {
+  global reports_dir
+  set route_log $reports_dir/9_global_route.rpt
+  utl::teeFileBegin $route_log
+  global_route -verbose -allow_congestion -congestion_iterations 10 -congestion_report_file $reports_dir/9_congestion.rpt
+  utl::teeFileEnd
+  set handle [open $route_log]
+  set routing [read $handle]
+  close $handle
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+([0-9.]+)%\s+(\d+) / +(\d+) / +(\d+)} $routing -> usage horizontal vertical overflow]} {
+    error "route: the global route report has no total"
+  }
+  puts "route: global route usage $usage%, overflow $overflow"
+  estimate_parasitics -global_routing
+  return $overflow
 }
-puts "route: global route usage $usage%, overflow $overflow"
-estimate_parasitics -global_routing
-puts [format "route: after global route, setup WNS %.3f ns, hold WNS %.3f ns" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+proc report_slack {when} {
+  puts [format "route: %s, setup WNS %.3f ns, hold WNS %.3f ns" $when \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+route_all
+report_slack "after global route"
+
 # Repair against the routed lengths. Placement sees no detour round a macro, and the
 # write data of accumulator 0, whose pins face north, missed setup by 8 ns (run R1).
 # The margins cover the detailed router's detours: the estimate with the fitted wire RC
-# read 4% less capacitance than the extraction on the worst nets (run record P6).
+# read 4% less capacitance than the extraction on the worst nets (run record P6), but up
+# to 28% less on single nets, such as accumulator 1's A_DOUT[9], which sign-off read at
+# 65.69 fF against the pin's 64 (run R5).
 proc repair_round {} {
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_design -slew_margin 20 -cap_margin 35
   repair_timing -setup -setup_margin 0.1 -repair_tns 100
   repair_timing -hold -hold_margin 0.1
   global_route -start_incremental
@@ -51,16 +64,22 @@ proc repair_round {} {
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
 }
-repair_round
-puts [format "route: after the first repair at global route, setup WNS %.3f ns, hold WNS %.3f ns" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
-# Repair once more where the incremental route moved wires
-if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+# Repair, then route every net again from the start. The incremental route leaves the
+# congestion of the repaired nets in place with a warning only, and one such net crossed
+# accumulator 2 on the closed Metal4 as if it were free: the detailed router left it
+# shorted to the supplies (run R5). The full route takes it round the macro, and the
+# round repeats while that costs setup.
+for {set round 1} {$round <= 3} {incr round} {
   repair_round
+  report_slack "after repair round $round"
+  set overflow [route_all]
+  report_slack "after the full route of round $round"
+  if {$overflow == 0 && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= -0.05 && [sta::worst_slack_cmd min] >= 0} break
 }
-puts [format "route: after repair at global route, setup WNS %.3f ns, hold WNS %.3f ns" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+if {$overflow > 0} {
+  error "route: the global route ends with an overflow of $overflow"
+}
 with_output_to_variable paths {
   report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -fields {cap slew fanout} -digits 3
   report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 -format end -digits 3
