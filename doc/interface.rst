@@ -627,7 +627,7 @@ A beat in flight at a reset is lost whole or taken whole, never in part:
 * A coefficient word and a probe entry are written whole or not at all.
 * At a ``clk_dac`` reset the DAC sees whole samples with ``dac_valid`` high
   and then ``dac_valid`` low, and no sample is repeated when it rises again.
-* At a ``clk_obs`` reset the ADC samples are not captured, and the set that
-  would contain them is discarded.
+* At a ``clk_obs`` reset the ADC samples are not captured, and the sets that
+  hold the observation in flight and the next observation are discarded.
 * A packet cut by a ``clk_fh`` reset completes only if its remaining beats
   follow in order. A core reset drops every unfinished packet.

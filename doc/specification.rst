@@ -365,7 +365,7 @@ Memory              Port     Accesses                                           
 input buffer        A        one write per sample, two cycles a beat            as samples arrive
 input buffer        B        256 forward reads                                  891 to 895 of the period before, 0 to 250
 observation buffer  A        one write every ``clk_obs`` cycle                  always
-observation buffer  B        256 window reads                                   333 to 588, observed periods
+observation buffer  B        256 window reads, none for a lost window           333 to 588, observed periods
 output buffer       A        224 writes, one cycle after each inverse output    2 to 256
                              position whose natural index is 32 or more
 output buffer       B        one read every ``clk_dac`` cycle                   while the DAC side runs
@@ -471,6 +471,17 @@ and the observation frame reads it at edge 589. ``D`` is at most 89, which leave
 cycles, nearly two ADC samples, between the write and the read. If you write a larger
 OBS_DELAY, the parser drops the write.
 
+A ``clk_obs`` reset clears the write count, and after the release the writes start again
+at address 0. A window that was placed from the count before the reset, or while the core
+still sees the reset, no longer lies behind the writes, and its read would meet them on one
+word. The assembler therefore marks the window in flight as lost in every cycle that the
+core sees the reset, and a window placed in such a cycle is lost as well. The mark is
+cleared only when the next window is placed after the release. The observation buffer is
+not read for a lost window, and its frame carries zeros from the first sample not yet read.
+The lost observation is marked bad, and so is the next one, whose count cannot be compared
+with a window placed before the reset. The sets that hold these two observations are
+discarded, so a reset in the middle of a set costs that set alone.
+
 Clocks, resets and modes
 ------------------------
 
@@ -529,9 +540,10 @@ Reset           Minimum length  What it clears                        What the o
                                                                       samples due in between are not sent. The
                                                                       schedule and the other ports are not
                                                                       affected.
-``rst_obs_n``   98 ns, three    The capture side of the observation   No port changes. The averaging set that
-                ``clk_obs``     buffer.                               holds the affected observation is
-                cycles                                                discarded.
+``rst_obs_n``   98 ns, three    The capture side of the observation   No port changes. The window in flight is
+                ``clk_obs``     buffer, whose write count restarts    not read, and the sets that hold it and
+                cycles          at 0.                                 the next observation are discarded (see
+                                                                      Observation window).
 ==============  ==============  ====================================  ==========================================
 
 Schedule restart
@@ -945,9 +957,9 @@ checks the requirement and fails on the current RTL.
        holding and the DAC output running
      - ``obsreset``, a run of its own: three ``rst_obs_n`` resets eight blocks
        apart, each in the middle of an observed window
-     - miss: after the second reset the observation buffer's capture write and window read
-       meet on one word, and the collision assertion of the two-port wrapper fails (5 of 6
-       seeds tried)
+     - covered. The bench list runs seed 1, and seeds 1 to 20 were run by hand. Before the
+       lost-window mark, the second reset brought the capture write and the window read onto
+       one word at 5 of 6 seeds, and the collision assertion of the two-port wrapper fired.
    * - No port accepts a transfer while the logic behind it is in reset
      - every run, at every ``clk_fh`` and ``clk_dac`` edge
      - covered
@@ -985,10 +997,10 @@ Known weaknesses
   check falls back to the identity phasor, which brings the phase jump back for tone-only
   or narrow-band sets, and the tolerance of ``clk_obs`` is not stated (cases 19 to 25 of the
   design review, open).
-* Three ``rst_obs_n`` resets during observed windows bring the observation buffer's
-  capture write and window read onto one word in one cycle, and the collision assertion of
-  the two-port wrapper fires (``obsreset`` run). The set is discarded, but the collision is
-  a fault of the capture side that the RTL does not yet avoid.
+* A ``clk_obs`` reset restarts the write count at 0 and costs two observations, the one in
+  flight, whose window is not read, and the next, whose count cannot be checked against a
+  window placed before the reset. A reset during the last observation of a set therefore
+  discards that set and the next.
 * A framer beat more than about 50 cycles late, outside the framer contract, can bring the
   input buffer's write and its forward read onto one word in one cycle. With ``clk_fh``
   300 ppm off and one beat 50 to 56 cycles late, the collision assertion of the two-port

@@ -79,12 +79,14 @@ module assembler
   logic [15:0] capture_data;
   logic [8:0]  count_gray;
   logic [8:0]  window_start;
+  logic        window_lost;
   logic        observe_active;
   logic [7:0]  observe_position;
   logic [8:0]  observe_address;
   logic [15:0] observe_read_data;
   logic        observe_read_valid;
   logic        observe_read_first;
+  logic        observe_read_lost;
   logic [13:0] observe_capture;
   logic        observe_capture_valid;
   logic        observe_capture_first;
@@ -227,7 +229,7 @@ module assembler
     .a_wdata (capture_data),
     .a_rdata (),
     .b_clk   (clk),
-    .b_en    (observe_active),
+    .b_en    (observe_active & ~window_lost),
     .b_we    (1'b0),
     .b_addr  (observe_address),
     .b_wdata (16'd0),
@@ -248,7 +250,8 @@ module assembler
     .count_gray          (count_gray),
     .obs_frame           (obs_frame),
     .obs_bad             (obs_bad),
-    .window_start        (window_start)
+    .window_start        (window_start),
+    .window_lost         (window_lost)
   );
 
   // Step through the observation window
@@ -274,19 +277,21 @@ module assembler
     if (!rst_n) begin
       observe_read_valid    <= 1'b0;
       observe_read_first    <= 1'b0;
+      observe_read_lost     <= 1'b0;
       observe_capture_valid <= 1'b0;
       observe_capture_first <= 1'b0;
     end else begin
       observe_read_valid    <= observe_active & sched_run;
       observe_read_first    <= observe_active & (observe_position == 8'd0);
+      observe_read_lost     <= window_lost;
       observe_capture_valid <= observe_read_valid & sched_run;
       observe_capture_first <= observe_read_first;
     end
   end
 
-  // Capture the read data at the macro
+  // Capture the read data at the macro, zeros for a lost window
   always_ff @(posedge clk) begin
-    observe_capture <= observe_read_data[13:0];
+    observe_capture <= observe_read_lost ? 14'd0 : observe_read_data[13:0];
   end
 
   // Drive the engine input, forward and observation frames never overlap

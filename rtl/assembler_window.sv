@@ -15,7 +15,8 @@ module assembler_window
   input  logic [8:0] count_gray,
   output logic       obs_frame,
   output logic       obs_bad,
-  output logic [8:0] window_start
+  output logic [8:0] window_start,
+  output logic       window_lost
 );
 
   localparam logic [9:0] LAST_CYCLE = 10'(BLOCK_CYCLES - 1);
@@ -111,6 +112,18 @@ module assembler_window
       end else if (!obs_reset_n) begin
         obs_bad <= obs_frame;
       end
+    end
+  end
+
+  // A capture reset restarts the write count at 0, so a window placed from the
+  // old count would meet the new writes. Hold it lost until the next placement.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_lost <= 1'b0;
+    end else if (!obs_reset_n) begin
+      window_lost <= 1'b1;
+    end else if (even_launch & observe_taken) begin
+      window_lost <= 1'b0;
     end
   end
 
