@@ -223,8 +223,9 @@ changed sections of the specification (Averager, Delay slope, Update pass, Block
 Observation window). The reader modelled the arithmetic in Python and tried to break it. The
 slope estimate, the CORDIC, the rotator, the scaling and the schedule held: the estimate is
 within 0.0035 degrees a bin, the 42-bit sums reach about 2^38, and no new access collides
-with the block schedule. The faults below are open. The RTL and the layout of this release
-carry the change as reviewed, without these fixes.
+with the block schedule. Cases 19 and 24 are fixed in the RTL and the model, case 19 in
+part, and cases 21, 23 and 25 are answered in the specification. Cases 20 and 22 are open.
+The layout of run R5 predates these fixes.
 
 .. list-table::
    :header-rows: 1
@@ -243,11 +244,16 @@ carry the change as reviewed, without these fixes.
        them, turns bin 127 by 160 to 180 degrees. In the model this drives
        ``H1`` into saturation and ``H2`` diverges.
      - serious
-     - Open. Hold the last valid phasor instead of the identity, turn it
-       by one sample at each window move, and write nothing until a valid
-       phasor exists after reset.
-     - None yet. A run that alternates tone-only and wideband sets at a
-       0.9-sample delay, with a window move in the tone-only sets
+     - In part. A failing set takes the held angle of the last kept set
+       that passed, and each one-sample window move turns that angle back
+       by one sample (Delay slope). Writing nothing until a valid phasor
+       exists after reset is not done: the saturating segment of the
+       ``loop`` run has a single tone-only set right after reset, and the
+       case generator then finds no swap.
+     - Model test of tone-only and wideband sets with a window move,
+       tone bins within 3.1% against 44% with the identity fallback, and
+       an unturned angle rejected. ``drift`` runs the turn in the RTL, but
+       no run has a failing set with an angle held.
    * - 20
      - The coherence limit of 0.076 sits at the mean ratio of an
        incoherent ``C1`` (0.072), so 45% of noise-only sets pass with a
@@ -262,9 +268,11 @@ carry the change as reviewed, without these fixes.
        At 50 ppm and 5, 72% are discarded and the rest shrink ``C1`` at bin
        127 to 0.80, which over-equalizes by 1.9 dB.
      - serious
-     - Open. State the ``clk_obs`` tolerance and the longest set it allows,
-       or turn each observation by a predicted phasor.
-     - None yet. ``clk_obs`` offsets of 20 and 50 ppm
+     - Stated under Delay slope: at most 0.1 sample of drift a set,
+       ``224 * 2^(L+1) * δ``, which is ±100 ppm with ``L`` = 1 and a
+       table of the offset that each set length allows.
+     - None. No run at 20 or 50 ppm, and ``ppm`` checks the data path
+       only
    * - 22
      - With a dispersive link the estimate follows the signal's position
        in the band (0.57 samples between traffic in bins 10 to 60 and in 90
@@ -279,16 +287,21 @@ carry the change as reviewed, without these fixes.
        the angle of ``G1·z·H1``. The estimate may move by less than half a
        sample a set at bin 127, apart from compensated window moves.
      - moderate
-     - Open. State the rule under Delay slope and assert it in the model.
-     - None yet
+     - Stated under Delay slope: less than 2048 in the residual angle
+       from set to set, turns at window moves left out. The model counts
+       each estimate that breaks it.
+     - Model tests, with a half-sample step rejected
    * - 24
      - A restart or core reset during the slope sweep or the update pass is
        not specified. An unfinished pass leaves its half uncleared, and the
        stale sums enter the next estimate and ``G1``.
      - moderate
-     - Open. Abort the sweep and the pass, and mark the next set in each
-       half discarded so that its pass clears the words.
-     - None yet. A restart in each cycle of the sweep and the pass
+     - A restart stops the slope measurement, keeping the held angle, and
+       the pass. The next set in the stopped pass's half is discarded, so
+       that its pass clears the words (Schedule restart). A core reset
+       already clears every accumulator word in its initialization.
+     - None. No run restarts during the sweep or the pass, and the model
+       has no restart
    * - 25
      - Minor points: the sign of ``y`` in the CORDIC's first step must be
        taken before negation; nothing flags a delay of 8 samples or more;
@@ -297,8 +310,13 @@ carry the change as reviewed, without these fixes.
        one between two sections; the requirements give no convergence
        criterion for adaptation.
      - minor
-     - Open.
-     - None yet
+     - The specification takes the sign of ``y`` before the negation,
+       says that nothing flags a delay of 8 samples or more, gives the
+       rotator's 0.32% and 0.39 degrees from a sweep of delays in steps of
+       0.005 samples (0.44 degrees not reproduced), gives the operand and
+       sum cycles of the sweep apart, and states the convergence criterion
+       under Update pass.
+     - Documentation
 
 Review of the planned clock tree
 --------------------------------

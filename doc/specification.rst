@@ -242,20 +242,24 @@ window moved is discarded. The slope is found in these steps:
    shift is ``h = max(e - 14, 0)``, so that ``a = C1 >>> h`` fits 16 bits.
 2. The second sweep reads at cycles ``384 + j``. The shared multipliers form
    ``W = sum a[k] * conj(a[k-16])`` over bins 17 to 127 and ``E = sum |a[k]|^2`` over bins 1
-   to 127, exactly, in cycles 387 to 518.
-3. If ``W`` is zero the phasor is 1.0. Otherwise ``f`` is the leading one of the magnitude
+   to 127, exactly. The multipliers take the operands in cycles 387 to 517, and the sums
+   are complete at the end of cycle 518.
+3. If ``W`` is zero the estimate fails. Otherwise ``f`` is the leading one of the magnitude
    bits of ``Wr`` and ``Wi``, and ``x = (Wr << 15) >> f``, ``y = (Wi << 15) >> f`` and the
    energy limit ``min((E << 15) >> f, 2^21 - 1)`` are formed. The RTL shifts the sums one
    bit a cycle.
-4. If ``x < 0``, then ``x`` and ``y`` are negated and the angle ``φ`` starts at ``+2^19`` for
-   ``y >= 0`` and ``-2^19`` otherwise, else at 0. A half turn is ``2^19``. Sixteen CORDIC
+4. If ``x < 0``, the angle ``φ`` starts at ``+2^19`` for ``y >= 0`` and ``-2^19`` otherwise,
+   with the sign of ``y`` taken before the negation, and then ``x`` and ``y`` are negated.
+   Otherwise ``φ`` starts at 0. A half turn is ``2^19``. Sixteen CORDIC
    vectoring steps ``i`` = 0 to 15 follow. For ``y >= 0`` the step is ``x += y >>> i``,
    ``y -= x >>> i``, ``φ += A[i]``, and otherwise the opposite, with
    ``A[i] = round(atan(2^-i) * 2^19 / π)``. All updates of a step use the old values.
-5. If ``8*x`` is below the energy limit, the phasor is 1.0. This keeps the identity when
+5. If ``8*x`` is below the energy limit, the estimate fails. This fails a set whose
    ``|W|/E`` is below ``1/(8K)`` (about 0.076, ``K`` = 1.6468 the CORDIC gain), for example
-   for a set whose power sits in isolated bins such as probe tones alone.
-6. The residual angle is ``-rnd(φ, 4)``, one sixteenth of the lag's angle. Sixteen rotation
+   a set whose power sits in isolated bins such as probe tones alone.
+6. The residual angle ``r`` is ``-rnd(φ, 4)``, one sixteenth of the lag's angle, which is
+   ``-4096*t`` for a residual delay of ``t`` samples. For a set that fails, ``r`` is the
+   held angle below, and the phasor is 1.0 while no angle is held. Sixteen rotation
    steps turn ``(u, v)`` = (318375, 0), which is ``2^19/K``. For a residual ``>= 0`` the step
    is ``u -= v >>> i``, ``v += u >>> i`` and the residual loses ``A[i]``, and otherwise the
    opposite.
@@ -264,9 +268,50 @@ window moved is discarded. The slope is found in these steps:
 
 A lag of 16 bins measures 16 times the slope, so the noise of the bins at the window's edge
 is averaged down 16 times more than between neighbouring bins, and the angle stays
-unambiguous for a residual delay below 8 samples. A signal must span more than 16 bins for the
-sum to pass the check in step 5. The phasor's angle is within 0.004 degrees a bin of the slope
-of a noiseless set, and the pass takes it with ``step`` when the set completes.
+unambiguous for a residual delay below 8 samples. Nothing flags a larger delay, which
+aliases to a wrong slope, so OBS_DELAY must be set to the measured delay. A signal must span
+more than 16 bins for the sum to pass the check in step 5. The phasor's angle is within
+0.004 degrees a bin of the slope of a noiseless set, and the pass takes it with ``step`` when
+the set completes.
+
+The averager holds the residual angle of the last set that passed the check and was not
+discarded before its last observation. A set that fails, such as a tone-only or narrow-band
+set, is therefore turned by the last measured slope instead of none. The held angle follows
+the window. A move of exactly one sample against the schedule (see Observation window)
+takes out the sample that the delay drifted by, so the held angle loses 4096 when the count
+``N`` is one ahead of the previous window's (``clk_obs`` fast) and gains 4096 when it is one
+behind. This is
+done at cycle 616 of the period that carries the moved observation, after the slope of that
+period. A larger move or a change of OBS_DELAY leaves it alone. A core reset clears it, and a
+schedule restart keeps it.
+
+The update is stable only while the loop phase of the ``H2`` update, the angle of
+``G1·z·H1``, stays well inside 90 degrees. The estimate must therefore move by less than
+half a sample from one set to the next, 2048 in ``r``, which is 89 degrees at bin 127. The
+turns at window moves are not counted. The model counts every estimate that breaks this rule,
+and its tests require none.
+
+The residual delay drifts by ``224 * 2^(L+1) * δ`` samples over a set when ``clk_obs`` is off
+by ``δ`` against ``clk_core``. The design supports a drift of at most 0.1 sample a set. At
+that drift, about one set in ten sees a window move and is discarded, and the drift within a
+kept set shrinks ``C1`` at bin 127 by 0.4%. Each set length therefore allows this offset:
+
+============  ===========  ==========  ======================
+``L``         Periods      Set (µs)    ``clk_obs`` offset
+============  ===========  ==========  ======================
+1             4            29.2        ±111 ppm
+2             8            58.3        ±55 ppm
+3             16           116.7       ±27 ppm
+4             32           233.3       ±13 ppm
+5             64           466.7       ±6.9 ppm
+6             128          933.3       ±3.4 ppm
+7             256          1,866.7     ±1.7 ppm
+============  ===========  ==========  ======================
+
+The design supports a ``clk_obs`` offset of ±100 ppm with ``L`` = 1. For a given offset, use
+the longest set that the table allows. At 50 ppm and ``L`` = 5, 72% of the sets are discarded
+and the rest over-equalize bin 127 by 1.9 dB. The data path itself does not depend on the
+offset.
 
 Update pass
 ~~~~~~~~~~~
@@ -300,9 +345,9 @@ periods, ``z' = (rnd(zr*vr - zi*vi, 15), rnd(zr*vi + zi*vr, 15))``, so bin ``k``
 ``v^k``. Two multipliers of their own take one product pair a cycle, ``z * v`` at cycles
 ``4b + 7`` and ``4b + 8`` and ``H1 * z`` at ``4b + 9`` and ``4b + 10``, and each pair is
 summed two cycles later. ``z`` steps at the end of cycle ``4b + 10``, so the loop closes in
-one four-cycle bin slot, and the turned ``H1`` is complete at the end of ``4b + 12``. For residual delays up to 7.9 samples the model's ``z`` at bin 127
-is within 0.25% in magnitude and 0.26 degrees of ``exp(-j2π*127*t/256)``, so 17 bits hold
-it. For each bin, with the step ``s``:
+one four-cycle bin slot, and the turned ``H1`` is complete at the end of ``4b + 12``. Over
+residual delays of -7.99 to +7.99 samples in steps of 0.005, the model's ``z`` at bin 127 is
+within 0.32% in magnitude and 0.39 degrees of ``exp(-j2π*127*t/256)``, so 17 bits hold it. For each bin, with the step ``s``:
 
 1. If ``P1 < 64`` the bin is not written.
 2. ``recip(P)``: ``e`` is the index of the leading one of ``P``, ``m = P << (23 - e)``
@@ -325,6 +370,10 @@ The six multipliers of the accumulation also compute these steps. In the update 
 operands change with the phase of the four-cycle bin slot, and each multiplier selects its
 operands by a copy of the phase register of its own. The stage clocks, the scaling shift and
 the rounding bits read the phase register itself.
+
+The adaptation counts as converged when, through a link of gain 0.8, the ratio of output to
+input RMS after 25 blocks lies between 1.05 times its first value and 1.5. The ``adapt`` run
+and ``make adapt-sweep`` apply this criterion (see Verification).
 
 Block schedule
 --------------
@@ -557,9 +606,11 @@ A failed check at cycle 2 (see Anchoring and slips) restarts the schedule.
 * The averaging set being collected is discarded if the restart cuts one of its
   observations (cycles 616 to 880 of an observed period). Otherwise the set goes on with the
   observations after the restart.
-* A running update pass stops writing and does not commit. The quarter in progress is done
-  again without writes, and the rest of the pass only reads and clears. Words that it has
-  written stay in the inactive copy until the next swap.
+* A running update pass stops at once and does not commit. Words that it has written stay
+  in the inactive copy until the next swap. The next set collected in the pass's address
+  half is discarded, so that its own pass reads and clears the words that the stopped pass
+  left.
+* A slope measurement in progress stops, and the held angle is kept.
 * Registers, probe entries, coefficients and partial packets are kept.
 * The schedule anchors on the first sample of the next beat, and block numbering and the
   probe rotation start again at block 0.
@@ -912,6 +963,11 @@ checks the requirement and fails on the current RTL.
        between 1.05 times its first value and 1.5
      - covered. With the delay slope every seed passes, at ratios of 1.1435 to 1.1456
        (table below); before it seeds 2, 7, 8, 10, 11, 22 and 23 ended at 2.614 to 2.637
+   * - A set that fails the coherence check takes the held angle of the last kept set, turned
+       back by one sample at each window move
+     - model test of tone-only and wideband sets at a delay of 0.9 samples with a window
+       move, rejecting a held angle left unturned. ``drift`` turns the held angle in the RTL.
+     - covered in the model. No run has a failing set with an angle held.
    * - Observation window stepping while the monitor delay drifts through one sample
      - ``drift``: ``clk_obs`` 139.5 ppm fast between blocks 24 and 56. Exactly one set in
        that span is discarded, swaps come only at blocks 4k + 9, and in every block at most
@@ -994,9 +1050,11 @@ Known weaknesses
   stays well under 90 degrees. The delay slope (see Averager, Delay slope) removes the
   fractional monitor delay from each set whose ``C1`` is coherent across bins, and the
   adaptation converges at all 24 clock phases of the sweep. A set that fails the coherence
-  check falls back to the identity phasor, which brings the phase jump back for tone-only
-  or narrow-band sets, and the tolerance of ``clk_obs`` is not stated (cases 19 to 25 of the
-  design review, open).
+  check takes the held angle, but until a set passes after a core reset the pass still
+  writes with the identity phasor, so tone-only sets right after a reset can turn the high
+  bins away from the inverse link. The coherence limit also passes many noise-only sets with
+  a random phasor, and with a dispersive link the estimate follows the position of the
+  traffic in the band (design review, cases 19, 20 and 22).
 * A ``clk_obs`` reset restarts the write count at 0 and costs two observations, the one in
   flight, whose window is not read, and the next, whose count cannot be checked against a
   window placed before the reset. A reset during the last observation of a set therefore

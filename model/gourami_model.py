@@ -11,8 +11,9 @@ PROBE_COUNT = 16
 IDENTITY = 8192
 
 # Halving stages and separation sums that reached +32768 before their
-# saturation, counted for the tests
-range_events = {"halving": 0, "separation": 0}
+# saturation, and delay estimates that broke the stability rule, counted
+# for the tests
+range_events = {"halving": 0, "separation": 0, "delay_step": 0}
 
 
 # Number formats
@@ -349,6 +350,7 @@ CORDIC_START = 318375
 HALF_TURN = 1 << 19
 CORDIC_ANGLE = [round(math.atan(2.0 ** -i) * HALF_TURN / math.pi) for i in range(CORDIC_STEPS)]
 ENERGY_LIMIT = (1 << 21) - 1
+SAMPLE_TURN = HALF_TURN // 128
 
 
 def magnitude_bits(v):
@@ -364,12 +366,13 @@ def slope_order():
     return [SLOPE_LAG * (j % 8) + j // 8 for j in range(128)]
 
 
-def delay_phasor(c1_words):
-    """Return the unit phasor exp(-j*theta) of the set's delay slope.
+def delay_angle(c1_words):
+    """Return the residual angle per bin of the set's delay slope, or None.
 
     c1_words holds accumulator 0 of the set for bins 0 to 127; bin 0 counts
-    as zero. The result is (vr, vi) with 32768 as 1.0, and (32768, 0) when
-    the estimate fails its coherence test.
+    as zero. The angle has HALF_TURN as a half turn and is -2*pi*t/256 for a
+    residual delay of t samples. None means that the estimate fails its
+    coherence test.
     """
     fields = [(0, 0)] + [(signed(w >> 24, 24), signed(w, 24)) for w in c1_words[1:128]]
 
@@ -394,7 +397,7 @@ def delay_phasor(c1_words):
     # Normalize the sum to 17 bits
     mask = magnitude_bits(wr) | magnitude_bits(wi)
     if mask == 0:
-        return PHASOR_ONE, 0
+        return None
     f = leading_one(mask)
     x = (wr << 15) >> f
     y = (wi << 15) >> f
@@ -411,12 +414,14 @@ def delay_phasor(c1_words):
         else:
             x, y, angle = x - (y >> i), y + (x >> i), angle - CORDIC_ANGLE[i]
 
-    # Keep the identity when the bins are not coherent
+    # Fail the bins that are not coherent
     if 8 * x < limit:
-        return PHASOR_ONE, 0
+        return None
+    return -rnd(angle, 4)
 
-    # Turn the start vector back by one lag's share of the angle
-    residual = -rnd(angle, 4)
+
+def angle_phasor(residual):
+    # Turn the start vector by the residual angle
     u, v = CORDIC_START, 0
     for i in range(CORDIC_STEPS):
         if residual >= 0:
@@ -424,6 +429,27 @@ def delay_phasor(c1_words):
         else:
             u, v, residual = u + (v >> i), v - (u >> i), residual + CORDIC_ANGLE[i]
     return rnd(u, 4), rnd(v, 4)
+
+
+def delay_phasor(c1_words, held=None):
+    """Return the unit phasor exp(-j*2*pi*t/256) of the set's delay slope.
+
+    The result is (vr, vi) with 32768 as 1.0. When the estimate fails its
+    coherence test, the phasor of the held angle is given instead, and the
+    identity while nothing is held.
+    """
+    residual = delay_angle(c1_words)
+    if residual is None:
+        residual = held
+    if residual is None:
+        return PHASOR_ONE, 0
+    return angle_phasor(residual)
+
+
+def delay_step_check(residual, held):
+    # Count an estimate that moved by half a sample or more since the last one
+    if held is not None and abs(residual - held) >= SAMPLE_TURN // 2:
+        range_events["delay_step"] += 1
 
 
 def rotator_step(z, phasor):
@@ -590,6 +616,11 @@ def run_closed_loop(samples, config, observe):
     updated in periods c + 1 to c + 4 (32 bins each) and its commit swaps
     in at the start of period c + 5. The set's delay phasor is taken in
     period c from its sums before the last observation is added.
+
+    config["window_moves"] maps an observed block to the move of its window
+    against the schedule, +1 for a write count one ahead (clk_obs fast). A
+    move discards its set and turns the held delay angle back by the sample
+    that the move takes out.
     """
     chain = Chain(samples, config)
     observe_enable = config.get("observe_enable", True)
@@ -602,6 +633,10 @@ def run_closed_loop(samples, config, observe):
     pass_set = None
     pass_period = 0
     pass_rotation = None
+    pass_write = False
+    held = None
+    moves = config.get("window_moves", {})
+    discarded = False
     history = []
 
     for n in range(chain.blocks):
@@ -615,14 +650,14 @@ def run_closed_loop(samples, config, observe):
             for k in range(32 * pass_period, 32 * pass_period + 32):
                 words = [acc[0][k], acc[1][k], acc[2][k]]
                 acc[0][k] = acc[1][k] = acc[2][k] = 0
-                if k == 0 or not update_enable:
+                if k == 0 or not pass_write:
                     continue
                 word = averager_update(words, chain.store.read(k), step, pass_rotation[k])
                 if word is not None:
                     chain.store.update(k, word)
             pass_period += 1
             if pass_period == 4:
-                if update_enable:
+                if pass_write:
                     chain.store.commit()
                 pass_set = None
 
@@ -634,14 +669,28 @@ def run_closed_loop(samples, config, observe):
             adc = observe(observed, chain)
             o_positions = fft_engine(*observation_frame(adc), "observe")
             if observed_in_set + 1 == 1 << length:
-                phasor = delay_phasor(sets[filling][0])
+                residual = delay_angle(sets[filling][0])
+                if residual is not None and not discarded:
+                    delay_step_check(residual, held)
+                    held = residual
+                phasor = delay_phasor(sets[filling][0], held)
             averager_accumulate(sets[filling], o_positions, chain.banks[observed])
+
+            # Turn the held angle with the window
+            move = moves.get(observed, 0)
+            if move != 0:
+                discarded = True
+                if held is not None and abs(move) == 1:
+                    held -= move * SAMPLE_TURN
+
             observed_in_set += 1
             if observed_in_set == 1 << length:
                 pass_set, pass_period = filling, 0
                 pass_rotation = rotator_phasors(phasor)
+                pass_write = update_enable and not discarded
                 filling ^= 1
                 observed_in_set = 0
+                discarded = False
         chain.banks.pop(n - 3, None)
         chain.frames.pop(n - 3, None)
 

@@ -652,6 +652,104 @@ def test_closed_loop_window_offsets():
         assert np.max(np.abs(errors)) < gain_bar and np.max(np.abs(phases)) < phase_bar, label
 
 
+def test_held_phasor():
+    k = np.arange(128)
+    amplitude = 2.0 ** rng.uniform(8, 22, 128)
+    values = amplitude * np.exp(2j * np.pi * 0.9 * k / 256)
+    residual = gm.delay_angle(c1_words(values))
+    lone = np.zeros(128, dtype=complex)
+    lone[40] = 3e6
+
+    # Hold the last valid angle through a set that fails the check
+    assert gm.delay_angle(c1_words(lone)) is None
+    assert gm.delay_phasor(c1_words(lone), residual) == gm.delay_phasor(c1_words(values))
+    assert gm.delay_phasor(c1_words(lone)) == (32768, 0)
+
+    # Turn it by one sample either way
+    for move in (1, -1):
+        phasor = gm.angle_phasor(residual + move * gm.SAMPLE_TURN)
+        error = phasor_slope(phasor) + 360 * (0.9 - move) / 256
+        report(f"held_phasor_slope_error_deg_per_bin_after_move_{move:+d}", round(float(error), 5))
+        assert abs(error) < 0.004
+
+
+# Sets of four observations: wideband until set 12, then two tone-only sets
+# for each wideband one. In set 15 the write count steps one ahead, which
+# moves the residual delay from -0.1 to 0.9 samples, and set 16 has only the
+# held angle, turned by the move.
+HELD_TONES = (90, 97, 104)
+HELD_MOVE_BLOCK = 8 * 15 + 2
+
+
+def held_set_kind(block):
+    s = block // 8
+    return "wide" if s < 12 or (s - 12) % 3 == 2 else "tones"
+
+
+def held_run():
+    blocks = 8 * 19
+    wide = band_stream(blocks * 224, 1500, *BAND)
+    t = np.arange(blocks * 224)
+    tones = sum(np.cos(2 * np.pi * k * t / 256 + k) for k in HELD_TONES) * 1500 / np.sqrt(1.5)
+    samples = np.array([wide[i] if held_set_kind(i // 224) == "wide" else round(tones[i])
+                        for i in range(blocks * 224)], dtype=np.int64)
+    early, late = observe_shifted(0.1), observe_shifted(-0.9)
+
+    def observe(n, chain):
+        return late(n, chain) if n >= HELD_MOVE_BLOCK else early(n, chain)
+    config = {"blocks": blocks, "avg_length": 2, "step": 2, "window_moves": {HELD_MOVE_BLOCK: 1}}
+    before = gm.range_events["delay_step"]
+    _, history, _ = gm.run_closed_loop(samples, config, observe)
+    assert gm.range_events["delay_step"] == before, "the delay estimate moved by half a sample in a set"
+
+    # Take the worst tone bin after each commit of the tone-only part
+    worst = 0.0
+    for block, words in history:
+        if block < 8 * 12:
+            continue
+        response = shifted_response(-0.9 if block > HELD_MOVE_BLOCK else 0.1)
+        for k in HELD_TONES:
+            h1r, h1i, _, _ = gm.unpack_coefficients(words[k])
+            worst = max(worst, abs((h1r + 1j * h1i) / 8192 * response(k) - 1))
+    return worst
+
+
+def test_held_phasor_closed_loop():
+    worst = held_run()
+    report("held_phasor_tone_bin_error_max", round(worst, 4))
+    assert worst < 0.1, f"tone bins off by {worst:.3f} after a tone-only set"
+
+    # The check must catch a held angle that the move does not turn
+    turn = gm.SAMPLE_TURN
+
+    events = gm.range_events["delay_step"]
+
+    def unturned():
+        gm.SAMPLE_TURN = 0
+        try:
+            worst = held_run()
+        finally:
+            gm.SAMPLE_TURN = turn
+            gm.range_events["delay_step"] = events
+        assert worst < 0.1, f"tone bins off by {worst:.3f} with the held angle left unturned"
+    expect_rejection("unturned held angle", unturned)
+
+
+def test_delay_step_rule():
+    # An estimate half a sample away from the held one breaks the stability rule
+    before = gm.range_events["delay_step"]
+    gm.delay_step_check(gm.SAMPLE_TURN // 2 - 1, 0)
+    assert gm.range_events["delay_step"] == before
+
+    def jump():
+        gm.delay_step_check(gm.SAMPLE_TURN // 2, 0)
+        try:
+            assert gm.range_events["delay_step"] == before, "delay estimate moved by half a sample"
+        finally:
+            gm.range_events["delay_step"] = before
+    expect_rejection("estimate half a sample off", jump)
+
+
 def test_weak_bin_estimate():
     link = 0.8 * np.exp(1j * np.pi / 6)
     for magnitude in (128, 2048):
@@ -699,6 +797,9 @@ def main():
         ("delay phasor", test_delay_phasor),
         ("rotator drift over the bins", test_rotator_drift),
         ("closed loop, window off by whole and fractional samples", test_closed_loop_window_offsets),
+        ("held delay phasor and its turn at a window move", test_held_phasor),
+        ("closed loop, tone-only sets and a window move", test_held_phasor_closed_loop),
+        ("stability rule of the delay estimate", test_delay_step_rule),
     ]
     for name, function in tests:
         check(name, function)

@@ -22,6 +22,8 @@ module assembler
   output logic [1:0]  sched_age,
   output logic        obs_frame,
   output logic        obs_bad,
+  output logic        obs_later,
+  output logic        obs_earlier,
   output logic        fwd_valid,
   output logic        fwd_first,
   output logic [1:0]  fwd_tag,
@@ -250,6 +252,8 @@ module assembler
     .count_gray          (count_gray),
     .obs_frame           (obs_frame),
     .obs_bad             (obs_bad),
+    .obs_later           (obs_later),
+    .obs_earlier         (obs_earlier),
     .window_start        (window_start),
     .window_lost         (window_lost)
   );

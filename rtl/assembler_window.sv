@@ -15,6 +15,8 @@ module assembler_window
   input  logic [8:0] count_gray,
   output logic       obs_frame,
   output logic       obs_bad,
+  output logic       obs_later,
+  output logic       obs_earlier,
   output logic [8:0] window_start,
   output logic       window_lost
 );
@@ -42,6 +44,9 @@ module assembler_window
   logic       window_moved;
   logic       pending;
   logic       pending_bad;
+  logic       pending_later;
+  logic       pending_earlier;
+  logic       count_compared;
 
   // Synchronize the ADC write count
   for (genvar i = 0; i < 9; i++) begin : g_count_sync
@@ -70,16 +75,21 @@ module assembler_window
   assign even_start   = sched_run & ~sched_lead & (sched_cycle == 10'd0) & ~sched_block[0];
   assign even_launch  = sched_run & ~sched_lead & (sched_age != 2'd0) & (sched_cycle == 10'(DAC_LAUNCH_CYCLE)) & sched_block[0];
   assign window_moved = (obs_count != expected_count) | (ctrl_obs_delay != reference_delay);
+  assign count_compared = reference_valid & ~reset_seen & obs_reset_n;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       observe_taken   <= 1'b0;
       pending         <= 1'b0;
       pending_bad     <= 1'b0;
+      pending_later   <= 1'b0;
+      pending_earlier <= 1'b0;
       reference_valid <= 1'b0;
       reset_seen      <= 1'b0;
       obs_frame       <= 1'b0;
       obs_bad         <= 1'b0;
+      obs_later       <= 1'b0;
+      obs_earlier     <= 1'b0;
     end else if (!sched_run) begin
       observe_taken   <= 1'b0;
       pending         <= 1'b0;
@@ -87,6 +97,8 @@ module assembler_window
       reset_seen      <= 1'b0;
       obs_frame       <= 1'b0;
       obs_bad         <= 1'b0;
+      obs_later       <= 1'b0;
+      obs_earlier     <= 1'b0;
     end else begin
       if (even_start) begin
         observe_taken <= ctrl_observe_enable;
@@ -96,6 +108,8 @@ module assembler_window
       if (even_launch & observe_taken) begin
         pending         <= 1'b1;
         pending_bad     <= ~obs_reset_n | (reference_valid & (reset_seen | window_moved));
+        pending_later   <= count_compared & (obs_count == expected_count + 9'd1);
+        pending_earlier <= count_compared & (obs_count == expected_count - 9'd1);
         reference_valid <= 1'b1;
         reset_seen      <= ~obs_reset_n;
       end else if (!obs_reset_n) begin
@@ -106,9 +120,11 @@ module assembler_window
       // Carry the observation into period n+2. A capture reset after the
       // window was placed spoils it, so the flag also rises during the frame.
       if (sched_cycle == LAST_CYCLE) begin
-        obs_frame <= pending;
-        obs_bad   <= pending_bad;
-        pending   <= 1'b0;
+        obs_frame   <= pending;
+        obs_bad     <= pending_bad;
+        obs_later   <= pending & pending_later;
+        obs_earlier <= pending & pending_earlier;
+        pending     <= 1'b0;
       end else if (!obs_reset_n) begin
         obs_bad <= obs_frame;
       end

@@ -11,6 +11,8 @@ module averager
   input  logic [1:0]  sched_age,
   input  logic        obs_frame,
   input  logic        obs_bad,
+  input  logic        obs_later,
+  input  logic        obs_earlier,
   input  logic        ctrl_update_enable,
   input  logic [2:0]  ctrl_avg_length,
   input  logic [3:0]  ctrl_step,
@@ -64,6 +66,7 @@ module averager
   // CORDIC constants: 2^19 / K for 16 steps, and atan(2^-i) with a half turn as 2^19
   localparam logic signed [20:0] CORDIC_START = 21'sd318375;
   localparam logic signed [20:0] HALF_TURN = 21'sd524288;
+  localparam logic signed [20:0] SAMPLE_TURN = 21'sd4096;
 
   // Look up the CORDIC angle of a step, as a function since Icarus takes no array parameter
   function automatic logic [20:0] cordic_angle_of(input logic [3:0] step);
@@ -137,6 +140,7 @@ module averager
   logic signed [16:0] pass_phasor_im;
   logic signed [16:0] slope_phasor_re;
   logic signed [16:0] slope_phasor_im;
+  logic [1:0] half_stale;
 
   assign pass_period  = run & pass_active;
   assign set_complete = (collect_count + 8'd1) == (8'd1 << collect_length);
@@ -155,11 +159,19 @@ module averager
       pass_step      <= 4'd0;
       pass_phasor_re <= 17'sd32768;
       pass_phasor_im <= 17'sd0;
+      half_stale     <= 2'b00;
     end else if (!sched_run) begin
-      // Discard a set whose observation was cut by a restart, and stop the pass from writing
+      // Discard a set whose observation was cut by a restart, and stop the pass
       collect_bad <= collect_bad | observing;
       observing   <= 1'b0;
       pass_write  <= 1'b0;
+
+      // A stopped pass leaves its half uncleared, so discard the next set there and let its
+      // own pass clear the words
+      if (pass_active) begin
+        pass_active          <= 1'b0;
+        half_stale[pass_set] <= 1'b1;
+      end
     end else if (run) begin
       if (observing) begin
         collect_bad <= collect_bad | obs_bad;
@@ -184,7 +196,8 @@ module averager
           pass_active   <= 1'b1;
           pass_set      <= collect_set;
           pass_quarter  <= 2'd0;
-          pass_write    <= ctrl_update_enable & ~collect_bad & ~obs_bad;
+          pass_write    <= ctrl_update_enable & ~collect_bad & ~obs_bad & ~half_stale[collect_set];
+          half_stale[collect_set] <= 1'b0;
           pass_step     <= ctrl_step;
           pass_phasor_re <= slope_phasor_re;
           pass_phasor_im <= slope_phasor_im;
@@ -772,6 +785,9 @@ module averager
   logic [20:0]        energy_limit;
   logic signed [23:0] scaled_x;
   logic signed [20:0] rounded_angle;
+  logic signed [20:0] held_angle;
+  logic               held_valid;
+  logic               window_turn;
 
   assign sum_adding   = slope_period & (sched_cycle >= 10'(SLOPE_SUM_FIRST)) & (sched_cycle <= 10'(SLOPE_SUM_LAST));
   assign sum_mask     = (slope_sum_re ^ {42{slope_sum_re[41]}}) | (slope_sum_im ^ {42{slope_sum_im[41]}});
@@ -781,6 +797,7 @@ module averager
   assign energy_limit = (energy_high | (|slope_energy[41:21])) ? 21'h1fffff : slope_energy[20:0];
   assign scaled_x     = 24'(cordic_x) <<< 3;
   assign rounded_angle = (cordic_angle + 21'sd8) >>> 4;
+  assign window_turn   = run & obs_frame & (sched_cycle == 10'(OBS_OUT_START)) & held_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -795,6 +812,11 @@ module averager
       cordic_angle    <= 21'sd0;
       slope_phasor_re <= 17'sd32768;
       slope_phasor_im <= 17'sd0;
+      held_angle      <= 21'sd0;
+      held_valid      <= 1'b0;
+    end else if (!sched_run) begin
+      // Drop a measurement that a restart cuts, keeping the held angle
+      cordic_state <= CORDIC_IDLE;
     end else begin
       case (cordic_state)
         CORDIC_IDLE: begin
@@ -817,9 +839,15 @@ module averager
         // Shift the sums one bit a cycle until the leading magnitude bit is bit 15
         CORDIC_NORMALIZE: begin
           if (sum_mask == 42'd0) begin
-            slope_phasor_re <= 17'sd32768;
-            slope_phasor_im <= 17'sd0;
-            cordic_state    <= CORDIC_IDLE;
+            cordic_x     <= CORDIC_START;
+            cordic_y     <= 21'sd0;
+            cordic_angle <= held_angle;
+            cordic_step  <= 4'd0;
+            cordic_state <= held_valid ? CORDIC_ROTATE : CORDIC_IDLE;
+            if (!held_valid) begin
+              slope_phasor_re <= 17'sd32768;
+              slope_phasor_im <= 17'sd0;
+            end
           end else if (|sum_mask[41:16]) begin
             slope_sum_re <= slope_sum_re >>> 1;
             slope_sum_im <= slope_sum_im >>> 1;
@@ -838,18 +866,26 @@ module averager
           end
         end
 
-        // Keep the identity unless the sum carries at least 1/8 of the energy, then turn by a sixteenth of the angle
+        // Turn by a sixteenth of the angle when the sum carries at least 1/8 of the energy, and
+        // hold that angle for a kept set. Otherwise turn by the held angle, or not at all.
         CORDIC_CHECK: begin
+          cordic_x    <= CORDIC_START;
+          cordic_y    <= 21'sd0;
+          cordic_step <= 4'd0;
           if (scaled_x < 24'(energy_limit)) begin
-            slope_phasor_re <= 17'sd32768;
-            slope_phasor_im <= 17'sd0;
-            cordic_state    <= CORDIC_IDLE;
+            cordic_angle <= held_angle;
+            cordic_state <= held_valid ? CORDIC_ROTATE : CORDIC_IDLE;
+            if (!held_valid) begin
+              slope_phasor_re <= 17'sd32768;
+              slope_phasor_im <= 17'sd0;
+            end
           end else begin
-            cordic_x     <= CORDIC_START;
-            cordic_y     <= 21'sd0;
             cordic_angle <= -rounded_angle;
-            cordic_step  <= 4'd0;
             cordic_state <= CORDIC_ROTATE;
+            if (!collect_bad) begin
+              held_angle <= -rounded_angle;
+              held_valid <= 1'b1;
+            end
           end
         end
 
@@ -875,6 +911,14 @@ module averager
           end
         end
       endcase
+
+      // Turn the held angle back by the sample that the window move takes out. The slope of
+      // the period is done by now, so this never meets the check's write.
+      if (window_turn && obs_later) begin
+        held_angle <= held_angle - SAMPLE_TURN;
+      end else if (window_turn && obs_earlier) begin
+        held_angle <= held_angle + SAMPLE_TURN;
+      end
     end
   end
 
@@ -970,6 +1014,7 @@ module averager
       assert (!(accumulate_any && update_any));
       assert (!(observe_window && compute_window));
       assert (!(observing && sched_cycle == 10'(SET_CHECK) && set_complete && pass_active));
+      assert (!(window_turn && cordic_state != CORDIC_IDLE));
       assert (!(observe_period && sched_age < 2'd2));
       if (observe_period && position < 10'd256 && obs_valid) begin
         assert (obs_index == position[7:0]);

@@ -69,6 +69,8 @@ module gourami_dpd
   logic [1:0]  sched_age;
   logic        obs_frame;
   logic        obs_bad;
+  logic        obs_later;
+  logic        obs_earlier;
   logic        init_done;
   logic        coefficients_ready;
   logic        accumulators_ready;
@@ -252,6 +254,8 @@ module gourami_dpd
     .sched_age           (sched_age),
     .obs_frame           (obs_frame),
     .obs_bad             (obs_bad),
+    .obs_later           (obs_later),
+    .obs_earlier         (obs_earlier),
     .fwd_valid           (fwd_valid),
     .fwd_first           (fwd_first),
     .fwd_tag             (fwd_tag),
@@ -349,6 +353,8 @@ module gourami_dpd
     .sched_age          (sched_age),
     .obs_frame          (obs_frame),
     .obs_bad            (obs_bad),
+    .obs_later          (obs_later),
+    .obs_earlier        (obs_earlier),
     .ctrl_update_enable (ctrl_update_enable),
     .ctrl_avg_length    (ctrl_avg_length),
     .ctrl_step          (ctrl_step),
