@@ -843,10 +843,12 @@ module averager
             cordic_y     <= 21'sd0;
             cordic_angle <= held_angle;
             cordic_step  <= 4'd0;
-            cordic_state <= held_valid ? CORDIC_ROTATE : CORDIC_IDLE;
-            if (!held_valid) begin
+            if (held_valid) begin
+              cordic_state <= CORDIC_ROTATE;
+            end else begin
               slope_phasor_re <= 17'sd32768;
               slope_phasor_im <= 17'sd0;
+              cordic_state    <= CORDIC_IDLE;
             end
           end else if (|sum_mask[41:16]) begin
             slope_sum_re <= slope_sum_re >>> 1;
@@ -874,10 +876,12 @@ module averager
           cordic_step <= 4'd0;
           if (scaled_x < 24'(energy_limit)) begin
             cordic_angle <= held_angle;
-            cordic_state <= held_valid ? CORDIC_ROTATE : CORDIC_IDLE;
-            if (!held_valid) begin
+            if (held_valid) begin
+              cordic_state <= CORDIC_ROTATE;
+            end else begin
               slope_phasor_re <= 17'sd32768;
               slope_phasor_im <= 17'sd0;
+              cordic_state    <= CORDIC_IDLE;
             end
           end else begin
             cordic_angle <= -rounded_angle;
