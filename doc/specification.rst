@@ -212,8 +212,9 @@ so bins are handled in pairs, in the order read a, read b, write a, write b.
 An averaging set holds ``2^L`` observed blocks, with ``L`` from ``average_length`` (1 to 7,
 0 acts as 1) taken at the set's first observation. Sets alternate between the two address
 halves. A set is discarded if its window moved against the schedule, OBS_DELAY changed, the
-``clk_obs`` side was reset, or a restart cut one of its observations. The update pass still
-reads and clears a discarded set, but writes nothing.
+``clk_obs`` side was reset, a restart cut one of its observations, or a restart stopped the
+last update pass in its half (see Schedule restart). The update pass still reads and clears
+a discarded set, but writes nothing.
 
 Delay slope
 ~~~~~~~~~~~
@@ -280,9 +281,8 @@ set, is therefore turned by the last measured slope instead of none. The held an
 the window. A move of exactly one sample against the schedule (see Observation window)
 takes out the sample that the delay drifted by, so the held angle loses 4096 when the count
 ``N`` is one ahead of the previous window's (``clk_obs`` fast) and gains 4096 when it is one
-behind. This is
-done at cycle 616 of the period that carries the moved observation, after the slope of that
-period. A larger move or a change of OBS_DELAY leaves it alone. A core reset clears it, and a
+behind. This is done at cycle 616 of the period that carries the moved observation, after
+the slope of that period. A larger move or a change of OBS_DELAY leaves it alone. A core reset clears it, and a
 schedule restart keeps it.
 
 The update is stable only while the loop phase of the ``H2`` update, the angle of
@@ -347,7 +347,8 @@ periods, ``z' = (rnd(zr*vr - zi*vi, 15), rnd(zr*vi + zi*vr, 15))``, so bin ``k``
 summed two cycles later. ``z`` steps at the end of cycle ``4b + 10``, so the loop closes in
 one four-cycle bin slot, and the turned ``H1`` is complete at the end of ``4b + 12``. Over
 residual delays of -7.99 to +7.99 samples in steps of 0.005, the model's ``z`` at bin 127 is
-within 0.32% in magnitude and 0.39 degrees of ``exp(-j2π*127*t/256)``, so 17 bits hold it. For each bin, with the step ``s``:
+within 0.32% in magnitude and 0.39 degrees of ``exp(-j2π*127*t/256)``, so 17 bits hold it.
+For each bin, with the step ``s``:
 
 1. If ``P1 < 64`` the bin is not written.
 2. ``recip(P)``: ``e`` is the index of the leading one of ``P``, ``m = P << (23 - e)``
@@ -1013,7 +1014,7 @@ checks the requirement and fails on the current RTL.
        holding and the DAC output running
      - ``obsreset``, a run of its own: three ``rst_obs_n`` resets eight blocks
        apart, each in the middle of an observed window
-     - covered. The bench list runs seed 1, and seeds 1 to 20 were run by hand. Before the
+     - covered. The bench list runs seed 1, and seeds 1 to 20 pass outside it. Before the
        lost-window mark, the second reset brought the capture write and the window read onto
        one word at 5 of 6 seeds, and the collision assertion of the two-port wrapper fired.
    * - No port accepts a transfer while the logic behind it is in reset
