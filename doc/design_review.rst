@@ -223,8 +223,8 @@ changed sections of the specification (Averager, Delay slope, Update pass, Block
 Observation window). The reader modelled the arithmetic in Python and tried to break it. The
 slope estimate, the CORDIC, the rotator, the scaling and the schedule held: the estimate is
 within 0.0035 degrees a bin, the 42-bit sums reach about 2^38, and no new access collides
-with the block schedule. Cases 19 and 24 are fixed in the RTL and the model, case 19 in
-part, and cases 21, 23 and 25 are answered in the specification. Cases 20 and 22 are open.
+with the block schedule. Case 19 is fixed in part in the model and the RTL, case 24 in the
+RTL, and cases 21, 23 and 25 are answered in the specification. Cases 20 and 22 are open.
 The layout of run R5 predates these fixes.
 
 .. list-table::

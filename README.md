@@ -30,9 +30,9 @@ SRAM output pin 1.7 fF over its limit. Open are one net shorted across accumulat
 | Throughput | 896 core cycles per 224 samples | 896 | bench, run workload |
 | Framer-to-DAC latency | at most 2,048 core cycles | 1,823 | bench, run latency |
 | Latency spread over beats and resets | at most 4 core cycles | 3 | bench, run latency |
-| Bench runs | every run passes | 11 of 12; `obsreset` fails on a collision in the observation buffer | sign-off, R5 |
+| Bench runs | every run passes | 12 of 12 on the RTL after R5; 11 of 12 on R5's, where `obsreset` failed on a collision in the observation buffer | sign-off bench check |
 | Adaptation at every clock phase | RMS ratio at most 1.5 | 24 of 24 seeds, 1.1435 to 1.1456 | `make adapt-sweep` |
-| Coverage, lines and branches | 90% | cannot run while `obsreset` fails; 99.70% and 98.95% without that run | scratch bench list |
+| Coverage, lines and branches | 90% | 99.72% and 98.69% on the RTL after R5 | sign-off coverage check |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 85.0%, 5 survivors listed below | sign-off, R5 |
 | Equivalence of the final netlist | proved | pass | sign-off, R5 |
 | Gate simulation, synthesized and final netlists | every run | 24 of 24 | sign-off, R5 |
@@ -88,13 +88,13 @@ Every open item stands in `signoff/pending` with its figure. In short:
   leaves. A trunk and H-tree with gates cloned to the taps was planned and reviewed, and the
   review found four serious faults (design review, cases 26 to 32), so it is not built. 43
   clock pins see more than 150 ps at the typical corner.
-- The bench's `obsreset` run finds a real fault: three `rst_obs_n` resets in observed
-  windows bring the observation buffer's capture write and window read onto one word. While
-  it fails, sign-off's coverage check cannot run. Without that run, coverage is 99.70% of
-  lines and 98.95% of branches.
-- The delay slope converges at all 24 clock phases, but its review left open cases 19 to 25:
-  a set that fails the coherence check falls back to the identity phasor, which brings the
-  phase jump back for tone-only sets, and the `clk_obs` tolerance is unstated.
+- In R5's RTL, three `rst_obs_n` resets in observed windows brought the observation
+  buffer's capture write and window read onto one word, because a window placed before a
+  reset was still read after the write count had restarted at 0. The RTL after R5 no longer
+  reads such a window, and `obsreset` passes. R5's layout predates the fix.
+- The delay slope converges at all 24 clock phases. Of its review, cases 20 and 22 are open
+  and case 19 in part: a failing set now takes the held angle, turned at window moves, but
+  until a set passes after a core reset the pass still writes with the identity phasor.
 - One capacitance miss: accumulator 1's `A_DOUT[9]` drives 65.69 fF against 64.
 - The route was started with the global route 0.369 ns short of setup, which sign-off's
   extraction then met.
