@@ -33,7 +33,7 @@ SRAM output pin 1.7 fF over its limit. Open are one net shorted across accumulat
 | Bench runs | every run passes | 12 of 12 on the RTL after R5; 11 of 12 on R5's, where `obsreset` failed on a collision in the observation buffer | sign-off bench check |
 | Adaptation at every clock phase | RMS ratio at most 1.5 | 24 of 24 seeds, 1.1435 to 1.1456 | `make adapt-sweep` |
 | Coverage, lines and branches | 90% | 99.72% and 98.69% on the RTL after R5 | sign-off coverage check |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 85.0%, 5 survivors listed below | sign-off, R5 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 80.0% on the RTL after R5 (R5: 93.3% and 85.0%), 6 survivors listed below | sign-off mutants check |
 | Equivalence of the final netlist | proved | pass | sign-off, R5 |
 | Gate simulation, synthesized and final netlists | every run | 24 of 24 | sign-off, R5 |
 | Setup slack, every mode and corner | at least 0 | +0.109 ns | sign-off, R5 |
@@ -58,10 +58,11 @@ SRAM output pin 1.7 fF over its limit. Open are one net shorted across accumulat
 | Cells | first estimate 33,000; corrected plan 90,000; sign-off allows 1.5 times | 106,709 synthesized, 89,632 without the mapper's buffers, 99,088 placed | synthesis and placement, R5 |
 | Outline | frozen 2,865.24 x 1,432.62 um | die 2,865.24 x 1,432.62 um (4.105 mm2), 59.3% placed | floorplan check |
 
-Mutant survivors: `rtl/spectral.sv:142` (`step[6]` stuck at 0), `rtl/ingress_fifo.sv:110`
-and `rtl/ingress_parser.sv:122` (no reset of `read_side_up` and `beat_valid`), and in the
-delay slope `rtl/averager.sv:801` (the all-zero arm never taken) and `rtl/averager.sv:718`
-(`load_index < 128` stuck at 1). Each needs a better test.
+Mutant survivors on the RTL after R5: `rtl/spectral.sv:142` (`step[6]` stuck at 0),
+`rtl/ingress_fifo.sv:110` and `rtl/ingress_parser.sv:122` (no reset of `read_side_up` and
+`beat_valid`), and in the delay slope `rtl/averager.sv:841` (the all-zero arm never taken),
+`rtl/averager.sv:749` (`load_index < 128` stuck at 1) and `rtl/averager.sv:800` (`run` stuck
+at 0 in the turn of the held angle, which no run checks). Each needs a better test.
 
 ## RTL freeze
 
