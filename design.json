@@ -103,14 +103,14 @@
       "+test=latency +seed=1",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-            "+test=malformed,stall,saturation,probes,burst,coefficients +seed=1",
+      "+test=malformed,stall,saturation,probes,burst,coefficients +seed=1",
       "+test=obsreset +seed=1",
-      "+test=ppm +seed=1",
+      "+test=ppm,obsppm +seed=1",
       "+test=loop +seed=1",
-      "+test=adapt +seed=1",
+      "+test=adapt,drift,zeroset +seed=1",
       "+test=adapt +seed=2",
       "+test=adapt +seed=10",
-      "+test=drift +seed=1"
+      "+test=tones,slopereset +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -11,7 +11,7 @@ module gourami_dpd_tb;
   localparam int CONFIG_WORDS = 8192;
   localparam int MAX_BEATS = 16384;
   localparam int MAX_SEGMENTS = 256;
-  localparam int MAX_BLOCKS = 80;
+  localparam int MAX_BLOCKS = 320;
   localparam int MAX_PLANS = 16;
   localparam int MAX_CANDIDATES = 64;
   localparam int RING = 64;
@@ -293,6 +293,7 @@ module gourami_dpd_tb;
   // requested phase shift lengthens one low phase, as when the framer's
   // recovered clock locks again.
   real fh_shift = 0.0;
+  real fh_new_period = 0.0;
 
   initial begin : framer_clock
     real edge_time;
@@ -363,6 +364,13 @@ module gourami_dpd_tb;
       clk_fh = 1'b0;
       fh_start += fh_shift;
       fh_shift = 0.0;
+
+      // Take a requested period from the next edge on
+      if (fh_new_period > 0.0) begin
+        fh_start = next_edge - real'(k + 1) * fh_new_period;
+        fh_period = fh_new_period;
+        fh_new_period = 0.0;
+      end
       k++;
     end
   end
@@ -375,12 +383,19 @@ module gourami_dpd_tb;
   int          feed_list;
   int          feed_slip;
   bit          feed_periodic;
+  int          mute_from = -1;
+  int          mute_to = -1;
   real         feed_t0;
   int          feed_next;
   int          feed_pointer;
   logic [31:0] inject_beats [0:15];
   int          inject_head = 0;
   int          inject_tail = 0;
+
+  // Stream samples in [mute_from, mute_to) are sent as zero
+  function automatic bit muted(input int index);
+    return index >= mute_from && index < mute_to;
+  endfunction
 
   function automatic real beat_time(input int j);
     int slot;
@@ -412,6 +427,10 @@ module gourami_dpd_tb;
         x0 = sample_at(feed_vector, index);
         x1 = sample_at(feed_vector, index + 1);
       end
+      if (muted(index))
+        x0 = 0;
+      if (muted(index + 1))
+        x1 = 0;
       beat = {4'b0000, x1[13:0], x0[13:0]};
       nominal = beat_time(feed_next);
       ring_push(nominal, beat, beats_pushed);
@@ -488,6 +507,7 @@ module gourami_dpd_tb;
   int  link_mode = 0;
   int  link_gain = 13107;
   int  link_delay = 20;
+  real link_fraction = 0.0;
 
   function automatic logic [13:0] link_sample(input real sampling);
     real target;
@@ -495,11 +515,15 @@ module gourami_dpd_tb;
     int  value;
     if (link_mode == 0)
       return 14'h0;
-    target = sampling - real'(link_delay) * dac_period;
+    target = sampling - (real'(link_delay) + link_fraction) * dac_period;
     n = int'($floor((target - dac_start) / dac_period + 1.0e-6));
     if (n < 0 || n >= dac_edges - 1)
       return 14'h0;
-    value = (link_gain * dac_history[n % 1024]) >>> 14;
+    if (link_fraction > 0.0 && n > 0)
+      value = int'($floor(real'(link_gain) * ((1.0 - link_fraction) * real'(dac_history[n % 1024])
+                                             + link_fraction * real'(dac_history[(n - 1) % 1024])) / 16384.0));
+    else
+      value = (link_gain * dac_history[n % 1024]) >>> 14;
     if (value > 8191)
       value = 8191;
     if (value < -8192)
@@ -508,6 +532,7 @@ module gourami_dpd_tb;
   endfunction
 
   real obs_new_period = 0.0;
+  real obs_set_phase = -1.0;
 
   initial begin : observation_clock
     real edge_time;
@@ -530,6 +555,15 @@ module gourami_dpd_tb;
         obs_period = obs_new_period;
         obs_new_period = 0.0;
         k = 1;
+      end
+
+      // Move to a requested phase against clk_dac by one longer cycle
+      if (obs_set_phase >= 0.0) begin
+        obs_start = dac_start + ($ceil((edge_time + obs_period - dac_start) / dac_period) + obs_set_phase) * dac_period;
+        obs_period = dac_period;
+        note($sformatf("clk_obs moved to phase %0.3f against clk_dac", obs_set_phase));
+        obs_set_phase = -1.0;
+        k = 0;
       end
     end
   end
@@ -1717,6 +1751,7 @@ module gourami_dpd_tb;
   real adapt_cross [0:MAX_BLOCKS-1];
   bit  adapt_changed [0:MAX_BLOCKS-1];
   int  adapt_previous [0:BLOCK_NEW-1];
+  int  block_output [0:MAX_BLOCKS-1][0:BLOCK_NEW-1];
   bit  metering = 1'b0;
 
   always @(posedge clk_dac) begin : adapt_meter
@@ -1728,7 +1763,8 @@ module gourami_dpd_tb;
       index = position - 1;
       if (index / BLOCK_NEW < MAX_BLOCKS) begin
         value = dac_history[(dac_edges - 1) % 1024];
-        x = real'(sample_at(0, index % sample_length[0]));
+        x = muted(index) ? 0.0 : real'(sample_at(0, index % sample_length[0]));
+        block_output[index / BLOCK_NEW][index % BLOCK_NEW] = value;
         y = real'(value);
         adapt_output[index / BLOCK_NEW] += y * y;
         adapt_input[index / BLOCK_NEW] += x * x;
@@ -1823,6 +1859,7 @@ module gourami_dpd_tb;
     load_cases("drift", 1'b0);
     link_mode = 1;
     link_gain = 13107;
+    obs_set_phase = 0.5;
     clear_meter();
     power_on_reset();
     void'(new_plan(PLAN_FIXED, 1'b0));
@@ -2000,6 +2037,403 @@ module gourami_dpd_tb;
       fail("a clk_obs reset interrupted the DAC output");
   endtask
 
+  // Beats that a test sends itself, one after each sample beat
+  task automatic send_beat(input logic [31:0] beat);
+    wait (inject_tail - inject_head < 16);
+    inject_beats[inject_tail % 16] = beat;
+    inject_tail++;
+  endtask
+
+  function automatic logic [31:0] register_beat(input int address, input int value);
+    return {4'b1000, 12'(address), 16'(value)};
+  endfunction
+
+  function automatic logic [31:0] control_beat(input int enables, input int length, input int step);
+    return register_beat(0, (step << 8) | (length << 4) | enables);
+  endfunction
+
+  function automatic logic [31:0] probe_beat(input int index, input int entry, input int half);
+    return {4'b1010, 2'(index), 4'b0000, 6'(entry), 16'(half)};
+  endfunction
+
+  // Wait until the framer has sent the given stream sample
+  task automatic wait_stream(input int base, input int sample);
+    while (2 * (beats_accepted - base) < sample)
+      @(posedge clk_core);
+  endtask
+
+  // Response of block b over a band of 224-point DFT frequencies, as
+  // sum(Y conj(X)) / sum(|X|^2). The input repeats every block, so a block
+  // is one period of the output under its coefficients.
+  task automatic band_response(input int b, input int from, input int to, output real re, output real im);
+    real xr;
+    real xi;
+    real yr;
+    real yi;
+    real x;
+    real c;
+    real v;
+    real power;
+    int  k;
+    re = 0.0;
+    im = 0.0;
+    power = 0.0;
+    for (int m = from; m <= to; m++) begin
+      xr = 0.0;
+      xi = 0.0;
+      yr = 0.0;
+      yi = 0.0;
+      for (int i = 0; i < BLOCK_NEW; i++) begin
+        k = (m * i) % BLOCK_NEW;
+        c = $cos(6.283185307179586 * real'(k) / real'(BLOCK_NEW));
+        v = -$sin(6.283185307179586 * real'(k) / real'(BLOCK_NEW));
+        x = real'(sample_at(0, i));
+        xr += x * c;
+        xi += x * v;
+        yr += real'(block_output[b][i]) * c;
+        yi += real'(block_output[b][i]) * v;
+      end
+      re += yr * xr + yi * xi;
+      im += yi * xr - yr * xi;
+      power += xr * xr + xi * xi;
+    end
+    re /= power;
+    im /= power;
+  endtask
+
+  // Residual and gain steps over the blocks that carry input. A block whose
+  // frame holds a muted sample is left out, and the gain step is taken
+  // across the gap.
+  task automatic check_scalar_gain(input string what, input int from, input int to,
+                                   input int quiet_from, input int quiet_to);
+    real gain;
+    real previous_gain;
+    real worst_residual;
+    real worst_jump;
+    int  previous;
+    int  residual_block;
+    int  jump_block;
+    worst_residual = 0.0;
+    worst_jump = 0.0;
+    residual_block = -1;
+    jump_block = -1;
+    previous = -1;
+    previous_gain = 0.0;
+    for (int b = from; b < to; b++) begin
+      if (b >= quiet_from && b <= quiet_to)
+        continue;
+      gain = block_gain(b);
+      if (block_residual(b) > worst_residual)
+        worst_residual = block_residual(b);
+      if (block_residual(b) > DRIFT_RESIDUAL && residual_block < 0)
+        residual_block = b;
+      if (previous >= 0) begin
+        if ((gain - previous_gain > DRIFT_JUMP || previous_gain - gain > DRIFT_JUMP) && jump_block < 0)
+          jump_block = b;
+        if (gain - previous_gain > worst_jump || previous_gain - gain > worst_jump)
+          worst_jump = gain > previous_gain ? gain - previous_gain : previous_gain - gain;
+      end
+      if (b % 8 == 1)
+        note($sformatf("%s block %0d: gain %0.4f, residual %0.5f", what, b, gain, block_residual(b)));
+      previous = b;
+      previous_gain = gain;
+    end
+    if (!(adapt_input[from] > 0.0) || !(adapt_output[to - 1] > 0.0))
+      fail($sformatf("%s: no output measured in blocks %0d to %0d", what, from, to - 1));
+    note($sformatf("%s: worst residual %0.5f, largest gain step %0.4f, gain %0.4f in block %0d and %0.4f in block %0d",
+                   what, worst_residual, worst_jump, block_gain(from), from, block_gain(to - 1), to - 1));
+    if (residual_block >= 0)
+      fail($sformatf("%s: from block %0d the output is not a gain on the input (residual up to %0.4f, limit %0.2f)",
+                     what, residual_block, worst_residual, DRIFT_RESIDUAL));
+    if (jump_block >= 0)
+      fail($sformatf("%s: gain jumped at block %0d (largest step %0.4f, limit %0.2f)", what, jump_block,
+                     worst_jump, DRIFT_JUMP));
+    if (block_gain(to - 1) < 1.05 * block_gain(from) || block_gain(to - 1) > 1.3)
+      fail($sformatf("%s: gain %0.4f at the end did not move towards 1.25", what, block_gain(to - 1)));
+  endtask
+
+  // A set whose slope sum is zero: the input is silent for two sets while
+  // clk_obs moves by half a sample against clk_dac, which turns the window's
+  // residual delay by one sample. The silent sets must fall back to the
+  // identity phasor and the next sets measure the new delay, so the output
+  // stays a scalar gain on the input.
+  localparam int ZERO_BLOCKS = 56;
+  localparam int ZERO_FROM = 14;
+  localparam int ZERO_TO = 24;
+
+  task automatic test_zeroset();
+    int first;
+    load_cases("drift", 1'b0);
+    link_mode = 1;
+    link_gain = 13107;
+    obs_set_phase = 0.2;
+    clear_meter();
+    power_on_reset();
+    void'(new_plan(PLAN_FIXED, 1'b0));
+    mute_from = ZERO_FROM * BLOCK_NEW;
+    mute_to = ZERO_TO * BLOCK_NEW;
+    start_stream(0, 0, -1, 0, 1'b1, -1, first);
+
+    // Move clk_obs by half a sample while the input is silent
+    wait_position(17 * BLOCK_NEW);
+    obs_new_period = dac_period * (1.0 + 1.0e-3);
+    note("clk_obs 1000 ppm slow for 500 samples");
+    wait_position(17 * BLOCK_NEW + 500);
+    obs_new_period = dac_period;
+    wait_blocks(0, ZERO_BLOCKS, (ZERO_BLOCKS - 14) * BLOCK_CYCLES, "zeroset");
+    if (segment_count != 1)
+      fail("the DAC output restarted during the silent sets");
+    check_scalar_gain("zeroset", 1, ZERO_BLOCKS, ZERO_FROM, ZERO_TO);
+  endtask
+
+  // Tone-only sets between wideband ones at a monitor delay 0.9 samples
+  // beyond OBS_DELAY. Sixteen probe tones in bins 112 to 127 carry the
+  // tone-only sets, whose slope sum is zero, and OBS_DELAY moves the window
+  // by one sample during the second tone-only stretch. The coefficients
+  // must not jump: each wideband block may differ from the previous
+  // wideband block by at most the step of one ordinary update.
+  localparam int TONE_BLOCKS = 64;
+  localparam real TONE_TURN = 15.0;
+  localparam real TONE_STEP = 0.05;
+
+  task automatic test_tones();
+    int  first;
+    int  previous;
+    int  turn_block;
+    int  step_block;
+    int  swaps;
+    real change;
+    real turn;
+    real worst_turn;
+    real worst_step;
+    real tone_re;
+    real tone_im;
+    real low_re;
+    real low_im;
+    real ratio_re;
+    real ratio_im;
+    real previous_re;
+    real previous_im;
+    bit  quiet [0:TONE_BLOCKS-1];
+    load_cases("drift", 1'b0);
+    link_mode = 1;
+    link_gain = 13107;
+    link_fraction = 0.9;
+    obs_set_phase = 0.2;
+    clear_meter();
+    power_on_reset();
+    void'(new_plan(PLAN_FIXED, 1'b0));
+    mute_from = 14 * BLOCK_NEW;
+    mute_to = 24 * BLOCK_NEW;
+    start_stream(0, 0, -1, 0, 1'b1, -1, first);
+
+    // Probe entries 0 to 15 on bins 112 to 127, amplitude 1000
+    for (int entry = 0; entry < 16; entry++) begin
+      send_beat(probe_beat(0, entry, 1000));
+      send_beat(probe_beat(1, entry, 0));
+      send_beat(probe_beat(2, entry, 16'h8000 | (112 + entry)));
+    end
+
+    // First tone-only stretch, blocks 14 to 23. A CONTROL write reaches the
+    // block whose samples arrive with it only after the pass of the block
+    // before has looked its bins up, so it is sent 100 samples into a block.
+    wait_stream(0, 14 * BLOCK_NEW + 100);
+    send_beat(control_beat(7, 1, 4));
+    wait_stream(0, 23 * BLOCK_NEW + 100);
+    send_beat(control_beat(5, 1, 4));
+
+    // Second stretch, blocks 38 to 47, with a window move
+    wait_stream(0, 30 * BLOCK_NEW);
+    mute_from = 38 * BLOCK_NEW;
+    mute_to = 48 * BLOCK_NEW;
+    wait_stream(0, 38 * BLOCK_NEW + 100);
+    send_beat(control_beat(7, 1, 4));
+    wait_stream(0, 42 * BLOCK_NEW);
+    send_beat(register_beat(2, 21));
+    note("OBS_DELAY set to 21 during the tone-only sets");
+    wait_stream(0, 47 * BLOCK_NEW + 100);
+    send_beat(control_beat(5, 1, 4));
+    wait_blocks(0, TONE_BLOCKS, 30 * BLOCK_CYCLES, "tones");
+    if (segment_count != 1)
+      fail("the DAC output restarted during the tone-only sets");
+
+    // Tone band (bins 112 to 127) against the band below it in each
+    // wideband block: no turn, and no step larger than an update of 1/16 at
+    // a loop phase below 60 degrees gives
+    for (int b = 0; b < TONE_BLOCKS; b++)
+      quiet[b] = b == 0 || (b >= 14 && b <= 24) || (b >= 38 && b <= 48);
+    previous = -1;
+    worst_turn = 0.0;
+    worst_step = 0.0;
+    turn_block = -1;
+    step_block = -1;
+    for (int b = 0; b < TONE_BLOCKS; b++) begin
+      if (quiet[b])
+        continue;
+      band_response(b, 98, 111, tone_re, tone_im);
+      band_response(b, 8, 80, low_re, low_im);
+      ratio_re = (tone_re * low_re + tone_im * low_im) / (low_re * low_re + low_im * low_im);
+      ratio_im = (tone_im * low_re - tone_re * low_im) / (low_re * low_re + low_im * low_im);
+      turn = $atan2(ratio_im, ratio_re) * 180.0 / 3.141592653589793;
+      if (turn > worst_turn || -turn > worst_turn) begin
+        worst_turn = turn > 0.0 ? turn : -turn;
+        turn_block = b;
+      end
+      change = 0.0;
+      if (previous >= 0) begin
+        // Sets of two observations swap in at blocks 4k + 1 only
+        swaps = (b - 1) / 4 - (previous - 1) / 4;
+        change = $sqrt((ratio_re - previous_re) ** 2 + (ratio_im - previous_im) ** 2)
+               / $sqrt(previous_re ** 2 + previous_im ** 2) / real'(swaps > 0 ? swaps : 1);
+        if (change > worst_step) begin
+          worst_step = change;
+          step_block = b;
+        end
+      end
+      if (b % 4 == 1 || b == previous + 12 || change > 0.02)
+        note($sformatf("tones block %0d: tone band %0.4f at %0.1f degrees against the band below, gain %0.4f",
+                       b, $sqrt(ratio_re ** 2 + ratio_im ** 2), turn, block_gain(b)));
+      previous = b;
+      previous_re = ratio_re;
+      previous_im = ratio_im;
+    end
+    note($sformatf("tones: largest turn %0.1f degrees (block %0d), largest step %0.4f a swap (block %0d)", worst_turn,
+                   turn_block, worst_step, step_block));
+    if (previous < 0 || worst_turn != worst_turn)
+      fail("tones: no wideband block measured");
+    if (worst_turn > TONE_TURN)
+      fail($sformatf("the tone band turned by %0.1f degrees at block %0d, limit %0.0f", worst_turn, turn_block,
+                     TONE_TURN));
+    if (worst_step > TONE_STEP)
+      fail($sformatf("the tone band jumped by %0.4f a swap at block %0d, limit %0.2f", worst_step, step_block,
+                     TONE_STEP));
+    if (block_gain(TONE_BLOCKS - 1) < 1.05 * block_gain(1))
+      fail($sformatf("gain %0.4f at the end did not move towards the inverse link", block_gain(TONE_BLOCKS - 1)));
+  endtask
+
+  // A restart or a core reset during the slope sweep or the update pass.
+  // Each case starts from reset through a link of gain 0.5, is cut, and
+  // goes on from a new stream through a link of gain 0.8. Every swap after
+  // the cut must be the update of a clean set: the gain step from h to h'
+  // gives the link gain that the set measured, g = (1 - 16 (h'/h - 1)) / h,
+  // which must be 0.8 within SLOPE_TOLERANCE. The first swap after a restart
+  // may hold observations from before it and is left out.
+  localparam int CUT_RESTART = 0;
+  localparam int CUT_CORE = 1;
+  localparam int CUT_BLOCKS = 30;
+  localparam real CUT_TOLERANCE = 0.08;
+
+  function automatic real measured_link(input int b);
+    return (1.0 - 16.0 * (block_gain(b) / block_gain(b - 1) - 1.0)) / block_gain(b - 1);
+  endfunction
+
+  task automatic check_swaps(input string what, input int blocks, input real link, input int skip);
+    int  swaps;
+    real measured;
+    swaps = 0;
+    for (int b = 2; b < blocks; b++) begin
+      if (!adapt_changed[b])
+        continue;
+      measured = measured_link(b);
+      swaps++;
+      if (swaps <= skip) begin
+        note($sformatf("%s: swap at block %0d measures link gain %0.3f, left out", what, b, measured));
+        continue;
+      end
+      note($sformatf("%s: swap at block %0d measures link gain %0.3f (link %0.2f)", what, b, measured, link));
+      if (measured > link + CUT_TOLERANCE || measured < link - CUT_TOLERANCE)
+        fail($sformatf("%s: the swap at block %0d measures link gain %0.3f, expected %0.2f within %0.2f",
+                       what, b, measured, link, CUT_TOLERANCE));
+    end
+    if (swaps <= skip)
+      fail($sformatf("%s: no swap to check", what));
+  endtask
+
+  task automatic slope_cut(input int kind, input int period_index, input int cycle, input string what);
+    int first;
+    int s;
+    int base;
+    note($sformatf("step: %s", what));
+    pulse_resets(RESET_ALL, min_length(RESET_ALL), 1'b0);
+    wait_core(300);
+    link_gain = 8192;
+    clear_meter();
+    void'(new_plan(PLAN_FIXED, 1'b0));
+    s = segment_count;
+    base = beats_accepted;
+    if (kind == CUT_RESTART) begin
+      // Stop before the beat that the check of the period needs
+      start_stream(0, 0, 112 * period_index + 87, 0, 1'b1, -1, first);
+      wait_stream_done();
+      wait_segment_end(s, 4 * BLOCK_CYCLES);
+    end
+    else begin
+      start_stream(0, 0, -1, 0, 1'b1, -1, first);
+      wait_stream(base, BLOCK_NEW * period_index + 174 + cycle / 4);
+      stop_stream();
+      pulse_resets(RESET_CORE, CORE_RESET_NS, 1'b0);
+      wait_segment_end(s, 4 * BLOCK_CYCLES);
+    end
+    check_swaps({what, ", before the cut"}, 10, 0.5, 0);
+
+    // New stream through the other link
+    wait_core(random_range(1000, 2000));
+    link_gain = 13107;
+    clear_meter();
+    void'(new_plan(PLAN_FIXED, 1'b0));
+    start_stream(0, 0, -1, 0, 1'b1, -1, first);
+    wait_blocks(s + 1, CUT_BLOCKS, (CUT_BLOCKS + 5) * BLOCK_CYCLES, what);
+    stop_stream();
+    wait_segment_end(s + 1, 4 * BLOCK_CYCLES);
+    check_swaps({what, ", after the cut"}, CUT_BLOCKS, 0.8, kind == CUT_RESTART ? 1 : 0);
+  endtask
+
+  task automatic test_slopereset();
+    load_cases("drift", 1'b0);
+    link_mode = 1;
+    obs_set_phase = 0.2;
+    power_on_reset();
+    // Set 2 (blocks 8 and 10) completes in period 12, and its pass runs in
+    // periods 13 to 16
+    slope_cut(CUT_RESTART, 13, 2, "restart in the first quarter of an update pass");
+    slope_cut(CUT_RESTART, 15, 2, "restart in the third quarter of an update pass");
+    slope_cut(CUT_CORE, 12, 300, "core reset in the slope sweep");
+    slope_cut(CUT_CORE, 14, 100, "core reset in the second quarter of an update pass");
+  endtask
+
+  // Adaptation with clk_obs 20 ppm and then 50 ppm fast, in sets of four
+  // observations at step 2^-4. The output must stay a scalar gain on the
+  // input and move towards the inverse link in each stretch. Longer sets are
+  // not run: the input repeats every block, so X and X2 correlate in every
+  // set, and from four observations on the H2 update alone pulls the output
+  // off a scalar gain even at 0 ppm.
+  localparam int OBSPPM_SPLIT = 128;
+  localparam int OBSPPM_BLOCKS = 256;
+
+  task automatic test_obsppm();
+    int first;
+    load_cases("drift", 1'b0);
+    link_mode = 1;
+    link_gain = 13107;
+    obs_set_phase = 0.2;
+    clear_meter();
+    power_on_reset();
+    void'(new_plan(PLAN_FIXED, 1'b0));
+    start_stream(0, 0, -1, 0, 1'b1, -1, first);
+    send_beat(control_beat(5, 2, 4));
+    wait_position(2 * BLOCK_NEW);
+    obs_new_period = dac_period / (1.0 + 20.0e-6);
+    note("clk_obs 20 ppm fast");
+    wait_position(OBSPPM_SPLIT * BLOCK_NEW);
+    obs_new_period = dac_period / (1.0 + 50.0e-6);
+    note("clk_obs 50 ppm fast");
+    wait_blocks(0, OBSPPM_BLOCKS, (OBSPPM_BLOCKS - OBSPPM_SPLIT + 5) * BLOCK_CYCLES, "obsppm");
+    if (segment_count != 1)
+      fail("the DAC output restarted under the clk_obs offset");
+    check_scalar_gain("obsppm at 20 ppm", 1, OBSPPM_SPLIT, -1, -1);
+    check_scalar_gain("obsppm at 50 ppm", 1, OBSPPM_BLOCKS, -1, -1);
+  endtask
+
   // A run takes one test or several, separated by commas
   string tests [$];
 
@@ -2022,6 +2456,10 @@ module gourami_dpd_tb;
       "loop":         return 330000.0;
       "probes":       return 70000.0;
       "drift":        return 120000.0;
+      "zeroset":      return 110000.0;
+      "tones":        return 120000.0;
+      "slopereset":   return 420000.0;
+      "obsppm":       return 480000.0;
       default:        return 50000.0;
     endcase
   endfunction
@@ -2036,6 +2474,10 @@ module gourami_dpd_tb;
       end_segment();
     checking = 1'b0;
     metering = 1'b0;
+    if (fh_period != 2.0 * period)
+      fh_new_period = 2.0 * period;
+    if (obs_period != dac_period)
+      obs_new_period = dac_period;
     wait_core(8);
     plan_count = 0;
     plan_next = 0;
@@ -2057,6 +2499,9 @@ module gourami_dpd_tb;
     link_mode = 0;
     link_gain = 13107;
     link_delay = 20;
+    link_fraction = 0.0;
+    mute_from = -1;
+    mute_to = -1;
   endtask
 
   // Watchdog, about twice each test's length
@@ -2091,7 +2536,7 @@ module gourami_dpd_tb;
       void'(next_random());
 
     // Clock periods and phases
-    if (test_name == "ppm") begin
+    if (tests[0] == "ppm") begin
       fh_ppm = 300.0;
       obs_ppm = -400.0;
     end
@@ -2103,10 +2548,12 @@ module gourami_dpd_tb;
     dac_start = core_start + period + dac_offset;
     fh_start = 5.0 + uniform() * fh_period;
     obs_start = 5.0 + uniform() * obs_period;
-    if (test_name == "loop")
+    if (tests[0] == "loop")
       obs_start = dac_start + (0.2 + 0.6 * uniform()) * dac_period;
-    if (test_name == "drift")
+    if (tests[0] == "drift")
       obs_start = dac_start + 0.5 * dac_period;
+    if ($value$plusargs("obs_phase=%f", obs_phase))
+      obs_start = dac_start + obs_phase * dac_period;
     obs_phase = (obs_start - dac_start) / dac_period;
     obs_phase -= $floor(obs_phase);
     $display("run %s, seed %0d, clk_core %0.3f ns, clk_dac %0.2f core cycles after clk_core, clk_fh %0.0f ppm, clk_obs %0.0f ppm, clk_obs phase %0.3f DAC samples",
@@ -2133,6 +2580,10 @@ module gourami_dpd_tb;
         "drift":        test_drift();
         "obsreset":     test_obsreset();
         "burst":        test_burst();
+        "zeroset":      test_zeroset();
+        "tones":        test_tones();
+        "slopereset":   test_slopereset();
+        "obsppm":       test_obsppm();
         default:        fail($sformatf("unknown test %s", tests[i]));
       endcase
       note($sformatf("%s: %0d sample beats and %0d configuration beats taken, %0d DAC segments", tests[i],
