@@ -887,9 +887,21 @@ checks the requirement and fails on the current RTL.
        while a set is collected, interleaved coefficient and probe packets
      - none
      - not covered
-   * - Restart that cuts an observation or an update pass
+   * - Restart that cuts an observation
      - none
      - not covered
+   * - Restart and core reset during the slope sweep and the update pass leave no stale sums
+       in the next estimate or ``G1`` (case 24 of the design review, Review of the delay-slope
+       change)
+     - ``slopereset``: four cuts, each run from reset through a link of gain 0.5 and continued
+       from a new stream through a link of gain 0.8. Restarts come at cycle 2 of the first and
+       the third period of an update pass, core resets at cycle 300 of the period that
+       completes a set (in the slope sweep) and at cycle 100 of the second pass period. Each
+       swap after the cut turns the gain from ``h`` to ``h'``, and
+       ``g = (1 - 16*(h'/h - 1)) / h`` must lie within 0.08 of 0.8. The first swap after a
+       restart may hold observations from before it and is not judged.
+     - covered at these four points (``g`` from 0.813 to 0.822). A restart falls only at
+       cycle 2, so it cannot meet the sweep, and core resets at other cycles are not run.
    * - Averager and update bit-exact with ``clk_obs`` locked to ``clk_dac``, accumulator
        saturation
      - ``loop``: every DAC sample against the model at window offsets of -3 to +3 samples
@@ -907,6 +919,33 @@ checks the requirement and fails on the current RTL.
        at most 0.05 from block to block
      - covered. Before the delay slope the gain stepped by up to 0.064 from block 49 and
        the residual reached 2.8%
+   * - A set whose slope sum is zero takes the identity phasor, and the set after it measures
+       the delay afresh
+     - ``zeroset`` (in the run with ``adapt`` and ``drift``): the input is silent in blocks 14
+       to 23 while ``clk_obs`` moves by half a sample, which turns the residual delay by one
+       sample. Every block with input stays a scalar gain within 1%, with the gain moving by at
+       most 0.05 from block to block and towards 1.25.
+     - covered
+   * - Tone-only sets between wideband sets at a monitor delay 0.9 samples beyond OBS_DELAY,
+       and a window move during the tone-only sets (case 19 of the design review, Review of
+       the delay-slope change)
+     - ``tones``: sixteen probe tones in bins 112 to 127 alone in blocks 14 to 23 and 38 to 47,
+       and OBS_DELAY moved from 20 to 21 in block 42. In each wideband block the response in
+       the tone band, against the band below it, must turn by at most 15 degrees and change by
+       at most 0.05 a swap. An update of 2^-4 at a loop phase below 60 degrees stays within
+       that step.
+     - miss: the swap at block 53, after the tone-only sets that follow the window move,
+       changes the tone band by 0.113. The turn stays within 1.3 degrees.
+   * - ``clk_obs`` 20 and 50 ppm fast during adaptation (case 21 of the design review, Review
+       of the delay-slope change)
+     - ``obsppm`` (in the run with ``ppm``): 128 blocks at 20 ppm, then 128 at 50 ppm, in sets
+       of four observations at step 2^-4. Every block stays a scalar gain within 1%, with gain
+       steps of at most 0.05, and the gain moves towards 1.25 in each stretch.
+     - covered for sets of four observations (worst residual 0.45% at 20 ppm and 0.85% at
+       50 ppm). Longer sets are not run. The bench's input repeats every block, so ``X`` and
+       ``X2`` correlate in every set, and with 16 observations the ``H2`` update leaves a
+       residual of 2% even at 0 ppm. The over-equalization of case 21 at ``L`` = 5 is therefore
+       not checked.
    * - A ``clk_obs`` reset discards the set that holds the cut observation, and no other
      - ``drift``: resets in the middle of the windows of blocks 4, 8, 12 and 16, each in
        another core cycle of an ADC sample
@@ -963,6 +1002,48 @@ checks the requirement and fails on the current RTL.
      - ``make scan-shift`` on the final netlist, rejecting a broken link in its ``-bad`` target
      - covered
 
+Mutants that no port shows
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four mutants of the sign-off draw survive every run, because no input that this
+specification allows lets them change a port. With all four applied together to a copy of the
+RTL, every run gives the same DAC samples as the RTL itself, and every bench check gives the
+same verdict.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no port shows it
+   * - ``u_spectral.step[6]`` stuck at 0 in the compare with ``LAST_STEP``
+     - The pass counter then runs on past step 593 instead of stopping. Every window of the
+       pass ends by step 591, and the counter starts again at the next pass start (cycle 279
+       of each period while the schedule runs) or stops with the schedule. It never wraps into
+       a window, so the extra steps make no access.
+   * - ``u_ingress.u_fifo.read_side_up`` never reset
+     - Its only load is the framer-side synchronizer, which the same two resets hold. A core
+       reset clears the initialization flag at once, so the flop falls at the next ``clk_core``
+       edge. After a framer reset alone the core side is up at most three ``clk_core`` cycles
+       after the release (24.4 ns), and the framer side first samples the flop two ``clk_fh``
+       cycles after it (32.6 ns) at the earliest. With one more edge on the core side the
+       mutant could only raise ``fh_ready`` one ``clk_fh`` cycle sooner, with the FIFO already
+       out of reset, which the reset table allows.
+   * - ``u_ingress.u_parser.beat_valid`` never reset
+     - Only a sample beat held at a core reset survives it, because the reset clears the
+       second-half flag and the beat is then never done. After the release it gives its two
+       samples during the coefficient initialization. The schedule anchors only after the
+       initialization, so they are written to input buffer address 0, and the anchor sample
+       overwrites that word before the forward frame reads it.
+   * - Load enable of ``u_averager.previous_re`` stuck at 1
+     - The register then also loads outside the second sweep. Index 0 of the sweep clears it
+       before the first slope product, and the extra load after index 127 comes after the
+       multipliers have taken their last operands, whose products are summed up to cycle 518.
+
+The fifth survivor, the arm for a zero slope sum (``sum_mask == 0``) never taken, is caught by
+``zeroset``: the slope unit then stays in its normalization state, the phasor of the set before
+the silence is kept, and the residual reaches 11.7% from block 37.
+
 Known weaknesses
 ----------------
 
@@ -994,6 +1075,8 @@ Known weaknesses
   300 ppm off and one beat 50 to 56 cycles late, the collision assertion of the two-port
   wrapper fired in a trial run; at 0 ppm the two came within one word and never met. The
   specification does not say what happens to such a beat, and no bench run covers it.
+* After a window move, a tone-only set changes the coefficients of the tone bins by more than
+  an ordinary update does (``tones`` run), as case 19 of the design review describes.
 * A set that spans a restart without losing an observation is kept, and the window check
   starts again after the restart, so such a set can mix windows placed in the two runs.
 * The latency window across restarts and the drift of a ``clk_fh`` that is not phase-stable
