@@ -2190,8 +2190,7 @@ module gourami_dpd_tb;
   // beyond OBS_DELAY. Sixteen probe tones in bins 112 to 127 carry the
   // tone-only sets, whose slope sum is zero, and OBS_DELAY moves the window
   // by one sample during the second tone-only stretch. The coefficients
-  // must not jump: each wideband block may differ from the previous
-  // wideband block by at most the step of one ordinary update.
+  // must not jump, which the wideband blocks show in the tone band.
   localparam int TONE_BLOCKS = 64;
   localparam real TONE_TURN = 15.0;
   localparam real TONE_STEP = 0.05;
@@ -2311,12 +2310,74 @@ module gourami_dpd_tb;
       fail($sformatf("gain %0.4f at the end did not move towards the inverse link", block_gain(TONE_BLOCKS - 1)));
   endtask
 
+  // Tone-only sets, which write, after wideband sets at a residual delay of
+  // four samples (link 24 samples, OBS_DELAY 20). Probe tones in bins 62 to
+  // 66 turn by at most 11 degrees at that delay, so with the identity
+  // phasor their bins converge like the others. They get three updates more
+  // than the band below, each under 1.5% at these gains, so in every
+  // wideband block the tone band stays level with the band below within 5%.
+  localparam int TONE_DELAY_BLOCKS = 40;
+  localparam real TONE_DELAY_LEVEL = 0.05;
+
+  task automatic test_tonedelay();
+    int  first;
+    int  level_block;
+    real tone_re;
+    real tone_im;
+    real low_re;
+    real low_im;
+    real level;
+    load_cases("drift", 1'b0);
+    link_mode = 1;
+    link_gain = 13107;
+    link_delay = 24;
+    obs_set_phase = 0.2;
+    level_block = -1;
+    clear_meter();
+    power_on_reset();
+    void'(new_plan(PLAN_FIXED, 1'b0));
+    mute_from = 14 * BLOCK_NEW;
+    mute_to = 28 * BLOCK_NEW;
+    start_stream(0, 0, -1, 0, 1'b1, -1, first);
+
+    // Probe entries 0 to 4 on bins 62 to 66, on in blocks 14 to 27
+    for (int entry = 0; entry < 5; entry++) begin
+      send_beat(probe_beat(0, entry, 1000));
+      send_beat(probe_beat(1, entry, 0));
+      send_beat(probe_beat(2, entry, 16'h8000 | (62 + entry)));
+    end
+    wait_stream(0, 14 * BLOCK_NEW + 100);
+    send_beat(control_beat(7, 1, 4));
+    wait_stream(0, 27 * BLOCK_NEW + 100);
+    send_beat(control_beat(5, 1, 4));
+    wait_blocks(0, TONE_DELAY_BLOCKS, (TONE_DELAY_BLOCKS + 5) * BLOCK_CYCLES, "tonedelay");
+    if (segment_count != 1)
+      fail("the DAC output restarted during the tone-only sets");
+
+    // Tone band (bins 62 to 66) against the band below it
+    for (int b = 1; b < TONE_DELAY_BLOCKS; b++) begin
+      if (b >= 14 && b <= 28)
+        continue;
+      band_response(b, 54, 58, tone_re, tone_im);
+      band_response(b, 8, 45, low_re, low_im);
+      level = $sqrt((tone_re ** 2 + tone_im ** 2) / (low_re ** 2 + low_im ** 2));
+      if (b % 4 == 1)
+        note($sformatf("tonedelay block %0d: tone band %0.4f of the band below, gain %0.4f", b, level,
+                       block_gain(b)));
+      if (!(level > 1.0 - TONE_DELAY_LEVEL && level < 1.0 + TONE_DELAY_LEVEL) && level_block < 0) begin
+        level_block = b;
+        fail($sformatf("tonedelay: block %0d has the tone band at %0.4f of the band below, limit %0.2f off",
+                       b, level, TONE_DELAY_LEVEL));
+      end
+    end
+  endtask
+
   // A restart or a core reset during the slope sweep or the update pass.
   // Each case starts from reset through a link of gain 0.5, is cut, and
   // goes on from a new stream through a link of gain 0.8. Every swap after
   // the cut must be the update of a clean set: the gain step from h to h'
   // gives the link gain that the set measured, g = (1 - 16 (h'/h - 1)) / h,
-  // which must be 0.8 within SLOPE_TOLERANCE. The first swap after a restart
+  // which must be 0.8 within CUT_TOLERANCE. The first swap after a restart
   // may hold observations from before it and is left out.
   localparam int CUT_RESTART = 0;
   localparam int CUT_CORE = 1;
@@ -2405,8 +2466,8 @@ module gourami_dpd_tb;
   // observations at step 2^-4. The output must stay a scalar gain on the
   // input and move towards the inverse link in each stretch. Longer sets are
   // not run: the input repeats every block, so X and X2 correlate in every
-  // set, and from four observations on the H2 update alone pulls the output
-  // off a scalar gain even at 0 ppm.
+  // set, and with 16 observations the H2 update alone pulls the output off
+  // a scalar gain even at 0 ppm.
   localparam int OBSPPM_SPLIT = 128;
   localparam int OBSPPM_BLOCKS = 256;
 
@@ -2458,6 +2519,7 @@ module gourami_dpd_tb;
       "drift":        return 120000.0;
       "zeroset":      return 110000.0;
       "tones":        return 120000.0;
+      "tonedelay":    return 80000.0;
       "slopereset":   return 420000.0;
       "obsppm":       return 480000.0;
       default:        return 50000.0;
@@ -2582,6 +2644,7 @@ module gourami_dpd_tb;
         "burst":        test_burst();
         "zeroset":      test_zeroset();
         "tones":        test_tones();
+        "tonedelay":    test_tonedelay();
         "slopereset":   test_slopereset();
         "obsppm":       test_obsppm();
         default:        fail($sformatf("unknown test %s", tests[i]));
