@@ -921,11 +921,18 @@ checks the requirement and fails on the current RTL.
        the residual reached 2.8%
    * - A set whose slope sum is zero takes the identity phasor, and the set after it measures
        the delay afresh
-     - ``zeroset`` (in the run with ``adapt`` and ``drift``): the input is silent in blocks 14
+     - ``zeroset`` (in the run with ``adapt``): the input is silent in blocks 14
        to 23 while ``clk_obs`` moves by half a sample, which turns the residual delay by one
        sample. Every block with input stays a scalar gain within 1%, with the gain moving by at
        most 0.05 from block to block and towards 1.25.
      - covered
+   * - A tone-only set whose slope sum is zero, after sets at a residual delay of four samples,
+       takes the identity phasor
+     - ``tonedelay`` (in the run with ``adapt``): a link of 24 samples against an OBS_DELAY of
+       20, and five probe tones in bins 62 to 66 alone in blocks 14 to 27. In each wideband
+       block the response in the tone band must lie within 5% of the band below it, which
+       allows the three extra updates that the tone bins receive.
+     - covered (3.0% at most)
    * - Tone-only sets between wideband sets at a monitor delay 0.9 samples beyond OBS_DELAY,
        and a window move during the tone-only sets (case 19 of the design review, Review of
        the delay-slope change)
@@ -1040,9 +1047,11 @@ same verdict.
        before the first slope product, and the extra load after index 127 comes after the
        multipliers have taken their last operands, whose products are summed up to cycle 518.
 
-The fifth survivor, the arm for a zero slope sum (``sum_mask == 0``) never taken, is caught by
-``zeroset``: the slope unit then stays in its normalization state, the phasor of the set before
-the silence is kept, and the residual reaches 11.7% from block 37.
+The fifth survivor loses the arm for a zero slope sum (``sum_mask == 0``) in the real part of
+the phasor alone. A set whose slope sum is zero then keeps the real part of the set before it
+with a zero imaginary part, which shows only where such a set writes and the set before had a
+residual delay of several samples. ``tonedelay`` catches it, with its tone band at 7.1% above
+the band below against a limit of 5%.
 
 Known weaknesses
 ----------------
