@@ -637,7 +637,7 @@ Clock gating
 ~~~~~~~~~~~~
 
 Each ``clock_gate`` wraps ``sg13g2_slgcp_1`` with its test enable on ``scan_en``. There are
-54 gates at ``PROBE_COUNT`` = 16 (two for each probe entry).
+56 gates at ``PROBE_COUNT`` = 16 (two for each probe entry).
 
 =================  =====  ===================================  ================================================
 Unit               Gates  Enable                               Registers behind the gate
@@ -654,10 +654,12 @@ spectral unit             inverse output, product entry,       inverse output, s
 spectral unit             a pair member with a scaled sum      the scaled separation sum
 coefficient store  2      read, state change                   read capture, active, written and configured
                                                                bits
-averager           10     read of each accumulator             its read capture (three gates)
+averager           12     read of each accumulator             its read capture (three gates)
 averager                  even and odd observation cycles      held ``O``, ``Y`` and ``X2`` increments
 averager                  observation or update window         multipliers and pair sums
 averager                  each of the four update phases       update registers of that phase
+averager                  delay-slope sweep                    slope sums and their products
+averager                  update pass                          rotator operands and products
 ingress            34     CONTROL write, OBS_DELAY write       that register
 ingress                   write of a probe entry               its enable and bin, one cycle later its
                                                                amplitude (two gates an entry)
@@ -740,9 +742,23 @@ clocked apart.
 
 The tree stage builds the four trees with ``sg13g2_buf_4`` to ``sg13g2_buf_16``, leaves of
 at most eight sinks, and buffers at most 400 µm apart. The SRAM clock pins are held off the
-trees while they are built. The tree builder leaves some branch points with 16 loads, so
-the stage splits every clock net over the kit's fanout limit of 8 between its buffer and a
-copy of it. The stage then pads every branch below a clock gate or clock mux with buffers
+trees while they are built. Every clock mux and every clock gate then gets an
+``sg13g2_buf_16`` beside its output, which drives everything the cell drove before. The
+mux (``sg13g2_mux2_2``) and the gate (``sg13g2_slgcp_1``) are weak, and driving the tree
+themselves they took 0.8 to 1.1 ns on edges of over 1 ns.
+
+The tree builder hangs each clock gate at a leaf of the core tree and builds the gate's
+tree below it, so the large gated trees would end last and set the insertion of every
+clock. Each of the 56 gates, all on ``clk_core``, is therefore fed instead by a spine of its own
+from the core root buffer: ``sg13g2_buf_16`` stages every 450 µm on the straight line from
+the root to the gate, with the spines of one root sharing a root buffer, at most six to a
+root. The gate fires about 1.3 ns after the clock pin, and its tree ends near the free
+registers' leaves.
+
+Leaf nets whose sinks lie more than 200 µm apart (half perimeter) are split between their
+buffer and a copy of it at the centre of each half, so that depth is unchanged. The stage
+splits every clock net over the kit's fanout limit of 8 in the same way. It then pads
+every branch below a clock gate or clock mux with ``sg13g2_buf_8`` stages of about 0.1 ns
 up to the latest branch of any clock, so that the four trees end at one latency. The plan
 puts the trunk on Metal4 and Metal5 with double width and spacing. Held there, the trunk
 could not cross the SRAMs and the global route did not converge, so it is routed at
@@ -751,11 +767,11 @@ default width on the signal layers.
 The scheduled groups are the SRAMs' ``clk_core`` clock pins, each clocked early by a planned
 offset that helps the read and the input hold and costs input setup. Each offset lies
 between its two bounding paths, the read into the capture register and the write into the
-macro, and the functional constraints record both. Each SRAM pin gets a branch of its own
-from the mux or gate that clocked it, with ``sg13g2_buf_16`` stages every 450 µm behind a
-shared root buffer and buffers at the pin up to the core latency less the offset. The delay
-lines' offset is carried by the engine's clock gate, whose clock input gets its own branch
-from the core clock mux so that it fires ahead of the engine's registers. The ``clk_dac``
+macro, and the functional constraints record both. Each SRAM pin gets a spine of its own
+from the mux or gate that clocked it, ending at the pin, and buffers at the pin up to the
+core latency less the offset, rounded to the nearest stage. The delay lines' offset is
+carried by the engine's clock gate, which fires early on its own spine like every core
+gate. The ``clk_dac``
 and ``clk_obs`` ports of the output and observation buffers keep no offset. Each offset
 must come within 150 ps of its plan and none may exceed 1.5 ns, and hold buffers stay
 under 8% of standard-cell area. ``scripts/clock_report.tcl`` measures all of these in either

@@ -327,8 +327,9 @@ estimate_parasitics -placement
 
 # ---------------------------------------------------------------- balance
 # The tree builder balances gated against free branches coarsely, and the small trees
-# come out short. Every branch of every clock is padded up to the latest branch, so that
-# scan_clk also reaches all four trees alike in shift mode. A buffer_8 stage adds about
+# come out short. Every core branch is padded up to the latest branch, and the branches of
+# the other clocks up to the mean of the core registers, so that scan_clk reaches all four
+# trees alike in shift mode while the small trees keep under their 2.7 ns. A buffer_8 stage adds about
 # 0.1 ns at the slow corner; two passes correct the estimate.
 # Report the latest branches ahead of balancing
 set branches [branch_latencies]
@@ -338,10 +339,12 @@ foreach {key mean} [lrange [lsort -real -decreasing -stride 2 -index 1 $branches
 for {set pass 0} {$pass < 3} {incr pass} {
   set branches [branch_latencies]
   set target [tcl::mathfunc::max {*}[dict values $branches]]
+  set core_mean [mean_latency clk_core]
   set padded 0
   dict for {key mean} $branches {
     lassign $key clock head branch_start
-    set count [expr {int(floor(($target - $mean) / 0.1 + 0.3))}]
+    set goal [expr {$clock eq "clk_core" ? $target : $core_mean}]
+    set count [expr {int(floor(($goal - $mean) / 0.1 + 0.3))}]
     if {$count < 1} continue
     delay_pin $branch_start $count
     incr padded
@@ -352,6 +355,45 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 foreach clock $clocks {
   puts [format "cts: %s balanced, mean latency %.3f ns" $clock [mean_latency $clock]]
+}
+
+# ---------------------------------------------------------------- leaves
+# Balancing by branch leaves the spread inside the large trees: the engine gate's 3,634
+# registers ran from 2.43 to 2.89 ns and the free registers from 2.32 ns, for 0.64 ns of
+# core skew on the routed wires. Each leaf buffer whose registers arrive more than half a
+# stage before the mean of the core registers is padded in front up to it, to the nearest
+# stage. The few late leaves still set the latest arrival.
+proc leaf_latencies {} {
+  set sums {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      if {![dict exists $corners slow]} continue
+      set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set leaf [$driver getInst]
+      if {![regexp {^sg13g2_buf_} [[$leaf getMaster] getName]]} continue
+      set above [[[$leaf findITerm A] getNet] getFirstOutput]
+      if {$above eq "NULL" || [regexp {^sg13g2_(mux2|slgcp)} [[[$above getInst] getMaster] getName]]} continue
+      dict lappend sums [$leaf getName] [expr {[dict get $corners slow] * 1e9}]
+    }
+  }
+  return [dict map {leaf values} $sums { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+}
+set leaf_target [mean_latency clk_core]
+for {set pass 0} {$pass < 2} {incr pass} {
+  set padded 0
+  dict for {leaf mean} [leaf_latencies] {
+    set count [expr {int(floor(($leaf_target - $mean) / 0.1 + 0.5))}]
+    if {$count < 1} continue
+    delay_pin [[$block findInst $leaf] findITerm A] $count
+    incr padded
+  }
+  puts [format "cts: leaf pass %d, target %.3f ns, %d leaves padded" $pass $leaf_target $padded]
+  if {!$padded} break
+  estimate_parasitics -placement
+}
+foreach clock $clocks {
+  puts [format "cts: %s after the leaves, mean latency %.3f ns" $clock [mean_latency $clock]]
 }
 
 # ---------------------------------------------------------------- SRAM offsets
