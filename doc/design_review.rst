@@ -246,14 +246,18 @@ The layout of run R5 predates these fixes.
      - serious
      - In part. A failing set takes the held angle of the last kept set
        that passed, and each one-sample window move turns that angle back
-       by one sample (Delay slope). Writing nothing until a valid phasor
-       exists after reset is not done: the saturating segment of the
-       ``loop`` run has a single tone-only set right after reset, and the
-       case generator then finds no swap.
+       by one sample. A change of OBS_DELAY by up to 7 samples turns it by
+       the same amount, and a larger one drops it (Delay slope). Writing
+       nothing until a valid phasor exists after reset is not done: the
+       saturating segment of the ``loop`` run has a single tone-only set
+       right after reset, and the case generator then finds no swap.
      - Model test of tone-only and wideband sets with a window move,
        tone bins within 3.1% against 44% with the identity fallback, and
-       an unturned angle rejected. ``drift`` runs the turn in the RTL, but
-       no run has a failing set with an angle held.
+       an unturned angle rejected. In the RTL, ``drift`` runs the turn at
+       window moves and ``tones`` runs tone-only sets with the angle held
+       across a change of OBS_DELAY from 20 to 21. Before the OBS_DELAY
+       turn the tone band jumped by 0.1145 a swap, and now by at most
+       0.0204 against a limit of 0.05.
    * - 20
      - The coherence limit of 0.076 sits at the mean ratio of an
        incoherent ``C1`` (0.072), so 45% of noise-only sets pass with a

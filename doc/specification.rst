@@ -282,8 +282,12 @@ the window. A move of exactly one sample against the schedule (see Observation w
 takes out the sample that the delay drifted by, so the held angle loses 4096 when the count
 ``N`` is one ahead of the previous window's (``clk_obs`` fast) and gains 4096 when it is one
 behind. This is done at cycle 616 of the period that carries the moved observation, after
-the slope of that period. A larger move or a change of OBS_DELAY leaves it alone. A core reset clears it, and a
-schedule restart keeps it.
+the slope of that period. A larger move leaves it alone. A change of OBS_DELAY by ``d``
+samples moves the window by ``d`` samples as well, so at the same cycle the held angle loses
+``4096*d`` for ``d`` from -7 to +7, and a larger change drops it until a set passes the check
+again. The set that spans the change is discarded in either case. A core reset clears the
+held angle, and a schedule restart keeps it, but a change of OBS_DELAY during a restart is
+not turned out.
 
 The update is stable only while the loop phase of the ``H2`` update, the angle of
 ``G1·z·H1``, stays well inside 90 degrees. The estimate must therefore move by less than

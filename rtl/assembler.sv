@@ -24,6 +24,7 @@ module assembler
   output logic        obs_bad,
   output logic        obs_later,
   output logic        obs_earlier,
+  output logic signed [9:0] obs_delay_step,
   output logic        fwd_valid,
   output logic        fwd_first,
   output logic [1:0]  fwd_tag,
@@ -254,6 +255,7 @@ module assembler
     .obs_bad             (obs_bad),
     .obs_later           (obs_later),
     .obs_earlier         (obs_earlier),
+    .obs_delay_step      (obs_delay_step),
     .window_start        (window_start),
     .window_lost         (window_lost)
   );

@@ -17,6 +17,7 @@ module assembler_window
   output logic       obs_bad,
   output logic       obs_later,
   output logic       obs_earlier,
+  output logic signed [9:0] obs_delay_step,
   output logic [8:0] window_start,
   output logic       window_lost
 );
@@ -46,6 +47,7 @@ module assembler_window
   logic       pending_bad;
   logic       pending_later;
   logic       pending_earlier;
+  logic signed [9:0] pending_delay_step;
   logic       count_compared;
 
   // Synchronize the ADC write count
@@ -84,12 +86,14 @@ module assembler_window
       pending_bad     <= 1'b0;
       pending_later   <= 1'b0;
       pending_earlier <= 1'b0;
+      pending_delay_step <= 10'sd0;
       reference_valid <= 1'b0;
       reset_seen      <= 1'b0;
       obs_frame       <= 1'b0;
       obs_bad         <= 1'b0;
       obs_later       <= 1'b0;
       obs_earlier     <= 1'b0;
+      obs_delay_step  <= 10'sd0;
     end else if (!sched_run) begin
       observe_taken   <= 1'b0;
       pending         <= 1'b0;
@@ -99,6 +103,7 @@ module assembler_window
       obs_bad         <= 1'b0;
       obs_later       <= 1'b0;
       obs_earlier     <= 1'b0;
+      obs_delay_step  <= 10'sd0;
     end else begin
       if (even_start) begin
         observe_taken <= ctrl_observe_enable;
@@ -110,6 +115,8 @@ module assembler_window
         pending_bad     <= ~obs_reset_n | (reference_valid & (reset_seen | window_moved));
         pending_later   <= count_compared & (obs_count == expected_count + 9'd1);
         pending_earlier <= count_compared & (obs_count == expected_count - 9'd1);
+        pending_delay_step <= reference_valid ? $signed({1'b0, ctrl_obs_delay}) - $signed({1'b0, reference_delay})
+                                              : 10'sd0;
         reference_valid <= 1'b1;
         reset_seen      <= ~obs_reset_n;
       end else if (!obs_reset_n) begin
@@ -124,6 +131,7 @@ module assembler_window
         obs_bad     <= pending_bad;
         obs_later   <= pending & pending_later;
         obs_earlier <= pending & pending_earlier;
+        obs_delay_step <= pending ? pending_delay_step : 10'sd0;
         pending     <= 1'b0;
       end else if (!obs_reset_n) begin
         obs_bad <= obs_frame;

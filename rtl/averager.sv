@@ -13,6 +13,7 @@ module averager
   input  logic        obs_bad,
   input  logic        obs_later,
   input  logic        obs_earlier,
+  input  logic signed [9:0] obs_delay_step,
   input  logic        ctrl_update_enable,
   input  logic [2:0]  ctrl_avg_length,
   input  logic [3:0]  ctrl_step,
@@ -788,6 +789,9 @@ module averager
   logic signed [20:0] held_angle;
   logic               held_valid;
   logic               window_turn;
+  logic               delay_near;
+  logic signed [20:0] window_angle;
+  logic signed [20:0] delay_angle;
 
   assign sum_adding   = slope_period & (sched_cycle >= 10'(SLOPE_SUM_FIRST)) & (sched_cycle <= 10'(SLOPE_SUM_LAST));
   assign sum_mask     = (slope_sum_re ^ {42{slope_sum_re[41]}}) | (slope_sum_im ^ {42{slope_sum_im[41]}});
@@ -798,6 +802,9 @@ module averager
   assign scaled_x     = 24'(cordic_x) <<< 3;
   assign rounded_angle = (cordic_angle + 21'sd8) >>> 4;
   assign window_turn   = run & obs_frame & (sched_cycle == 10'(OBS_OUT_START)) & held_valid;
+  assign delay_near    = (obs_delay_step >= -10'sd7) & (obs_delay_step <= 10'sd7);
+  assign window_angle  = obs_later ? -SAMPLE_TURN : (obs_earlier ? SAMPLE_TURN : 21'sd0);
+  assign delay_angle   = 21'(obs_delay_step) <<< 12;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -916,12 +923,13 @@ module averager
         end
       endcase
 
-      // Turn the held angle back by the sample that the window move takes out. The slope of
-      // the period is done by now, so this never meets the check's write.
-      if (window_turn && obs_later) begin
-        held_angle <= held_angle - SAMPLE_TURN;
-      end else if (window_turn && obs_earlier) begin
-        held_angle <= held_angle + SAMPLE_TURN;
+      // Turn the held angle back by the samples that the window move and the OBS_DELAY change
+      // take out. The slope of the period is done by now, so this never meets the check's write.
+      // Drop the angle for a change of OBS_DELAY beyond the estimate's range.
+      if (window_turn && delay_near) begin
+        held_angle <= held_angle + window_angle - delay_angle;
+      end else if (window_turn) begin
+        held_valid <= 1'b0;
       end
     end
   end

@@ -71,6 +71,7 @@ module gourami_dpd
   logic        obs_bad;
   logic        obs_later;
   logic        obs_earlier;
+  logic signed [9:0] obs_delay_step;
   logic        init_done;
   logic        coefficients_ready;
   logic        accumulators_ready;
@@ -256,6 +257,7 @@ module gourami_dpd
     .obs_bad             (obs_bad),
     .obs_later           (obs_later),
     .obs_earlier         (obs_earlier),
+    .obs_delay_step      (obs_delay_step),
     .fwd_valid           (fwd_valid),
     .fwd_first           (fwd_first),
     .fwd_tag             (fwd_tag),
@@ -355,6 +357,7 @@ module gourami_dpd
     .obs_bad            (obs_bad),
     .obs_later          (obs_later),
     .obs_earlier        (obs_earlier),
+    .obs_delay_step     (obs_delay_step),
     .ctrl_update_enable (ctrl_update_enable),
     .ctrl_avg_length    (ctrl_avg_length),
     .ctrl_step          (ctrl_step),
