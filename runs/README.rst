@@ -42,6 +42,10 @@ P6     eab6d4f   detailed placement  -0.023      -0.023      n/a     0         n
 R5     6c043a9   GDS, whole          +0.109      0           +0.053  0         0      99,088       setup, hold and antennas pass;
                  sign-off                                                                            one net shorted across
                                                                                                      accumulator 2
+C2     daa97e9   detailed routing,   -0.445      -4.153      +0.075  0         n/a    n/a          mux and gate root buffers,
+                 sign-off in part                                                                    gate spines and a full route
+                                                                                                     after repair; the rotator
+                                                                                                     product and core skew are next
 =====  ========  ==================  ==========  ==========  ======  ========  =====  ===========  =================================
 
 A commit with ``+`` means the work tree held uncommitted unit RTL on top of it, and ``-``
@@ -52,8 +56,9 @@ The records are ``s1_first_synthesis.rst``, ``p1_placement_without_repair.rst``,
 ``p2_placement_with_repair.rst``, ``p3_operand_timing.rst``,
 ``p4_scan_chains_and_channel.rst``, ``c1_clock_trees.rst``, ``r1_first_route.rst``,
 ``r2_second_route.rst``, ``r3_third_route.rst``, ``r4_accumulator_channels.rst``,
-``p5_control_replication.rst``, ``p6_wire_correlation.rst`` and ``r5_fitted_wires.rst``. R3's
+``p5_control_replication.rst``, ``p6_wire_correlation.rst``, ``r5_fitted_wires.rst`` and ``c2_clock_roots.rst``. R3's
 figures are the ECO stage's own extraction, and its flow is commit 248d057 without that
-commit's accumulator floorplan and Metal4 blockage. C1's figures are on placement estimates. Overflow is the global
+commit's accumulator floorplan and Metal4 blockage. C1's figures are on placement estimates. C2 ran on R5's RTL with the Icarus rewrites of
+21eb7d7, and only part of the sign-off ran on it. Overflow is the global
 route's after routing starts from R1 on. Report excerpts and the layout
 picture of a run are in the folder of its name.
