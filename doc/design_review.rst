@@ -328,9 +328,12 @@ Review of the planned clock tree
 A trunk from the clock muxes to the centre of the logic, a three-level H-tree of
 sg13g2_buf_16 nodes with 64 taps, clock gates cloned to the taps and free registers hung
 on the same taps was planned to bring ``clk_core`` to about 2.3 ns. The plan was given to a
-reader who had only the requirements and the planned section. The plan is not built, and
-the tree of this release is the one described under Clock tree. The findings stand for the
-next design of the tree.
+reader who had only the requirements and the planned section. The plan is not built. The
+tree of this release keeps the tree builder's structure and removes its two slow points
+instead: a buffer beside every clock mux and clock gate, and a spine from the core root to
+every core gate (specification, Clock tree). The findings stand for the next design of the
+tree. Cases 28 and 29 also bear on the built tree: no stage checks the depth below each gate,
+and the SRAM trims can only add delay.
 
 .. list-table::
    :header-rows: 1
