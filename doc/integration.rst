@@ -210,10 +210,12 @@ figures above:
    :start-after: .. begin misses
    :end-before: .. end misses
 
-Note also that the block's own clock report fails its insertion limits (3.0 ns on
-``clk_core`` and 2.7 ns on the other clocks) and the ``clk_core`` skew limit of 0.6 ns, as
-the clock table shows, and that the read-back differences above are at the limit. Expect
-these figures to change with the final routed database.
+Note also that the block's own clock report fails its insertion limits (3.0 ns on the
+latest ``clk_core`` register, 2.7 ns on ``clk_dac``, ``clk_obs`` and ``scan_clk``) and its
+skew limits on ``clk_core`` (0.6 ns) and ``scan_clk`` (0.5 ns), as the clock table shows: the
+registers of the update pass, under one clock gate, arrive up to 0.56 ns after the
+``clk_core`` mean. The read-back differences above are within 2% of each port's clock
+period.
 
 Refreshing the views and this guide
 -----------------------------------
@@ -222,7 +224,7 @@ From a new routed database, run::
 
     make views views-check
     make views-commit
-    make integration-notes VIEWS_RUN=R5 SIGNOFF_REPORT=build/signoff/gourami_dpd/report.json
+    make integration-notes VIEWS_RUN=R6 SIGNOFF_REPORT=build/signoff/gourami_dpd/report.json
 
 ``views-commit`` copies the LEF, Liberty, SDC and pin order into ``views/``, and
 ``integration-notes`` rewrites ``doc/integration_figures.inc``, which holds every figure of

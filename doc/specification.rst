@@ -1139,8 +1139,11 @@ same verdict.
 The fifth survivor loses the arm for a zero slope sum (``sum_mask == 0``) in the real part of
 the phasor alone. A set whose slope sum is zero then keeps the real part of the set before it
 with a zero imaginary part, which shows only where such a set writes and the set before had a
-residual delay of several samples. ``tonedelay`` catches it, with its tone band at 7.1% above
-the band below against a limit of 5%.
+residual delay of several samples. On the RTL before the turn of the held angle at a change
+of OBS_DELAY, ``tonedelay`` caught it, with its tone band at 7.1% above the band below against
+a limit of 5%. In the sign-off draw on the present RTL (run R6, mutant 102, ``averager.sv``
+line 848) it survives every run, so it is a miss of the bench and needs a better test; no
+such test was written.
 
 Known weaknesses
 ----------------

@@ -8,9 +8,9 @@ IHP SG13G2 at 122.88 MHz, with ten SRAM macros, five clocks, and functional and 
 modes. Since the block has no hardened partitions, its sign-off timing is already flat
 timing of the whole block.
 
-![Routed layout](runs/r5/routed.png)
+![Routed layout](runs/r6/routed.png)
 
-The picture shows the routed design of run R5 (flow and RTL of commit 6c043a9, see
+The picture shows the routed design of run R6 (flow and RTL of commit ccb8d02, see
 [runs](runs/README.rst)): the FFT delay lines in the north-west, the spectrum ping-pong and
 coefficient memory on the north edge, the three accumulators on the east edge, each above a
 channel of its own, and the input, output and observation buffers on the south edge beside
@@ -18,95 +18,110 @@ the framer, DAC and ADC pins.
 
 ## Status
 
-The design is not signed off. The whole `signoff run signoff/gourami_dpd.toml --record` was
-last run on run R5 (flow and RTL of commit 6c043a9) at commit 22f770a and ends SIGNOFF FAIL: 20 passed; failed: routing, antenna, lvs, parasitics, slack, rebuilt; open: bench, coverage, clocks, electrical.
-The project's scripts ran beside it on the same database, not as one `make signoff`. In that run slack and antenna failed only because their pending rows from R4 had nothing left to list, and the rebuilt check on two stale Liberty files left in the build folder by R4's targets; the rows are removed, and the rebuilt check alone passes 8 of 8 with the folder cleaned. The figures below come from that run and from
-the project's scripts on the same database, unless a row says otherwise. Setup and hold
-pass at every corner in both modes, antennas pass, and the only electrical miss is one
-SRAM output pin 1.7 fF over its limit. Open are one net shorted across accumulator 2, which fails routing and LVS, one net with partial parasitics, clock-pin slew at the typical corner, the bench's `obsreset` run, and the project's clock script (insertion, two SRAM offsets, `scan_clk` skew).
+The design is not signed off. The whole `signoff run signoff/gourami_dpd.toml` was last run
+on run R6 (flow and RTL of commit ccb8d02, from a clean build folder) and ends
+`SIGNOFF FAIL gourami_dpd (not signed off): 23 passed; failed: slack, clocks, rebuilt,
+record; open: routing, lvs, parasitics, electrical`. Of these, clocks failed only on its
+pending row from R5, which had nothing left to list and is removed; rebuilt because the run
+started before `make views` had built the views to compare (run alone afterwards on the same
+build, it passes 8 of 8); and record because `runs/signoff.csv` still holds R5's figures, as
+this run was not made with --record.
+The project's scripts ran beside it on the same database (`make -k clocks`, `make check`,
+`make scan-shift` and its bad run, `make reset-four-state` and its bad run, `make views` and
+`make views-check`), not as one `make signoff`. The figures below come from that run and
+those scripts, unless a row says otherwise. Open are one setup miss in the delay slope
+(-0.349 ns), three slew misses, one open net at an antenna diode (routing, LVS and
+parasitics), and the project's clock script (insertion of `clk_core`, `clk_dac`, `clk_obs`
+and `scan_clk`, and the skew of `clk_core` and `scan_clk`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | 896 core cycles per 224 samples | 896 | bench, run workload |
 | Framer-to-DAC latency | at most 2,048 core cycles | 1,823 | bench, run latency |
 | Latency spread over beats and resets | at most 4 core cycles | 3 | bench, run latency |
-| Bench runs | every run passes | 12 of 12 on the RTL after R5; 11 of 12 on R5's, where `obsreset` failed on a collision in the observation buffer | sign-off bench check |
-| Adaptation at every clock phase | RMS ratio at most 1.5 | 24 of 24 seeds, 1.1435 to 1.1456 | `make adapt-sweep` |
-| Coverage, lines and branches | 90% | 99.72% and 98.69% on the RTL after R5 | sign-off coverage check |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 80.0% on the RTL after R5 (R5: 93.3% and 85.0%), 6 survivors listed below | sign-off mutants check |
-| Equivalence of the final netlist | proved | pass | sign-off, R5 |
-| Gate simulation, synthesized and final netlists | every run | 24 of 24 | sign-off, R5 |
-| Setup slack, every mode and corner | at least 0 | +0.109 ns | sign-off, R5 |
-| Hold slack, every mode and corner | at least 0 | +0.053 ns | sign-off, R5 |
-| Clock insertion, slow corner | 3.0 ns `clk_core`, 2.7 ns others and `scan_clk` | 3.409 ns mean, 3.628 ns latest `clk_core`; 3.385 to 3.409 ns latest on the others; `scan_clk` 3.782 ns latest in shift | clock script, R5 |
-| Clock skew | 0.6 ns `clk_core`, 0.5 ns others | 0.506 ns `clk_core`, 0.03 to 0.27 ns others, 0.506 ns `scan_clk` in shift | clock script, R5 |
-| SRAM offsets | within 150 ps of plan, at most 1.5 ns | 12 of 14 within; observation and output buffers 0.853 and 0.857 ns against 0.70 | clock script, R5 |
-| Hold buffers | under 8% of cell area | 1.85% | clock script, R5 |
-| Clock-pin slew at typical | at most 150 ps | 323.9 ps, 43 of 10,194 pins over | sign-off, R5 |
-| Slew, capacitance, fanout | Liberty and SDC limits | one capacitance miss, accumulator 1's `A_DOUT[9]` at 65.69 fF against 64; no slew or fanout miss | sign-off, R5 |
-| Parasitics of every net | complete | `net222` partial | sign-off, R5 |
-| Constraints: sdc, constrained, exceptions | pass | 24 of 24, 19 of 19, 3 of 3 | sign-off, R5 |
-| Static IR drop | 3% per rail | 0.11% (1.34 mV) on VDD, 0.07% (0.88 mV) on VSS | sign-off, R5 |
-| Power on the workload | none | 125.48 mW (typical corner) | sign-off, R5 |
-| Routing markers and shorts | none | 8 Metal4 markers and 2 shorts, all on net `_019140_` over accumulator 2 | sign-off, R5 |
-| Antenna | none | pass | sign-off, R5 |
-| DRC | no marker | none (density not checked by sign-off) | sign-off, R5 |
-| LVS | clean | one short, net `_019140_` with VDD and VSS | sign-off, R5 |
-| Hand-off views read back | within 2% of the period | 4 of 4 views pass | `make views-check`, R5 |
-| Scan shift simulation | every chain | 8 of 8 chains, 1,273 to 1,274 flops | `make scan-shift`, R5 |
+| Bench runs | every run passes | 19 of 19 | sign-off bench check, R6 |
+| Adaptation at every clock phase | RMS ratio at most 1.5 | 24 of 24 seeds, 1.1435 to 1.1456 | `make adapt-sweep` on the RTL of R6 |
+| Coverage, lines and branches | 90% | 99.49% and 99.35% | sign-off coverage check, R6 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 85.0%, 5 survivors listed below | sign-off mutants check, R6 |
+| Equivalence of the final netlist | proved | pass | sign-off, R6 |
+| Gate simulation, synthesized and final netlists | every run | 24 of 24 | sign-off, R6 |
+| Setup slack, every mode and corner | at least 0 | -0.349 ns, func at the slow corner, 18 endpoints in the delay slope | sign-off, R6 |
+| Hold slack, every mode and corner | at least 0 | +0.036 ns | sign-off, R6 |
+| Clock insertion, slow corner | 3.0 ns `clk_core`, 2.7 ns others and `scan_clk` | `clk_core` 2.724 ns mean, 3.287 ns latest; `clk_fh` 2.626, `clk_dac` 2.724, `clk_obs` 2.796 ns latest; `scan_clk` 2.870 ns mean, 3.436 ns latest | clock script, R6 |
+| Clock skew | 0.6 ns `clk_core`, 0.5 ns others | 0.776 ns `clk_core`, 0.03 to 0.16 ns others, 0.776 ns `scan_clk` in shift | clock script, R6 |
+| SRAM offsets | within 150 ps of plan, at most 1.5 ns | 14 of 14 within | clock script, R6 |
+| Hold buffers | under 8% of cell area | 2.53% | clock script, R6 |
+| Clock-pin slew at typical | at most 150 ps | 129.8 ps | sign-off, R6 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 3 slew misses at the slow corner, worst 2.617 ns against 2.507; no capacitance or fanout miss | sign-off, R6 |
+| Parasitics of every net | complete | `_096524__20_net` partial | sign-off, R6 |
+| Constraints: sdc, constrained, exceptions | pass | 24 of 24, 19 of 19, 3 of 3 | sign-off, R6 |
+| Static IR drop | 3% per rail | 0.11% (1.33 mV) on VDD, 0.09% (1.11 mV) on VSS | sign-off, R6 |
+| Power on the workload | none | 136.24 mW (typical corner) | sign-off, R6 |
+| Routing markers, shorts and opens | none | no marker or short; one open, `_096524__20_net` at antenna diode `ANTENNA_81` | sign-off, R6 |
+| Antenna | none | pass | sign-off, R6 |
+| DRC | no marker | none (density not checked by sign-off) | sign-off, R6 |
+| LVS | clean | one open, `_096524__20_net` in three pieces | sign-off, R6 |
+| Hand-off views read back | within 2% of the period | 4 of 4 views pass | `make views-check`, R6 |
+| Scan shift simulation | every chain | 8 of 8 chains, 1,274 to 1,281 flops | `make scan-shift`, R6 |
 | Four-state reset simulation | no control output unknown | pass, 5,412 core cycles | `make reset-four-state` |
-| Cells | first estimate 33,000; corrected plan 90,000; sign-off allows 1.5 times | 106,709 synthesized, 89,632 without the mapper's buffers, 99,088 placed | synthesis and placement, R5 |
-| Outline | frozen 2,865.24 x 1,432.62 um | die 2,865.24 x 1,432.62 um (4.105 mm2), 59.3% placed | floorplan check |
+| Cells | first estimate 33,000; corrected plan 90,000; sign-off allows 1.5 times | 106,582 synthesized, 99,311 placed, 107,720 routed | synthesis, placement and sign-off, R6 |
+| Outline | frozen 2,865.24 x 1,432.62 um | die 2,865.24 x 1,432.62 um (4.105 mm2), 59.4% placed | floorplan check |
 
-Mutant survivors on the RTL after R5: `rtl/spectral.sv:142` (`step[6]` stuck at 0),
+Mutant survivors on the RTL of R6: `rtl/spectral.sv:142` (`step[6]` stuck at 0),
 `rtl/ingress_fifo.sv:110` and `rtl/ingress_parser.sv:122` (no reset of `read_side_up` and
-`beat_valid`), and in the delay slope `rtl/averager.sv:841` (the all-zero arm never taken),
-`rtl/averager.sv:749` (`load_index < 128` stuck at 1) and `rtl/averager.sv:800` (`run` stuck
-at 0 in the turn of the held angle, which no run checks). Each needs a better test.
+`beat_valid`), `rtl/averager.sv:750` (`load_index < 128` stuck at 1, the load enable of
+`previous_re`) and `rtl/averager.sv:848` (the arm for a zero slope sum never taken in the
+real part of the slope phasor). The specification (Verification, Mutants that no port shows)
+argues that no port can show the first four. The fifth was caught by `tonedelay` on the RTL
+before the turn of the held angle at a change of OBS_DELAY, and survives on this RTL: it
+needs a better test, which was not written.
 
 ## RTL freeze
 
 The RTL was frozen at commit a3c8ea0, and the outline with it: the die is 2,865.24 by
-1,432.62 µm (4.105 mm²) and the core 2,844.96 by 1,409.94 µm. Two changes were made since,
-each with its reason: the delay slope, which makes the adaptation converge at every clock
-phase (design review, case 16), and copies of three control registers that fanned out across
-the die on R4's worst setup paths (run record P5).
+1,432.62 µm (4.105 mm²) and the core 2,844.96 by 1,409.94 µm. Changes since, each with its
+reason: the delay slope, which makes the adaptation converge at every clock phase (design
+review, case 16); copies of three control registers that fanned out across the die on R4's
+worst setup paths (run record P5); the observation reset fix, which stops a window placed
+before a `rst_obs_n` reset from being read after it (bench run `obsreset`); and the delay
+slope review's fixes: a held angle for failing sets, turned at window moves and at changes
+of OBS_DELAY up to 7 samples, and the restart rules (design review, cases 19, 21, 23 and 24).
 
 ## What is open
 
 Every open item stands in `signoff/pending` with its figure. In short:
 
-- Routing. The router took net `_019140_` straight across accumulator 2 on Metal4, which is
-  closed over the macro, because its driver sits south of the macro and its loads north of
-  it, and the macro stands flush with the core's east edge. Routing and LVS fail on that
-  net alone; DRC passes. `net222`, in the channel between accumulators 0 and 1, has partial parasitics.
-  The ECO stage that would reroute such nets on the routed database is not in the sign-off
-  chain: on R4 it failed in the router at off-grid SRAM and port pins, and the SRAMs' pin
-  centres lie on no common 0.48 µm grid, so no macro origin puts them all on tracks.
-- Clock trees. Insertion is 0.4 to 0.7 ns over its limits, skew passes in `clk_core` but
-  `scan_clk` misses by 6 ps, and two SRAM offsets are 0.15 ns early. The tree is R4's
-  structure: the core clock mux drives 336 fF, and the gated branches start at the tree's
-  leaves. A trunk and H-tree with gates cloned to the taps was planned and reviewed, and the
-  review found four serious faults (design review, cases 26 to 32), so it is not built. 43
-  clock pins see more than 150 ps at the typical corner.
-- In R5's RTL, three `rst_obs_n` resets in observed windows brought the observation
-  buffer's capture write and window read onto one word, because a window placed before a
-  reset was still read after the write count had restarted at 0. The RTL after R5 no longer
-  reads such a window, and `obsreset` passes. R5's layout predates the fix.
+- Setup, -0.349 ns in func at the slow corner, 18 endpoints, all in the delay slope's
+  vectoring. A register and an `inv_1` drive 179 fF each with 1.1 ns edges: setup repair
+  does not buffer a long wire with one load, and the kit's slew limit does not ask for it.
+- Slew: three pins over the kit's 2.507 ns at the slow corner, worst
+  `u_averager.u_update.step1_im[3]_reg/D` at 2.617 ns.
+- One open: `_096524__20_net`, a tie-high of eight reset pins in the assembler, does not
+  reach its antenna diode `ANTENNA_81`, so routing and LVS fail and its parasitics are
+  partial. The router's own check did not report it. No ECO reroutes it: an ECO that keeps the
+  other wires stops in the router on its own jogs at off-grid SRAM and port pins (DRT-1010),
+  and with those nets cleared too its first pass counted 818,810 markers (run record R6).
+- Clock trees. The balanced means are 2.61 to 2.72 ns, under the 3.0 ns limit of `clk_core`
+  and the 2.7 ns of the others, and the 14 SRAM offsets are within plan. But the branch under
+  update stage 0's clock gate came out 0.6 ns later on the routed wires than at the tree stage,
+  so `clk_core`'s latest register is at 3.287 ns and its skew 0.776 ns; `clk_dac` and `clk_obs`
+  end 24 and 96 ps over 2.7 ns; and `scan_clk`, which reaches the core registers 0.15 ns
+  later than `clk_core`, has 2.870 ns mean and 3.436 ns latest against 2.7. The 2.7 ns of
+  `scan_clk` cannot be met by padding the present tree, whose core mean is already 2.72 ns.
+  The clock trunk stays at default width on all signal layers (`clock_trunk_rule`).
 - The delay slope converges at all 24 clock phases. Of its review, cases 20 and 22 are open
-  and case 19 in part: a failing set now takes the held angle, turned at window moves, but
-  until a set passes after a core reset the pass still writes with the identity phasor.
-- One capacitance miss: accumulator 1's `A_DOUT[9]` drives 65.69 fF against 64.
-- The route was started with the global route 0.369 ns short of setup, which sign-off's
-  extraction then met.
-- After the sign-off run, three constructs of the new RTL that Icarus rejects were rewritten
-  with the same logic (commit 21eb7d7). The bench and the four-state reset simulation pass on
-  the rewrite; equivalence and gate simulation were run on the text before it.
+  and case 19 in part: until a set passes after a core reset the pass still writes with the
+  identity phasor. The reference model has no rule for the turn at a change of OBS_DELAY.
+- Mutant 102 (above) survives and needs a better test.
 
-Closed since R4: setup (-2.191 ns to passing), antennas (19 nets to none), slew (72 misses to
-none), hold buffers (9.97% to 1.85% of cell area), `clk_core` skew (0.734 to 0.506 ns), the
-adaptation at every clock phase (7 of 24 seeds failing to none), and the hand-off views,
-which now carry antenna areas and cover both modes at both corners and read back within 2%.
+Closed since R5: the short of `_019140_` across accumulator 2 (no marker or short in R6; the
+global route now routes every net again after each repair), `net222`'s partial parasitics,
+accumulator 1's `A_DOUT[9]` capacitance (65.69 fF to within 64), clock-pin slew at the
+typical corner (323.9 ps and 43 pins to 129.8 ps), the SRAM offsets (12 to 14 of 14), clock
+insertion means (3.38 to 3.41 ns down to 2.61 to 2.72 ns, by buffers beside the clock muxes
+and gates and spines to the 56 core clock gates), the `obsreset` bench run, and the mutant
+in the turn of the held angle (caught by `tonedelay`). Setup and slew, which passed in R5,
+miss again in R6 on the new delay-slope logic.
 
 ## Running it
 
