@@ -55,6 +55,15 @@ report_slack "after global route"
 # read 4% less capacitance than the extraction on the worst nets (run record P6), but up
 # to 28% less on single nets, such as accumulator 1's A_DOUT[9], which sign-off read at
 # 65.69 fF against the pin's 64 (run R5).
+#
+# Setup repair sizes cells and splits loads, but does not buffer a long wire with one
+# load, and the kit's slew limit lets a weak gate drive one: on run R6 an o21ai_1, a
+# nand4_1 and a nor4_2 of the delay slope's zero test each drove 67 to 87 fF with 1.1 to
+# 1.35 ns edges at global route, and a register and an inv_1 of the slope's vectoring
+# drove 179 fF each with 1.1 ns edges at sign-off, on the worst paths (-0.496 ns at global
+# route, -0.349 ns at sign-off). A slew target of 0.8 ns, in this session only, makes
+# repair_design buffer such wires.
+set_max_transition 0.8 [current_design]
 proc repair_round {} {
   repair_design -slew_margin 20 -cap_margin 35
   repair_timing -setup -setup_margin 0.1 -repair_tns 100
