@@ -213,7 +213,7 @@ figures above:
 Note also that the block's own clock report fails its insertion limits (3.0 ns on the
 latest ``clk_core`` register, 2.7 ns on ``clk_dac``, ``clk_obs`` and ``scan_clk``) and its
 skew limits on ``clk_core`` (0.6 ns) and ``scan_clk`` (0.5 ns), as the clock table shows: the
-registers of the update pass, under one clock gate, arrive up to 0.56 ns after the
+registers of the update pass arrive up to 0.46 ns after the
 ``clk_core`` mean. The read-back differences above are within 2% of each port's clock
 period.
 
@@ -224,7 +224,7 @@ From a new routed database, run::
 
     make views views-check
     make views-commit
-    make integration-notes VIEWS_RUN=R6 SIGNOFF_REPORT=build/signoff/gourami_dpd/report.json
+    make integration-notes VIEWS_RUN=R7 SIGNOFF_REPORT=build/signoff/gourami_dpd/report.json
 
 ``views-commit`` copies the LEF, Liberty, SDC and pin order into ``views/``, and
 ``integration-notes`` rewrites ``doc/integration_figures.inc``, which holds every figure of

@@ -49,7 +49,11 @@ C2     daa97e9   detailed routing,   -0.445      -4.153      +0.075  0         n
 R6     ccb8d02   GDS, whole          -0.349      -1.779      +0.036  0         0      99,311       slope logic misses setup on
                  sign-off                                                                            weak drivers of long wires; one
                                                                                                      open at an antenna diode; late
-                                                                                                     update-gate branch
+                                                                                                     update-pass clock pins
+R7     3c42ef1   GDS, whole          -0.379      -1.874      +0.036  0         0      99,311       a slew target at global route
+                 sign-off                                                                            takes out the weak drivers; the
+                 (R6's tree)                                                                         miss is now logic depth in the
+                                                                                                     update pass
 =====  ========  ==================  ==========  ==========  ======  ========  =====  ===========  =================================
 
 A commit with ``+`` means the work tree held uncommitted unit RTL on top of it, and ``-``
@@ -60,9 +64,9 @@ The records are ``s1_first_synthesis.rst``, ``p1_placement_without_repair.rst``,
 ``p2_placement_with_repair.rst``, ``p3_operand_timing.rst``,
 ``p4_scan_chains_and_channel.rst``, ``c1_clock_trees.rst``, ``r1_first_route.rst``,
 ``r2_second_route.rst``, ``r3_third_route.rst``, ``r4_accumulator_channels.rst``,
-``p5_control_replication.rst``, ``p6_wire_correlation.rst``, ``r5_fitted_wires.rst``, ``c2_clock_roots.rst`` and ``r6_final_rtl.rst``. R3's
+``p5_control_replication.rst``, ``p6_wire_correlation.rst``, ``r5_fitted_wires.rst``, ``c2_clock_roots.rst``, ``r6_final_rtl.rst`` and ``r7_slew_target.rst``. R3's
 figures are the ECO stage's own extraction, and its flow is commit 248d057 without that
 commit's accumulator floorplan and Metal4 blockage. C1's figures are on placement estimates. C2 ran on R5's RTL with the Icarus rewrites of
-21eb7d7, and only part of the sign-off ran on it. Overflow is the global
+21eb7d7, and only part of the sign-off ran on it. R7 took up R6's database after the tree and its repair. Overflow is the global
 route's after routing starts from R1 on. Report excerpts and the layout
 picture of a run are in the folder of its name.

@@ -80,9 +80,9 @@ Hold buffers               1.85%           2.41%           2.53%           8%
 
 The means moved little from C2, but the latest ``clk_core`` registers now lie in the update
 pass (``u_averager.u_update``: ``norm_fraction_1`` at 3.287 ns, ``coef_f``, ``coef_e`` and
-``step1_re`` at 3.21 to 3.23 ns), under the clock gate of update stage 0, which was already
-the latest branch when the tree was balanced (2.624 ns). The branch came out 0.6 ns later on
-the routed wires than on the tree stage's estimate; its cause was not traced in this run.
+``step1_re`` at 3.21 to 3.23 ns). When the tree was balanced, the latest branch was that of
+update stage 0's clock gate, at 2.624 ns. Which gate's branch these registers hang on, and why
+they came out about 0.6 ns after the tree stage's latest branch, was not traced in this run.
 Sign-off's own clock checks (clock-pin slew, 129.8 ps at the typical corner against 150)
 pass. The fast corner passes in both modes.
 

@@ -8,66 +8,71 @@ IHP SG13G2 at 122.88 MHz, with ten SRAM macros, five clocks, and functional and 
 modes. Since the block has no hardened partitions, its sign-off timing is already flat
 timing of the whole block.
 
-![Routed layout](runs/r6/routed.png)
+![Routed layout](runs/r7/routed.png)
 
-The picture shows the routed design of run R6 (flow and RTL of commit ccb8d02, see
-[runs](runs/README.rst)): the FFT delay lines in the north-west, the spectrum ping-pong and
-coefficient memory on the north edge, the three accumulators on the east edge, each above a
-channel of its own, and the input, output and observation buffers on the south edge beside
-the framer, DAC and ADC pins.
+The picture shows the routed design of run R7 (flow of commit 3c42ef1 on the RTL of commit
+ccb8d02, see [runs](runs/README.rst)): the FFT delay lines in the north-west, the spectrum
+ping-pong and coefficient memory on the north edge, the three accumulators on the east edge,
+each above a channel of its own, and the input, output and observation buffers on the south
+edge beside the framer, DAC and ADC pins.
 
 ## Status
 
 The design is not signed off. The whole `signoff run signoff/gourami_dpd.toml` was last run
-on run R6 (flow and RTL of commit ccb8d02, from a clean build folder) and ends
-`SIGNOFF FAIL gourami_dpd (not signed off): 23 passed; failed: slack, clocks, rebuilt,
-record; open: routing, lvs, parasitics, electrical`. Of these, clocks failed only on its
-pending row from R5, which had nothing left to list and is removed; rebuilt because the run
-started before `make views` had built the views to compare (run alone afterwards on the same
-build, it passes 8 of 8); and record because `runs/signoff.csv` still holds R5's figures, as
-this run was not made with --record.
-The project's scripts ran beside it on the same database (`make -k clocks`, `make check`,
-`make scan-shift` and its bad run, `make reset-four-state` and its bad run, `make views` and
-`make views-check`), not as one `make signoff`. The figures below come from that run and
-those scripts, unless a row says otherwise. Open are one setup miss in the delay slope
-(-0.349 ns), three slew misses, one open net at an antenna diode (routing, LVS and
-parasitics), and the project's clock script (insertion of `clk_core`, `clk_dac`, `clk_obs`
-and `scan_clk`, and the skew of `clk_core` and `scan_clk`).
+on run R7 and ends
+`SIGNOFF FAIL gourami_dpd (not signed off): 22 passed; failed: routing, lvs, parasitics,
+clocks, electrical, rebuilt, record; open: slack; not applicable: lock, frozen, levels,
+faults`. Of these, routing, LVS, parasitics and electrical failed only on their pending rows
+from R6, which had nothing left to list and are removed; clocks on one clock pin's slew;
+rebuilt because the run started before `make views` had built the views to compare (run
+alone afterwards on the same build, it passes 8 of 8); and record because `runs/signoff.csv`
+still holds R5's figures, as this run was not made with --record. The run was made in a second
+work tree of the repository, where the lock check found nothing to compare; in the checkout
+itself the lock check of the same commit passes.
+Run R7 is the flow of commit 3c42ef1: its stages up to the repaired tree are those of run R6,
+a clean build of commit ccb8d02, whose database R7 took up, and only its global-route stage
+changed. The project's scripts ran beside the sign-off on R7's database (`make -k clocks`,
+`make scan-shift` and its bad run, `make views` and `make views-check` with its bad run), not
+as one `make signoff`; the floorplan check and the four-state reset simulation, whose inputs
+R7 shares with R6, ran on R6. The figures below come from that run and those scripts, unless
+a row says otherwise. Open are setup (-0.379 ns, 13 endpoints in the update pass), one clock
+pin's slew at the typical corner, and the project's clock script (insertion of `clk_core`,
+`clk_dac`, `clk_obs` and `scan_clk`, and the skew of `clk_core` and `scan_clk`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | 896 core cycles per 224 samples | 896 | bench, run workload |
 | Framer-to-DAC latency | at most 2,048 core cycles | 1,823 | bench, run latency |
 | Latency spread over beats and resets | at most 4 core cycles | 3 | bench, run latency |
-| Bench runs | every run passes | 19 of 19 | sign-off bench check, R6 |
-| Adaptation at every clock phase | RMS ratio at most 1.5 | 24 of 24 seeds, 1.1435 to 1.1456 | `make adapt-sweep` on the RTL of R6 |
-| Coverage, lines and branches | 90% | 99.49% and 99.35% | sign-off coverage check, R6 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 85.0%, 5 survivors listed below | sign-off mutants check, R6 |
-| Equivalence of the final netlist | proved | pass | sign-off, R6 |
-| Gate simulation, synthesized and final netlists | every run | 24 of 24 | sign-off, R6 |
-| Setup slack, every mode and corner | at least 0 | -0.349 ns, func at the slow corner, 18 endpoints in the delay slope | sign-off, R6 |
-| Hold slack, every mode and corner | at least 0 | +0.036 ns | sign-off, R6 |
-| Clock insertion, slow corner | 3.0 ns `clk_core`, 2.7 ns others and `scan_clk` | `clk_core` 2.724 ns mean, 3.287 ns latest; `clk_fh` 2.626, `clk_dac` 2.724, `clk_obs` 2.796 ns latest; `scan_clk` 2.870 ns mean, 3.436 ns latest | clock script, R6 |
-| Clock skew | 0.6 ns `clk_core`, 0.5 ns others | 0.776 ns `clk_core`, 0.03 to 0.16 ns others, 0.776 ns `scan_clk` in shift | clock script, R6 |
-| SRAM offsets | within 150 ps of plan, at most 1.5 ns | 14 of 14 within | clock script, R6 |
-| Hold buffers | under 8% of cell area | 2.53% | clock script, R6 |
-| Clock-pin slew at typical | at most 150 ps | 129.8 ps | sign-off, R6 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 3 slew misses at the slow corner, worst 2.617 ns against 2.507; no capacitance or fanout miss | sign-off, R6 |
-| Parasitics of every net | complete | `_096524__20_net` partial | sign-off, R6 |
-| Constraints: sdc, constrained, exceptions | pass | 24 of 24, 19 of 19, 3 of 3 | sign-off, R6 |
-| Static IR drop | 3% per rail | 0.11% (1.33 mV) on VDD, 0.09% (1.11 mV) on VSS | sign-off, R6 |
-| Power on the workload | none | 136.24 mW (typical corner) | sign-off, R6 |
-| Routing markers, shorts and opens | none | no marker or short; one open, `_096524__20_net` at antenna diode `ANTENNA_81` | sign-off, R6 |
-| Antenna | none | pass | sign-off, R6 |
-| DRC | no marker | none (density not checked by sign-off) | sign-off, R6 |
-| LVS | clean | one open, `_096524__20_net` in three pieces | sign-off, R6 |
-| Hand-off views read back | within 2% of the period | 4 of 4 views pass | `make views-check`, R6 |
-| Scan shift simulation | every chain | 8 of 8 chains, 1,274 to 1,281 flops | `make scan-shift`, R6 |
-| Four-state reset simulation | no control output unknown | pass, 5,412 core cycles | `make reset-four-state` |
-| Cells | first estimate 33,000; corrected plan 90,000; sign-off allows 1.5 times | 106,582 synthesized, 99,311 placed, 107,720 routed | synthesis, placement and sign-off, R6 |
-| Outline | frozen 2,865.24 x 1,432.62 um | die 2,865.24 x 1,432.62 um (4.105 mm2), 59.4% placed | floorplan check |
+| Bench runs | every run passes | 19 of 19 | sign-off bench check, R7 |
+| Adaptation at every clock phase | RMS ratio at most 1.5 | 24 of 24 seeds, 1.1435 to 1.1456 | `make adapt-sweep` on the RTL of ccb8d02 |
+| Coverage, lines and branches | 90% | 99.49% and 99.35% | sign-off coverage check, R7 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 85.0%, 5 survivors listed below | sign-off mutants check, R7 |
+| Equivalence of the final netlist | proved | pass | sign-off, R7 |
+| Gate simulation, synthesized and final netlists | every run | 24 of 24 | sign-off, R7 |
+| Setup slack, every mode and corner | at least 0 | -0.379 ns, func at the slow corner, 13 endpoints in the update pass | sign-off, R7 |
+| Hold slack, every mode and corner | at least 0 | +0.036 ns | sign-off, R7 |
+| Clock insertion, slow corner | 3.0 ns `clk_core`, 2.7 ns others and `scan_clk` | `clk_core` 2.714 ns mean, 3.175 ns latest; `clk_fh` 2.626, `clk_dac` 2.728, `clk_obs` 2.786 ns latest; `scan_clk` 2.860 ns mean, 3.325 ns latest | clock script, R7 |
+| Clock skew | 0.6 ns `clk_core`, 0.5 ns others | 0.682 ns `clk_core`, 0.03 to 0.17 ns others, 0.682 ns `scan_clk` in shift | clock script, R7 |
+| SRAM offsets | within 150 ps of plan, at most 1.5 ns | 14 of 14 within | clock script, R7 |
+| Hold buffers | under 8% of cell area | 2.59% | clock script, R7 |
+| Clock-pin slew at typical | at most 150 ps | one pin over, 242.3 ps at `u_averager.u_update.recip_exponent_2[4]_reg/CLK`; 10,243 of 10,244 within | sign-off, R7 |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss | sign-off, R7 |
+| Parasitics of every net | complete | complete | sign-off, R7 |
+| Constraints: sdc, constrained, exceptions | pass | 24 of 24, 19 of 19, 3 of 3 | sign-off, R7 |
+| Static IR drop | 3% per rail | 0.11% (1.33 mV) on VDD, 0.10% (1.17 mV) on VSS | sign-off, R7 |
+| Power on the workload | none | 137.17 mW (typical corner) | sign-off, R7 |
+| Routing markers, shorts and opens | none | none | sign-off, R7 |
+| Antenna | none | pass | sign-off, R7 |
+| DRC | no marker | none (density not checked by sign-off) | sign-off, R7 |
+| LVS | clean | clean (the SRAMs are black boxes) | sign-off, R7 |
+| Hand-off views read back | within 2% of the period | 4 of 4 views pass | `make views-check`, R7 |
+| Scan shift simulation | every chain | 8 of 8 chains, 1,274 to 1,281 flops | `make scan-shift`, R7 |
+| Four-state reset simulation | no control output unknown | pass, 5,412 core cycles | `make reset-four-state` on the RTL of ccb8d02 |
+| Cells | first estimate 33,000; corrected plan 90,000; sign-off allows 1.5 times | 106,582 synthesized, 99,311 placed, 109,929 in the routed layout | synthesis and placement (R6), sign-off (R7) |
+| Outline | frozen 2,865.24 x 1,432.62 um | die 2,865.24 x 1,432.62 um (4.105 mm2), 59.4% placed | floorplan check, R6 |
 
-Mutant survivors on the RTL of R6: `rtl/spectral.sv:142` (`step[6]` stuck at 0),
+Mutant survivors on this RTL: `rtl/spectral.sv:142` (`step[6]` stuck at 0),
 `rtl/ingress_fifo.sv:110` and `rtl/ingress_parser.sv:122` (no reset of `read_side_up` and
 `beat_valid`), `rtl/averager.sv:750` (`load_index < 128` stuck at 1, the load enable of
 `previous_re`) and `rtl/averager.sv:848` (the arm for a zero slope sum never taken in the
@@ -91,37 +96,43 @@ of OBS_DELAY up to 7 samples, and the restart rules (design review, cases 19, 21
 
 Every open item stands in `signoff/pending` with its figure. In short:
 
-- Setup, -0.349 ns in func at the slow corner, 18 endpoints, all in the delay slope's
-  vectoring. A register and an `inv_1` drive 179 fF each with 1.1 ns edges: setup repair
-  does not buffer a long wire with one load, and the kit's slew limit does not ask for it.
-- Slew: three pins over the kit's 2.507 ns at the slow corner, worst
-  `u_averager.u_update.step1_im[3]_reg/D` at 2.617 ns.
-- One open: `_096524__20_net`, a tie-high of eight reset pins in the assembler, does not
-  reach its antenna diode `ANTENNA_81`, so routing and LVS fail and its parasitics are
-  partial. The router's own check did not report it. No ECO reroutes it: an ECO that keeps the
-  other wires stops in the router on its own jogs at off-grid SRAM and port pins (DRT-1010),
+- Setup, -0.379 ns in func at the slow corner, 13 endpoints, -1.874 ns in all. The worst
+  path runs from `u_averager.pair_sum[81]_reg` to `u_averager.u_update.residual_im[3]_reg`
+  through 37 cells with a carry chain, launched from the multiplier gate's branch at 2.97 ns
+  and captured at 2.58 ns. On R6 the worst paths ran through weak gates driving long wires;
+  the slew target of the global-route stage's repair took those out (run record R7), and what
+  is left is logic depth against a late launch branch.
+- One clock pin, `u_averager.u_update.recip_exponent_2[4]_reg/CLK`, sees 242.3 ps at the
+  typical corner against 150 ps.
+- Clock trees. The balanced means are 2.61 to 2.71 ns, under the 3.0 ns limit of `clk_core`
+  and the 2.7 ns of the others, and the 14 SRAM offsets are within plan. But registers of
+  the update pass (`norm_fraction_1`) come out at 3.175 ns, about 0.5 ns after the tree
+  stage's latest branch (cause not traced), so `clk_core`'s latest register is over 3.0 ns
+  and its skew is 0.682 ns; `clk_dac` and `clk_obs` end 28 and 86 ps over 2.7 ns; and
+  `scan_clk`, which reaches the core registers 0.15 ns later than `clk_core`, has 2.860 ns
+  mean and 3.325 ns latest against 2.7. The 2.7 ns of `scan_clk` cannot be met by padding the
+  present tree, whose core mean is already 2.71 ns. The clock trunk stays at default width on
+  all signal layers (`clock_trunk_rule`).
+- The global route's repair loop keeps its last round, not its best: R7's second round read
+  -0.206 ns and its third -0.368 ns, whose hold repair cost setup.
+- No ECO stage is in the sign-off chain. An ECO on R6's routed database that kept the
+  other wires stopped in the router on its own jogs at off-grid SRAM and port pins (DRT-1010),
   and with those nets cleared too its first pass counted 818,810 markers (run record R6).
-- Clock trees. The balanced means are 2.61 to 2.72 ns, under the 3.0 ns limit of `clk_core`
-  and the 2.7 ns of the others, and the 14 SRAM offsets are within plan. But the branch under
-  update stage 0's clock gate came out 0.6 ns later on the routed wires than at the tree stage,
-  so `clk_core`'s latest register is at 3.287 ns and its skew 0.776 ns; `clk_dac` and `clk_obs`
-  end 24 and 96 ps over 2.7 ns; and `scan_clk`, which reaches the core registers 0.15 ns
-  later than `clk_core`, has 2.870 ns mean and 3.436 ns latest against 2.7. The 2.7 ns of
-  `scan_clk` cannot be met by padding the present tree, whose core mean is already 2.72 ns.
-  The clock trunk stays at default width on all signal layers (`clock_trunk_rule`).
 - The delay slope converges at all 24 clock phases. Of its review, cases 20 and 22 are open
   and case 19 in part: until a set passes after a core reset the pass still writes with the
   identity phasor. The reference model has no rule for the turn at a change of OBS_DELAY.
 - Mutant 102 (above) survives and needs a better test.
+- `runs/signoff.csv` holds R5's recorded figures: no run since was made with --record.
 
-Closed since R5: the short of `_019140_` across accumulator 2 (no marker or short in R6; the
-global route now routes every net again after each repair), `net222`'s partial parasitics,
-accumulator 1's `A_DOUT[9]` capacitance (65.69 fF to within 64), clock-pin slew at the
-typical corner (323.9 ps and 43 pins to 129.8 ps), the SRAM offsets (12 to 14 of 14), clock
-insertion means (3.38 to 3.41 ns down to 2.61 to 2.72 ns, by buffers beside the clock muxes
-and gates and spines to the 56 core clock gates), the `obsreset` bench run, and the mutant
-in the turn of the held angle (caught by `tonedelay`). Setup and slew, which passed in R5,
-miss again in R6 on the new delay-slope logic.
+Closed since R5: the short of `_019140_` across accumulator 2 (the global route now routes
+every net again after each repair; no marker, short or open in R7), `net222`'s partial
+parasitics, accumulator 1's `A_DOUT[9]` capacitance (65.69 fF to within 64), slew (none in
+R7; three pins in R6), the SRAM offsets (12 to 14 of 14), clock-pin slew at the typical
+corner (43 pins up to 323.9 ps to one pin at 242.3 ps), the clock insertion means (3.38 to
+3.41 ns down to 2.61 to 2.71 ns, by buffers beside the clock muxes and gates and spines to the
+56 core clock gates), the `obsreset` bench run, and the mutant in the turn of the held angle
+(caught by `tonedelay`). Setup, which passed in R5 at +0.109 ns, misses again on the RTL of
+the delay-slope review's fixes.
 
 ## Running it
 
@@ -154,7 +165,7 @@ Outputs go to `build/`.
 | `make early` | `signoff run --early` on the placed database |
 | `make views`, `make views-commit` | hand-off views in `build/views` (GDS, netlist, abstract LEF with antenna areas, Liberty of both modes at the slow and fast corners, one session each, SPEF at maximum and minimum RC, SDC of both modes with the built trees, pin order), and the copy of the committed ones into `views/` |
 | `make views-check`, `make views-check-bad` | each Liberty view read back at a top level against flat timing of the routed block, and a run with a view of the wrong corner that must fail |
-| `make integration-notes VIEWS_RUN=R5 SIGNOFF_REPORT=...` | the generated figures of the integration guide |
+| `make integration-notes VIEWS_RUN=R7 SIGNOFF_REPORT=...` | the generated figures of the integration guide |
 | `make adapt-sweep` | the adaptation run at 24 clock-phase seeds, outside CI |
 | `make correlate` | the flow's global-route wires against sign-off's extraction on the worst nets, with a fit per layer |
 | `make global-route` | the global route with its repair, `build/flow/9_global_route.odb` |
