@@ -79,26 +79,46 @@ proc repair_round {} {
 # accumulator 2 on the closed Metal4 as if it were free: the detailed router left it
 # shorted to the supplies (run R5). The full route takes it round the macro, and the
 # round repeats while that costs setup.
+#
+# Each round's full route moves setup by up to 0.2 ns either way: in run R7 the rounds
+# read -0.669, -0.206 and -0.368 ns, and the last one went on to the detailed route. Each
+# round without overflow and with hold of at least -0.01 ns is therefore written, with its
+# checks and its path report, and the round with the best setup becomes the stage's
+# database. The hold bound allows for the estimate: R7's last round read +0.007 ns of hold
+# here and +0.036 ns at sign-off.
+set best_round 0
+set best_setup -1e9
+proc keep_round {round} {
+  global flow_dir reports_dir best_round best_setup
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  if {$hold < -0.01 || $setup <= $best_setup} return
+  with_output_to_variable paths {
+    report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -fields {cap slew fanout} -digits 3
+    report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 -format end -digits 3
+  }
+  connect_supplies
+  check_supplies global_route
+  check_macros global_route
+  write_db $flow_dir/9_global_route_round.odb
+  set handle [open $reports_dir/9_global_route_paths.rpt w]
+  puts $handle "# Round $round of the global route's repair"
+  puts $handle $paths
+  close $handle
+  set best_round $round
+  set best_setup $setup
+}
 for {set round 1} {$round <= 3} {incr round} {
   repair_round
   report_slack "after repair round $round"
   set overflow [route_all]
   report_slack "after the full route of round $round"
+  if {$overflow == 0} { keep_round $round }
   if {$overflow == 0 && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= -0.05 && [sta::worst_slack_cmd min] >= 0} break
 }
-if {$overflow > 0} {
-  error "route: the global route ends with an overflow of $overflow"
+if {$best_round == 0} {
+  error "route: no round of the global route ends without overflow and with hold of at least -0.01 ns"
 }
-with_output_to_variable paths {
-  report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -fields {cap slew fanout} -digits 3
-  report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 -format end -digits 3
-}
-set handle [open $reports_dir/9_global_route_paths.rpt w]
-puts $handle $paths
-close $handle
-# ---------------------------------------------------------------- checks
-connect_supplies
-check_supplies global_route
-check_macros global_route
-write_db $flow_dir/9_global_route.odb
+puts [format "route: round %d kept, setup WNS %.3f ns" $best_round $best_setup]
+file rename -force $flow_dir/9_global_route_round.odb $flow_dir/9_global_route.odb
 report_runtime global_route $start

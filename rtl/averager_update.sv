@@ -45,6 +45,26 @@ module averager_update (
     return value[40] ? 16'sh8000 : 16'sh7fff;
   endfunction
 
+  // saturate16(-saturate16(value)), formed from the value directly: the negation runs beside
+  // the range test instead of after it. In series the two made the worst setup path of run
+  // R7 (pair_sum to residual_im, 37 cells).
+  function automatic logic signed [15:0] negate_saturated(input logic signed [40:0] value);
+    if (&value[40:15] | ~|value[40:15]) begin
+      return (value[15:0] == 16'h8000) ? 16'sh7fff : 16'(-value[15:0]);
+    end
+    return value[40] ? 16'sh7fff : 16'sh8001;
+  endfunction
+
+  // saturate16(8192 - saturate16(value)), formed from the value directly in the same way
+  function automatic logic signed [15:0] offset_saturated(input logic signed [40:0] value);
+    logic signed [15:0] low;
+    low = value[15:0];
+    if (&value[40:15] | ~|value[40:15]) begin
+      return (low < -16'sd24575) ? 16'sh7fff : 16'(16'sd8192 - low);
+    end
+    return value[40] ? 16'sh7fff : -16'sd24575;
+  endfunction
+
   // Shift a step result so that its rounding folds into the following sum
   function automatic logic signed [16:0] step_shift(input logic signed [15:0] value, input logic [3:0] shift);
     if (shift == 4'd0) begin
@@ -299,19 +319,15 @@ module averager_update (
   end
 
   // Form U from T, and the shifted D2 real part, in phase 3
-  logic signed [15:0] loop_re;
-  logic signed [15:0] loop_im;
   logic signed [15:0] residual_re;
   logic signed [15:0] residual_im;
   logic signed [16:0] step2_re;
   logic signed [16:0] step2_im;
 
-  assign loop_re = saturate16(pair_sum[0] >>> 13);
-  assign loop_im = saturate16(pair_sum[1] >>> 13);
 
   always_ff @(posedge stage_clock[3]) begin
-    residual_re <= saturate16(41'sd8192 - 41'(loop_re));
-    residual_im <= saturate16(-41'(loop_im));
+    residual_re <= offset_saturated(pair_sum[0] >>> 13);
+    residual_im <= negate_saturated(pair_sum[1] >>> 13);
     step2_re    <= step_shift(saturate16(pair_sum[2] >>> 13), step);
   end
 
