@@ -24,7 +24,7 @@ define openroad
 endef
 
 .PHONY: synth floorplan scan pdn place cts repair global-route route eco check check-bad early ci signoff clean
-.PHONY: clocks clocks-bad reset-four-state reset-four-state-bad scan-shift scan-shift-bad adapt-sweep
+.PHONY: clocks clocks-bad reset-four-state reset-four-state-bad residual-proof residual-proof-bad scan-shift scan-shift-bad adapt-sweep
 .PHONY: gds lef lib netlist spef sdc pinorder correlate
 
 # ---------------------------------------------------------------- flow
@@ -151,6 +151,20 @@ reset-four-state-bad:
 	@grep -q '^reset_four_state: FAIL fh_ready is x' build/reset_four_state_bad.log || { tail -3 build/reset_four_state_bad.log; exit 1; }
 	@echo "reset-four-state-bad: the check rejected the unknown pointer, as it must"
 
+# The update pass's residuals against their former form, by a SAT proof in Yosys
+residual-proof:
+	scripts/residual_proof.sh
+
+# It must reject a rewrite with a wrong clamp
+residual-proof-bad:
+	@mkdir -p build
+	@echo "== residual-proof-bad"
+	@if scripts/residual_proof.sh --bad > build/residual_proof_bad.log 2>&1; then \
+	  echo "residual-proof-bad: the proof passed a wrong clamp"; exit 1; \
+	fi
+	@grep -q '^residual_proof: FAIL a counterexample exists' build/residual_proof_bad.log || { tail -3 build/residual_proof_bad.log; exit 1; }
+	@echo "residual-proof-bad: the proof rejected the wrong clamp, as it must"
+
 # Adaptation of the RTL at 24 clock phases, outside CI
 adapt-sweep:
 	scripts/adapt_sweep.sh
@@ -162,6 +176,8 @@ ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) reset-four-state
 	$(MAKE) reset-four-state-bad
+	$(MAKE) residual-proof
+	$(MAKE) residual-proof-bad
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check
