@@ -107,7 +107,7 @@
       "+test=obsreset +seed=1",
       "+test=ppm,obsppm +seed=1",
       "+test=loop +seed=1",
-      "+test=adapt,drift,zeroset,tonedelay +seed=1",
+      "+test=adapt,drift,zeroset,tonedelay,delayjump +seed=1",
       "+test=adapt +seed=2",
       "+test=adapt +seed=10",
       "+test=tones,slopereset +seed=1"

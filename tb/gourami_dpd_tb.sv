@@ -2372,6 +2372,102 @@ module gourami_dpd_tb;
     end
   endtask
 
+  // A change of OBS_DELAY by eight samples during tone-only sets. Wideband
+  // sets through a link of 24 samples against an OBS_DELAY of 20 leave a
+  // held angle of four samples, and the change to 28 drops it. Every later
+  // tone-only set has a slope sum of zero and must take the identity phasor,
+  // which at the new residual of four samples the other way leaves probe
+  // tones in bins 61 to 67 turned by at most 20 degrees. Below 25 degrees an
+  // update of 2^-2 carries the tone bins to the inverse link gain and past it
+  // by less than 2%. In each wideband block after the tones the tone band
+  // must therefore lie above the band below and at most 4% above 1.25.
+  // Keep this test at seed 1. Its phases put the residual at 4.1 samples
+  // before the change and 4.0 after it, and one sample more would turn the
+  // tone bins by 60 to 100 degrees, too far for the identity phasor.
+  localparam int JUMP_BLOCKS = 56;
+  localparam int JUMP_FROM = 14;
+  localparam int JUMP_TO = 44;
+  localparam int JUMP_DELAY = 28;
+  localparam real JUMP_INVERSE = 1.25;
+  localparam real JUMP_MARGIN = 0.04;
+  localparam real JUMP_LEAD = 0.05;
+
+  task automatic test_delayjump();
+    int  first;
+    int  high_block;
+    int  low_block;
+    real tone_re;
+    real tone_im;
+    real low_re;
+    real low_im;
+    real tone;
+    real low;
+    real highest;
+    real lowest_lead;
+    load_cases("drift", 1'b0);
+    link_mode = 1;
+    link_gain = 13107;
+    link_delay = 24;
+    obs_set_phase = 0.2;
+    clear_meter();
+    power_on_reset();
+    void'(new_plan(PLAN_FIXED, 1'b0));
+    mute_from = JUMP_FROM * BLOCK_NEW;
+    mute_to = JUMP_TO * BLOCK_NEW;
+    start_stream(0, 0, -1, 0, 1'b1, -1, first);
+
+    // Load probe entries 0 to 6 on bins 61 to 67
+    for (int entry = 0; entry < 7; entry++) begin
+      send_beat(probe_beat(0, entry, 1000));
+      send_beat(probe_beat(1, entry, 0));
+      send_beat(probe_beat(2, entry, 16'h8000 | (61 + entry)));
+    end
+
+    // Send tones alone at step 2^-2 and change OBS_DELAY in the second set
+    wait_stream(0, JUMP_FROM * BLOCK_NEW + 100);
+    send_beat(control_beat(7, 1, 2));
+    wait_stream(0, 17 * BLOCK_NEW + BLOCK_NEW / 2);
+    send_beat(register_beat(2, JUMP_DELAY));
+    note($sformatf("OBS_DELAY set to %0d during the tone-only sets", JUMP_DELAY));
+    wait_stream(0, (JUMP_TO - 1) * BLOCK_NEW + 100);
+    send_beat(control_beat(5, 1, 4));
+    wait_blocks(0, JUMP_BLOCKS, (JUMP_BLOCKS - JUMP_TO + 5) * BLOCK_CYCLES, "delayjump");
+    if (segment_count != 1)
+      fail("the DAC output restarted during the tone-only sets");
+
+    // Compare the tone band with the inverse link and the band below
+    high_block = -1;
+    low_block = -1;
+    highest = 0.0;
+    lowest_lead = 1.0e9;
+    for (int b = JUMP_TO + 1; b < JUMP_BLOCKS; b++) begin
+      band_response(b, 54, 58, tone_re, tone_im);
+      band_response(b, 8, 45, low_re, low_im);
+      tone = $sqrt(tone_re ** 2 + tone_im ** 2);
+      low = $sqrt(low_re ** 2 + low_im ** 2);
+      note($sformatf("delayjump block %0d: tone band %0.4f, band below %0.4f, gain %0.4f", b, tone, low,
+                     block_gain(b)));
+      if (tone > highest || high_block < 0) begin
+        highest = tone;
+        high_block = b;
+      end
+      if (tone / low < lowest_lead || low_block < 0) begin
+        lowest_lead = tone / low;
+        low_block = b;
+      end
+    end
+    note($sformatf("delayjump: tone band at most %0.4f (block %0d), at least %0.4f of the band below (block %0d)",
+                   highest, high_block, lowest_lead, low_block));
+    if (highest != highest || lowest_lead != lowest_lead)
+      fail("delayjump: no wideband block measured after the tones");
+    if (highest > JUMP_INVERSE * (1.0 + JUMP_MARGIN))
+      fail($sformatf("delayjump: block %0d has the tone band at %0.4f, more than %0.0f%% above the inverse link gain %0.2f",
+                     high_block, highest, 100.0 * JUMP_MARGIN, JUMP_INVERSE));
+    if (lowest_lead < 1.0 + JUMP_LEAD)
+      fail($sformatf("delayjump: block %0d has the tone band at %0.4f of the band below, limit %0.2f",
+                     low_block, lowest_lead, 1.0 + JUMP_LEAD));
+  endtask
+
   // A restart or a core reset during the slope sweep or the update pass.
   // Each case starts from reset through a link of gain 0.5, is cut, and
   // goes on from a new stream through a link of gain 0.8. Every swap after
@@ -2520,6 +2616,7 @@ module gourami_dpd_tb;
       "zeroset":      return 110000.0;
       "tones":        return 120000.0;
       "tonedelay":    return 80000.0;
+      "delayjump":    return 110000.0;
       "slopereset":   return 420000.0;
       "obsppm":       return 480000.0;
       default:        return 50000.0;
@@ -2647,6 +2744,7 @@ module gourami_dpd_tb;
         "tonedelay":    test_tonedelay();
         "slopereset":   test_slopereset();
         "obsppm":       test_obsppm();
+        "delayjump":    test_delayjump();
         default:        fail($sformatf("unknown test %s", tests[i]));
       endcase
       note($sformatf("%s: %0d sample beats and %0d configuration beats taken, %0d DAC segments", tests[i],
