@@ -1000,7 +1000,8 @@ checks the requirement and fails on the current RTL.
        back by one sample at each window move
      - model test of tone-only and wideband sets at a delay of 0.9 samples with a window
        move, rejecting a held angle left unturned. ``drift`` turns the held angle in the RTL.
-     - covered in the model. No run has a failing set with an angle held.
+     - covered in the model. ``tonedelay`` has failing sets with an angle held, but no
+       window move among them.
    * - Observation window stepping while the monitor delay drifts through one sample
      - ``drift``: ``clk_obs`` 139.5 ppm fast between blocks 24 and 56. Exactly one set in
        that span is discarded, swaps come only at blocks 4k + 9, and in every block at most
@@ -1016,12 +1017,22 @@ checks the requirement and fails on the current RTL.
        most 0.05 from block to block and towards 1.25.
      - covered
    * - A tone-only set whose slope sum is zero, after sets at a residual delay of four samples,
-       takes the identity phasor
+       takes the held angle of those sets
      - ``tonedelay`` (in the run with ``adapt``): a link of 24 samples against an OBS_DELAY of
        20, and five probe tones in bins 62 to 66 alone in blocks 14 to 27. In each wideband
        block the response in the tone band must lie within 5% of the band below it, which
        allows the three extra updates that the tone bins receive.
      - covered (3.0% at most)
+   * - A tone-only set whose slope sum is zero takes the identity phasor after a change of
+       OBS_DELAY by more than 7 samples has dropped the held angle
+     - ``delayjump`` (in the run with ``adapt``): a link of 24 samples, OBS_DELAY moved from 20
+       to 28 in block 17, and seven probe tones in bins 61 to 67 alone in blocks 14 to 43 at
+       step 2^-2. In each wideband block after the tones the response in the tone band must
+       lie at least 5% above the band below and at most 4% above the inverse link gain of 1.25.
+       The check needs the residual delay of seed 1, 4.1 samples before the change and 4.0
+       after it. At seed 8 the residual is one sample more, the identity phasor turns the tone
+       bins too far, and the check fails on the present RTL.
+     - covered (tone band 1.198 at most, and 1.104 of the band below at least)
    * - Tone-only sets between wideband sets at a monitor delay 0.9 samples beyond OBS_DELAY,
        and a window move during the tone-only sets (case 19 of the design review, Review of
        the delay-slope change)
@@ -1136,14 +1147,20 @@ same verdict.
        before the first slope product, and the extra load after index 127 comes after the
        multipliers have taken their last operands, whose products are summed up to cycle 518.
 
-The fifth survivor loses the arm for a zero slope sum (``sum_mask == 0``) in the real part of
-the phasor alone. A set whose slope sum is zero then keeps the real part of the set before it
-with a zero imaginary part, which shows only where such a set writes and the set before had a
-residual delay of several samples. On the RTL before the turn of the held angle at a change
-of OBS_DELAY, ``tonedelay`` caught it, with its tone band at 7.1% above the band below against
-a limit of 5%. In the sign-off draw on the present RTL (run R6, mutant 102, ``averager.sv``
-line 848) it survives every run, so it is a miss of the bench and needs a better test; no
-such test was written.
+A fifth mutant of the draw (mutant 102, ``averager.sv`` line 848) loses the arm for a zero
+slope sum (``sum_mask == 0``) in the real part of the phasor alone. A set whose slope sum is
+zero and that finds no held angle then keeps the real part of the set before it, with a zero
+imaginary part. While an angle is held, such a set turns by it and the mutant changes
+nothing. On the RTL before the turn of the held angle at a change of OBS_DELAY,
+``tonedelay`` caught it, with its tone band at 7.1% above the band below against a limit of
+5%. On the present RTL its tone-only sets take the held angle, and the mutant survived every
+run in the sign-off draws of runs R6 and R7.
+
+``delayjump`` now catches it. Its change of OBS_DELAY by 8 samples drops the held angle
+during tone-only sets. The set before the change leaves a phasor with a real part of 32601,
+so the mutant's phasor after it is (32601, 0), and the bin phasor of the tone bins shrinks to
+about 0.72. The update then drives the tone bins towards about 1.7 instead of 1.25. The run
+fails with the tone band at 1.487 in block 49, where the present RTL gives 1.198.
 
 Known weaknesses
 ----------------
