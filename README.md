@@ -47,7 +47,7 @@ pin's slew at the typical corner, and the project's clock script (insertion of `
 | Bench runs | every run passes | 19 of 19 | sign-off bench check, R7 |
 | Adaptation at every clock phase | RMS ratio at most 1.5 | 24 of 24 seeds, 1.1435 to 1.1456 | `make adapt-sweep` on the RTL of ccb8d02 |
 | Coverage, lines and branches | 90% | 99.49% and 99.35% | sign-off coverage check, R7 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 85.0%, 5 survivors listed below | sign-off mutants check, R7 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 90.0%, 4 survivors listed below | sign-off mutants check on the bench with `delayjump` (R7: 85.0% in control, 5 survivors) |
 | Equivalence of the final netlist | proved | pass | sign-off, R7 |
 | Gate simulation, synthesized and final netlists | every run | 24 of 24 | sign-off, R7 |
 | Setup slack, every mode and corner | at least 0 | -0.379 ns, func at the slow corner, 13 endpoints in the update pass | sign-off, R7 |
@@ -74,12 +74,11 @@ pin's slew at the typical corner, and the project's clock script (insertion of `
 
 Mutant survivors on this RTL: `rtl/spectral.sv:142` (`step[6]` stuck at 0),
 `rtl/ingress_fifo.sv:110` and `rtl/ingress_parser.sv:122` (no reset of `read_side_up` and
-`beat_valid`), `rtl/averager.sv:750` (`load_index < 128` stuck at 1, the load enable of
-`previous_re`) and `rtl/averager.sv:848` (the arm for a zero slope sum never taken in the
-real part of the slope phasor). The specification (Verification, Mutants that no port shows)
-argues that no port can show the first four. The fifth was caught by `tonedelay` on the RTL
-before the turn of the held angle at a change of OBS_DELAY, and survives on this RTL: it
-needs a better test, which was not written.
+`beat_valid`) and `rtl/averager.sv:750` (`load_index < 128` stuck at 1, the load enable of
+`previous_re`). The specification (Verification, Mutants that no port shows) argues that no
+port can show them. Mutant 102 at `rtl/averager.sv:848` (the arm for a zero slope sum never
+taken in the real part of the slope phasor) survived on R7 and is now caught by the
+`delayjump` test, which changes OBS_DELAY by 8 samples during tone-only sets.
 
 ## RTL freeze
 
@@ -121,7 +120,6 @@ Every open item stands in `signoff/pending` with its figure. In short:
 - The delay slope converges at all 24 clock phases. Of its review, cases 20 and 22 are open
   and case 19 in part: until a set passes after a core reset the pass still writes with the
   identity phasor. The reference model has no rule for the turn at a change of OBS_DELAY.
-- Mutant 102 (above) survives and needs a better test.
 - `runs/signoff.csv` holds R5's recorded figures: no run since was made with --record.
 
 Closed since R5: the short of `_019140_` across accumulator 2 (the global route now routes
