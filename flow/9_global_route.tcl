@@ -41,6 +41,20 @@ proc route_all {} {
   return $overflow
 }
 
+# Print each clock's mean and latest register arrival at the slow corner, on the routed
+# lengths, since the tree stage's estimate misses the detours
+proc report_clocks {when} {
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set values {}
+    dict for {pin corners} $pins {
+      if {[dict exists $corners slow]} { lappend values [expr {[dict get $corners slow] * 1e9}] }
+    }
+    if {![llength $values]} continue
+    puts [format "route: %s, %s from %.3f to %.3f ns, mean %.3f ns" $when $clock \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+  }
+}
+
 proc report_slack {when} {
   puts [format "route: %s, setup WNS %.3f ns, hold WNS %.3f ns" $when \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
@@ -48,6 +62,7 @@ proc report_slack {when} {
 
 route_all
 report_slack "after global route"
+report_clocks "global route"
 
 # Repair against the routed lengths. Placement sees no detour round a macro, and the
 # write data of accumulator 0, whose pins face north, missed setup by 8 ns (run R1).
@@ -70,6 +85,7 @@ proc repair_round {} {
   repair_timing -hold -hold_margin 0.1
   global_route -start_incremental
   detailed_placement
+  connect_supplies
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
 }
@@ -97,7 +113,6 @@ proc keep_round {round} {
     report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -fields {cap slew fanout} -digits 3
     report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 -format end -digits 3
   }
-  connect_supplies
   check_supplies global_route
   check_macros global_route
   write_db $flow_dir/9_global_route_round.odb
@@ -113,8 +128,11 @@ for {set round 1} {$round <= 3} {incr round} {
   report_slack "after repair round $round"
   set overflow [route_all]
   report_slack "after the full route of round $round"
+  report_clocks "round $round"
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   if {$overflow == 0} { keep_round $round }
-  if {$overflow == 0 && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= -0.05 && [sta::worst_slack_cmd min] >= 0} break
+  if {$overflow == 0 && $setup >= -0.05 && $hold >= 0} break
 }
 if {$best_round == 0} {
   error "route: no round of the global route ends without overflow and with hold of at least -0.01 ns"
