@@ -41,6 +41,20 @@ proc route_all {} {
   return $overflow
 }
 
+# Print each clock's mean and latest register arrival at the slow corner, on the routed
+# lengths, since the tree stage's estimate misses the detours
+proc report_clocks {when} {
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set values {}
+    dict for {pin corners} $pins {
+      if {[dict exists $corners slow]} { lappend values [expr {[dict get $corners slow] * 1e9}] }
+    }
+    if {![llength $values]} continue
+    puts [format "route: %s, %s from %.3f to %.3f ns, mean %.3f ns" $when $clock \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+  }
+}
+
 proc report_slack {when} {
   puts [format "route: %s, setup WNS %.3f ns, hold WNS %.3f ns" $when \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
@@ -48,6 +62,7 @@ proc report_slack {when} {
 
 route_all
 report_slack "after global route"
+report_clocks "global route"
 
 # Repair against the routed lengths. Placement sees no detour round a macro, and the
 # write data of accumulator 0, whose pins face north, missed setup by 8 ns (run R1).
@@ -113,6 +128,7 @@ for {set round 1} {$round <= 3} {incr round} {
   report_slack "after repair round $round"
   set overflow [route_all]
   report_slack "after the full route of round $round"
+  report_clocks "round $round"
   if {$overflow == 0} { keep_round $round }
   if {$overflow == 0 && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= -0.05 && [sta::worst_slack_cmd min] >= 0} break
 }

@@ -83,8 +83,15 @@ proc set_parasitics {} {
       set_layer_rc -corner $corner -via $via -resistance 0.020
     }
   }
-  # Estimate clock wires on Metal4, where the global router keeps the clock trunk
-  set_wire_rc -clock -layer Metal4
+  # Estimate clock wires with the fitted Metal4 figures. The kit's own Metal4 figures
+  # read half of the extracted capacitance, and the update stage gate's first clock net
+  # 0.39 pF against 0.63 pF extracted (run R6).
+  lassign [dict get $layer_rc Metal4] capacitance resistance
+  dict for {corner scale} $corner_capacitance_scale {
+    if {[sta::find_scene $corner] eq "NULL"} continue
+    set_wire_rc -clock -corner $corner -capacitance [expr {$capacitance * $scale * 1e-3}] \
+      -resistance [expr {$resistance * 1e-3}]
+  }
 }
 
 # Read one mode's constraints, functional unless FLOW_MODE names another, stopping on a
@@ -226,7 +233,10 @@ proc report_runtime {stage start} {
 }
 
 # Split a clock net between its buffer and a copy of it, fed from the same net. The copy
-# takes the loads beyond the median along the net's longer side and sits at their centre.
+# takes the loads beyond the median along the net's longer side. It sits beside the
+# buffer, so that the feeding net gains no wire: placed at the centre of its loads, three
+# copies hung 300 to 500 um of wire on the update stage gate's first clock net, whose far
+# end then saw a 0.56 ns edge (run R6).
 set clock_splits 0
 proc split_clock_net {net} {
   global clock_splits
@@ -250,16 +260,13 @@ proc split_clock_net {net} {
   set copy_net [odb::dbNet_create $block ${name}_net]
   $copy_net setSigType CLOCK
   [$copy findITerm X] connect $copy_net
-  set sum_x 0
-  set sum_y 0
   foreach load $moved {
-    lassign $load iterm x y
+    set iterm [lindex $load 0]
     $iterm disconnect
     $iterm connect $copy_net
-    incr sum_x $x
-    incr sum_y $y
   }
-  $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+  lassign [$inst getLocation] x y
+  $copy setLocation $x $y
   $copy setPlacementStatus PLACED
   return $copy
 }
