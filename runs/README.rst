@@ -54,6 +54,14 @@ R7     3c42ef1   GDS, whole          -0.379      -1.874      +0.036  0         0
                  sign-off                                                                            takes out the weak drivers; the
                  (R6's tree)                                                                         miss is now logic depth in the
                                                                                                      update pass
+R8     0ec82c8+  global route        -0.366 to   n/a         -0.092  0 to 15   n/a    99,192       residual rewrite; no round of
+                                     -0.576 at                to                                     the global route ends clean, and
+                                     global                   +0.058                                 repair's gain is lost again in
+                                     route                                                           legalization and rerouting
+C3     6cb047b   global route        -0.620 at   n/a         +0.034  0         n/a    99,192       split clock buffers beside
+                 (R8's placement)    global                                                          their buffer: arrivals at global
+                                     route                                                           route 0.12 ns earlier on the
+                                                                                                     mean, 0.18 ns on the latest
 =====  ========  ==================  ==========  ==========  ======  ========  =====  ===========  =================================
 
 A commit with ``+`` means the work tree held uncommitted unit RTL on top of it, and ``-``
@@ -64,9 +72,9 @@ The records are ``s1_first_synthesis.rst``, ``p1_placement_without_repair.rst``,
 ``p2_placement_with_repair.rst``, ``p3_operand_timing.rst``,
 ``p4_scan_chains_and_channel.rst``, ``c1_clock_trees.rst``, ``r1_first_route.rst``,
 ``r2_second_route.rst``, ``r3_third_route.rst``, ``r4_accumulator_channels.rst``,
-``p5_control_replication.rst``, ``p6_wire_correlation.rst``, ``r5_fitted_wires.rst``, ``c2_clock_roots.rst``, ``r6_final_rtl.rst`` and ``r7_slew_target.rst``. R3's
+``p5_control_replication.rst``, ``p6_wire_correlation.rst``, ``r5_fitted_wires.rst``, ``c2_clock_roots.rst``, ``r6_final_rtl.rst``, ``r7_slew_target.rst``, ``r8_residual_rewrite.rst`` and ``c3_clock_splits.rst``. R3's
 figures are the ECO stage's own extraction, and its flow is commit 248d057 without that
 commit's accumulator floorplan and Metal4 blockage. C1's figures are on placement estimates. C2 ran on R5's RTL with the Icarus rewrites of
-21eb7d7, and only part of the sign-off ran on it. R7 took up R6's database after the tree and its repair. Overflow is the global
+21eb7d7, and only part of the sign-off ran on it. R7 took up R6's database after the tree and its repair. R8's commit had the global-route stage's clock prints added. Overflow is the global
 route's after routing starts from R1 on. Report excerpts and the layout
 picture of a run are in the folder of its name.

@@ -89,7 +89,11 @@ review, case 16); copies of three control registers that fanned out across the d
 worst setup paths (run record P5); the observation reset fix, which stops a window placed
 before a `rst_obs_n` reset from being read after it (bench run `obsreset`); and the delay
 slope review's fixes: a held angle for failing sets, turned at window moves and at changes
-of OBS_DELAY up to 7 samples, and the restart rules (design review, cases 19, 21, 23 and 24).
+of OBS_DELAY up to 7 samples, and the restart rules (design review, cases 19, 21, 23 and 24);
+and the update pass's two residuals formed from `pair_sum` directly, with the negation and
+the offset beside the range test, since the two saturations in series made R7's worst setup
+path (run record R8). `make residual-proof` shows the new form equal to the old one for every
+input, and rejects a copy with a wrong clamp.
 
 ## What is open
 
@@ -136,7 +140,7 @@ the delay-slope review's fixes.
 
 The test command is `make ci`, which `.ci/run` calls. It runs
 `signoff run signoff/gourami_dpd.toml --only lock,design,bench,coverage,mutants`, the four-state reset
-simulation and its run on a bad input, the flow from synthesis through detailed placement
+simulation and its run on a bad input, the residual proof and its run on a wrong clamp, the flow from synthesis through detailed placement
 (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), `signoff run --early` on the placed database, and the floorplan
 check with its run on a damaged layout that must fail. It takes about 40 minutes.
@@ -159,6 +163,7 @@ Outputs go to `build/`.
 | `make eco` | the ECO stage on the routed database, `build/flow/10_eco.odb`, outside the sign-off chain |
 | `make -k clocks`, `make clocks-bad` | insertion, skew, SRAM offsets and hold buffers in both modes at both corners, and a run on a layout without trees that must fail |
 | `make scan-shift`, `make scan-shift-bad` | a pattern flushed through all eight chains of the final netlist, and a run with a broken chain |
+| `make residual-proof`, `make residual-proof-bad` | the SAT proof that the update pass's residuals equal their former form, and a run with a wrong clamp that must fail |
 | `make reset-four-state`, `make reset-four-state-bad` | the four-state reset simulation in Icarus, and a run with an unknown FIFO pointer |
 | `make early` | `signoff run --early` on the placed database |
 | `make views`, `make views-commit` | hand-off views in `build/views` (GDS, netlist, abstract LEF with antenna areas, Liberty of both modes at the slow and fast corners, one session each, SPEF at maximum and minimum RC, SDC of both modes with the built trees, pin order), and the copy of the committed ones into `views/` |
