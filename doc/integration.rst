@@ -210,12 +210,10 @@ figures above:
    :start-after: .. begin misses
    :end-before: .. end misses
 
-Note also that the block's own clock report fails its insertion limits (3.0 ns on the
-latest ``clk_core`` register, 2.7 ns on ``clk_dac``, ``clk_obs`` and ``scan_clk``) and its
-skew limits on ``clk_core`` (0.6 ns) and ``scan_clk`` (0.5 ns), as the clock table shows: the
-registers of the update pass arrive up to 0.46 ns after the
-``clk_core`` mean. The read-back differences above are within 2% of each port's clock
-period.
+Note also that the block's own clock report fails its insertion limit of 2.7 ns on
+``clk_dac`` (2.718 ns latest), ``clk_obs`` (2.730 ns) and ``scan_clk`` (3.064 ns), as the
+clock table shows. ``clk_core`` meets its 3.0 ns and 0.6 ns, and every skew is within its
+limit. The read-back differences above are within 2% of each port's clock period.
 
 Refreshing the views and this guide
 -----------------------------------
@@ -224,7 +222,7 @@ From a new routed database, run::
 
     make views views-check
     make views-commit
-    make integration-notes VIEWS_RUN=R7 SIGNOFF_REPORT=build/signoff/gourami_dpd/report.json
+    make integration-notes VIEWS_RUN=R9 SIGNOFF_REPORT=build/signoff/gourami_dpd/report.json
 
 ``views-commit`` copies the LEF, Liberty, SDC and pin order into ``views/``, and
 ``integration-notes`` rewrites ``doc/integration_figures.inc``, which holds every figure of

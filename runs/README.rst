@@ -62,6 +62,10 @@ C3     6cb047b   global route        -0.620 at   n/a         +0.034  0         n
                  (R8's placement)    global                                                          their buffer: arrivals at global
                                      route                                                           route 0.12 ns earlier on the
                                                                                                      mean, 0.18 ns on the latest
+R9     e0353f3   GDS, whole          -0.311      -2.432      +0.003  0         0      99,192       clk_core meets insertion and
+                 sign-off                                                                            skew; the residual's weak
+                                                                                                     drivers and one open at an
+                                                                                                     antenna diode remain
 =====  ========  ==================  ==========  ==========  ======  ========  =====  ===========  =================================
 
 A commit with ``+`` means the work tree held uncommitted unit RTL on top of it, and ``-``
@@ -72,7 +76,7 @@ The records are ``s1_first_synthesis.rst``, ``p1_placement_without_repair.rst``,
 ``p2_placement_with_repair.rst``, ``p3_operand_timing.rst``,
 ``p4_scan_chains_and_channel.rst``, ``c1_clock_trees.rst``, ``r1_first_route.rst``,
 ``r2_second_route.rst``, ``r3_third_route.rst``, ``r4_accumulator_channels.rst``,
-``p5_control_replication.rst``, ``p6_wire_correlation.rst``, ``r5_fitted_wires.rst``, ``c2_clock_roots.rst``, ``r6_final_rtl.rst``, ``r7_slew_target.rst``, ``r8_residual_rewrite.rst`` and ``c3_clock_splits.rst``. R3's
+``p5_control_replication.rst``, ``p6_wire_correlation.rst``, ``r5_fitted_wires.rst``, ``c2_clock_roots.rst``, ``r6_final_rtl.rst``, ``r7_slew_target.rst``, ``r8_residual_rewrite.rst``, ``c3_clock_splits.rst`` and ``r9_clock_splits_routed.rst``. R3's
 figures are the ECO stage's own extraction, and its flow is commit 248d057 without that
 commit's accumulator floorplan and Metal4 blockage. C1's figures are on placement estimates. C2 ran on R5's RTL with the Icarus rewrites of
 21eb7d7, and only part of the sign-off ran on it. R7 took up R6's database after the tree and its repair. R8's commit had the global-route stage's clock prints added. Overflow is the global

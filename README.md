@@ -8,69 +8,68 @@ IHP SG13G2 at 122.88 MHz, with ten SRAM macros, five clocks, and functional and 
 modes. Since the block has no hardened partitions, its sign-off timing is already flat
 timing of the whole block.
 
-![Routed layout](runs/r7/routed.png)
+![Routed layout](runs/r9/routed.png)
 
-The picture shows the routed design of run R7 (flow of commit 3c42ef1 on the RTL of commit
-ccb8d02, see [runs](runs/README.rst)): the FFT delay lines in the north-west, the spectrum
-ping-pong and coefficient memory on the north edge, the three accumulators on the east edge,
-each above a channel of its own, and the input, output and observation buffers on the south
-edge beside the framer, DAC and ADC pins.
+The picture shows the routed design of run R9 (flow and RTL of commit e0353f3, see
+[runs](runs/README.rst)): the FFT delay lines in the north-west, the spectrum ping-pong and
+coefficient memory on the north edge, the three accumulators on the east edge, each above a
+channel of its own, and the input, output and observation buffers on the south edge beside
+the framer, DAC and ADC pins.
 
 ## Status
 
-The design is not signed off. The whole `signoff run signoff/gourami_dpd.toml` was last run
-on run R7 and ends
-`SIGNOFF FAIL gourami_dpd (not signed off): 22 passed; failed: routing, lvs, parasitics,
-clocks, electrical, rebuilt, record; open: slack; not applicable: lock, frozen, levels,
-faults`. Of these, routing, LVS, parasitics and electrical failed only on their pending rows
-from R6, which had nothing left to list and are removed; clocks on one clock pin's slew;
-rebuilt because the run started before `make views` had built the views to compare (run
-alone afterwards on the same build, it passes 8 of 8); and record because `runs/signoff.csv`
-still holds R5's figures, as this run was not made with --record. The run was made in a second
-work tree of the repository, where the lock check found nothing to compare; in the checkout
-itself the lock check of the same commit passes.
-Run R7 is the flow of commit 3c42ef1: its stages up to the repaired tree are those of run R6,
-a clean build of commit ccb8d02, whose database R7 took up, and only its global-route stage
-changed. The project's scripts ran beside the sign-off on R7's database (`make -k clocks`,
-`make scan-shift` and its bad run, `make views` and `make views-check` with its bad run), not
-as one `make signoff`; the floorplan check and the four-state reset simulation, whose inputs
-R7 shares with R6, ran on R6. The figures below come from that run and those scripts, unless
-a row says otherwise. Open are setup (-0.379 ns, 13 endpoints in the update pass), one clock
-pin's slew at the typical corner, and the project's clock script (insertion of `clk_core`,
-`clk_dac`, `clk_obs` and `scan_clk`, and the skew of `clk_core` and `scan_clk`).
+The design is not signed off. `make signoff SIGNOFF_ARGS=--record` was last run on run R9
+and its sign-off ends
+`SIGNOFF FAIL gourami_dpd (not signed off): 25 passed; failed: routing, lvs, parasitics, clocks; open: slack; not applicable: frozen, levels, faults, record`.
+Routing, LVS and parasitics fail on one open net at an antenna diode. Clocks failed only on
+its pending row from R7, which had nothing left to list and is removed. Slack is open on its
+pending row. Record is not applicable in a run with --record, which wrote R9's figures to
+`runs/signoff.csv`. DRC, antenna, IR drop, power, equivalence, gate simulation, the bench,
+coverage, mutants and the rebuilt views pass.
+Run R9 is the flow and RTL of commit e0353f3. Its stages were made in pieces while the flow
+changed (synthesis and placement at 0ec82c8, the tree and repair stages at 6cb047b, the
+global route with a cap of five rounds, stopped in the fourth), and the detailed route and
+all after it at e0353f3. A clean build of e0353f3 in a second work tree then gave the same
+placed DEF and the same tree, repair and global-route databases, byte for byte, so R9 is what
+`make` builds from that commit (run record R9). The sign-off and the scripts ran at commit
+1b206e9, which adds only views and records. The figures below come from that run, unless a
+row says otherwise. Open are setup (-0.311 ns, 19 endpoints in the update pass and the probe table),
+one open net at an antenna diode (routing, LVS and parasitics), and the project's clock script
+(insertion of `clk_dac`, `clk_obs` and `scan_clk`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | 896 core cycles per 224 samples | 896 | bench, run workload |
 | Framer-to-DAC latency | at most 2,048 core cycles | 1,823 | bench, run latency |
 | Latency spread over beats and resets | at most 4 core cycles | 3 | bench, run latency |
-| Bench runs | every run passes | 19 of 19 | sign-off bench check, R7 |
-| Adaptation at every clock phase | RMS ratio at most 1.5 | 24 of 24 seeds, 1.1435 to 1.1456 | `make adapt-sweep` on the RTL of ccb8d02 |
-| Coverage, lines and branches | 90% | 99.49% and 99.35% | sign-off coverage check, R7 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 90.0%, 4 survivors listed below | sign-off mutants check on the bench with `delayjump` (R7: 85.0% in control, 5 survivors) |
-| Equivalence of the final netlist | proved | pass | sign-off, R7 |
-| Gate simulation, synthesized and final netlists | every run | 24 of 24 | sign-off, R7 |
-| Setup slack, every mode and corner | at least 0 | -0.379 ns, func at the slow corner, 13 endpoints in the update pass | sign-off, R7 |
-| Hold slack, every mode and corner | at least 0 | +0.036 ns | sign-off, R7 |
-| Clock insertion, slow corner | 3.0 ns `clk_core`, 2.7 ns others and `scan_clk` | `clk_core` 2.714 ns mean, 3.175 ns latest; `clk_fh` 2.626, `clk_dac` 2.728, `clk_obs` 2.786 ns latest; `scan_clk` 2.860 ns mean, 3.325 ns latest | clock script, R7 |
-| Clock skew | 0.6 ns `clk_core`, 0.5 ns others | 0.682 ns `clk_core`, 0.03 to 0.17 ns others, 0.682 ns `scan_clk` in shift | clock script, R7 |
-| SRAM offsets | within 150 ps of plan, at most 1.5 ns | 14 of 14 within | clock script, R7 |
-| Hold buffers | under 8% of cell area | 2.59% | clock script, R7 |
-| Clock-pin slew at typical | at most 150 ps | one pin over, 242.3 ps at `u_averager.u_update.recip_exponent_2[4]_reg/CLK`; 10,243 of 10,244 within | sign-off, R7 |
-| Slew, capacitance, fanout | Liberty and SDC limits | no miss | sign-off, R7 |
-| Parasitics of every net | complete | complete | sign-off, R7 |
-| Constraints: sdc, constrained, exceptions | pass | 24 of 24, 19 of 19, 3 of 3 | sign-off, R7 |
-| Static IR drop | 3% per rail | 0.11% (1.33 mV) on VDD, 0.10% (1.17 mV) on VSS | sign-off, R7 |
-| Power on the workload | none | 137.17 mW (typical corner) | sign-off, R7 |
-| Routing markers, shorts and opens | none | none | sign-off, R7 |
-| Antenna | none | pass | sign-off, R7 |
-| DRC | no marker | none (density not checked by sign-off) | sign-off, R7 |
-| LVS | clean | clean (the SRAMs are black boxes) | sign-off, R7 |
-| Hand-off views read back | within 2% of the period | 4 of 4 views pass | `make views-check`, R7 |
-| Scan shift simulation | every chain | 8 of 8 chains, 1,274 to 1,281 flops | `make scan-shift`, R7 |
-| Four-state reset simulation | no control output unknown | pass, 5,412 core cycles | `make reset-four-state` on the RTL of ccb8d02 |
-| Cells | first estimate 33,000; corrected plan 90,000; sign-off allows 1.5 times | 106,582 synthesized, 99,311 placed, 109,929 in the routed layout | synthesis and placement (R6), sign-off (R7) |
-| Outline | frozen 2,865.24 x 1,432.62 um | die 2,865.24 x 1,432.62 um (4.105 mm2), 59.4% placed | floorplan check, R6 |
+| Bench runs | every run passes | 19 of 19 | sign-off bench check, R9 |
+| Adaptation at every clock phase | RMS ratio at most 1.5 | 24 of 24 seeds, 1.1435 to 1.1456 | `make adapt-sweep` on the RTL of ccb8d02 (the update pass's later rewrite is proved equal) |
+| Coverage, lines and branches | 90% | 99.61% and 99.52% | sign-off coverage check, R9 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 90.0%, 4 survivors listed below | sign-off mutants check, R9 |
+| Equivalence of the final netlist | proved | pass | sign-off, R9 |
+| Gate simulation, synthesized and final netlists | every run | 24 of 24 | sign-off, R9 |
+| Setup slack, every mode and corner | at least 0 | -0.311 ns, func at the slow corner, 19 endpoints | sign-off, R9 |
+| Hold slack, every mode and corner | at least 0 | +0.003 ns, shift mode at the fast corner (func +0.062 ns) | sign-off, R9 |
+| Clock insertion, slow corner | 3.0 ns `clk_core`, 2.7 ns others and `scan_clk` | `clk_core` 2.611 ns mean, 2.911 ns latest; `clk_fh` 2.595, `clk_dac` 2.718, `clk_obs` 2.730 ns latest; `scan_clk` 2.760 ns mean, 3.064 ns latest | clock script, R9 |
+| Clock skew | 0.6 ns `clk_core`, 0.5 ns others | 0.490 ns `clk_core`, 0.14 to 0.20 ns others, 0.490 ns `scan_clk` in shift | clock script, R9 |
+| SRAM offsets | within 150 ps of plan, at most 1.5 ns | 14 of 14 within | clock script, R9 |
+| Hold buffers | under 8% of cell area | 2.54% | clock script, R9 |
+| Clock-pin slew at typical | at most 150 ps | every pin within | sign-off, R9 |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss | sign-off, R9 |
+| Parasitics of every net | complete | one net partial, `u_obs_side_reset.stage2` (the open below) | sign-off, R9 |
+| Constraints: sdc, constrained, exceptions | pass | 24 of 24, 19 of 19, 3 of 3 | sign-off, R9 |
+| Static IR drop | 3% per rail | 0.11% (1.27 mV) on VDD, 0.24% (2.83 mV) on VSS | sign-off, R9 |
+| Power on the workload | none | 136.57 mW (typical corner) | sign-off, R9 |
+| Routing markers, shorts and opens | none | one open, `u_obs_side_reset.stage2` at antenna diode `ANTENNA_125` | sign-off, R9 |
+| Antenna | none | pass | sign-off, R9 |
+| DRC | no marker | none (density not checked by sign-off) | sign-off, R9 |
+| LVS | clean | the same open; otherwise clean (the SRAMs are black boxes) | sign-off, R9 |
+| Hand-off views read back | within 2% of the period | 4 of 4 views pass | `make views-check`, R9 |
+| Scan shift simulation | every chain | 8 of 8 chains, 1,274 to 1,281 flops | `make scan-shift`, R9 |
+| Four-state reset simulation | no control output unknown | pass, 5,412 core cycles | `make reset-four-state` on the RTL of e0353f3 |
+| Residual rewrite | equal to the former form | proved for every input | `make residual-proof` |
+| Cells | first estimate 33,000; corrected plan 90,000; sign-off allows 1.5 times | 106,885 synthesized, 99,192 placed, 109,384 in the routed layout | sign-off (R9) and placement (R9) |
+| Outline | frozen 2,865.24 x 1,432.62 um | die 2,865.24 x 1,432.62 um (4.105 mm2), 59.4% placed | floorplan check, R9 |
 
 Mutant survivors on this RTL: `rtl/spectral.sv:142` (`step[6]` stuck at 0),
 `rtl/ingress_fifo.sv:110` and `rtl/ingress_parser.sv:122` (no reset of `read_side_up` and
@@ -78,7 +77,8 @@ Mutant survivors on this RTL: `rtl/spectral.sv:142` (`step[6]` stuck at 0),
 `previous_re`). The specification (Verification, Mutants that no port shows) argues that no
 port can show them. Mutant 102 at `rtl/averager.sv:848` (the arm for a zero slope sum never
 taken in the real part of the slope phasor) survived on R7 and is now caught by the
-`delayjump` test, which changes OBS_DELAY by 8 samples during tone-only sets.
+`delayjump` test, which changes OBS_DELAY by 8 samples during tone-only sets. That test's
+check holds at its seed only (see What is open).
 
 ## RTL freeze
 
@@ -99,42 +99,44 @@ input, and rejects a copy with a wrong clamp.
 
 Every open item stands in `signoff/pending` with its figure. In short:
 
-- Setup, -0.379 ns in func at the slow corner, 13 endpoints, -1.874 ns in all. The worst
-  path runs from `u_averager.pair_sum[81]_reg` to `u_averager.u_update.residual_im[3]_reg`
-  through 37 cells with a carry chain, launched from the multiplier gate's branch at 2.97 ns
-  and captured at 2.58 ns. On R6 the worst paths ran through weak gates driving long wires;
-  the slew target of the global-route stage's repair took those out (run record R7), and what
-  is left is logic depth against a late launch branch.
-- One clock pin, `u_averager.u_update.recip_exponent_2[4]_reg/CLK`, sees 242.3 ps at the
-  typical corner against 150 ps.
-- Clock trees. The balanced means are 2.61 to 2.71 ns, under the 3.0 ns limit of `clk_core`
-  and the 2.7 ns of the others, and the 14 SRAM offsets are within plan. But registers of
-  the update pass (`norm_fraction_1`) come out at 3.175 ns, about 0.5 ns after the tree
-  stage's latest branch (cause not traced), so `clk_core`'s latest register is over 3.0 ns
-  and its skew is 0.682 ns; `clk_dac` and `clk_obs` end 28 and 86 ps over 2.7 ns; and
-  `scan_clk`, which reaches the core registers 0.15 ns later than `clk_core`, has 2.860 ns
-  mean and 3.325 ns latest against 2.7. The 2.7 ns of `scan_clk` cannot be met by padding the
-  present tree, whose core mean is already 2.71 ns. The clock trunk stays at default width on
-  all signal layers (`clock_trunk_rule`).
-- The global route's repair loop keeps its last round, not its best: R7's second round read
-  -0.206 ns and its third -0.368 ns, whose hold repair cost setup.
-- No ECO stage is in the sign-off chain. An ECO on R6's routed database that kept the
-  other wires stopped in the router on its own jogs at off-grid SRAM and port pins (DRT-1010),
-  and with those nets cleared too its first pass counted 818,810 markers (run record R6).
+- Setup, -0.311 ns in func at the slow corner, 19 endpoints, -2.432 ns in all. The worst
+  path still ends at the update pass's residual (`u_averager.pair_sum[54]_reg` to
+  `u_averager.u_update.residual_im[2]_reg`). The rewrite took it from 37 cells to 17, but
+  its gates are the weakest of the kit, and a `buf_2` drives 260 fF with a 0.67 ns edge. The
+  global route read the worst path elsewhere (-0.493 ns, a pair sum of the averager), so its
+  repair never sized this one. The probe table's `select_held` to `probe_re` is next at
+  -0.269 ns. The global route's repair reaches its margin in every round, and the next full
+  route takes 0.5 to 0.7 ns of it back (run record R9). An ECO that sizes the last paths on
+  the routed layout is the next step.
+- One open net, `u_obs_side_reset.stage2`. The detailed router left the pin of antenna
+  diode `ANTENNA_125` unconnected and reported no marker, so routing, LVS and parasitics
+  fail on it. R6 had an open of the same kind at another diode, and R7 none. Its cause in the
+  router was not traced.
+- Clock trees. `clk_core` now meets its limits (2.911 ns latest, 0.490 ns skew), after the
+  fanout split stopped hanging long wires on the nets above it (run record C3). `clk_dac`
+  and `clk_obs` end 18 and 30 ps over 2.7 ns, since they are padded to the `clk_core` mean
+  and spread by 0.17 to 0.20 ns themselves. `scan_clk` reaches the core registers 0.15 ns
+  after `clk_core` and ends at 3.064 ns against 2.7, which the present tree cannot meet by
+  padding. The clock trunk stays at default width on all signal layers
+  (`clock_trunk_rule`). These misses stand after three attempts at their causes (run
+  records C1, C2 and C3).
+- The ECO stage (`make eco`) is not in the sign-off chain. It routes the whole layout again
+  after its repair.
 - The delay slope converges at all 24 clock phases. Of its review, cases 20 and 22 are open
   and case 19 in part: until a set passes after a core reset the pass still writes with the
   identity phasor. The reference model has no rule for the turn at a change of OBS_DELAY.
-- `runs/signoff.csv` holds R5's recorded figures: no run since was made with --record.
+  `delayjump` passes at its seed only: one sample more of residual delay before its change of
+  OBS_DELAY (seed 8) drives the tone bins to 1.952 against the inverse link gain of 1.25.
 
-Closed since R5: the short of `_019140_` across accumulator 2 (the global route now routes
-every net again after each repair; no marker, short or open in R7), `net222`'s partial
-parasitics, accumulator 1's `A_DOUT[9]` capacitance (65.69 fF to within 64), slew (none in
-R7; three pins in R6), the SRAM offsets (12 to 14 of 14), clock-pin slew at the typical
-corner (43 pins up to 323.9 ps to one pin at 242.3 ps), the clock insertion means (3.38 to
-3.41 ns down to 2.61 to 2.71 ns, by buffers beside the clock muxes and gates and spines to the
-56 core clock gates), the `obsreset` bench run, and the mutant in the turn of the held angle
-(caught by `tonedelay`). Setup, which passed in R5 at +0.109 ns, misses again on the RTL of
-the delay-slope review's fixes.
+Closed since R7: the residual path's logic depth (37 cells to 17), the clock pin at 242.3 ps
+(every pin within 150 ps), `clk_core` insertion (3.175 to 2.911 ns latest) and skew (0.682 to
+0.490 ns), `scan_clk` skew (0.682 to 0.490 ns), mutant 102 (caught by `delayjump`), the global
+route keeping its last round instead of its best, and `runs/signoff.csv`, which now holds
+R9's figures. Since R5: the short of `_019140_` across accumulator 2, `net222`'s partial
+parasitics, accumulator 1's `A_DOUT[9]` capacitance, slew, the SRAM offsets (12 to 14 of 14),
+the clock insertion means (3.38 to 3.41 ns down to 2.50 to 2.61 ns), the `obsreset` bench run
+and the mutant in the turn of the held angle. Setup, which passed in R5 at +0.109 ns, misses on
+the RTL of the delay-slope review's fixes.
 
 ## Running it
 
@@ -168,7 +170,7 @@ Outputs go to `build/`.
 | `make early` | `signoff run --early` on the placed database |
 | `make views`, `make views-commit` | hand-off views in `build/views` (GDS, netlist, abstract LEF with antenna areas, Liberty of both modes at the slow and fast corners, one session each, SPEF at maximum and minimum RC, SDC of both modes with the built trees, pin order), and the copy of the committed ones into `views/` |
 | `make views-check`, `make views-check-bad` | each Liberty view read back at a top level against flat timing of the routed block, and a run with a view of the wrong corner that must fail |
-| `make integration-notes VIEWS_RUN=R7 SIGNOFF_REPORT=...` | the generated figures of the integration guide |
+| `make integration-notes VIEWS_RUN=R9 SIGNOFF_REPORT=...` | the generated figures of the integration guide |
 | `make adapt-sweep` | the adaptation run at 24 clock-phase seeds, outside CI |
 | `make correlate` | the flow's global-route wires against sign-off's extraction on the worst nets, with a fit per layer |
 | `make global-route` | the global route with its repair, `build/flow/9_global_route.odb` |
