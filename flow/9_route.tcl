@@ -39,8 +39,29 @@ for {set round 1} {$round <= 3} {incr round} {
   puts "route: antenna round $round, $violations nets over the ratio"
   if {$violations == 0} break
   remove_fillers
+  set existing {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { dict set existing $inst [$inst getLocation] }
+  }
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+  # Legalize the new diodes only, with the routed cells held where their wires end. Left
+  # free, legalization moved the diode ANTENNA_125 by 11.3 um after the first detailed
+  # route, and the router, which traces again only the nets that changed, left it off its
+  # net (run R9, an open in sign-off's LVS). A routed cell that the diode placement itself
+  # moved has its nets' wires taken off, so that the router traces them again.
+  dict for {inst location} $existing { $inst setPlacementStatus LOCKED }
   detailed_placement
+  set moved 0
+  dict for {inst location} $existing {
+    $inst setPlacementStatus PLACED
+    if {[$inst getLocation] eq $location} continue
+    incr moved
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+  }
+  puts "route: antenna round $round, $moved routed cells moved, their nets to be routed again"
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   connect_supplies
   detailed_route -output_drc $reports_dir/9_route_drc.rpt -verbose 1
