@@ -74,10 +74,13 @@ $(FLOW)/9_global_route.odb: $(FLOW)/8_repair_shift.odb flow/9_global_route.tcl $
 $(FLOW)/9_route.odb: $(FLOW)/9_global_route.odb flow/9_route.tcl $(SETTINGS)
 	$(call openroad,9_route,flow/9_route.tcl)
 
-# Timing, slew and antenna repair against the extracted wires of the routed layout. Its
-# second route came out worse than the first (run R4), so GDS, netlist and sign-off read
-# the route stage's database.
-$(FLOW)/10_eco.odb: $(FLOW)/9_route.odb flow/10_eco.tcl $(SETTINGS)
+# Setup repair against the extracted wires of the routed layout, routing again only the
+# nets that it changed. None of its versions has yet beaten the route stage's database
+# (run record R10), so GDS, netlist and sign-off read the route stage's.
+$(FLOW)/9_route_slow.spef: $(FLOW)/9_route.odb flow/10_extract.tcl $(SETTINGS)
+	$(call openroad,10_extract,flow/10_extract.tcl)
+
+$(FLOW)/10_eco.odb: $(FLOW)/9_route.odb $(FLOW)/9_route_slow.spef flow/10_eco.tcl $(SETTINGS)
 	$(call openroad,10_eco,flow/10_eco.tcl)
 
 $(FLOW)/final.gds: $(FLOW)/9_route.odb flow/11_gds.py

@@ -1,29 +1,20 @@
-# Timing and antenna ECO on the routed layout
+# Timing ECO on the routed layout
 source flow/settings.tcl
 set start [clock milliseconds]
 
-set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$flow_dir/9_route.odb"}]
-set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "10_eco"}]
 set ::clock_tree_built 1
-open_stage $input
+open_stage $flow_dir/9_route.odb
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Extract the routed wires once, at the rules' nominal values, and load each corner with
-# its capacitance scaled as sign-off scales it (1.12 at the slow corner, 0.88 at the fast).
-# Each factor applies to the extracted values, not to the last scaled ones.
-# The timer sees extracted values only through a SPEF file.
-define_process_corner -ext_model_index 0 nominal
-proc extract_corners {name} {
-  global platform flow_dir
-  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    adjust_rc -cc_factor $scale -gndc_factor $scale
-    write_spef $flow_dir/${name}_$corner.spef
-    read_spef -corner $corner $flow_dir/${name}_$corner.spef
-  }
+# Read the extraction made in a session of its own. On run R9 this session read the same
+# worst setup slack (-0.568 ns) from that extraction as from sign-off's SPEF. Sign-off
+# itself reads -0.311 ns there: it times the cells with the flow platform's Liberty
+# (revision 0.1.3), and the flow with the kit's (revision 0.1.4), whose cells are about 3%
+# slower on that path. The repair below therefore works with that much in hand.
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/9_route_$corner.spef
 }
-extract_corners ${output}_input
 
 proc report_state {label} {
   with_output_to_variable slew { report_check_types -max_slew -max_capacitance -max_fanout -violators }
@@ -32,107 +23,66 @@ proc report_state {label} {
     $label [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]] $over]
 }
-report_state "extracted"
-with_output_to_variable paths {
-  report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -fields {cap slew fanout} -digits 3
-  report_checks -path_delay max -corner slow -group_path_count 40 -endpoint_path_count 1 -format end -digits 3
-  report_checks -path_delay min -corner fast -group_path_count 40 -endpoint_path_count 1 -format end -digits 3
-}
-set handle [open $reports_dir/${output}_before.rpt w]
-puts $handle $paths
-close $handle
-
-# Record every cell's master and place, so that the changed ones can be found
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
-# Put a diode beside each gate that the routed wires overcharge, as the route stage's
-# antenna check lists them
-set antenna_report $reports_dir/[file rootname [file tail $input]]_antenna.rpt
-if {![file exists $antenna_report]} { error "eco: no antenna report $antenna_report" }
-set handle [open $antenna_report]
-set net_name ""
-set pin_name ""
-set violations {}
-foreach line [split [read $handle] \n] {
-  if {[regexp {^Net:\s+(\S+)} $line -> net_name]} continue
-  if {[regexp {^\s+Pin:\s+(\S+)/(\S+)} $line -> inst_name pin_name]} continue
-  if {[string match *VIOLATED* $line]} { dict set violations $net_name $inst_name 1 }
-}
-close $handle
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes 0
-dict for {net_name gates} $violations {
-  set net [$block findNet $net_name]
-  if {$net eq "NULL"} { error "eco: antenna net $net_name is not in the layout" }
-  foreach inst_name [dict keys $gates] {
-    set gate [$block findInst $inst_name]
-    if {$gate eq "NULL"} { error "eco: antenna gate $inst_name is not in the layout" }
-    set diode [odb::dbInst_create $block $diode_master antenna_eco_$diodes]
-    [$diode findITerm A] connect $net
-    $diode setLocation {*}[$gate getLocation]
-    $diode setPlacementStatus PLACED
-    incr diodes
+proc report_paths {file} {
+  with_output_to_variable paths {
+    report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -fields {cap slew fanout} -digits 3
+    report_checks -path_delay max -corner slow -group_path_count 40 -endpoint_path_count 1 -format end -digits 3
+    report_checks -path_delay min -corner fast -group_path_count 40 -endpoint_path_count 1 -format end -digits 3
   }
+  set handle [open $file w]
+  puts $handle $paths
+  close $handle
 }
-puts "eco: $diodes diodes on [dict size $violations] nets that break the antenna rule"
-remove_fillers
+report_state "extracted"
+report_paths $reports_dir/10_eco_before.rpt
 
-# Repair against the extracted wires, with the route stage's layers and congestion model,
-# since the layout is routed again from this global route. Without them, the second route
-# of run R4 ran 3% longer and detoured nets that the repair had not seen.
+# Record every cell's master and place, and the net on each pin
+proc cell_states {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $cells
+}
+proc pin_nets {block} {
+  set pins {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set pins [$inst getName]/[[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return $pins
+}
+remove_fillers
+set cells_before [cell_states $block]
+set pins_before [pin_nets $block]
+
 set_routing_layers -signal $signal_layers
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
-global_route -start_incremental -allow_congestion -congestion_iterations 10
+global_route -start_incremental -allow_congestion
 
-# Upsize the clock buffers whose loads see a slow edge, or split their nets where the
-# buffer is already the largest. Sign-off holds clock pins to 150 ps at the typical
-# corner. The timer gives the worst corner's slew, and on these wire-loaded nets the slow
-# corner reads about 15% above the typical one, so the target is 0.17 ns.
-set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set slow_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [lsearch $sizes [[[$driver getInst] getMaster] getName]] < 0} continue
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    if {[get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max] > 0.17} {
-      lappend slow_nets $net
-      break
-    }
-  }
-}
-set upsized 0
-set split 0
-foreach net $slow_nets {
-  set inst [[$net getFirstOutput] getInst]
-  set size [lsearch $sizes [[$inst getMaster] getName]]
-  if {$size < [llength $sizes] - 1} {
-    $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
-    incr upsized
-  } else {
-    split_clock_net $net
-    incr split
-  }
-}
-puts "eco: [llength $slow_nets] clock nets over the slew target, $upsized buffers upsized, $split nets split"
+# Repair setup to zero in this session's view by sizing and pin swaps alone, then hold
+# with a small margin, since larger drivers also shorten paths. Buffering builds its
+# trees from the global route, which on the routed layout stopped on RSZ-0074 (a route
+# that reaches one of a net's four pins).
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -sequence "sizeup,swap"
+repair_timing -hold -hold_margin 0.02 -allow_setup_violations
 
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.02 -repair_tns 100
-repair_timing -hold -hold_margin 0.05 -allow_setup_violations
-
-# Legalize the new and resized cells around the others, which stay where they were
+# Legalize the resized cells around the others, which stay where their wires end. Left
+# free, the neighbours moved (334 cells), and 665 nets routed again around the kept wires
+# took detours, so setup fell from -0.568 to -1.353 ns (run R10). Held, some upsized cells
+# move far to fit: two gates of a multiplier operand path moved by 60 um, and that path
+# lost 0.16 ns once routed.
 set held {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
@@ -140,58 +90,101 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
 
-# Count the new, resized and moved cells
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} { incr changed }
+# Take the wires off each net with a new, resized or moved cell on it, or whose pins
+# changed. The router traces those nets again and keeps every other wire.
+set cells_after [cell_states $block]
+set pins_after [pin_nets $block]
+set changed_cells {}
+dict for {name state} $cells_after {
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} { dict set changed_cells $name 1 }
 }
-puts "eco: $changed cells new, resized or moved"
+set removed_cells 0
+dict for {name state} $cells_before {
+  if {![dict exists $cells_after $name]} { incr removed_cells }
+}
+set reroute {}
+foreach {pins other} [list $pins_before $pins_after $pins_after $pins_before] {
+  dict for {pin net} $pins {
+    set cell [lindex [split $pin /] 0]
+    if {![dict exists $other $pin] || [dict get $other $pin] ne $net || [dict exists $changed_cells $cell]} {
+      dict set reroute $net 1
+    }
+  }
+}
+set destroyed 0
+foreach name [dict keys $reroute] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr destroyed
+}
+puts "eco: [dict size $changed_cells] cells new, resized or moved, $removed_cells removed; [dict size $reroute] nets changed, $destroyed of them still had wires, taken off"
 global_route -end_incremental -allow_congestion
 
-# Take the detailed wires off every net and route the whole layout again from the global
-# route. Kept, the old wires were not taken as a start: the detailed router read them
-# back as non-orthogonal at off-grid pins (DRT-1010), and with those nets cleared it
-# counted 754,245 markers after its first pass (run R3). Routed again, run R4 came out
-# worse than its first route (setup -4.094 ns against -2.331 ns), so the stage is not
-# part of the sign-off chain.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-
-# Add diodes where the new global route would still break the antenna rule
-repair_antennas sg13g2_antennanp -iterations 10 -ratio_margin 40 -allow_congestion
-
-if {[info exists ::env(ECO_SKIP_ROUTE)]} {
-  write_db $flow_dir/${output}_unrouted.odb
-  report_runtime eco $start
-  exit 0
-}
-
+# Route the changed nets on more threads; the result repeats at this fixed count
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 connect_supplies
 set_thread_count 12
-detailed_route -output_drc $reports_dir/${output}_drc.rpt -verbose 1
+detailed_route -output_drc $reports_dir/10_eco_drc.rpt -verbose 1
+
+# Repair antennas as the route stage does, with every routed cell held
+proc antenna_violations {report} {
+  check_antennas -report_file $report
+  set handle [open $report]
+  set count [regexp -all -line {^Net:\s+\S+} [read $handle]]
+  close $handle
+  return $count
+}
+for {set round 1} {$round <= 3} {incr round} {
+  set violations [antenna_violations $reports_dir/10_eco_antenna_$round.rpt]
+  puts "eco: antenna round $round, $violations nets over the ratio"
+  if {$violations == 0} break
+  remove_fillers
+  set existing {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { dict set existing $inst [$inst getLocation] }
+  }
+  # Without -allow_congestion the diodes' global route marks its guides congested, and
+  # the router then refuses them (DRT-0352)
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10 -allow_congestion
+  dict for {inst location} $existing { $inst setPlacementStatus LOCKED }
+  detailed_placement
+  set moved 0
+  dict for {inst location} $existing {
+    $inst setPlacementStatus PLACED
+    if {[$inst getLocation] eq $location} continue
+    incr moved
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+  }
+  puts "eco: antenna round $round, $moved routed cells moved, their nets to be routed again"
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  connect_supplies
+  detailed_route -output_drc $reports_dir/10_eco_drc.rpt -verbose 1
+}
 set_thread_count 4
 
-# Extract the new wires and report the result
-extract_corners $output
-report_state "routed"
-with_output_to_variable paths {
-  report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -fields {cap slew fanout} -digits 3
-  report_checks -path_delay max -corner slow -group_path_count 40 -endpoint_path_count 1 -format end -digits 3
-  report_checks -path_delay min -corner fast -group_path_count 40 -endpoint_path_count 1 -format end -digits 3
-}
-set handle [open $reports_dir/${output}_after.rpt w]
-puts $handle $paths
-close $handle
-
 # ---------------------------------------------------------------- checks
-check_antennas -report_file $reports_dir/${output}_antenna.rpt
-check_placement -verbose -report_file_name $reports_dir/${output}_check_placement.rpt
+set violations [antenna_violations $reports_dir/10_eco_antenna.rpt]
+puts "eco: $violations nets over the antenna ratio after detailed routing"
+check_placement -verbose -report_file_name $reports_dir/10_eco_check_placement.rpt
 check_supplies eco
 check_macros eco
-write_db $flow_dir/$output.odb
-write_def $flow_dir/$output.def
-save_image -resolution 2.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports_dir/$output.png
+write_db $flow_dir/10_eco.odb
+write_def $flow_dir/10_eco.def
+save_image -resolution 2.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports_dir/10_eco.png
+
+# Extract the new wires for the report only after the database is written, as the
+# router must not read wires that an extraction has seen
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  adjust_rc -cc_factor $scale -gndc_factor $scale
+  write_spef $flow_dir/10_eco_$corner.spef
+  read_spef -corner $corner $flow_dir/10_eco_$corner.spef
+}
+report_state "routed"
+report_paths $reports_dir/10_eco_after.rpt
 report_runtime eco $start
