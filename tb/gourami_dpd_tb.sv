@@ -2591,6 +2591,340 @@ module gourami_dpd_tb;
     check_scalar_gain("obsppm at 50 ppm", 1, OBSPPM_BLOCKS, -1, -1);
   endtask
 
+  // A restart or a core reset during an update pass or a slope sweep, with
+  // adaptation running. Each cut starts from reset through a link of gain
+  // 1.25 and goes on from a new stream through a link of 0.8, so that sums
+  // kept from before the cut would measure a link between the two in the
+  // bins that a stopped pass had not cleared.
+  //
+  // A swap from band response h to h' implies the link gain
+  // G = (1 - 2^s (h'/h - 1)) / h, since the update gives H1' = H1 + H1 (1 - G H1) 2^-s.
+  // G of every quarter of the band must lie within PASS_LIMIT of the link,
+  // so the change h'/h - 1 may differ from a clean set's change by at most
+  // PASS_LIMIT |h| 2^-s, about 1.6% of h at step 2^-2 against normal changes
+  // of 2 to 8%. Clean sets here come within 0.05 of the link. A set with one
+  // stale sum in three measures (1.25 + 2 * 0.8) / 3, 0.15 off, and a stopped
+  // pass made active in its first quarter about 0.09.
+  localparam int PASS_BLOCKS = 26;
+  localparam int PASS_STEP = 2;
+  localparam int PASS_SET_END = 12;
+  localparam int PASS_GAIN_BEFORE = 20480;
+  localparam int PASS_GAIN_AFTER = 13107;
+  localparam real PASS_LIMIT = 0.07;
+  localparam real PASS_IDENTITY = 0.01;
+  localparam int PASS_LAUNCH = 222;
+  localparam int QUARTER_FROM [4] = '{2, 30, 58, 86};
+  localparam int QUARTER_TO [4] = '{25, 53, 81, 109};
+
+  string bad_input = "";
+  real   quarter_re [0:3];
+  real   quarter_im [0:3];
+  real   from_re [0:3];
+  real   from_im [0:3];
+  real   kept_re [0:3];
+  real   kept_im [0:3];
+  int    kept_output [0:BLOCK_NEW-1];
+  real   pass_worst = 0.0;
+
+  // Response of block b in four bands, one for each period of the pass
+  task automatic measure_quarters(input int b);
+    for (int q = 0; q < 4; q++)
+      band_response(b, QUARTER_FROM[q], QUARTER_TO[q], quarter_re[q], quarter_im[q]);
+  endtask
+
+  task automatic implied_link(input real h_re, input real h_im, input real next_re, input real next_im,
+                              output real g_re, output real g_im);
+    real power;
+    real ratio_re;
+    real ratio_im;
+    real law_re;
+    real law_im;
+    power = h_re * h_re + h_im * h_im;
+    ratio_re = (next_re * h_re + next_im * h_im) / power;
+    ratio_im = (next_im * h_re - next_re * h_im) / power;
+    law_re = 1.0 - real'(1 << PASS_STEP) * (ratio_re - 1.0);
+    law_im = -real'(1 << PASS_STEP) * ratio_im;
+    g_re = (law_re * h_re + law_im * h_im) / power;
+    g_im = (law_im * h_re - law_re * h_im) / power;
+  endtask
+
+  // Compare each quarter's change from from_* to quarter_* with a clean set's
+  task automatic judge_change(input string what, input real link);
+    real   g_re;
+    real   g_im;
+    real   change;
+    real   deviation;
+    real   worst;
+    int    worst_quarter;
+    string text;
+    text = "";
+    worst = -1.0;
+    worst_quarter = 0;
+    for (int q = 0; q < 4; q++) begin
+      implied_link(from_re[q], from_im[q], quarter_re[q], quarter_im[q], g_re, g_im);
+      change = $sqrt((quarter_re[q] ** 2 + quarter_im[q] ** 2) / (from_re[q] ** 2 + from_im[q] ** 2)) - 1.0;
+      deviation = $sqrt((g_re - link) ** 2 + g_im ** 2);
+      text = {text, $sformatf(" %0.2f%% (G %0.3f at %0.1f degrees)", 100.0 * change, $sqrt(g_re ** 2 + g_im ** 2),
+                              $atan2(g_im, g_re) * 180.0 / 3.141592653589793)};
+      if (deviation > worst || deviation != deviation) begin
+        worst = deviation;
+        worst_quarter = q;
+      end
+    end
+    note($sformatf("%s: quarters change by%s, link %0.3f", what, text, link));
+    if (worst > pass_worst)
+      pass_worst = worst;
+    if (!(worst <= PASS_LIMIT))
+      fail($sformatf("%s: quarter %0d implies a link gain %0.3f off %0.3f, limit %0.2f", what, worst_quarter, worst,
+                     link, PASS_LIMIT));
+  endtask
+
+  // Swaps at blocks first, first + 4 and so on, none at the discarded set's
+  // block, and each one the update of a clean set except the mixed one
+  task automatic check_pass_swaps(input string what, input int blocks, input int first, input int skipped,
+                                  input int mixed, input real link, input real mixed_link);
+    bit    due;
+    int    swaps;
+    string label;
+    swaps = 0;
+    for (int b = 2; b < blocks; b++) begin
+      due = b >= first && (b - first) % 4 == 0 && b != skipped;
+      if (adapt_changed[b] && !due) begin
+        fail($sformatf("%s: swap at block %0d, where none is due", what, b));
+        continue;
+      end
+      if (!adapt_changed[b]) begin
+        if (due)
+          fail($sformatf("%s: no swap at block %0d", what, b));
+        else if (b == skipped)
+          note($sformatf("%s: no swap at block %0d, its set is discarded", what, b));
+        continue;
+      end
+      swaps++;
+      measure_quarters(b - 1);
+      from_re = quarter_re;
+      from_im = quarter_im;
+      measure_quarters(b);
+      label = $sformatf("%s, swap at block %0d", what, b);
+      if (b == mixed)
+        label = {label, " (one observation from each link)"};
+      judge_change(label, b == mixed ? mixed_link : link);
+    end
+    if (swaps == 0)
+      fail($sformatf("%s: no swap to judge", what));
+  endtask
+
+  // Cycle of the block grid at time t, from the launch of block 0
+  function automatic string grid_place(input real t);
+    real  cycles;
+    int   index;
+    cycles = (t - block_time[0]) / period + real'(PASS_LAUNCH) + real'(BLOCK_CYCLES);
+    index = int'($floor(cycles / real'(BLOCK_CYCLES)));
+    return $sformatf("cycle %0.0f of period %0d", cycles - real'(index * BLOCK_CYCLES), index);
+  endfunction
+
+  task automatic pass_cut(input int kind, input int period_index, input int cycle, input string what);
+    int  first;
+    int  s;
+    int  base;
+    int  last;
+    int  pending;
+    int  quarter;
+    int  differ;
+    int  first_swap;
+    int  skipped;
+    int  mixed;
+    real cut_time;
+    real g_before;
+    real g_after;
+    real early;
+    real late;
+    g_before = real'(PASS_GAIN_BEFORE) / 16384.0;
+    g_after = real'(PASS_GAIN_AFTER) / 16384.0;
+    note($sformatf("step: %s", what));
+    pulse_resets(RESET_ALL, min_length(RESET_ALL), 1'b0);
+    wait_core(300);
+    link_gain = PASS_GAIN_BEFORE;
+    clear_meter();
+    void'(new_plan(PLAN_FIXED, 1'b0));
+    s = segment_count;
+    base = beats_accepted;
+
+    // Adapt, then cut
+    if (kind == CUT_RESTART) begin
+      // Stop one beat short of the check at cycle 2 of the period
+      start_stream(0, 0, 112 * (period_index + (bad_input == "late" ? 1 : 0)) + 87, 0, 1'b1, -1, first);
+      send_beat(control_beat(5, 1, PASS_STEP));
+      wait_stream_done();
+      cut_time = $realtime;
+    end
+    else begin
+      start_stream(0, 0, -1, 0, 1'b1, -1, first);
+      send_beat(control_beat(5, 1, PASS_STEP));
+      wait_stream(base, BLOCK_NEW * period_index + 174 + cycle / 4);
+      stop_stream();
+      cut_time = $realtime;
+      if (bad_input == "cut")
+        note("core reset left out, the stream stops alone");
+      else begin
+        pulse_resets(RESET_CORE, CORE_RESET_NS, 1'b0);
+        note($sformatf("core reset at %s", grid_place(cut_time)));
+      end
+    end
+    wait_segment_end(s, 4 * BLOCK_CYCLES);
+    last = segment_blocks[s] - 1;
+    check_pass_swaps({what, ", before the cut"}, last + 1, 9, -1, -1, g_before, g_before);
+    measure_quarters(last);
+    kept_re = quarter_re;
+    kept_im = quarter_im;
+    for (int i = 0; i < BLOCK_NEW; i++)
+      kept_output[i] = block_output[last][i];
+    note($sformatf("%s: %0d whole blocks before the cut, gain %0.4f in block %0d", what, last + 1, block_gain(last),
+                   last));
+
+    // New stream through the other link
+    link_gain = bad_input == "link" ? PASS_GAIN_BEFORE : PASS_GAIN_AFTER;
+    if (kind == CUT_RESTART && bad_input == "commit") begin
+      ring_push($realtime, register_beat(1, 0), -1);
+      note("COMMIT written while the schedule is stopped");
+    end
+    wait_core(random_range(1000, 2000));
+    clear_meter();
+    void'(new_plan(PLAN_FIXED, 1'b0));
+    start_stream(0, 0, -1, 0, 1'b1, -1, first);
+    send_beat(control_beat(5, 1, PASS_STEP));
+    for (int b = 5; b <= PASS_BLOCKS; b += 4) begin
+      wait_blocks(s + 1, b, (b + 5) * BLOCK_CYCLES, what);
+      note($sformatf("%s: block %0d, output to input RMS %0.4f", what, b - 1,
+                     $sqrt(adapt_output[b - 1] / adapt_input[b - 1])));
+    end
+    wait_blocks(s + 1, PASS_BLOCKS, 4 * BLOCK_CYCLES, what);
+    stop_stream();
+    wait_segment_end(s + 1, 4 * BLOCK_CYCLES);
+    if (segment_count != s + 2)
+      fail($sformatf("%s: %0d DAC segments after the cut, expected one", what, segment_count - s - 1));
+
+    // A restart keeps the coefficients, a core reset loads the identity
+    if (kind == CUT_RESTART) begin
+      pending = 0;
+      for (int b = 9; b <= period_index; b += 4)
+        if (b > last)
+          pending++;
+      if (pending == 0) begin
+        differ = 0;
+        for (int i = 0; i < BLOCK_NEW; i++)
+          if (block_output[1][i] != kept_output[i])
+            differ++;
+        note($sformatf("%s: block 1 after the cut differs from block %0d before it in %0d samples", what, last,
+                       differ));
+        if (differ != 0)
+          fail($sformatf("%s: block 1 differs from the last block before the restart in %0d samples", what,
+                         differ));
+      end
+      else begin
+        from_re = kept_re;
+        from_im = kept_im;
+        measure_quarters(1);
+        judge_change($sformatf("%s, block %0d to block 1 over the swap that block %0d missed", what, last,
+                               last + 2), g_before);
+      end
+      quarter = period_index - PASS_SET_END - 1;
+      first_swap = quarter < 2 ? 9 : 7;
+      skipped = first_swap + 4;
+      mixed = quarter < 2 ? -1 : first_swap;
+    end
+    else begin
+      note($sformatf("%s: block 1 after the cut has gain %0.4f and residual %0.5f", what, block_gain(1),
+                     block_residual(1)));
+      if (block_gain(1) > 1.0 + PASS_IDENTITY || block_gain(1) < 1.0 - PASS_IDENTITY
+          || block_residual(1) > PASS_IDENTITY)
+        fail($sformatf("%s: block 1 after the core reset has gain %0.4f, not the identity within %0.2f", what,
+                       block_gain(1), PASS_IDENTITY));
+      first_swap = 9;
+      skipped = -1;
+      mixed = -1;
+    end
+    check_pass_swaps({what, ", after the cut"}, PASS_BLOCKS, first_swap, skipped, mixed, g_after,
+                     (g_before + g_after) / 2.0);
+
+    // Convergence as in adapt
+    early = $sqrt(adapt_output[1] / adapt_input[1]);
+    late = $sqrt(adapt_output[PASS_BLOCKS - 1] / adapt_input[PASS_BLOCKS - 1]);
+    note($sformatf("%s: output to input RMS %0.4f in block 1, %0.4f in block %0d", what, early, late,
+                   PASS_BLOCKS - 1));
+    if (late < early * 1.05 || late > 1.5)
+      fail($sformatf("%s: output RMS ratio %0.4f in block %0d did not move from %0.4f towards 1.25", what, late,
+                     PASS_BLOCKS - 1, early));
+  endtask
+
+  task automatic test_restartpass();
+    load_cases("drift", 1'b0);
+    link_mode = 1;
+    pass_worst = 0.0;
+    power_on_reset();
+    // Set 2 (blocks 8 and 10) completes in period 12, and its pass runs in
+    // periods 13 to 16. Set 3 completes in period 16.
+    pass_cut(CUT_RESTART, PASS_SET_END + 2, 2, "restart in the second quarter of an update pass");
+    pass_cut(CUT_RESTART, PASS_SET_END + 4, 2, "restart in the last quarter of an update pass, ahead of a slope sweep");
+    pass_cut(CUT_CORE, PASS_SET_END, 450, "core reset in the second slope sweep");
+    pass_cut(CUT_CORE, PASS_SET_END + 3, 150, "core reset in the third quarter of an update pass");
+    note($sformatf("restartpass: largest deviation of an implied link gain %0.3f, limit %0.2f", pass_worst,
+                   PASS_LIMIT));
+  endtask
+
+  // Adaptation with clk_obs offset in frequency, in sets of the length that
+  // the delay-slope table allows for the offset. The run lasts until the
+  // monitor delay has drifted by more than one sample, so that the window
+  // moves at least once. The input is adapt's, sent periodically.
+  task automatic test_obsset(input string what, input real ppm, input int length);
+    int  first;
+    int  periods;
+    int  sets;
+    int  blocks;
+    int  swap;
+    real drift;
+    real early;
+    real late;
+    load_cases("adapt", 1'b0);
+    link_mode = 1;
+    link_gain = 13107;
+    periods = 2 << length;
+    drift = real'(BLOCK_NEW * periods) * ppm * 1.0e-6;
+    sets = int'($ceil(1.0 / drift)) + 1;
+    blocks = periods * sets + 6;
+    if (bad_input == "offset")
+      ppm = 2000.0;
+    obs_new_period = dac_period / (1.0 + ppm * 1.0e-6);
+    clear_meter();
+    power_on_reset();
+    note($sformatf("%s: clk_obs %0.0f ppm fast, sets of %0d observations, %0.4f samples of drift a set, %0d sets",
+                   what, ppm, 1 << length, real'(BLOCK_NEW * periods) * ppm * 1.0e-6, sets));
+    void'(new_plan(PLAN_FIXED, 1'b0));
+    start_stream(0, 0, -1, 0, 1'b1, -1, first);
+    send_beat(control_beat(5, length, 2));
+
+    // Report each set's swap as it comes
+    for (int k = 0; k < sets; k++) begin
+      swap = periods * (k + 1) + 5;
+      wait_blocks(0, swap + 1, (swap + 6) * BLOCK_CYCLES, what);
+      note($sformatf("%s: set %0d, block %0d: output to input RMS %0.4f, gain %0.4f", what, k, swap,
+                     $sqrt(adapt_output[swap] / adapt_input[swap]), block_gain(swap)));
+    end
+    wait_blocks(0, blocks, 4 * BLOCK_CYCLES, what);
+    if (segment_count != 1)
+      fail($sformatf("%s: the DAC output restarted under the clk_obs offset", what));
+
+    // Convergence as in adapt, over the whole run
+    early = $sqrt(adapt_output[1] / adapt_input[1]);
+    late = $sqrt(adapt_output[blocks - 1] / adapt_input[blocks - 1]);
+    $display("%s summary: seed %0d, clk_obs phase %0.3f, %0.0f ppm, L %0d, RMS ratio %0.4f in block 1 and %0.4f in block %0d, %s",
+             what, seed, obs_phase, ppm, length, early, late, blocks - 1,
+             (late < early * 1.05 || late > 1.5) ? "fail" : "pass");
+    if (late < early * 1.05 || late > 1.5)
+      fail($sformatf("%s: output RMS ratio %0.4f in block %0d did not move from %0.4f towards 1.25", what, late,
+                     blocks - 1, early));
+  endtask
+
   // A run takes one test or several, separated by commas
   string tests [$];
 
@@ -2619,6 +2953,9 @@ module gourami_dpd_tb;
       "delayjump":    return 110000.0;
       "slopereset":   return 420000.0;
       "obsppm":       return 480000.0;
+      "restartpass":  return 400000.0;
+      "obsppm20":     return 480000.0;
+      "obsppm50":     return 240000.0;
       default:        return 50000.0;
     endcase
   endfunction
@@ -2688,6 +3025,7 @@ module gourami_dpd_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period))
       period = 8.138;
+    void'($value$plusargs("bad=%s", bad_input));
     random_state = seed * 32'h9E37_79B9 + 32'h7F4A_7C15;
     if (random_state == 0)
       random_state = 1;
@@ -2745,6 +3083,9 @@ module gourami_dpd_tb;
         "slopereset":   test_slopereset();
         "obsppm":       test_obsppm();
         "delayjump":    test_delayjump();
+        "restartpass":  test_restartpass();
+        "obsppm20":     test_obsset("obsppm20", 20.0, 3);
+        "obsppm50":     test_obsset("obsppm50", 50.0, 2);
         default:        fail($sformatf("unknown test %s", tests[i]));
       endcase
       note($sformatf("%s: %0d sample beats and %0d configuration beats taken, %0d DAC segments", tests[i],
