@@ -25,6 +25,7 @@ endef
 
 .PHONY: synth floorplan scan pdn place cts repair global-route route eco check check-bad early ci signoff clean
 .PHONY: clocks clocks-bad reset-four-state reset-four-state-bad residual-proof residual-proof-bad scan-shift scan-shift-bad adapt-sweep
+.PHONY: adapt-extra adapt-extra-bad
 .PHONY: gds lef lib netlist spef sdc pinorder correlate
 
 # ---------------------------------------------------------------- flow
@@ -168,6 +169,14 @@ residual-proof-bad:
 # Adaptation of the RTL at 24 clock phases, outside CI
 adapt-sweep:
 	scripts/adapt_sweep.sh
+
+# Restarts, core resets and clk_obs offsets during adaptation, outside CI
+adapt-extra:
+	scripts/adapt_extra.sh
+
+# Each of their checks must reject its bad input
+adapt-extra-bad:
+	scripts/adapt_extra.sh --bad
 
 early: $(FLOW)/6_place.odb
 	signoff run $(CONFIG) --early $(FLOW)/6_place.odb
