@@ -108,8 +108,8 @@
       "+test=ppm,obsppm +seed=1",
       "+test=loop +seed=1",
       "+test=adapt,drift,zeroset,tonedelay,delayjump +seed=1",
-      "+test=adapt +seed=2",
-      "+test=adapt +seed=10",
+      "+test=adapt,restartpass +seed=2",
+      "+test=adapt,obsppm20,obsppm50 +seed=10",
       "+test=tones,slopereset +seed=1"
     ]
   },

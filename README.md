@@ -172,6 +172,7 @@ Outputs go to `build/`.
 | `make views-check`, `make views-check-bad` | each Liberty view read back at a top level against flat timing of the routed block, and a run with a view of the wrong corner that must fail |
 | `make integration-notes VIEWS_RUN=R9 SIGNOFF_REPORT=...` | the generated figures of the integration guide |
 | `make adapt-sweep` | the adaptation run at 24 clock-phase seeds, outside CI |
+| `make adapt-extra`, `make adapt-extra-bad` | restarts, core resets and `clk_obs` offsets during adaptation at seeds 1 and 2, outside CI, and runs with bad inputs that every check must reject |
 | `make correlate` | the flow's global-route wires against sign-off's extraction on the worst nets, with a fit per layer |
 | `make global-route` | the global route with its repair, `build/flow/9_global_route.odb` |
 
