@@ -275,8 +275,13 @@ The layout of run R5 predates these fixes.
      - Stated under Delay slope: at most 0.1 sample of drift a set,
        ``224 * 2^(L+1) * δ``, which is ±100 ppm with ``L`` = 1 and a
        table of the offset that each set length allows.
-     - None. No run at 20 or 50 ppm, and ``ppm`` checks the data path
-       only
+     - ``obsppm20`` (``L`` = 3) and ``obsppm50`` (``L`` = 2) converge by
+       the criterion of ``adapt`` at seeds 1 to 4 and 10, RMS ratio
+       1.2388 to 1.3163, with the delay drifting by more than a sample.
+       ``obsppm`` runs both offsets in sets of four. The bench's link
+       steps its delay by a whole sample, and the kept set that spans a
+       step moves the ratio by up to 0.112. The over-equalization at
+       ``L`` = 5 is not run.
    * - 22
      - With a dispersive link the estimate follows the signal's position
        in the band (0.57 samples between traffic in bins 10 to 60 and in 90
@@ -304,8 +309,13 @@ The layout of run R5 predates these fixes.
        the pass. The next set in the stopped pass's half is discarded, so
        that its pass clears the words (Schedule restart). A core reset
        already clears every accumulator word in its initialization.
-     - None. No run restarts during the sweep or the pass, and the model
-       has no restart
+     - ``slopereset`` and ``restartpass``, restarts at cycle 2 of each
+       period of a pass and core resets in the sweep and in the pass. In
+       ``restartpass`` the stopped pass commits nothing, the next set in
+       its half is discarded, and every later swap implies the new link
+       within 0.07 in four bands (0.059 at most, seeds 1 to 12).
+       ``slopereset`` holds the whole band within 0.08. A restart cannot
+       meet the sweep, and the model has no restart.
    * - 25
      - Minor points: the sign of ``y`` in the CORDIC's first step must be
        taken before negation; nothing flags a delay of 8 samples or more;

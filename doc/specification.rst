@@ -881,7 +881,10 @@ Three more checks are run by make. ``make adapt-sweep`` runs the adaptation test
 and prints the clock phase and output RMS ratio of each, outside CI. ``make scan-shift``
 flushes a pattern through every scan chain of the final netlist as part of ``make signoff``,
 and ``make reset-four-state`` simulates the RTL in four states from reset in CI. Each of
-the two scripts has a ``-bad`` target with an input that it must reject.
+the two scripts has a ``-bad`` target with an input that it must reject. ``make adapt-extra``
+runs ``restartpass``, ``obsppm20`` and ``obsppm50`` at seeds 1 and 2 outside CI and prints
+each run's time and figure, and ``make adapt-extra-bad`` runs each with the bad input of
+its ``+bad`` plusarg, which every check must reject.
 
 ``make adapt-sweep`` on the current RTL gives these ratios (limit 1.5):
 
@@ -986,6 +989,36 @@ checks the requirement and fails on the current RTL.
        restart may hold observations from before it and is not judged.
      - covered at these four points (``g`` from 0.813 to 0.822). A restart falls only at
        cycle 2, so it cannot meet the sweep, and core resets at other cycles are not run.
+   * - Restart and core reset during an update pass and a slope sweep with adaptation
+       running: the stopped pass commits nothing, the next set in its half is discarded, no
+       stale sums reach a later estimate or ``G1``, and the adaptation converges (case 24 of
+       the design review, Review of the delay-slope change)
+     - ``restartpass`` (in the run with ``adapt`` at seed 2): four cuts, each from reset
+       through a link of gain 1.25 at step 2^-2, with swaps at blocks 9 and 13, and continued
+       from a new stream through a link of gain 0.8. Restarts come at cycle 2 of the second
+       and the fourth period of an update pass (the fourth also completes the next set, ahead
+       of its sweep), core resets at about cycle 430 of the period that completes a set (the
+       second sweep) and cycle 135 of the third pass period. After a restart, block 1 must
+       repeat the last block before the cut sample for sample, or differ from it by the one
+       swap that it missed. The swaps must then come at blocks 9, 17, 21 and 25, or 7, 15, 19
+       and 23, with none where the set in the stopped pass's half completes. After a core
+       reset, block 1 must be the identity within 1% and every set must swap. Each swap is
+       measured in four bands (about bins 2 to 29, 34 to 61, 66 to 93 and 98 to 125), where
+       the change from ``h`` to ``h'`` implies the link gain ``G = (1 - 4*(h'/h - 1)) / h``,
+       which must lie within 0.07 of the link. Clean sets come within 0.05, while a set with
+       one stale sum in three measures 0.15 off and a stopped pass made active about 0.09 off,
+       so a change may differ from a clean set's by at most 1.6% of ``h`` against normal
+       changes of 2 to 8%. The RMS ratio at block 25 must meet the
+       criterion of ``adapt``. The swap after the fourth-period restart holds one observation
+       from each run and is reported, not judged.
+     - covered at these four points at seeds 1 to 12 (``G`` at most 0.059 from the link, RMS
+       ratio from 0.908 in block 1 to 1.059 to 1.105 in block 25 after a restart, and from
+       1.000 to 1.160 to 1.165 after a core reset). At seeds 5, 8, 10 and 11 the two windows
+       of the reported swap lie a sample apart (see Known weaknesses), and its top band
+       implies 0.46 to 0.49 against 1.025. ``make adapt-extra-bad`` shows each check failing, on a restart one period late
+       (a swap at block 7 where none is due), a COMMIT while the schedule is stopped (``G``
+       0.091 off, and block 1 differs in 222 samples), the link left at 1.25 (``G`` 0.43 off,
+       and the RMS ratio falls) and core resets left out (block 1 has gain 0.907).
    * - Averager and update bit-exact with ``clk_obs`` locked to ``clk_dac``, accumulator
        saturation
      - ``loop``: every DAC sample against the model at window offsets of -3 to +3 samples
@@ -1053,6 +1086,20 @@ checks the requirement and fails on the current RTL.
        ``X2`` correlate in every set, and with 16 observations the ``H2`` update leaves a
        residual of 2% even at 0 ppm. The over-equalization of case 21 at ``L`` = 5 is therefore
        not checked.
+   * - ``clk_obs`` 20 and 50 ppm fast during adaptation, in the longest sets that the table
+       under Delay slope allows (case 21 of the design review, Review of the delay-slope
+       change)
+     - ``obsppm20`` (``L`` = 3, 15 sets in 246 blocks) and ``obsppm50`` (``L`` = 2, 13 sets in
+       110 blocks), in the run with ``adapt`` at seed 10, on the input of ``adapt`` sent
+       periodically at step 2^-2. Each run lasts until the delay has drifted by more than one
+       sample, and its RMS ratio in the last block must meet the criterion of ``adapt``.
+     - covered at seeds 1 to 4 and 10 (RMS ratio 1.2455 to 1.3163 at 20 ppm and 1.2388 to
+       1.2890 at 50 ppm). The bench's link holds each DAC sample, so its delay steps by a
+       whole sample at one ADC edge instead of drifting. The set that spans the step is kept
+       and turns the top bins, and the RMS ratio moves by up to 0.112 in that swap (seed 2 at
+       20 ppm, 1.238 to 1.350), which the criterion allows. Discarded sets are not counted,
+       since this input hides the swaps. With 2000 ppm (``+bad=offset``) every set is
+       discarded and both runs fail at a ratio of 0.9999.
    * - A ``clk_obs`` reset discards the set that holds the cut observation, and no other
      - ``drift``: resets in the middle of the windows of blocks 4, 8, 12 and 16, each in
        another core cycle of an ADC sample
@@ -1198,6 +1245,7 @@ Known weaknesses
 * After a window move, a tone-only set changes the coefficients of the tone bins by more than
   an ordinary update does (``tones`` run), as case 19 of the design review describes.
 * A set that spans a restart without losing an observation is kept, and the window check
-  starts again after the restart, so such a set can mix windows placed in the two runs.
+  starts again after the restart, so such a set can mix windows placed in the two runs. The
+  ``restartpass`` run shows such a set at 4 of 12 seeds, with its two windows a sample apart.
 * The latency window across restarts and the drift of a ``clk_fh`` that is not phase-stable
   add, so their sum can exceed one DAC sample. No testbench run combines the two.
