@@ -2684,7 +2684,7 @@ module gourami_dpd_tb;
   // Swaps at blocks first, first + 4 and so on, none at the discarded set's
   // block, and each one the update of a clean set. The mixed set holds one
   // observation from each side of a restart, whose windows may lie a sample
-  // apart (a known weakness of the specification), so it is only reported.
+  // apart, so it is only reported.
   task automatic check_pass_swaps(input string what, input int blocks, input int first, input int skipped,
                                   input int mixed, input real link, input real mixed_link);
     bit    due;
