@@ -66,32 +66,24 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental -allow_congestion
 
-# Repair setup to zero in this session's view by sizing and pin swaps alone, then hold
-# with a small margin, since larger drivers also shorten paths. Buffering builds its
-# trees from the global route, which on the routed layout stopped on RSZ-0074 (a route
-# that reaches one of a net's four pins).
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -sequence "sizeup,swap"
-repair_timing -hold -hold_margin 0.02 -allow_setup_violations
-
-# Legalize the resized cells around the others, which stay where their wires end. Left
-# free, the neighbours moved (334 cells), and 665 nets routed again around the kept wires
-# took detours, so setup fell from -0.568 to -1.353 ns (run R10). Held, some upsized cells
-# move far to fit: two gates of a multiplier operand path moved by 60 um, and that path
-# lost 0.16 ns once routed.
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
+# Apply the resizes chosen in their own session, each at the place where it fits
+set handle [open $flow_dir/10_eco_plan.txt]
+set resized 0
+foreach line [split [read $handle] \n] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  lassign $line name master x y
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "eco: no cell $name in the layout" }
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  $inst setLocation $x $y
+  incr resized
 }
-detailed_placement
-foreach inst $held { $inst setPlacementStatus PLACED }
+close $handle
+puts "eco: $resized resizes applied"
+check_placement -verbose -report_file_name $reports_dir/10_eco_check_resized.rpt
 
-# Take the wires off each net with a new, resized or moved cell on it, or whose pins
-# changed. The router traces those nets again and keeps every other wire.
+# Take the wires off each net with a resized cell on it. The router traces those nets
+# again and keeps every other wire.
 set cells_after [cell_states $block]
 set pins_after [pin_nets $block]
 set changed_cells {}

@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/9_route.odb"
-def = "build/flow/9_route.def"
+odb = "build/flow/10_eco.odb"
+def = "build/flow/10_eco.def"
 gds = "build/flow/final.gds"
 
 [[mode]]
