@@ -71,15 +71,34 @@ set handle [open $flow_dir/10_eco_plan.txt]
 set resized 0
 foreach line [split [read $handle] \n] {
   if {$line eq "" || [string index $line 0] eq "#"} continue
-  lassign $line name master x y
+  lassign $line name master x y orient
   set inst [$block findInst $name]
   if {$inst eq "NULL"} { error "eco: no cell $name in the layout" }
+  # Set the orientation too, ahead of the place, which it would shift: a cell moved to
+  # the next row without it kept its old one, and its rails shorted VDD to VSS (run R11,
+  # sign-off's routing check)
   $inst swapMaster [[ord::get_db] findMaster $master]
+  $inst setOrient $orient
   $inst setLocation $x $y
   incr resized
 }
 close $handle
 puts "eco: $resized resizes applied"
+
+# Check that every cell faces its row's rails, which check_placement does not: R0 and MY
+# share a row's rails, MX and R180 the flipped row's
+set row_flips {}
+foreach row [$block getRows] {
+  dict set row_flips [lindex [$row getOrigin] 1] [expr {[$row getOrient] in {MX R180}}]
+}
+set flipped 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {PLACED LOCKED}} continue
+  set y [lindex [$inst getLocation] 1]
+  if {![dict exists $row_flips $y]} continue
+  if {[dict get $row_flips $y] != ([$inst getOrient] in {MX R180})} { incr flipped }
+}
+if {$flipped} { error "eco: $flipped cells oriented against their row" }
 check_placement -verbose -report_file_name $reports_dir/10_eco_check_resized.rpt
 
 # Take the wires off each net with a resized cell on it. The router traces those nets

@@ -71,13 +71,13 @@ if {$undone} { error "plan: resizes still moved cells in round [incr round -1]" 
 
 # Write each resized cell with its master and place
 set handle [open $flow_dir/10_eco_plan.txt w]
-puts $handle "# Resizes of the ECO: cell, master, x and y in database units (flow/10_eco_plan.tcl)"
+puts $handle "# Resizes of the ECO: cell, master, x and y in database units, orientation (flow/10_eco_plan.tcl)"
 set resized 0
 dict for {name state} $cells_before {
   set inst [$block findInst $name]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   if {$now eq $state} continue
-  puts $handle [list $name {*}$now]
+  puts $handle [list $name {*}$now [$inst getOrient]]
   incr resized
 }
 close $handle
