@@ -15,7 +15,8 @@ sign off the block at the chip level.
 Views
 -----
 
-Every view is built by ``make views`` from the routed database ``build/flow/9_route.odb``.
+Every view is built by ``make views`` from the routed database after the ECO,
+``build/flow/10_eco.odb``.
 The LEF, the four Liberty views, the two SDC files and the pin order are also committed in
 ``views/``, and sign-off compares the committed copies with the ones just built.
 
@@ -222,7 +223,7 @@ From a new routed database, run::
 
     make views views-check
     make views-commit
-    make integration-notes VIEWS_RUN=R9 SIGNOFF_REPORT=build/signoff/gourami_dpd/report.json
+    make integration-notes VIEWS_RUN=R11 SIGNOFF_REPORT=build/signoff/gourami_dpd/report.json
 
 ``views-commit`` copies the LEF, Liberty, SDC and pin order into ``views/``, and
 ``integration-notes`` rewrites ``doc/integration_figures.inc``, which holds every figure of

@@ -8,64 +8,58 @@ IHP SG13G2 at 122.88 MHz, with ten SRAM macros, five clocks, and functional and 
 modes. Since the block has no hardened partitions, its sign-off timing is already flat
 timing of the whole block.
 
-![Routed layout](runs/r9/routed.png)
+![Routed layout](runs/r11/routed.png)
 
-The picture shows the routed design of run R9 (flow and RTL of commit e0353f3, see
-[runs](runs/README.rst)): the FFT delay lines in the north-west, the spectrum ping-pong and
-coefficient memory on the north edge, the three accumulators on the east edge, each above a
-channel of its own, and the input, output and observation buffers on the south edge beside
-the framer, DAC and ADC pins.
+The picture shows the routed design of run R11 (the ECO of commit bd74ea2 on the routed
+layout of run R10, see [runs](runs/README.rst)): the FFT delay lines in the north-west, the
+spectrum ping-pong and coefficient memory on the north edge, the three accumulators on the
+east edge, each above a channel of its own, and the input, output and observation buffers
+on the south edge beside the framer, DAC and ADC pins.
 
 ## Status
 
-The design is not signed off. `make signoff SIGNOFF_ARGS=--record` was last run on run R9
-and its sign-off ends
-`SIGNOFF FAIL gourami_dpd (not signed off): 25 passed; failed: routing, lvs, parasitics, clocks; open: slack; not applicable: frozen, levels, faults, record`.
-Routing, LVS and parasitics fail on one open net at an antenna diode. Clocks failed only on
-its pending row from R7, which had nothing left to list and is removed. Slack is open on its
-pending row. Record is not applicable in a run with --record, which wrote R9's figures to
-`runs/signoff.csv`. DRC, antenna, IR drop, power, equivalence, gate simulation, the bench,
-coverage, mutants and the rebuilt views pass.
-Run R9 is the flow and RTL of commit e0353f3. Its stages were made in pieces while the flow
-changed (synthesis and placement at 0ec82c8, the tree and repair stages at 6cb047b, the
-global route with a cap of five rounds, stopped in the fourth), and the detailed route and
-all after it at e0353f3. A clean build of e0353f3 in a second work tree then gave the same
-placed DEF and the same tree, repair and global-route databases, byte for byte, so R9 is what
-`make` builds from that commit (run record R9). The sign-off and the scripts ran at commit
-1b206e9, which adds only views and records. The figures below come from that run, unless a
-row says otherwise. Open are setup (-0.311 ns, 19 endpoints in the update pass and the probe table),
-one open net at an antenna diode (routing, LVS and parasitics), and the project's clock script
-(insertion of `clk_dac`, `clk_obs` and `scan_clk`).
+The design is not signed off. `make signoff SIGNOFF_ARGS=--record` was last run on run R11,
+at commit bd74ea2, and its sign-off ends
+`SIGNOFF OPEN gourami_dpd (not signed off): 29 passed; open: slack; not applicable: frozen, levels, faults, record`.
+Only setup is open, at -0.120 ns on 3 endpoints. Every other check of the sign-off passes,
+among them routing, LVS and parasitics, which failed on R9's open. Record is not applicable
+in a run with --record, which wrote R11's figures to `runs/signoff.csv`.
+Run R11 is the route stage of commit f936390 (its antenna rounds hold the routed cells)
+on the global-route database of run R9, whose stages a clean build of e0353f3 reproduced
+byte for byte, followed by the ECO stage of commit bd74ea2. No stage before the route changed
+since e0353f3. The figures below come from R11, unless a row says otherwise. Open are setup
+(-0.120 ns) and the project's clock script (insertion of `clk_dac`, `clk_obs` and
+`scan_clk`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | 896 core cycles per 224 samples | 896 | bench, run workload |
 | Framer-to-DAC latency | at most 2,048 core cycles | 1,823 | bench, run latency |
 | Latency spread over beats and resets | at most 4 core cycles | 3 | bench, run latency |
-| Bench runs | every run passes | 19 of 19 | sign-off bench check, R9 |
+| Bench runs | every run passes | 19 of 19 | sign-off bench check, R11 |
 | Adaptation at every clock phase | RMS ratio at most 1.5 | 24 of 24 seeds, 1.1435 to 1.1456 | `make adapt-sweep` on the RTL of ccb8d02 (the update pass's later rewrite is proved equal) |
-| Coverage, lines and branches | 90% | 99.61% and 99.52% | sign-off coverage check, R9 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 90.0%, 4 survivors listed below | sign-off mutants check, R9 |
-| Equivalence of the final netlist | proved | pass | sign-off, R9 |
-| Gate simulation, synthesized and final netlists | every run | 24 of 24 | sign-off, R9 |
-| Setup slack, every mode and corner | at least 0 | -0.311 ns, func at the slow corner, 19 endpoints | sign-off, R9 |
-| Hold slack, every mode and corner | at least 0 | +0.003 ns, shift mode at the fast corner (func +0.062 ns) | sign-off, R9 |
+| Coverage, lines and branches | 90% | 99.61% and 99.52% (R9; R11's check passes) | sign-off coverage check, R11 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 90.0%, 4 survivors listed below | sign-off mutants check, R11 |
+| Equivalence of the final netlist | proved | pass | sign-off, R11 |
+| Gate simulation, synthesized and final netlists | every run | 24 of 24 | sign-off, R11 |
+| Setup slack, every mode and corner | at least 0 | -0.120 ns, func at the slow corner, 3 endpoints, -0.241 ns in all | sign-off, R11 |
+| Hold slack, every mode and corner | at least 0 | +0.003 ns, shift mode at the fast corner | sign-off, R11 |
 | Clock insertion, slow corner | 3.0 ns `clk_core`, 2.7 ns others and `scan_clk` | `clk_core` 2.611 ns mean, 2.911 ns latest; `clk_fh` 2.595, `clk_dac` 2.718, `clk_obs` 2.730 ns latest; `scan_clk` 2.760 ns mean, 3.064 ns latest | clock script, R9 |
 | Clock skew | 0.6 ns `clk_core`, 0.5 ns others | 0.490 ns `clk_core`, 0.14 to 0.20 ns others, 0.490 ns `scan_clk` in shift | clock script, R9 |
 | SRAM offsets | within 150 ps of plan, at most 1.5 ns | 14 of 14 within | clock script, R9 |
 | Hold buffers | under 8% of cell area | 2.54% | clock script, R9 |
-| Clock-pin slew at typical | at most 150 ps | every pin within | sign-off, R9 |
-| Slew, capacitance, fanout | Liberty and SDC limits | no miss | sign-off, R9 |
-| Parasitics of every net | complete | one net partial, `u_obs_side_reset.stage2` (the open below) | sign-off, R9 |
-| Constraints: sdc, constrained, exceptions | pass | 24 of 24, 19 of 19, 3 of 3 | sign-off, R9 |
-| Static IR drop | 3% per rail | 0.11% (1.27 mV) on VDD, 0.24% (2.83 mV) on VSS | sign-off, R9 |
-| Power on the workload | none | 136.57 mW (typical corner) | sign-off, R9 |
-| Routing markers, shorts and opens | none | one open, `u_obs_side_reset.stage2` at antenna diode `ANTENNA_125` | sign-off, R9 |
-| Antenna | none | pass | sign-off, R9 |
-| DRC | no marker | none (density not checked by sign-off) | sign-off, R9 |
-| LVS | clean | the same open; otherwise clean (the SRAMs are black boxes) | sign-off, R9 |
-| Hand-off views read back | within 2% of the period | 4 of 4 views pass | `make views-check`, R9 |
-| Scan shift simulation | every chain | 8 of 8 chains, 1,274 to 1,281 flops | `make scan-shift`, R9 |
+| Clock-pin slew at typical | at most 150 ps | every pin within | sign-off, R11 |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss | sign-off, R11 |
+| Parasitics of every net | complete | complete at all three corners | sign-off, R11 |
+| Constraints: sdc, constrained, exceptions | pass | 24 of 24, 19 of 19, 3 of 3 | sign-off, R11 |
+| Static IR drop | 3% per rail | 0.11% on VDD, 0.24% on VSS (R9; R11's check passes) | sign-off, R11 |
+| Power on the workload | none | 136.58 mW (typical corner) | sign-off, R11 |
+| Routing markers, shorts and opens | none | none | sign-off, R11 |
+| Antenna | none | pass | sign-off, R11 |
+| DRC | no marker | none (density not checked by sign-off) | sign-off, R11 |
+| LVS | clean | clean (the SRAMs are black boxes) | sign-off, R11 |
+| Hand-off views read back | within 2% of the period | 4 of 4 views pass | `make views-check`, R11 |
+| Scan shift simulation | every chain | 8 of 8 chains, 1,274 to 1,281 flops | `make scan-shift`, R11 |
 | Four-state reset simulation | no control output unknown | pass, 5,412 core cycles | `make reset-four-state` on the RTL of e0353f3 |
 | Residual rewrite | equal to the former form | proved for every input | `make residual-proof` |
 | Cells | first estimate 33,000; corrected plan 90,000; sign-off allows 1.5 times | 106,885 synthesized, 99,192 placed, 109,384 in the routed layout | sign-off (R9) and placement (R9) |
@@ -99,19 +93,16 @@ input, and rejects a copy with a wrong clamp.
 
 Every open item stands in `signoff/pending` with its figure. In short:
 
-- Setup, -0.311 ns in func at the slow corner, 19 endpoints, -2.432 ns in all. The worst
-  path still ends at the update pass's residual (`u_averager.pair_sum[54]_reg` to
-  `u_averager.u_update.residual_im[2]_reg`). The rewrite took it from 37 cells to 17, but
-  its gates are the weakest of the kit, and a `buf_2` drives 260 fF with a 0.67 ns edge. The
-  global route read the worst path elsewhere (-0.493 ns, a pair sum of the averager), so its
-  repair never sized this one. The probe table's `select_held` to `probe_re` is next at
-  -0.269 ns. The global route's repair reaches its margin in every round, and the next full
-  route takes 0.5 to 0.7 ns of it back (run record R9). An ECO that sizes the last paths on
-  the routed layout is the next step.
-- One open net, `u_obs_side_reset.stage2`. The detailed router left the pin of antenna
-  diode `ANTENNA_125` unconnected and reported no marker, so routing, LVS and parasitics
-  fail on it. R6 had an open of the same kind at another diode, and R7 none. Its cause in the
-  router was not traced.
+- Setup, -0.120 ns in func at the slow corner, 3 endpoints, -0.241 ns in all, from
+  `u_averager.u_update.coef_e[16]_reg` to `u_averager.h2_next[17]_reg`. The ECO (run record
+  R11) upsized 25 cells on the failing paths of the routed layout and routed only their 71
+  nets again, which took setup from -0.311 ns at 19 endpoints. It keeps only resizes that fit
+  within 5 um of their cell, since a cell moved further, or neighbours moved to make room,
+  cost more on the rerouted wires than the resize gained (run record R10). The flow times
+  cells with the kit's Liberty (revision 0.1.4) and sign-off with the flow platform's (0.1.3),
+  so the flow's view reads about 0.26 ns below sign-off's on these paths (-0.384 ns after
+  the ECO). A second ECO round on the ECO's own database, or buffering where no upsize fits,
+  is the next step.
 - Clock trees. `clk_core` now meets its limits (2.911 ns latest, 0.490 ns skew), after the
   fanout split stopped hanging long wires on the nets above it (run record C3). `clk_dac`
   and `clk_obs` end 18 and 30 ps over 2.7 ns, since they are padded to the `clk_core` mean
@@ -120,19 +111,25 @@ Every open item stands in `signoff/pending` with its figure. In short:
   padding. The clock trunk stays at default width on all signal layers
   (`clock_trunk_rule`). These misses stand after three attempts at their causes (run
   records C1, C2 and C3).
-- The ECO stage (`make eco`) is not in the sign-off chain. It routes the whole layout again
-  after its repair.
 - The delay slope converges at all 24 clock phases. Of its review, cases 20 and 22 are open
   and case 19 in part: until a set passes after a core reset the pass still writes with the
   identity phasor. The reference model has no rule for the turn at a change of OBS_DELAY.
   `delayjump` passes at its seed only: one sample more of residual delay before its change of
   OBS_DELAY (seed 8) drives the tone bins to 1.952 against the inverse link gain of 1.25.
 
+Closed since R9: the open at antenna diode `ANTENNA_125` (routing, LVS and parasitics),
+whose cause was the antenna round's legalization moving a routed diode by 11.3 um (run
+record R10); setup from -0.311 ns at 19 endpoints to -0.120 ns at 3, by the ECO now in the
+sign-off chain; and bench runs for restarts and core resets during an update pass and for
+`clk_obs` at 20 and 50 ppm during adaptation (`restartpass`, `obsppm20`, `obsppm50`), which
+pass. In `restartpass` the swap after a restart in the last quarter of a pass holds one
+observation from each run and is reported, not judged: at seeds 5, 8, 10 and 11 its top band
+implies a link of 0.46 to 0.49 against 1.025.
+
 Closed since R7: the residual path's logic depth (37 cells to 17), the clock pin at 242.3 ps
 (every pin within 150 ps), `clk_core` insertion (3.175 to 2.911 ns latest) and skew (0.682 to
 0.490 ns), `scan_clk` skew (0.682 to 0.490 ns), mutant 102 (caught by `delayjump`), the global
-route keeping its last round instead of its best, and `runs/signoff.csv`, which now holds
-R9's figures. Since R5: the short of `_019140_` across accumulator 2, `net222`'s partial
+route keeping its last round instead of its best. Since R5: the short of `_019140_` across accumulator 2, `net222`'s partial
 parasitics, accumulator 1's `A_DOUT[9]` capacitance, slew, the SRAM offsets (12 to 14 of 14),
 the clock insertion means (3.38 to 3.41 ns down to 2.50 to 2.61 ns), the `obsreset` bench run
 and the mutant in the turn of the held angle. Setup, which passed in R5 at +0.109 ns, misses on
@@ -159,10 +156,10 @@ Outputs go to `build/`.
 
 | Target | What it does |
 |---|---|
-| `make synth` ... `make place`, `make cts`, `make repair`, `make route`, `make gds` | one flow stage each, from its checkpoint |
+| `make synth` ... `make place`, `make cts`, `make repair`, `make route`, `make eco`, `make gds` | one flow stage each, from its checkpoint |
 | `make netlist` | the final netlist, `build/flow/final.v` |
 | `make check`, `make check-bad` | floorplan and scan targets on the placed design, and on a damaged copy |
-| `make eco` | the ECO stage on the routed database, `build/flow/10_eco.odb`, outside the sign-off chain |
+| `make eco` | the ECO on the routed database (extraction, choice of resizes, then the resizes with their nets routed again), `build/flow/10_eco.odb`, which GDS, netlist, views and sign-off read |
 | `make -k clocks`, `make clocks-bad` | insertion, skew, SRAM offsets and hold buffers in both modes at both corners, and a run on a layout without trees that must fail |
 | `make scan-shift`, `make scan-shift-bad` | a pattern flushed through all eight chains of the final netlist, and a run with a broken chain |
 | `make residual-proof`, `make residual-proof-bad` | the SAT proof that the update pass's residuals equal their former form, and a run with a wrong clamp that must fail |
@@ -170,7 +167,7 @@ Outputs go to `build/`.
 | `make early` | `signoff run --early` on the placed database |
 | `make views`, `make views-commit` | hand-off views in `build/views` (GDS, netlist, abstract LEF with antenna areas, Liberty of both modes at the slow and fast corners, one session each, SPEF at maximum and minimum RC, SDC of both modes with the built trees, pin order), and the copy of the committed ones into `views/` |
 | `make views-check`, `make views-check-bad` | each Liberty view read back at a top level against flat timing of the routed block, and a run with a view of the wrong corner that must fail |
-| `make integration-notes VIEWS_RUN=R9 SIGNOFF_REPORT=...` | the generated figures of the integration guide |
+| `make integration-notes VIEWS_RUN=R11 SIGNOFF_REPORT=...` | the generated figures of the integration guide |
 | `make adapt-sweep` | the adaptation run at 24 clock-phase seeds, outside CI |
 | `make adapt-extra`, `make adapt-extra-bad` | restarts, core resets and `clk_obs` offsets during adaptation at seeds 1 and 2, outside CI, and runs with bad inputs that every check must reject |
 | `make correlate` | the flow's global-route wires against sign-off's extraction on the worst nets, with a fit per layer |
