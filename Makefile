@@ -38,7 +38,7 @@ cts: $(FLOW)/7_cts.odb
 repair: $(FLOW)/8_repair_shift.odb
 global-route: $(FLOW)/9_global_route.odb
 route: $(FLOW)/9_route.odb
-eco: $(FLOW)/10_eco.odb
+eco: $(FLOW)/10_eco_2.odb
 
 $(FLOW)/1_synth.v: $(RTL) flow/1_synth.tcl
 	@mkdir -p $(LOGS)
@@ -75,20 +75,28 @@ $(FLOW)/9_global_route.odb: $(FLOW)/8_repair_shift.odb flow/9_global_route.tcl $
 $(FLOW)/9_route.odb: $(FLOW)/9_global_route.odb flow/9_route.tcl $(SETTINGS)
 	$(call openroad,9_route,flow/9_route.tcl)
 
-# Setup repair by upsizing on the routed layout, routing again only the nets of the
-# resized cells. GDS, netlist, views and sign-off read its database.
+# Setup repair by upsizing and pin swaps on the routed layout, in two rounds, routing again
+# only the nets of the changed cells. GDS, netlist, views and sign-off read the second
+# round's database.
 $(FLOW)/9_route_slow.spef: $(FLOW)/9_route.odb flow/10_extract.tcl $(SETTINGS)
 	$(call openroad,10_extract,flow/10_extract.tcl)
 
-$(FLOW)/10_eco_plan.txt: $(FLOW)/9_route.odb $(FLOW)/9_route_slow.spef flow/10_eco_plan.tcl $(SETTINGS)
-	$(call openroad,10_eco_plan,flow/10_eco_plan.tcl)
+$(FLOW)/10_eco_1_plan.txt: $(FLOW)/9_route.odb $(FLOW)/9_route_slow.spef flow/10_eco_plan.tcl $(SETTINGS)
+	$(call openroad,10_eco_1_plan,flow/10_eco_plan.tcl,ECO_FROM=9_route ECO_TO=10_eco_1)
 
-$(FLOW)/10_eco.odb: $(FLOW)/9_route.odb $(FLOW)/9_route_slow.spef $(FLOW)/10_eco_plan.txt flow/10_eco.tcl $(SETTINGS)
-	$(call openroad,10_eco,flow/10_eco.tcl)
+$(FLOW)/10_eco_1.odb: $(FLOW)/9_route.odb $(FLOW)/9_route_slow.spef $(FLOW)/10_eco_1_plan.txt flow/10_eco.tcl $(SETTINGS)
+	$(call openroad,10_eco_1,flow/10_eco.tcl,ECO_FROM=9_route ECO_TO=10_eco_1)
 
-$(FLOW)/final.gds: $(FLOW)/10_eco.odb flow/11_gds.py
+# The first round writes its extraction, 10_eco_1_slow.spef and 10_eco_1_fast.spef, with its database
+$(FLOW)/10_eco_2_plan.txt: $(FLOW)/10_eco_1.odb flow/10_eco_plan.tcl $(SETTINGS)
+	$(call openroad,10_eco_2_plan,flow/10_eco_plan.tcl,ECO_FROM=10_eco_1 ECO_TO=10_eco_2)
+
+$(FLOW)/10_eco_2.odb: $(FLOW)/10_eco_1.odb $(FLOW)/10_eco_2_plan.txt flow/10_eco.tcl $(SETTINGS)
+	$(call openroad,10_eco_2,flow/10_eco.tcl,ECO_FROM=10_eco_1 ECO_TO=10_eco_2)
+
+$(FLOW)/final.gds: $(FLOW)/10_eco_2.odb flow/11_gds.py
 	@echo "== 11_gds"
-	$(PYTHON) flow/11_gds.py $(FLOW)/10_eco.def $(FLOW)/final.gds > $(LOGS)/11_gds.log 2>&1 || { tail -5 $(LOGS)/11_gds.log; exit 1; }
+	$(PYTHON) flow/11_gds.py $(FLOW)/10_eco_2.def $(FLOW)/final.gds > $(LOGS)/11_gds.log 2>&1 || { tail -5 $(LOGS)/11_gds.log; exit 1; }
 	@grep '^gds: wrote' $(LOGS)/11_gds.log
 
 # ---------------------------------------------------------------- checks
@@ -108,7 +116,7 @@ check-bad: $(FLOW)/6_place.odb
 	@grep -E '^FAIL|^   - ' $(LOGS)/check_bad.log | head -8
 	@echo "check-bad: the check rejected the turned macro, as it must"
 
-$(FLOW)/final.v: $(FLOW)/10_eco.odb scripts/write_netlist.tcl
+$(FLOW)/final.v: $(FLOW)/10_eco_2.odb scripts/write_netlist.tcl
 	$(call openroad,write_netlist,scripts/write_netlist.tcl)
 
 # Flush a pattern through every scan chain of the final netlist
@@ -130,7 +138,7 @@ scan-shift-bad: $(FLOW)/final.v
 CLOCK_RUNS := func_slow func_fast shift_slow shift_fast
 clocks: $(addprefix clocks-,$(CLOCK_RUNS))
 
-clocks-%: $(FLOW)/10_eco.odb
+clocks-%: $(FLOW)/10_eco_2.odb
 	$(call openroad,clocks_$*,scripts/clock_report.tcl,FLOW_MODE=$(word 1,$(subst _, ,$*)) FLOW_CORNER=$(word 2,$(subst _, ,$*)))
 
 # The clock report must reject the placed layout, whose SRAM pins are not early
@@ -220,7 +228,7 @@ gds: $(FLOW)/final.gds
 
 netlist: $(FLOW)/final.v
 
-VIEWS_DB ?= $(FLOW)/10_eco.odb
+VIEWS_DB ?= $(FLOW)/10_eco_2.odb
 VIEWS_DIR ?= build/views
 VIEWS_ENV = VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR)
 VIEWS_RUNS := func_slow func_fast shift_slow shift_fast
@@ -268,7 +276,7 @@ correlate: $(FLOW)/9_global_route.odb
 	$(call openroad,correlate_nets,scripts/correlate_nets.tcl,SIGNOFF_DIR=build/signoff/gourami_dpd CORRELATE_DIR=$(CORRELATE_DIR))
 	$(call openroad,correlate_estimate,scripts/correlate_estimate.tcl,CORRELATE_DIR=$(CORRELATE_DIR))
 	$(PYTHON) scripts/correlate_rc.py $(CORRELATE_DIR)/worst_nets.txt $(CORRELATE_DIR)/estimate_slow.spef build/signoff/gourami_dpd/parasitics/slow_1p08V_125C.spef
-	$(PYTHON) scripts/correlate_rc.py fit $(CORRELATE_DIR)/worst_nets.txt $(FLOW)/10_eco.def build/signoff/gourami_dpd/parasitics/slow_1p08V_125C.spef $(CORRELATE_DIR)/layer_rc.txt
+	$(PYTHON) scripts/correlate_rc.py fit $(CORRELATE_DIR)/worst_nets.txt $(FLOW)/10_eco_2.def build/signoff/gourami_dpd/parasitics/slow_1p08V_125C.spef $(CORRELATE_DIR)/layer_rc.txt
 
 # Flat figures of the routed block: clocks, port slacks, offsets, hold at the hazards, scan
 $(VIEWS_DIR)/figures/%.tsv: $(VIEWS_DB) $(VIEWS_SPEF) scripts/handoff_report.tcl $(SETTINGS) constraints/shift.sdc

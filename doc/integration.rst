@@ -16,7 +16,7 @@ Views
 -----
 
 Every view is built by ``make views`` from the routed database after the ECO,
-``build/flow/10_eco.odb``.
+``build/flow/10_eco_2.odb``, the second round's.
 The LEF, the four Liberty views, the two SDC files and the pin order are also committed in
 ``views/``, and sign-off compares the committed copies with the ones just built.
 

@@ -1,9 +1,12 @@
-# Timing ECO on the routed layout
+# One round of the timing ECO on the routed layout: ECO_FROM names the routed database and
+# its extraction, ECO_TO the result, whose plan flow/10_eco_plan.tcl wrote
 source flow/settings.tcl
 set start [clock milliseconds]
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
 
 set ::clock_tree_built 1
-open_stage $flow_dir/9_route.odb
+open_stage $flow_dir/$from.odb
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -13,7 +16,7 @@ set block [ord::get_db_block]
 # (revision 0.1.3), and the flow with the kit's (revision 0.1.4), whose cells are about 3%
 # slower on that path. The repair below therefore works with that much in hand.
 foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/9_route_$corner.spef
+  read_spef -corner $corner $flow_dir/${from}_$corner.spef
 }
 
 proc report_state {label} {
@@ -34,7 +37,7 @@ proc report_paths {file} {
   close $handle
 }
 report_state "extracted"
-report_paths $reports_dir/10_eco_before.rpt
+report_paths $reports_dir/${to}_before.rpt
 
 # Record every cell's master and place, and the net on each pin
 proc cell_states {block} {
@@ -67,7 +70,7 @@ set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental -allow_congestion
 
 # Apply the resizes chosen in their own session, each at the place where it fits
-set handle [open $flow_dir/10_eco_plan.txt]
+set handle [open $flow_dir/${to}_plan.txt]
 set resized 0
 foreach line [split [read $handle] \n] {
   if {$line eq "" || [string index $line 0] eq "#"} continue
@@ -99,7 +102,7 @@ foreach inst [$block getInsts] {
   if {[dict get $row_flips $y] != ([$inst getOrient] in {MX R180})} { incr flipped }
 }
 if {$flipped} { error "eco: $flipped cells oriented against their row" }
-check_placement -verbose -report_file_name $reports_dir/10_eco_check_resized.rpt
+check_placement -verbose -report_file_name $reports_dir/${to}_check_resized.rpt
 
 # Take the wires off each net with a resized cell on it. The router traces those nets
 # again and keeps every other wire.
@@ -136,7 +139,7 @@ global_route -end_incremental -allow_congestion
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 connect_supplies
 set_thread_count 12
-detailed_route -output_drc $reports_dir/10_eco_drc.rpt -verbose 1
+detailed_route -output_drc $reports_dir/${to}_drc.rpt -verbose 1
 
 # Repair antennas as the route stage does, with every routed cell held
 proc antenna_violations {report} {
@@ -147,7 +150,7 @@ proc antenna_violations {report} {
   return $count
 }
 for {set round 1} {$round <= 3} {incr round} {
-  set violations [antenna_violations $reports_dir/10_eco_antenna_$round.rpt]
+  set violations [antenna_violations $reports_dir/${to}_antenna_$round.rpt]
   puts "eco: antenna round $round, $violations nets over the ratio"
   if {$violations == 0} break
   remove_fillers
@@ -173,19 +176,19 @@ for {set round 1} {$round <= 3} {incr round} {
   puts "eco: antenna round $round, $moved routed cells moved, their nets to be routed again"
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   connect_supplies
-  detailed_route -output_drc $reports_dir/10_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $reports_dir/${to}_drc.rpt -verbose 1
 }
 set_thread_count 4
 
 # ---------------------------------------------------------------- checks
-set violations [antenna_violations $reports_dir/10_eco_antenna.rpt]
+set violations [antenna_violations $reports_dir/${to}_antenna.rpt]
 puts "eco: $violations nets over the antenna ratio after detailed routing"
-check_placement -verbose -report_file_name $reports_dir/10_eco_check_placement.rpt
+check_placement -verbose -report_file_name $reports_dir/${to}_check_placement.rpt
 check_supplies eco
 check_macros eco
-write_db $flow_dir/10_eco.odb
-write_def $flow_dir/10_eco.def
-save_image -resolution 2.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports_dir/10_eco.png
+write_db $flow_dir/$to.odb
+write_def $flow_dir/$to.def
+save_image -resolution 2.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports_dir/$to.png
 
 # Extract the new wires for the report only after the database is written, as the
 # router must not read wires that an extraction has seen
@@ -193,9 +196,9 @@ define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 foreach {corner scale} {slow 1.12 fast 0.88} {
   adjust_rc -cc_factor $scale -gndc_factor $scale
-  write_spef $flow_dir/10_eco_$corner.spef
-  read_spef -corner $corner $flow_dir/10_eco_$corner.spef
+  write_spef $flow_dir/${to}_$corner.spef
+  read_spef -corner $corner $flow_dir/${to}_$corner.spef
 }
 report_state "routed"
-report_paths $reports_dir/10_eco_after.rpt
-report_runtime eco $start
+report_paths $reports_dir/${to}_after.rpt
+report_runtime $to $start

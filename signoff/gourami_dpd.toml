@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/10_eco.odb"
-def = "build/flow/10_eco.def"
+odb = "build/flow/10_eco_2.odb"
+def = "build/flow/10_eco_2.def"
 gds = "build/flow/final.gds"
 
 [[mode]]

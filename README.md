@@ -159,7 +159,7 @@ Outputs go to `build/`.
 | `make synth` ... `make place`, `make cts`, `make repair`, `make route`, `make eco`, `make gds` | one flow stage each, from its checkpoint |
 | `make netlist` | the final netlist, `build/flow/final.v` |
 | `make check`, `make check-bad` | floorplan and scan targets on the placed design, and on a damaged copy |
-| `make eco` | the ECO on the routed database (extraction, choice of resizes, then the resizes with their nets routed again), `build/flow/10_eco.odb`, which GDS, netlist, views and sign-off read |
+| `make eco` | the ECO on the routed database in two rounds, each an extraction, a choice of resizes with the extracted wires kept, then the resizes with their nets routed again; `build/flow/10_eco_2.odb` is the database that GDS, netlist, views and sign-off read |
 | `make -k clocks`, `make clocks-bad` | insertion, skew, SRAM offsets and hold buffers in both modes at both corners, and a run on a layout without trees that must fail |
 | `make scan-shift`, `make scan-shift-bad` | a pattern flushed through all eight chains of the final netlist, and a run with a broken chain |
 | `make residual-proof`, `make residual-proof-bad` | the SAT proof that the update pass's residuals equal their former form, and a run with a wrong clamp that must fail |
