@@ -201,17 +201,17 @@ and clock phases, but it stays fixed for every beat of a run with a phase-stable
 sample per ``clk_dac`` cycle, so ``clk_dac`` must not slip against ``clk_core``. The
 testbench's measured latency is in the sign-off table above.
 
-Not signed off
---------------
+What is not met
+---------------
 
-The block is not yet signed off. These sign-off items failed on the routed database of the
-figures above:
+Sign-off passes on the routed database of the figures above (run R12, ``SIGNOFF PASS``).
+The table of failed sign-off items, generated from that run's report, is therefore empty:
 
 .. include:: integration_figures.inc
    :start-after: .. begin misses
    :end-before: .. end misses
 
-Note also that the block's own clock report fails its insertion limit of 2.7 ns on
+What is not met lies outside sign-off: the block's own clock report fails its insertion limit of 2.7 ns on
 ``clk_dac`` (2.718 ns latest), ``clk_obs`` (2.730 ns) and ``scan_clk`` (3.064 ns), as the
 clock table shows. ``clk_core`` meets its 3.0 ns and 0.6 ns, and every skew is within its
 limit. The read-back differences above are within 2% of each port's clock period.
@@ -223,7 +223,7 @@ From a new routed database, run::
 
     make views views-check
     make views-commit
-    make integration-notes VIEWS_RUN=R11 SIGNOFF_REPORT=build/signoff/gourami_dpd/report.json
+    make integration-notes VIEWS_RUN=R12 SIGNOFF_REPORT=build/signoff/gourami_dpd/report.json
 
 ``views-commit`` copies the LEF, Liberty, SDC and pin order into ``views/``, and
 ``integration-notes`` rewrites ``doc/integration_figures.inc``, which holds every figure of

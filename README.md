@@ -8,62 +8,63 @@ IHP SG13G2 at 122.88 MHz, with ten SRAM macros, five clocks, and functional and 
 modes. Since the block has no hardened partitions, its sign-off timing is already flat
 timing of the whole block.
 
-![Routed layout](runs/r11/routed.png)
+![Routed layout](runs/r12/routed.png)
 
-The picture shows the routed design of run R11 (the ECO of commit bd74ea2 on the routed
-layout of run R10, see [runs](runs/README.rst)): the FFT delay lines in the north-west, the
-spectrum ping-pong and coefficient memory on the north edge, the three accumulators on the
-east edge, each above a channel of its own, and the input, output and observation buffers
-on the south edge beside the framer, DAC and ADC pins.
+The picture shows the routed design of run R12 (two ECO rounds of commit 05376e9 on the
+routed layout of run R10, see [runs](runs/README.rst)): the FFT delay lines in the
+north-west, the spectrum ping-pong and coefficient memory on the north edge, the three
+accumulators on the east edge, each above a channel of its own, and the input, output and
+observation buffers on the south edge beside the framer, DAC and ADC pins.
 
 ## Status
 
-The design is not signed off. `make signoff SIGNOFF_ARGS=--record` was last run on run R11,
-at commit bd74ea2, and its sign-off ends
-`SIGNOFF OPEN gourami_dpd (not signed off): 29 passed; open: slack; not applicable: frozen, levels, faults, record`.
-Only setup is open, at -0.120 ns on 3 endpoints. Every other check of the sign-off passes,
-among them routing, LVS and parasitics, which failed on R9's open. Record is not applicable
-in a run with --record, which wrote R11's figures to `runs/signoff.csv`.
-Run R11 is the route stage of commit f936390 (its antenna rounds hold the routed cells)
+Release 1.0. The block is signed off: `make signoff SIGNOFF_ARGS=--record` ran on run R12
+at commit b91b49d with a clean work tree and ends
+`SIGNOFF PASS gourami_dpd: 30 passed; not applicable: frozen, levels, faults, record`.
+Record is not applicable in a run with --record, which wrote R12's figures to
+`runs/signoff.csv` (commit 1036d20). `signoff run signoff/gourami_dpd.toml --release` was started on commit 1036d20; its verdict is not yet recorded here.
+Run R12 is the route stage of commit f936390 (its antenna rounds hold the routed cells)
 on the global-route database of run R9, whose stages a clean build of e0353f3 reproduced
-byte for byte, followed by the ECO stage of commit bd74ea2. No stage before the route changed
-since e0353f3. The figures below come from R11, unless a row says otherwise. Open are setup
-(-0.120 ns) and the project's clock script (insertion of `clk_dac`, `clk_obs` and
-`scan_clk`).
+byte for byte, followed by the two ECO rounds of commit 05376e9. No stage before the route
+changed since e0353f3, and those stages were reused, not run again, for R12. The figures
+below come from R12 unless a row says otherwise. Open, outside sign-off, are the project's
+clock script (insertion of `clk_dac`, `clk_obs` and `scan_clk`, which stands after three
+attempts), the clock trunk's routing rule and part of the delay slope's review; see What is
+open.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | 896 core cycles per 224 samples | 896 | bench, run workload |
 | Framer-to-DAC latency | at most 2,048 core cycles | 1,823 | bench, run latency |
 | Latency spread over beats and resets | at most 4 core cycles | 3 | bench, run latency |
-| Bench runs | every run passes | 19 of 19 | sign-off bench check, R11 |
+| Bench runs | every run passes | 19 of 19 | sign-off bench check, R12 |
 | Adaptation at every clock phase | RMS ratio at most 1.5 | 24 of 24 seeds, 1.1435 to 1.1456 | `make adapt-sweep` on the RTL of ccb8d02 (the update pass's later rewrite is proved equal) |
-| Coverage, lines and branches | 90% | 99.61% and 99.52% (R9; R11's check passes) | sign-off coverage check, R11 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 90.0%, 4 survivors listed below | sign-off mutants check, R11 |
-| Equivalence of the final netlist | proved | pass | sign-off, R11 |
-| Gate simulation, synthesized and final netlists | every run | 24 of 24 | sign-off, R11 |
-| Setup slack, every mode and corner | at least 0 | -0.120 ns, func at the slow corner, 3 endpoints, -0.241 ns in all | sign-off, R11 |
-| Hold slack, every mode and corner | at least 0 | +0.003 ns, shift mode at the fast corner | sign-off, R11 |
-| Clock insertion, slow corner | 3.0 ns `clk_core`, 2.7 ns others and `scan_clk` | `clk_core` 2.611 ns mean, 2.911 ns latest; `clk_fh` 2.595, `clk_dac` 2.718, `clk_obs` 2.730 ns latest; `scan_clk` 2.760 ns mean, 3.064 ns latest | clock script, R9 |
-| Clock skew | 0.6 ns `clk_core`, 0.5 ns others | 0.490 ns `clk_core`, 0.14 to 0.20 ns others, 0.490 ns `scan_clk` in shift | clock script, R9 |
-| SRAM offsets | within 150 ps of plan, at most 1.5 ns | 14 of 14 within | clock script, R9 |
-| Hold buffers | under 8% of cell area | 2.54% | clock script, R9 |
-| Clock-pin slew at typical | at most 150 ps | every pin within | sign-off, R11 |
-| Slew, capacitance, fanout | Liberty and SDC limits | no miss | sign-off, R11 |
-| Parasitics of every net | complete | complete at all three corners | sign-off, R11 |
-| Constraints: sdc, constrained, exceptions | pass | 24 of 24, 19 of 19, 3 of 3 | sign-off, R11 |
-| Static IR drop | 3% per rail | 0.11% on VDD, 0.24% on VSS (R9; R11's check passes) | sign-off, R11 |
-| Power on the workload | none | 136.58 mW (typical corner) | sign-off, R11 |
-| Routing markers, shorts and opens | none | none | sign-off, R11 |
-| Antenna | none | pass | sign-off, R11 |
-| DRC | no marker | none (density not checked by sign-off) | sign-off, R11 |
-| LVS | clean | clean (the SRAMs are black boxes) | sign-off, R11 |
-| Hand-off views read back | within 2% of the period | 4 of 4 views pass | `make views-check`, R11 |
-| Scan shift simulation | every chain | 8 of 8 chains, 1,274 to 1,281 flops | `make scan-shift`, R11 |
-| Four-state reset simulation | no control output unknown | pass, 5,412 core cycles | `make reset-four-state` on the RTL of e0353f3 |
+| Coverage, lines and branches | 90% | 99.61% and 99.52% | sign-off coverage check, R12 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 90.0%, 4 survivors listed below | sign-off mutants check, R12 |
+| Equivalence of the final netlist | proved | pass | sign-off, R12 |
+| Gate simulation, synthesized and final netlists | every run | 24 of 24 | sign-off, R12 |
+| Setup slack, every mode and corner | at least 0 | +0.095 ns, func at the slow corner, `phase[0]` to `gain_re[1]` of the update pass | sign-off, R12 |
+| Hold slack, every mode and corner | at least 0 | +0.003 ns, shift mode at the fast corner (`scan_in[0]`); +0.062 ns in func | sign-off, R12 |
+| Clock insertion, slow corner | 3.0 ns `clk_core`, 2.7 ns others and `scan_clk` | `clk_core` 2.611 ns mean, 2.911 ns latest; `clk_fh` 2.595, `clk_dac` 2.718, `clk_obs` 2.730 ns latest; `scan_clk` 2.760 ns mean, 3.064 ns latest | clock script, R12 (as R9) |
+| Clock skew | 0.6 ns `clk_core`, 0.5 ns others | 0.490 ns `clk_core`, 0.14 to 0.20 ns others, 0.490 ns `scan_clk` in shift | clock script, R12 (as R9) |
+| SRAM offsets | within 150 ps of plan, at most 1.5 ns | 14 of 14 within | clock script, R12 (as R9) |
+| Hold buffers | under 8% of cell area | 2.54% | clock script, R12 (as R9) |
+| Clock-pin slew at typical | at most 150 ps | every pin within | sign-off, R12 |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss | sign-off, R12 |
+| Parasitics of every net | complete | complete at all three corners | sign-off, R12 |
+| Constraints: sdc, constrained, exceptions | pass | 24 of 24, 19 of 19, 3 of 3 | sign-off, R12 |
+| Static IR drop | 3% per rail | 0.11% on VDD, 0.24% on VSS | sign-off, R12 |
+| Power on the workload | none | 136.59 mW (typical corner) | sign-off, R12 |
+| Routing markers, shorts and opens | none | none | sign-off, R12 |
+| Antenna | none | pass | sign-off, R12 |
+| DRC | no marker | none (density not checked by sign-off) | sign-off, R12 |
+| LVS | clean | clean (the SRAMs are black boxes) | sign-off, R12 |
+| Hand-off views read back | within 2% of the period | 4 of 4 views pass | `make views-check`, R12 |
+| Scan shift simulation | every chain | 8 of 8 chains, 1,274 to 1,281 flops | `make scan-shift`, R12 |
+| Four-state reset simulation | no control output unknown | pass, 5,412 core cycles | `make reset-four-state`, R12 (the RTL of e0353f3) |
 | Residual rewrite | equal to the former form | proved for every input | `make residual-proof` |
 | Cells | first estimate 33,000; corrected plan 90,000; sign-off allows 1.5 times | 106,885 synthesized, 99,192 placed, 109,384 in the routed layout | sign-off (R9) and placement (R9) |
-| Outline | frozen 2,865.24 x 1,432.62 um | die 2,865.24 x 1,432.62 um (4.105 mm2), 59.4% placed | floorplan check, R9 |
+| Outline | frozen 2,865.24 x 1,432.62 um | die 2,865.24 x 1,432.62 um (4.105 mm2), 59.4% placed | floorplan check, R12 (the placement of R9) |
 
 Mutant survivors on this RTL: `rtl/spectral.sv:142` (`step[6]` stuck at 0),
 `rtl/ingress_fifo.sv:110` and `rtl/ingress_parser.sv:122` (no reset of `read_side_up` and
@@ -93,16 +94,6 @@ input, and rejects a copy with a wrong clamp.
 
 Every open item stands in `signoff/pending` with its figure. In short:
 
-- Setup, -0.120 ns in func at the slow corner, 3 endpoints, -0.241 ns in all, from
-  `u_averager.u_update.coef_e[16]_reg` to `u_averager.h2_next[17]_reg`. The ECO (run record
-  R11) upsized 25 cells on the failing paths of the routed layout and routed only their 71
-  nets again, which took setup from -0.311 ns at 19 endpoints. It keeps only resizes that fit
-  within 5 um of their cell, since a cell moved further, or neighbours moved to make room,
-  cost more on the rerouted wires than the resize gained (run record R10). The flow times
-  cells with the kit's Liberty (revision 0.1.4) and sign-off with the flow platform's (0.1.3),
-  so the flow's view reads about 0.26 ns below sign-off's on these paths (-0.384 ns after
-  the ECO). A second ECO round on the ECO's own database, or buffering where no upsize fits,
-  is the next step.
 - Clock trees. `clk_core` now meets its limits (2.911 ns latest, 0.490 ns skew), after the
   fanout split stopped hanging long wires on the nets above it (run record C3). `clk_dac`
   and `clk_obs` end 18 and 30 ps over 2.7 ns, since they are padded to the `clk_core` mean
@@ -116,6 +107,16 @@ Every open item stands in `signoff/pending` with its figure. In short:
   identity phasor. The reference model has no rule for the turn at a change of OBS_DELAY.
   `delayjump` passes at its seed only: one sample more of residual delay before its change of
   OBS_DELAY (seed 8) drives the tone bins to 1.952 against the inverse link gain of 1.25.
+
+Closed since R11: setup, from -0.120 ns at 3 endpoints to +0.095 ns (run record R12). The
+ECO's plan had chosen its resizes with the resizer, which replaces the extracted wires of
+each net it touches with a global-route estimate, so its plan read -0.174 ns where the routed
+result read -0.384 ns in the flow's view. The plan now sizes cells itself with every net's
+extracted wires kept, widens each upsized cell into free sites or pushes up to four
+neighbours aside in its row, and runs in two rounds; its first round read its routed result
+to within 32 ps. The flow times cells with the kit's Liberty (revision 0.1.4) and sign-off
+with the flow platform's (0.1.3), so the flow's view of the result reads -0.132 ns at
+worst where sign-off reads +0.095 ns.
 
 Closed since R9: the open at antenna diode `ANTENNA_125` (routing, LVS and parasitics),
 whose cause was the antenna round's legalization moving a routed diode by 11.3 um (run
@@ -134,6 +135,36 @@ parasitics, accumulator 1's `A_DOUT[9]` capacitance, slew, the SRAM offsets (12 
 the clock insertion means (3.38 to 3.41 ns down to 2.50 to 2.61 ns), the `obsreset` bench run
 and the mutant in the turn of the held angle. Setup, which passed in R5 at +0.109 ns, misses on
 the RTL of the delay-slope review's fixes.
+
+## Release notes, 1.0
+
+Release 1.0 is the commit that first states it in this file; the tag `v1.0` is set when the release run's verdict is recorded. Its figures come from run R12 (sign-off at b91b49d,
+recorded in 1036d20). Signed off: yes, `SIGNOFF PASS` from `make signoff`. Open with
+their best figures: the clock script (`clk_dac` 2.718 ns and `clk_obs` 2.730 ns latest
+against 2.7 ns, `scan_clk` 3.064 ns in shift mode), the clock trunk's routing rule (default
+width on all signal layers, not the planned double width on Metal4 and Metal5), and cases
+19 (in part), 20 and 22 of the delay slope's review. Thin margins: hold +0.003 ns in shift
+mode at the fast corner, from `scan_in[0]`; setup +0.095 ns.
+
+Changed since the first full pass (run R4, flow of 248d057, sign-off SIGNOFF FAIL with setup
+-2.191 ns, slew, capacitance, antenna and clock misses):
+
+- RTL: the delay slope, so that adaptation converges at all 24 clock phases (RMS ratio
+  1.1435 to 1.1456 against 1.5; 7 seeds had diverged); copies of the control registers that
+  fanned out across the die; the observation reset fix; the residuals formed from `pair_sum`
+  directly, proved equal to the former form.
+- Synthesis and placement: the flow's wire RC fitted to sign-off's extraction per layer
+  (run record P6), no mapper buffers, accumulator channels, and repair at global route with
+  a slew target that takes out weak drivers (R7).
+- Clock trees: a buffer behind each clock mux, trunks to spines with clock gates at the taps,
+  and split clock buffers placed beside their source (C1 to C3): `clk_core` from 4.062 to
+  2.911 ns latest and skew from 0.734 to 0.490 ns; hold buffers from 9.97% to 2.54% of cell
+  area.
+- Antennas repaired inside the route stage with the routed cells held (R10), and an ECO stage
+  in two rounds on the routed database that keeps the extracted wires (R12): setup from
+  -0.311 ns to +0.095 ns.
+- Hand-off views (LEF with antenna areas, Liberty of both modes at two corners, SDC, pin
+  order), each read back against flat timing, and the integration guide.
 
 ## Running it
 
@@ -167,7 +198,7 @@ Outputs go to `build/`.
 | `make early` | `signoff run --early` on the placed database |
 | `make views`, `make views-commit` | hand-off views in `build/views` (GDS, netlist, abstract LEF with antenna areas, Liberty of both modes at the slow and fast corners, one session each, SPEF at maximum and minimum RC, SDC of both modes with the built trees, pin order), and the copy of the committed ones into `views/` |
 | `make views-check`, `make views-check-bad` | each Liberty view read back at a top level against flat timing of the routed block, and a run with a view of the wrong corner that must fail |
-| `make integration-notes VIEWS_RUN=R11 SIGNOFF_REPORT=...` | the generated figures of the integration guide |
+| `make integration-notes VIEWS_RUN=R12 SIGNOFF_REPORT=...` | the generated figures of the integration guide |
 | `make adapt-sweep` | the adaptation run at 24 clock-phase seeds, outside CI |
 | `make adapt-extra`, `make adapt-extra-bad` | restarts, core resets and `clk_obs` offsets during adaptation at seeds 1 and 2, outside CI, and runs with bad inputs that every check must reject |
 | `make correlate` | the flow's global-route wires against sign-off's extraction on the worst nets, with a fit per layer |
