@@ -22,11 +22,16 @@ Release 1.0. The block is signed off: `make signoff SIGNOFF_ARGS=--record` ran o
 at commit b91b49d with a clean work tree and ends
 `SIGNOFF PASS gourami_dpd: 30 passed; not applicable: frozen, levels, faults, record`.
 Record is not applicable in a run with --record, which wrote R12's figures to
-`runs/signoff.csv` (commit 1036d20). `signoff run signoff/gourami_dpd.toml --release` was started on commit 1036d20; its verdict is not yet recorded here.
+`runs/signoff.csv` (commit 1036d20). The release run, `signoff run signoff/gourami_dpd.toml --release` on commit 1036d20
+(during it, commit d56aad6 changed only documents, the run table and the wording of a pending
+row of the project's own), ends `SIGNOFF PASS gourami_dpd: 31 passed; not applicable: frozen, levels, faults`,
+with `record` comparing its figures with `runs/signoff.csv` (18 of 18); its DRC notes that
+the kit's extra rules were not run for a release of over 10,000 cells.
 Run R12 is the route stage of commit f936390 (its antenna rounds hold the routed cells)
 on the global-route database of run R9, whose stages a clean build of e0353f3 reproduced
 byte for byte, followed by the two ECO rounds of commit 05376e9. No stage before the route
-changed since e0353f3, and those stages were reused, not run again, for R12. The figures
+changed since e0353f3. R12 reused R10's routed database and every stage before it, and ran
+the ECO, GDS, netlist, views and sign-off. The figures
 below come from R12 unless a row says otherwise. Open, outside sign-off, are the project's
 clock script (insertion of `clk_dac`, `clk_obs` and `scan_clk`, which stands after three
 attempts), the clock trunk's routing rule and part of the delay slope's review; see What is
@@ -138,7 +143,7 @@ the RTL of the delay-slope review's fixes.
 
 ## Release notes, 1.0
 
-Release 1.0 is the commit that first states it in this file; the tag `v1.0` is set when the release run's verdict is recorded. Its figures come from run R12 (sign-off at b91b49d,
+Release 1.0 is the commit tagged `v1.0` in this repository, the first whose README records the release run's verdict; if a copy of the repository carries no tags, it is the first commit with this paragraph. Its figures come from run R12 (sign-off at b91b49d,
 recorded in 1036d20). Signed off: yes, `SIGNOFF PASS` from `make signoff`. Open with
 their best figures: the clock script (`clk_dac` 2.718 ns and `clk_obs` 2.730 ns latest
 against 2.7 ns, `scan_clk` 3.064 ns in shift mode), the clock trunk's routing rule (default
