@@ -210,10 +210,13 @@ clean:
 
 # The whole build from a clean checkout to GDS, then the whole sign-off. It takes hours
 # and runs outside continuous integration. SIGNOFF_ARGS=--record keeps the run's figures.
-signoff: $(FLOW)/final.gds $(FLOW)/final.v
+# The hand-off views are built first, from the database that sign-off reads
+# ([files] in the sign-off configuration), since sign-off compares them with the
+# committed ones; the views' read-back and its bad run follow with the other scripts.
+signoff: $(FLOW)/final.gds $(FLOW)/final.v views
 	@status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	for check in check clocks scan-shift scan-shift-bad reset-four-state reset-four-state-bad; do \
+	for check in check clocks scan-shift scan-shift-bad reset-four-state reset-four-state-bad views-check views-check-bad; do \
 	  $(MAKE) -k $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
