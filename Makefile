@@ -285,6 +285,23 @@ correlate: $(FLOW)/9_global_route.odb
 $(VIEWS_DIR)/figures/%.tsv: $(VIEWS_DB) $(VIEWS_SPEF) scripts/handoff_report.tcl $(SETTINGS) constraints/shift.sdc
 	$(call openroad,handoff_$*,scripts/handoff_report.tcl,$(VIEWS_ENV) $(call view_mode,$*))
 
+# The same figures with the flow platform's cell Liberty, which sign-off reads, in place
+# of the kit's, which the flow and the views use; the comparison goes into the integration
+# guide. Name the run: make liberty-revisions VIEWS_RUN=R13
+PLATFORM_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+KIT_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+REVISION_DIR := $(VIEWS_DIR)/platform_liberty
+.PHONY: liberty-revisions
+liberty-revisions: $(VIEWS_FIGURES) $(foreach run,$(VIEWS_RUNS),$(REVISION_DIR)/figures/$(run).tsv) scripts/liberty_revisions.py
+	@test -n "$(VIEWS_RUN)" || { echo "liberty-revisions: name the run, for example VIEWS_RUN=R13"; exit 1; }
+	$(PYTHON) scripts/liberty_revisions.py $(VIEWS_DIR)/figures $(KIT_LIBERTY) $(REVISION_DIR)/figures \
+	  $(PLATFORM_LIBERTY) doc/liberty_revisions.inc --run $(VIEWS_RUN)
+
+$(REVISION_DIR)/figures/%.tsv: $(VIEWS_DB) $(VIEWS_SPEF) scripts/handoff_report.tcl $(SETTINGS) constraints/shift.sdc
+	$(call openroad,handoff_platform_$*,scripts/handoff_report.tcl,$(VIEWS_ENV) VIEWS_DIR=$(REVISION_DIR) \
+	  VIEWS_SPEF=$(VIEWS_DIR)/gourami_dpd_$(if $(findstring slow,$*),max,min).spef \
+	  CELL_LIBERTY_DIR=$(PLATFORM_LIBERTY) $(call view_mode,$*))
+
 # Comments on the scheduled offsets for the functional SDC
 $(VIEWS_DIR)/figures/offsets.sdc: $(VIEWS_DIR)/figures/func_slow.tsv $(VIEWS_DIR)/figures/func_fast.tsv scripts/handoff_tables.py
 	$(PYTHON) scripts/handoff_tables.py offsets $(VIEWS_DIR)/figures $@

@@ -18,9 +18,17 @@ file mkdir [file dirname $figures]
 puts "handoff: $mode mode, $corner corner, reading $database and $parasitics"
 
 # Read the corner's cells, macros, layout and parasitics
+# CELL_LIBERTY_DIR names another folder of the cells' Liberty files, to time the same
+# layout with another revision of them (make liberty-revisions); the kit's by default.
 define_corners $corner
 lassign [dict get $corner_files $corner] cells macros
-read_liberty -corner $corner $kit/sg13g2_stdcell/lib/$cells.lib
+set cell_liberty_dir [expr {[info exists ::env(CELL_LIBERTY_DIR)] ? $::env(CELL_LIBERTY_DIR) : "$kit/sg13g2_stdcell/lib"}]
+set cell_liberty $cell_liberty_dir/$cells.lib
+if {![file exists $cell_liberty]} {
+  error "handoff: there is no cell Liberty file $cell_liberty"
+}
+puts "handoff: cells timed with $cell_liberty"
+read_liberty -corner $corner $cell_liberty
 foreach master $macro_masters {
   read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_$macros.lib
 }
