@@ -186,8 +186,46 @@ The whole block's worst slack in the flow's own timing, in ns (the kit's Liberty
    :start-after: .. begin slack
    :end-before: .. end slack
 
-Sign-off reads its own copies of the kit's Liberty files, of a later revision, and its
-worst slacks (in the sign-off table under Supplies) differ somewhat from these.
+These are timed with the kit's cell Liberty, revision 0.1.4. Sign-off times the block with
+an earlier revision of the cells, 0.1.3, and its worst slacks (in the sign-off table under
+Supplies) differ from these; the next section gives both.
+
+Liberty revisions
+-----------------
+
+The flow, the four Liberty views, the views' read-back and every generated figure of this
+guide time the cells with the kit's Liberty, revision 0.1.4 (``$PDK_ROOT``, as named in
+``flow/settings.tcl``). Sign-off times them with the flow platform's cell Liberty, revision
+0.1.3 (``$FLOW_HOME/platforms/ihp-sg13g2/lib``). The SRAM macros are timed with the kit's
+Liberty in the flow and the views; sign-off reads the kit's for the two-port macros and its
+own copies of the platform's for the single-port ones. On the worst setup path of run R10
+the cells of revision 0.1.4 take about 2.7% longer at the slow corner than those of 0.1.3
+(run record R10).
+
+``make liberty-revisions`` times the routed layout of the views again with the platform's
+cell Liberty in place of the kit's: the same database, parasitics, constraints and
+propagated trees, one mode and corner a session. Each figure below is in ns and reads
+revision 0.1.4 / revision 0.1.3; a change is 0.1.3's slack less 0.1.4's, over every port
+with a budget:
+
+.. include:: liberty_revisions.inc
+   :start-after: .. begin revisions
+   :end-before: .. end revisions
+
+What this means for your timing of the block's ports:
+
+- Revision 0.1.4 is the more pessimistic of the two on this block at both corners: its cells
+  are slower at the slow corner and give less hold at the fast one. The clock arrivals
+  differ by 3 ps at most, so the latencies in the SDC views hold for both revisions.
+- A chip timed with revision 0.1.4 reads the views consistently with its own cells. A chip
+  timed with revision 0.1.3 reads the views' port arcs pessimistic by up to the changes in
+  the table, except for a few scan ports in shift mode, where 0.1.3 reads up to 15 ps less
+  slack than the views.
+- ``scan_in[0]`` in shift mode at the fast corner has a hold slack of -0.049 ns against the
+  shift constraints' input budget in revision 0.1.4, the revision of the views, and +0.003
+  ns in revision 0.1.3, sign-off's figure. A chip timed with the views must deliver
+  ``scan_in[0]`` at least 0.05 ns later than that budget's minimum, for example through a
+  delay cell ahead of the pin, or it will see that hold miss. The block's own fix is open.
 
 Latency and the DAC phase
 -------------------------
@@ -204,7 +242,7 @@ testbench's measured latency is in the sign-off table above.
 What is not met
 ---------------
 
-Sign-off passes on the routed database of the figures above (run R12, ``SIGNOFF PASS``).
+Sign-off passes on the routed database of the figures above (run R13, ``SIGNOFF PASS``).
 The table of failed sign-off items, generated from that run's report, is therefore empty:
 
 .. include:: integration_figures.inc
@@ -214,7 +252,9 @@ The table of failed sign-off items, generated from that run's report, is therefo
 What is not met lies outside sign-off: the block's own clock report fails its insertion limit of 2.7 ns on
 ``clk_dac`` (2.718 ns latest), ``clk_obs`` (2.730 ns) and ``scan_clk`` (3.064 ns), as the
 clock table shows. ``clk_core`` meets its 3.0 ns and 0.6 ns, and every skew is within its
-limit. The read-back differences above are within 2% of each port's clock period.
+limit. The read-back differences above are within 2% of each port's clock period. With the
+kit's cell Liberty of the views, hold at ``scan_in[0]`` in shift mode at the fast corner
+misses by 0.049 ns, where sign-off's earlier revision reads +0.003 ns (Liberty revisions).
 
 Refreshing the views and this guide
 -----------------------------------
@@ -223,10 +263,12 @@ From a new routed database, run::
 
     make views views-check
     make views-commit
-    make integration-notes VIEWS_RUN=R12 SIGNOFF_REPORT=build/signoff/gourami_dpd/report.json
+    make integration-notes VIEWS_RUN=R13 SIGNOFF_REPORT=build/signoff/gourami_dpd/report.json
+    make liberty-revisions VIEWS_RUN=R13
 
 ``views-commit`` copies the LEF, Liberty, SDC and pin order into ``views/``, and
 ``integration-notes`` rewrites ``doc/integration_figures.inc``, which holds every figure of
-this guide that comes from the layout. The sign-off report must be of the same database.
+this guide that comes from the layout, and ``liberty-revisions`` rewrites
+``doc/liberty_revisions.inc``. The sign-off report must be of the same database.
 ``make views-check-bad`` shows that the read-back comparison rejects a view written with
 the port drivers and a slow view read at the fast corner.
