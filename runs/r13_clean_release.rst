@@ -89,3 +89,13 @@ shift view at the fast corner that a chip would time with, and it is listed in
 ``signoff/pending`` (``kit_revision_hold``). The flow repairs shift-mode hold once, after the
 tree, on estimated wires (+0.100 ns there); the global route, the route and the ECO time the
 functional mode only, so none of them saw the miss.
+
+Release run
+-----------
+
+``signoff run signoff/gourami_dpd.toml --release --out build/signoff_release`` ran in the
+same clone on commit fc1ff13, which adds this record, the regenerated integration figures
+and the Liberty revisions to 86fe758, and reused R13's build. It took 23 minutes and ends
+``SIGNOFF PASS gourami_dpd: 31 passed; not applicable: frozen, levels, faults``, with
+``record`` 18 of 18 and ``lock`` 2 of 2 (``r13/release_run.txt``). Its DRC notes that the
+kit's extra rules were not run for a release of over 10,000 cells.

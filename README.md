@@ -8,68 +8,74 @@ IHP SG13G2 at 122.88 MHz, with ten SRAM macros, five clocks, and functional and 
 modes. Since the block has no hardened partitions, its sign-off timing is already flat
 timing of the whole block.
 
-![Routed layout](runs/r12/routed.png)
+![Routed layout](runs/r13/routed.png)
 
-The picture shows the routed design of run R12 (two ECO rounds of commit 05376e9 on the
-routed layout of run R10, see [runs](runs/README.rst)): the FFT delay lines in the
-north-west, the spectrum ping-pong and coefficient memory on the north edge, the three
-accumulators on the east edge, each above a channel of its own, and the input, output and
-observation buffers on the south edge beside the framer, DAC and ADC pins.
+The picture shows the routed design of run R13, the clean build of release 1.0.1 (see
+[runs](runs/README.rst)): the FFT delay lines in the north-west, the spectrum ping-pong and
+coefficient memory on the north edge, the three accumulators on the east edge, each above a
+channel of its own, and the input, output and observation buffers on the south edge beside
+the framer, DAC and ADC pins.
 
 ## Status
 
-Release 1.0. The block is signed off: `make signoff SIGNOFF_ARGS=--record` ran on run R12
-at commit b91b49d with a clean work tree and ends
-`SIGNOFF PASS gourami_dpd: 30 passed; not applicable: frozen, levels, faults, record`.
-Record is not applicable in a run with --record, which wrote R12's figures to
-`runs/signoff.csv` (commit 1036d20). The release run, `signoff run signoff/gourami_dpd.toml --release` on commit 1036d20
-(during it, commit d56aad6 changed only documents, the run table and the wording of a pending
-row of the project's own), ends `SIGNOFF PASS gourami_dpd: 31 passed; not applicable: frozen, levels, faults`,
-with `record` comparing its figures with `runs/signoff.csv` (18 of 18); its DRC notes that
-the kit's extra rules were not run for a release of over 10,000 cells.
-Run R12 is the route stage of commit f936390 (its antenna rounds hold the routed cells)
-on the global-route database of run R9, whose stages a clean build of e0353f3 reproduced
-byte for byte, followed by the two ECO rounds of commit 05376e9. No stage before the route
-changed since e0353f3. R12 reused R10's routed database and every stage before it, and ran
-the ECO, GDS, netlist, views and sign-off. The figures
-below come from R12 unless a row says otherwise. Open, outside sign-off, are the project's
-clock script (insertion of `clk_dac`, `clk_obs` and `scan_clk`, which stands after three
-attempts), the clock trunk's routing rule and part of the delay slope's review; see What is
-open.
+Release 1.0.1. The block is signed off from a clean checkout. Run R13 cloned commit 86fe758
+into a new folder with `build/` a link to a new, empty folder, and one
+`make signoff SIGNOFF_ARGS=--record` rebuilt every stage from synthesis to GDS and the
+hand-off views, ran the sign-off and then the project's scripts, in 3 h 21 min. Its sign-off
+ends `SIGNOFF PASS gourami_dpd: 30 passed; not applicable: frozen, levels, faults, record`.
+Record is not applicable in a run with --record, which wrote R13's figures to
+`runs/signoff.csv`; they equal R12's, so the committed file did not change. The release run,
+`signoff run signoff/gourami_dpd.toml --release` on commit fc1ff13, ends
+`SIGNOFF PASS gourami_dpd: 31 passed; not applicable: frozen, levels, faults`, with `record` comparing its
+figures with `runs/signoff.csv` (18 of 18) and the lock compared (2 of 2); its DRC notes that
+the kit's extra rules were not run for a release of over 10,000 cells. R13's placement, routing, netlist and GDS equal those
+of release 1.0 (run R12). The figures below come from R13 unless a row says otherwise. Open, outside
+sign-off, are the project's clock script (insertion of `clk_dac`, `clk_obs` and `scan_clk`,
+which stands after three attempts), hold at `scan_in[0]` in shift mode with the kit's cell
+Liberty of the hand-off views, the clock trunk's routing rule and part of the delay slope's
+review; see What is open.
+
+| Release | Commit | Run | Verdict of the release run | To rebuild it |
+|---|---|---|---|---|
+| 1.0 | bea7b66 (release run on 1036d20) | R12 | `SIGNOFF PASS gourami_dpd: 31 passed; not applicable: frozen, levels, faults` | check out bea7b66, then `make views` and `make signoff`; that commit's `make signoff` alone does not build the views, and a clean build of it failed `rebuilt` for that reason (the two-step form has not been run from a clean build) |
+| 1.0.1 | fc1ff13 | R13 | `SIGNOFF PASS gourami_dpd: 31 passed; not applicable: frozen, levels, faults` | check out fc1ff13, then `make signoff` |
+
+Later commits that change only documents, the run table or `signoff/pending` carry the same
+design as the release above them.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | 896 core cycles per 224 samples | 896 | bench, run workload |
-| Framer-to-DAC latency | at most 2,048 core cycles | 1,823 | bench, run latency |
-| Latency spread over beats and resets | at most 4 core cycles | 3 | bench, run latency |
-| Bench runs | every run passes | 19 of 19 | sign-off bench check, R12 |
-| Adaptation at every clock phase | RMS ratio at most 1.5 | 24 of 24 seeds, 1.1435 to 1.1456 | `make adapt-sweep` on the RTL of ccb8d02 (the update pass's later rewrite is proved equal) |
-| Coverage, lines and branches | 90% | 99.61% and 99.52% | sign-off coverage check, R12 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 90.0%, 4 survivors listed below | sign-off mutants check, R12 |
-| Equivalence of the final netlist | proved | pass | sign-off, R12 |
-| Gate simulation, synthesized and final netlists | every run | 24 of 24 | sign-off, R12 |
-| Setup slack, every mode and corner | at least 0 | +0.095 ns, func at the slow corner, `phase[0]` to `gain_re[1]` of the update pass | sign-off, R12 |
-| Hold slack, every mode and corner | at least 0 | +0.003 ns, shift mode at the fast corner (`scan_in[0]`); +0.062 ns in func | sign-off, R12 |
-| Clock insertion, slow corner | 3.0 ns `clk_core`, 2.7 ns others and `scan_clk` | `clk_core` 2.611 ns mean, 2.911 ns latest; `clk_fh` 2.595, `clk_dac` 2.718, `clk_obs` 2.730 ns latest; `scan_clk` 2.760 ns mean, 3.064 ns latest | clock script, R12 (as R9) |
-| Clock skew | 0.6 ns `clk_core`, 0.5 ns others | 0.490 ns `clk_core`, 0.14 to 0.20 ns others, 0.490 ns `scan_clk` in shift | clock script, R12 (as R9) |
-| SRAM offsets | within 150 ps of plan, at most 1.5 ns | 14 of 14 within | clock script, R12 (as R9) |
-| Hold buffers | under 8% of cell area | 2.54% | clock script, R12 (as R9) |
-| Clock-pin slew at typical | at most 150 ps | every pin within | sign-off, R12 |
-| Slew, capacitance, fanout | Liberty and SDC limits | no miss | sign-off, R12 |
-| Parasitics of every net | complete | complete at all three corners | sign-off, R12 |
-| Constraints: sdc, constrained, exceptions | pass | 24 of 24, 19 of 19, 3 of 3 | sign-off, R12 |
-| Static IR drop | 3% per rail | 0.11% on VDD, 0.24% on VSS | sign-off, R12 |
-| Power on the workload | none | 136.59 mW (typical corner) | sign-off, R12 |
-| Routing markers, shorts and opens | none | none | sign-off, R12 |
-| Antenna | none | pass | sign-off, R12 |
-| DRC | no marker | none (density not checked by sign-off) | sign-off, R12 |
-| LVS | clean | clean (the SRAMs are black boxes) | sign-off, R12 |
-| Hand-off views read back | within 2% of the period | 4 of 4 views pass | `make views-check`, R12 |
-| Scan shift simulation | every chain | 8 of 8 chains, 1,274 to 1,281 flops | `make scan-shift`, R12 |
-| Four-state reset simulation | no control output unknown | pass, 5,412 core cycles | `make reset-four-state`, R12 (the RTL of e0353f3) |
-| Residual rewrite | equal to the former form | proved for every input | `make residual-proof` |
-| Cells | first estimate 33,000; corrected plan 90,000; sign-off allows 1.5 times | 106,885 synthesized, 99,192 placed, 109,384 in the routed layout | sign-off (R9) and placement (R9) |
-| Outline | frozen 2,865.24 x 1,432.62 um | die 2,865.24 x 1,432.62 um (4.105 mm2), 59.4% placed | floorplan check, R12 (the placement of R9) |
+| Throughput | 896 core cycles per 224 samples | 896 | bench, run workload, R13 |
+| Framer-to-DAC latency | at most 2,048 core cycles | 1,823 | bench, run latency, R13 |
+| Latency spread over beats and resets | at most 4 core cycles | 3 | bench, run latency, R13 |
+| Bench runs | every run passes | 19 of 19 | sign-off bench check, R13 |
+| Adaptation at every clock phase | RMS ratio at most 1.5 | 24 of 24 seeds, 1.1435 to 1.1456 | `make adapt-sweep` at 86fe758, R13's commit |
+| Coverage, lines and branches | 90% | 99.61% and 99.52% | sign-off coverage check, R13 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 90.0%, 4 survivors listed below | sign-off mutants check, R13 |
+| Equivalence of the final netlist | proved | pass | sign-off, R13 |
+| Gate simulation, synthesized and final netlists | every run | 24 of 24 | sign-off, R13 |
+| Setup slack, every mode and corner | at least 0 | +0.095 ns, func at the slow corner, `phase[0]` to `gain_re[1]` of the update pass | sign-off, R13 |
+| Hold slack, every mode and corner | at least 0 | +0.003 ns, shift mode at the fast corner (`scan_in[0]`); +0.062 ns in func | sign-off, R13 |
+| Clock insertion, slow corner | 3.0 ns `clk_core`, 2.7 ns others and `scan_clk` | `clk_core` 2.611 ns mean, 2.911 ns latest; `clk_fh` 2.595, `clk_dac` 2.718, `clk_obs` 2.730 ns latest; `scan_clk` 2.760 ns mean, 3.064 ns latest | clock script, R13 |
+| Clock skew | 0.6 ns `clk_core`, 0.5 ns others | 0.490 ns `clk_core`, 0.14 to 0.20 ns others, 0.490 ns `scan_clk` in shift | clock script, R13 |
+| SRAM offsets | within 150 ps of plan, at most 1.5 ns | 14 of 14 within | clock script, R13 |
+| Hold buffers | under 8% of cell area | 2.54% | clock script, R13 |
+| Clock-pin slew at typical | at most 150 ps | every pin within | sign-off, R13 |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss | sign-off, R13 |
+| Parasitics of every net | complete | complete at all three corners | sign-off, R13 |
+| Constraints: sdc, constrained, exceptions | pass | 24 of 24, 19 of 19, 3 of 3 | sign-off, R13 |
+| Static IR drop | 3% per rail | 0.11% on VDD, 0.24% on VSS | sign-off, R13 |
+| Power on the workload | none | 136.59 mW (typical corner) | sign-off, R13 |
+| Routing markers, shorts and opens | none | none | sign-off, R13 |
+| Antenna | none | pass | sign-off, R13 |
+| DRC | no marker | none (density not checked by sign-off) | sign-off, R13 |
+| LVS | clean | clean (the SRAMs are black boxes) | sign-off, R13 |
+| Hand-off views read back | within 2% of the period | 4 of 4 views pass | `make views-check`, R13 |
+| Scan shift simulation | every chain | 8 of 8 chains, 1,274 to 1,281 flops | `make scan-shift`, R13 |
+| Four-state reset simulation | no control output unknown | pass, 5,412 core cycles | `make reset-four-state`, R13 |
+| Residual rewrite | equal to the former form | proved for every input | `make residual-proof` at 86fe758 |
+| Cells | first estimate 33,000; corrected plan 90,000; sign-off allows 1.5 times | 106,885 synthesized, 89,654 once the mapper's buffers are removed, 99,192 placed, 109,387 in the routed layout | sign-off and the floorplan and placement stages, R13 |
+| Outline | frozen 2,865.24 x 1,432.62 um | die 2,865.24 x 1,432.62 um (4.105 mm2), 59.4% placed | floorplan check, R13 |
 
 Mutant survivors on this RTL: `rtl/spectral.sv:142` (`step[6]` stuck at 0),
 `rtl/ingress_fifo.sv:110` and `rtl/ingress_parser.sv:122` (no reset of `read_side_up` and
@@ -107,6 +113,14 @@ Every open item stands in `signoff/pending` with its figure. In short:
   padding. The clock trunk stays at default width on all signal layers
   (`clock_trunk_rule`). These misses stand after three attempts at their causes (run
   records C1, C2 and C3).
+- Hold in the kit's cell Liberty. The flow and the hand-off views time the cells with the
+  kit's Liberty, revision 0.1.4, and sign-off with the flow platform's earlier revision
+  0.1.3. In revision 0.1.4, hold at `scan_in[0]` in shift mode at the fast corner is
+  -0.049 ns against the shift constraints' input budget, where sign-off reads +0.003 ns
+  (`kit_revision_hold`; `make liberty-revisions` compares the two revisions port by port,
+  and the integration guide, section Liberty revisions, says what a chip must allow for).
+  The flow repairs shift-mode hold only after the tree, on estimated wires, and its later
+  stages time the functional mode.
 - The delay slope converges at all 24 clock phases. Of its review, cases 20 and 22 are open
   and case 19 in part: until a set passes after a core reset the pass still writes with the
   identity phasor. The reference model has no rule for the turn at a change of OBS_DELAY.
@@ -141,9 +155,29 @@ the clock insertion means (3.38 to 3.41 ns down to 2.50 to 2.61 ns), the `obsres
 and the mutant in the turn of the held angle. Setup, which passed in R5 at +0.109 ns, misses on
 the RTL of the delay-slope review's fixes.
 
+## Release notes, 1.0.1
+
+Release 1.0.1 carries the design of release 1.0 unchanged: run R13 rebuilt it from a clean
+checkout, and its placement, routing, netlist and GDS equal R12's. Signed off: yes,
+`SIGNOFF PASS` from one `make signoff` in a clean build. Changed since 1.0:
+
+- `make signoff` builds every hand-off view from the signed-off database before the
+  sign-off command, which compares them with the committed views, and runs `views-check`
+  and its bad run after it with the other scripts. A clean build of 1.0 failed `rebuilt`
+  for want of `build/views`.
+- The integration guide gives the Liberty revision of each view (section Liberty
+  revisions). The flow and the views use the kit's cell Liberty, revision 0.1.4, and
+  sign-off the flow platform's revision 0.1.3. `make liberty-revisions` times the routed
+  layout with both and compares every port. Revision 0.1.3 reads the same worst setup
+  as sign-off (+0.095 ns), and revision 0.1.4 reads hold at `scan_in[0]` in shift mode at
+  the fast corner at -0.049 ns, which is now listed as open (`kit_revision_hold`).
+- The README's figures come from run R13, or for the adaptation sweep and the residual
+  proof from those scripts run on R13's commit. The table of releases replaces the tag of
+  1.0, which copies of the repository do not carry.
+
 ## Release notes, 1.0
 
-Release 1.0 is the commit tagged `v1.0` in this repository, the first whose README records the release run's verdict; if a copy of the repository carries no tags, it is the first commit with this paragraph. Its figures come from run R12 (sign-off at b91b49d,
+Release 1.0 is commit bea7b66. Its figures come from run R12 (sign-off at b91b49d,
 recorded in 1036d20). Signed off: yes, `SIGNOFF PASS` from `make signoff`. Open with
 their best figures: the clock script (`clk_dac` 2.718 ns and `clk_obs` 2.730 ns latest
 against 2.7 ns, `scan_clk` 3.064 ns in shift mode), the clock trunk's routing rule (default
@@ -180,8 +214,10 @@ simulation and its run on a bad input, the residual proof and its run on a wrong
 or an unconnected supply), `signoff run --early` on the placed database, and the floorplan
 check with its run on a damaged layout that must fail. It takes about 40 minutes.
 
-`make signoff` rebuilds everything from a clean checkout to GDS, runs the whole
-`signoff run signoff/gourami_dpd.toml`, and then the project's own scripts. It takes hours
+`make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views,
+runs the whole `signoff run signoff/gourami_dpd.toml`, and then the project's own scripts:
+the floorplan check, the clock script, the scan shift and four-state reset simulations and
+the views' read-back, each with its run on a bad input. It took 3 h 21 min in run R13
 and runs outside CI.
 
 You need these tools on the machine: `signoff` (the project's sign-off, which judges every
@@ -203,7 +239,8 @@ Outputs go to `build/`.
 | `make early` | `signoff run --early` on the placed database |
 | `make views`, `make views-commit` | hand-off views in `build/views` (GDS, netlist, abstract LEF with antenna areas, Liberty of both modes at the slow and fast corners, one session each, SPEF at maximum and minimum RC, SDC of both modes with the built trees, pin order), and the copy of the committed ones into `views/` |
 | `make views-check`, `make views-check-bad` | each Liberty view read back at a top level against flat timing of the routed block, and a run with a view of the wrong corner that must fail |
-| `make integration-notes VIEWS_RUN=R12 SIGNOFF_REPORT=...` | the generated figures of the integration guide |
+| `make integration-notes VIEWS_RUN=R13 SIGNOFF_REPORT=...` | the generated figures of the integration guide |
+| `make liberty-revisions VIEWS_RUN=R13` | the routed block timed with the flow platform's cell Liberty beside the kit's, port by port, for the integration guide |
 | `make adapt-sweep` | the adaptation run at 24 clock-phase seeds, outside CI |
 | `make adapt-extra`, `make adapt-extra-bad` | restarts, core resets and `clk_obs` offsets during adaptation at seeds 1 and 2, outside CI, and runs with bad inputs that every check must reject |
 | `make correlate` | the flow's global-route wires against sign-off's extraction on the worst nets, with a fit per layer |
