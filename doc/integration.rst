@@ -231,13 +231,15 @@ Latency and the DAC phase
 -------------------------
 
 A beat's latency runs from the ``clk_fh`` edge that accepts it to the ``clk_dac`` edge that
-launches its earlier sample. It is 1,819 to 1,824 ``clk_core`` cycles and is quantized to
-``clk_dac`` edges. Because ``clk_dac`` is locked to ``clk_core`` at an unknown phase, the
-latency moves within one ``clk_dac`` period (4 ``clk_core`` cycles) across resets, restarts
-and clock phases, but it stays fixed for every beat of a run with a phase-stable
-``clk_fh``. The DAC side starts from a synchronized level and then runs at exactly one
-sample per ``clk_dac`` cycle, so ``clk_dac`` must not slip against ``clk_core``. The
-testbench's measured latency is in the sign-off table above.
+launches its earlier sample, and it is quantized to ``clk_dac`` edges. With a phase-stable
+``clk_fh`` it is 1,819 to 1,824 ``clk_core`` cycles. Because ``clk_dac`` is locked to
+``clk_core`` at an unknown phase, the latency then moves within one ``clk_dac`` period
+(4 ``clk_core`` cycles) across resets, restarts and clock phases, but it stays fixed for
+every beat of a run. With a ``clk_fh`` that drifts against ``clk_core``, the beats of a run
+differ by up to one ``clk_fh`` period, and every beat lies within 1,817 to 1,826 cycles.
+The DAC side starts from a synchronized level and then runs at exactly one sample per
+``clk_dac`` cycle, so ``clk_dac`` must not slip against ``clk_core``. The testbench's
+measured latency is in the sign-off table above.
 
 What is not met
 ---------------

@@ -252,7 +252,8 @@ latency. Probe tones start again with the rotation of block 0.
      - What the block does
      - What the DAC sees
    * - Presents sample beats late and catches up before the next check,
-       each beat at most 58 ``clk_core`` cycles late
+       each beat at most 58 ``clk_core`` cycles late. A beat's lateness
+       counts from its nominal time.
      - Takes the beats in their places, no restart
      - An unbroken stream. Each late beat's own latency is shorter by its
        delay.
@@ -482,11 +483,13 @@ or a restart until that sample, and after a ``clk_dac`` reset until the next
 block. ``dac_data`` is zero while ``dac_valid`` is low.
 
 The latency of a beat runs from the ``clk_fh`` edge that accepts it to the
-``clk_dac`` edge that launches its earlier sample. Under the contract every
+``clk_dac`` edge that launches its earlier sample. It is at most 2,048
+``clk_core`` cycles under the contract. With a phase-stable ``clk_fh`` every
 beat has the same latency within one ``clk_dac`` period (4 ``clk_core``
-cycles), across resets, restarts and clock phases, and it is at most 2,048
-``clk_core`` cycles. Its value is in the specification, section Latency and
-rate.
+cycles), across resets, restarts and clock phases. With a ``clk_fh`` that
+drifts against ``clk_core``, the beats of a run differ by up to one
+``clk_fh`` period, and every beat lies within 1,817 to 1,826 cycles. The
+specification, section Latency and rate, derives these figures.
 
 ADC interface
 -------------

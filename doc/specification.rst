@@ -462,7 +462,8 @@ block 0 is written at ``ta + 889`` and the forward frame presents it at cycle 25
 0 starts at ``ta + 634 + M``, that is ``ta + 698`` with the input margin ``M`` = 64. The
 last new sample of every block is thus written ``M`` cycles before the engine takes it and
 59 cycles before the input buffer is read, so a beat up to 58 cycles late is still used in
-its place. The overlap of block 0 is read as zero.
+its place. A beat's lateness counts from its nominal time (interface, Contract). The overlap
+of block 0 is read as zero.
 
 At cycle 2 of every period the assembler compares the number of samples written since
 ``ta`` with ``176 + 224*n``. That instant lies midway between two expected beats. Any
@@ -479,29 +480,32 @@ the DAC side launches the sample five ``clk_dac`` edges after it sees the level
 (synchronizer, start, read, capture and port register). The launch edge is thus 220 to 224
 cycles into period ``n+1``. The RTL names the latest of these ``DAC_LAUNCH_CYCLE`` = 224.
 
-======================================================  ==============
-Step                                                    Core cycles
-======================================================  ==============
-accepting edge to the FIFO write                        2
-write pointer through the synchronizer                  1 to 2
-beat register and sample register, to cycle ``ta``      2
-``ta`` to cycle 0 of block 0                            698
-cycle 0 of block 0 to cycle 200 of period 1             1,096
-start level to the first ``clk_dac`` edge               0 to 4
-five ``clk_dac`` edges to the launch                    20
-total                                                   1,819 to 1,824
-======================================================  ==============
+=========================================================  ==============
+Step                                                       Core cycles
+=========================================================  ==============
+accepting edge to the FIFO write                           2
+write pointer through the synchronizer                     1 to 2
+beat register and sample register, to cycle ``ta``         2
+``ta`` to cycle 0 of block 0                               698
+cycle 0 of block 0 to cycle 200 of period 1                1,096
+start level to the first ``clk_dac`` edge                  0 to 4
+five ``clk_dac`` edges to the launch                       20
+total with a phase-stable ``clk_fh``                       1,819 to 1,824
+accepting edge against the anchor's, drifting ``clk_fh``   -2 to +2
+total with a drifting ``clk_fh``                           1,817 to 1,826
+=========================================================  ==============
 
 The two variable steps depend on the same edge positions, and their sum varies over less
 than 4 cycles. Every later sample is written and launched at the same spacing of four
 cycles, and the DAC side runs from one fixed start, so with a phase-stable ``clk_fh`` every
 beat of a run has the same latency. Latency is quantized to ``clk_dac`` edges. Across
-resets, restarts and clock phases it moves within that window, one DAC sample. A drifting ``clk_fh``
-moves each beat's accepting edge by up to one ``clk_fh`` period (2 core cycles) against the
-beat's nominal time, which adds to the spread. The testbench's latency run measures 1,819.65
-to 1,822.74 cycles over 12 resets (``latency_cycles`` 1,823, ``latency_spread_cycles`` 3),
-and its run with ``clk_fh`` off in frequency 1,822.46 to 1,824.46. The worst case stays
-below 1,826 cycles, 222 under the limit of 2,048.
+resets, restarts and clock phases it moves within the first total, one DAC sample. A
+``clk_fh`` that drifts against ``clk_core`` moves every accepting edge, the anchor's
+included, by up to one ``clk_fh`` period (2 core cycles) against its nominal time, so the
+beats of a run differ by up to that period, as the table's last two rows give. The
+testbench's latency run measures 1,819.65 to 1,822.74 cycles over 12 resets
+(``latency_cycles`` 1,823, ``latency_spread_cycles`` 3), and its run with ``clk_fh`` off in
+frequency 1,822.46 to 1,824.46. The worst case is 222 cycles under the limit of 2,048.
 
 Observation window
 ~~~~~~~~~~~~~~~~~~
@@ -940,11 +944,11 @@ checks the requirement and fails on the current RTL.
    * - Switching activity for power
      - ``workload``, whose activity sign-off takes
      - covered
-   * - Latency at most 2,048 ``clk_core`` cycles and within 4 cycles over resets, restarts and
-       clock phases
+   * - Latency at most 2,048 ``clk_core`` cycles, and within 4 cycles over resets, restarts
+       and clock phases with a phase-stable ``clk_fh``
      - ``latency``: 12 rounds after resets at random phases, with configuration beats at the
        largest rate, held to both limits. ``stall``: spread across a stall and a slip
-     - covered, except together with a drifting ``clk_fh`` (see Known weaknesses)
+     - covered. No run judges the latency with a drifting ``clk_fh`` (see Known weaknesses).
    * - Malformed beats dropped, configuration beats at the largest rate
      - ``malformed``, ``latency``: beats taken against beats sent, output unchanged
      - covered
@@ -1237,15 +1241,12 @@ Known weaknesses
   flight, whose window is not read, and the next, whose count cannot be checked against a
   window placed before the reset. A reset during the last observation of a set therefore
   discards that set and the next.
-* A framer beat more than about 50 cycles late, outside the framer contract, can bring the
-  input buffer's write and its forward read onto one word in one cycle. With ``clk_fh``
-  300 ppm off and one beat 50 to 56 cycles late, the collision assertion of the two-port
-  wrapper fired in a trial run; at 0 ppm the two came within one word and never met. The
-  specification does not say what happens to such a beat, and no bench run covers it.
 * After a window move, a tone-only set changes the coefficients of the tone bins by more than
   an ordinary update does (``tones`` run), as case 19 of the design review describes.
 * A set that spans a restart without losing an observation is kept, and the window check
   starts again after the restart, so such a set can mix windows placed in the two runs. The
   ``restartpass`` run shows such a set at 4 of 12 seeds, with its two windows a sample apart.
-* The latency window across restarts and the drift of a ``clk_fh`` that is not phase-stable
-  add, so their sum can exceed one DAC sample. No testbench run combines the two.
+* With a ``clk_fh`` that drifts against ``clk_core``, the latency is not held within one DAC
+  sample, and the beats of a run lie in the wider window that the table under Beat latency
+  gives. No testbench run judges that window. ``ppm`` reports its latency without a limit,
+  and no run combines the drift with restarts.

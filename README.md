@@ -47,7 +47,7 @@ design as the release above them.
 |---|---|---|---|
 | Throughput | 896 core cycles per 224 samples | 896 | bench, run workload, R13 |
 | Framer-to-DAC latency | at most 2,048 core cycles | 1,823 | bench, run latency, R13 |
-| Latency spread over beats and resets | at most 4 core cycles | 3 | bench, run latency, R13 |
+| Latency spread over beats and resets | with a phase-stable `clk_fh`, at most 4 core cycles; with a `clk_fh` that drifts against `clk_core`, up to one `clk_fh` period between the beats of a run and every beat within 1,817 to 1,826 core cycles | 3 with a phase-stable `clk_fh`; no run judges the drifting case | bench, run latency, R13 |
 | Bench runs | every run passes | 19 of 19 | sign-off bench check, R13 |
 | Adaptation at every clock phase | RMS ratio at most 1.5 | 24 of 24 seeds, 1.1435 to 1.1456 | `make adapt-sweep` at 86fe758, R13's commit |
 | Coverage, lines and branches | 90% | 99.61% and 99.52% | sign-off coverage check, R13 |
