@@ -314,8 +314,8 @@ Registers
 ~~~~~~~~~
 
 A register write beat writes one register, and the new value takes effect
-within 16 ``clk_core`` cycles of the beat's acceptance. Bits of a value that
-no field uses are ignored.
+within 16 ``clk_core`` cycles of the beat's acceptance. Bits of a CONTROL
+value that no field uses are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -404,6 +404,9 @@ is 16-bit two's complement in Q2.13, so 8192 is 1.0.
      - 15:0
 
 Beat 3 completes the packet and queues its word for the coefficient memory.
+The word is in the inactive copy at most 9 ``clk_core`` cycles after its
+last beat is accepted, so a swap takes every word completed 9 cycles or more
+before cycle 894 of the block period (specification, Block schedule).
 A beat with index 0 always starts a new packet and drops an unfinished one.
 A beat with index 1 to 3 that does not follow the previous index with the
 same bin is dropped together with the unfinished packet. In each bin ``k``
@@ -459,8 +462,8 @@ Malformed beats
 These beats are malformed and are dropped:
 
 * a beat whose flags are none of the four kinds above,
-* a register write to an address above 0x002, or to OBS_DELAY with a value
-  above its largest accepted value,
+* a register write to an address above 0x002, or to OBS_DELAY with a 16-bit
+  value, unused bits included, above its largest accepted value,
 * a coefficient beat with a nonzero bit in [25:23],
 * a probe beat with beat index 3, a nonzero bit in [25:22], or an entry
   number not below ``PROBE_COUNT``.

@@ -526,8 +526,8 @@ unchanged.
 Address ``N + k`` is written before edge ``226 + 4k`` of period ``n+1``. The last window
 sample, ``k = 224 + D``, is therefore written before edge ``226 + 4D`` of period ``n+2``,
 and the observation frame reads it at edge 589. ``D`` is at most 89, which leaves 7 core
-cycles, nearly two ADC samples, between the write and the read. If you write a larger
-OBS_DELAY, the parser drops the write.
+cycles, nearly two ADC samples, between the write and the read, and 89 is the largest
+OBS_DELAY that the parser accepts.
 
 A ``clk_obs`` reset clears the write count, and after the release the writes start again
 at address 0. A window that was placed from the count before the reset, or while the core
