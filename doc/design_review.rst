@@ -306,15 +306,16 @@ The layout of run R5 predates these fixes.
        stale sums enter the next estimate and ``G1``.
      - moderate
      - A restart stops the slope measurement, keeping the held angle, and
-       the pass. The next set in the stopped pass's half is discarded, so
-       that its pass clears the words (Schedule restart). A core reset
-       already clears every accumulator word in its initialization.
+       the pass. A later set in the stopped pass's half is discarded, so
+       that its pass clears the words (Schedule restart gives which). A
+       core reset already clears every accumulator word in its
+       initialization.
      - ``slopereset`` and ``restartpass``, restarts at cycle 2 of each
        period of a pass and core resets in the sweep and in the pass. In
-       ``restartpass`` the stopped pass commits nothing, the next set in
-       its half is discarded, and every later swap implies the new link
-       within 0.07 in four bands (0.059 at most, seeds 1 to 12).
-       ``slopereset`` holds the whole band within 0.08. A restart cannot
+       ``restartpass`` the stopped pass commits nothing, no swap comes
+       where the set in its half completes, and every later swap implies
+       the new link within 0.07 in four bands (0.059 at most, seeds 1 to
+       12). ``slopereset`` holds the whole band within 0.08. A restart cannot
        meet the sweep, and the model has no restart.
    * - 25
      - Minor points: the sign of ``y`` in the CORDIC's first step must be

@@ -237,12 +237,13 @@ A restart stops the schedule and discards every block in the pipeline.
 ``dac_valid`` falls, and samples that were accepted but not yet sent are
 lost. The averaging set being collected is discarded if the restart cuts one
 of its observations, and otherwise goes on. An update pass in progress stops
-writing and only clears the rest of its set (the words it has written take
-effect at the next swap). Registers, probe entries, coefficients and partial
-packets are kept, and ``fh_ready`` stays high. The schedule anchors again on
-the next sample received, and ``dac_valid`` rises with the output of that
-sample at the fixed latency, so the DAC gets no samples for about one
-latency. Probe tones start again with the rotation of block 0.
+without a commit, and the words that it has written take effect at the next
+swap. The specification, section Schedule restart, gives which set is
+discarded after a stopped pass. Registers, probe entries, coefficients and
+partial packets are kept, and ``fh_ready`` stays high. The schedule anchors
+again on the next sample received, and ``dac_valid`` rises with the output
+of that sample at the fixed latency, so the DAC gets no samples for about
+one latency. Probe tones start again with the rotation of block 0.
 
 .. list-table::
    :header-rows: 1
@@ -586,18 +587,20 @@ the same way. The order of probe writes is otherwise free.
 CONTROL write while a set is collected
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The fields are taken at fixed points, so a write never changes a set or a
-pass half way:
+The fields are taken at fixed cycles of the block period (specification,
+Block schedule), so a write never changes a set or a pass half way:
 
-* ``average_length`` is taken when a set starts, so a new value applies
-  from the next set.
-* ``update_enable`` and ``step`` are taken when an update pass starts.
+* ``average_length`` is taken at cycle 616 of the period that accumulates
+  the set's first observation (period ``n+2`` for an observed block ``n``).
+* ``update_enable`` and ``step`` are taken at cycle 880 of the period that
+  completes the set.
 * ``observe_enable`` is taken at the start of each even block. Clearing it
   pauses the set being collected, and setting it again resumes the same set.
 * ``probe_enable`` acts as a probe write (see above).
 
-A write that changes OBS_DELAY moves the observation window, so the set
-being collected is discarded as for any slide.
+A change of OBS_DELAY discards the set that holds the first window placed
+after it, as for any slide, if a window was placed before the change since
+the schedule started.
 
 Coefficient packet interleaved with a probe packet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -633,7 +636,9 @@ A beat in flight at a reset is lost whole or taken whole, never in part:
 * A coefficient word and a probe entry are written whole or not at all.
 * At a ``clk_dac`` reset the DAC sees whole samples with ``dac_valid`` high
   and then ``dac_valid`` low, and no sample is repeated when it rises again.
-* At a ``clk_obs`` reset the ADC samples are not captured, and the sets that
-  hold the observation in flight and the next observation are discarded.
+* At a ``clk_obs`` reset the ADC samples are not captured, and the
+  observation in flight and the next observation are discarded with their
+  sets. The next observation is discarded only if a window was placed before
+  the reset since the schedule started.
 * A packet cut by a ``clk_fh`` reset completes only if its remaining beats
   follow in order. A core reset drops every unfinished packet.

@@ -210,11 +210,11 @@ single-port accumulator cannot read one bin and write the previous one in the sa
 so bins are handled in pairs, in the order read a, read b, write a, write b.
 
 An averaging set holds ``2^L`` observed blocks, with ``L`` from ``average_length`` (1 to 7,
-0 acts as 1) taken at the set's first observation. Sets alternate between the two address
-halves. A set is discarded if its window moved against the schedule, OBS_DELAY changed, the
-``clk_obs`` side was reset, a restart cut one of its observations, or a restart stopped the
-last update pass in its half (see Schedule restart). The update pass still reads and clears
-a discarded set, but writes nothing.
+0 acts as 1). ``average_length`` is taken at cycle 616 of the period that accumulates the
+set's first observation (period ``n+2`` for an observed block ``n``). Sets alternate between
+the two address halves. A set is discarded for a window move, a change of OBS_DELAY or a
+``clk_obs`` reset as Observation window gives, and for a restart as Schedule restart gives.
+The update pass still reads and clears a discarded set, but writes nothing.
 
 Delay slope
 ~~~~~~~~~~~
@@ -272,8 +272,8 @@ is averaged down 16 times more than between neighbouring bins, and the angle sta
 unambiguous for a residual delay below 8 samples. Nothing flags a larger delay, which
 aliases to a wrong slope, so OBS_DELAY must be set to the measured delay. A signal must span
 more than 16 bins for the sum to pass the check in step 5. The phasor's angle is within
-0.004 degrees a bin of the slope of a noiseless set, and the pass takes it with ``step`` when
-the set completes.
+0.004 degrees a bin of the slope of a noiseless set, and the update pass takes it when the
+set completes.
 
 The averager holds the residual angle of the last set that passed the check and was not
 discarded before its last observation. A set that fails, such as a tone-only or narrow-band
@@ -285,9 +285,8 @@ behind. This is done at cycle 616 of the period that carries the moved observati
 the slope of that period. A larger move leaves it alone. A change of OBS_DELAY by ``d``
 samples moves the window by ``d`` samples as well, so at the same cycle the held angle loses
 ``4096*d`` for ``d`` from -7 to +7, and a larger change drops it until a set passes the check
-again. The set that spans the change is discarded in either case. A core reset clears the
-held angle, and a schedule restart keeps it, but a change of OBS_DELAY during a restart is
-not turned out.
+again. A core reset clears the held angle, and a schedule restart keeps it, but a change of
+OBS_DELAY during a restart is not turned out.
 
 The update is stable only while the loop phase of the ``H2`` update, the angle of
 ``G1·z·H1``, stays well inside 90 degrees. The estimate must therefore move by less than
@@ -321,11 +320,12 @@ Update pass
 ~~~~~~~~~~~
 
 When the last observation of a set has been accumulated (cycle 880 of its period), the
-update pass takes ``update_enable``, ``step`` and the set's delay phasor ``v`` and starts at
-the next cycle 0. It runs in
-cycles 0 to 253 of four periods. In period ``q`` (0 to 3) it handles bin ``32*q + b`` for
-``b`` = 0 to 31, skipping bin 0. The coefficient read and the rows from ``4b + 23`` on
-happen only in a pass that writes (updates enabled and the set not discarded).
+update pass takes the set's delay phasor ``v``, with ``update_enable`` and ``step`` as the
+interface gives (CONTROL write while a set is collected), and starts at the next cycle 0. It
+runs in cycles 0 to 253 of four periods. In period ``q`` (0 to 3) it handles bin
+``32*q + b`` for ``b`` = 0 to 31, skipping bin 0. The coefficient read and the rows from
+``4b + 23`` on happen only in a pass that writes (updates enabled and the set not
+discarded).
 
 ============  ==================================================  ===========================
 Cycle         Accumulators                                        Coefficients
@@ -521,7 +521,8 @@ and buffer write add about one sample. Over clock phases the alignment error the
 within half a sample either way (measured -0.48 to +0.41 samples over 24 seeds). The update
 removes this residual delay (see Delay slope). The set
 is discarded unless ``N`` is 448 past the previous window's count and OBS_DELAY is
-unchanged.
+unchanged. Across a pause of ``observe_enable``, ``N`` is compared with the last observed
+window's count plus 448 for each block pair since, and OBS_DELAY with that window's.
 
 Address ``N + k`` is written before edge ``226 + 4k`` of period ``n+1``. The last window
 sample, ``k = 224 + D``, is therefore written before edge ``226 + 4D`` of period ``n+2``,
@@ -532,13 +533,16 @@ OBS_DELAY that the parser accepts.
 A ``clk_obs`` reset clears the write count, and after the release the writes start again
 at address 0. A window that was placed from the count before the reset, or while the core
 still sees the reset, no longer lies behind the writes, and its read would meet them on one
-word. The assembler therefore marks the window in flight as lost in every cycle that the
-core sees the reset, and a window placed in such a cycle is lost as well. The mark is
-cleared only when the next window is placed after the release. The observation buffer is
-not read for a lost window, and its frame carries zeros from the first sample not yet read.
+word. A window is in flight from its placement at cycle 224 of period ``n+1`` to the end of
+its accumulation at cycle 880 of period ``n+2``. The assembler therefore marks the window in
+flight as lost in every cycle that the core sees the reset, and a window placed in such a
+cycle is lost as well. The mark is cleared only when the next window is placed after the
+release. The observation buffer is not read for a lost window, and its frame carries zeros
+from the first sample not yet read.
 The lost observation is marked bad, and so is the next one, whose count cannot be compared
-with a window placed before the reset. The sets that hold these two observations are
-discarded, so a reset in the middle of a set costs that set alone.
+with the window placed before the reset. The next observation is discarded only if a window
+was placed before the reset since the schedule started. The sets that hold the bad
+observations are discarded, so a reset in the middle of a set costs that set alone.
 
 Clocks, resets and modes
 ------------------------
@@ -599,9 +603,8 @@ Reset           Minimum length  What it clears                        What the o
                                                                       schedule and the other ports are not
                                                                       affected.
 ``rst_obs_n``   98 ns, three    The capture side of the observation   No port changes. The window in flight is
-                ``clk_obs``     buffer, whose write count restarts    not read, and the sets that hold it and
-                cycles          at 0.                                 the next observation are discarded (see
-                                                                      Observation window).
+                ``clk_obs``     buffer, whose write count restarts    not read, and observations are discarded
+                cycles          at 0.                                 as Observation window gives.
 ==============  ==============  ====================================  ==========================================
 
 Schedule restart
@@ -616,9 +619,9 @@ A failed check at cycle 2 (see Anchoring and slips) restarts the schedule.
   observations (cycles 616 to 880 of an observed period). Otherwise the set goes on with the
   observations after the restart.
 * A running update pass stops at once and does not commit. Words that it has written stay
-  in the inactive copy until the next swap. The next set collected in the pass's address
-  half is discarded, so that its own pass reads and clears the words that the stopped pass
-  left.
+  in the inactive copy until the next swap. The next set that completes in the stopped
+  pass's address half is discarded, so that its own pass reads and clears the words that
+  the stopped pass left.
 * A slope measurement in progress stops, and the held angle is kept.
 * Registers, probe entries, coefficients and partial packets are kept.
 * The schedule anchors on the first sample of the next beat, and block numbering and the
@@ -994,9 +997,9 @@ checks the requirement and fails on the current RTL.
      - covered at these four points (``g`` from 0.813 to 0.822). A restart falls only at
        cycle 2, so it cannot meet the sweep, and core resets at other cycles are not run.
    * - Restart and core reset during an update pass and a slope sweep with adaptation
-       running: the stopped pass commits nothing, the next set in its half is discarded, no
-       stale sums reach a later estimate or ``G1``, and the adaptation converges (case 24 of
-       the design review, Review of the delay-slope change)
+       running: the stopped pass and the set after it follow Schedule restart, no stale sums
+       reach a later estimate or ``G1``, and the adaptation converges (case 24 of the design
+       review, Review of the delay-slope change)
      - ``restartpass`` (in the run with ``adapt`` at seed 2): four cuts, each from reset
        through a link of gain 1.25 at step 2^-2, with swaps at blocks 9 and 13, and continued
        from a new stream through a link of gain 0.8. Restarts come at cycle 2 of the second
@@ -1237,10 +1240,9 @@ Known weaknesses
   bins away from the inverse link. The coherence limit also passes many noise-only sets with
   a random phasor, and with a dispersive link the estimate follows the position of the
   traffic in the band (design review, cases 19, 20 and 22).
-* A ``clk_obs`` reset restarts the write count at 0 and costs two observations, the one in
-  flight, whose window is not read, and the next, whose count cannot be checked against a
-  window placed before the reset. A reset during the last observation of a set therefore
-  discards that set and the next.
+* A ``clk_obs`` reset restarts the write count at 0 and can cost two observations (see
+  Observation window). A reset during the last observation of a set can therefore discard
+  that set and the next.
 * After a window move, a tone-only set changes the coefficients of the tone bins by more than
   an ordinary update does (``tones`` run), as case 19 of the design review describes.
 * A set that spans a restart without losing an observation is kept, and the window check
