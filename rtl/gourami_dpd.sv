@@ -153,8 +153,12 @@ module gourami_dpd
     .rst_n       (core_reset_n)
   );
 
-  // Clear each crossing structure when either side is reset
-  reset_sync u_fifo_core_reset (
+  // Clear each crossing structure when either side is reset. The FIFO's core side and the
+  // DAC side take the assertion at an edge of their own clock, so that no register outside
+  // their reset samples a clear between edges.
+  reset_sync #(
+    .SYNC_ASSERT (1'b1)
+  ) u_fifo_core_reset (
     .clk         (core_clk),
     .rst_async_n (rst_core_n & rst_fh_n),
     .scan_mode   (scan_mode),
@@ -168,7 +172,9 @@ module gourami_dpd
     .rst_n       (fifo_fh_reset_n)
   );
 
-  reset_sync u_dac_side_reset (
+  reset_sync #(
+    .SYNC_ASSERT (1'b1)
+  ) u_dac_side_reset (
     .clk         (dac_clk),
     .rst_async_n (rst_dac_n & rst_core_n),
     .scan_mode   (scan_mode),
@@ -183,8 +189,11 @@ module gourami_dpd
   );
 
   // Core copies follow the far side's own release, so the core never acts on
-  // a side that is still held in reset
-  reset_sync u_dac_core_reset (
+  // a side that is still held in reset. The core uses the DAC copy as a level in
+  // its logic, so it is asserted at a clk_core edge as well.
+  reset_sync #(
+    .SYNC_ASSERT (1'b1)
+  ) u_dac_core_reset (
     .clk         (core_clk),
     .rst_async_n (dac_side_reset_n),
     .scan_mode   (scan_mode),

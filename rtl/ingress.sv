@@ -48,6 +48,7 @@ module ingress #(
     .fh_ready   (fh_ready),
     .fh_data    (fh_data),
     .clk        (clk),
+    .rst_n      (rst_n),
     .rst_fifo_n (rst_fifo_n),
     .core_ready (init_done),
     .read_valid (beat_available),

@@ -6,6 +6,7 @@ module ingress_fifo (
   output logic        fh_ready,
   input  logic [31:0] fh_data,
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        rst_fifo_n,
   input  logic        core_ready,
   output logic        read_valid,
@@ -27,6 +28,7 @@ module ingress_fifo (
   logic        read_side_up_fh;
 
   // core side
+  logic        core_side_reset_n;
   logic [3:0]  write_gray_core;
   logic [3:0]  read_pointer;
   logic [3:0]  read_pointer_next;
@@ -96,19 +98,23 @@ module ingress_fifo (
     end
   end
 
+  // Clear the core side at once with the core, and at a clk_core edge for a framer reset.
+  // rst_fifo_n only changes just after an edge, so the parser never samples a clear.
+  assign core_side_reset_n = rst_fifo_n & rst_n;
+
   // Synchronize the write pointer
   for (genvar i = 0; i < 4; i++) begin : g_write_sync
     sync_bit u_sync (
       .clk   (clk),
-      .rst_n (rst_fifo_n),
+      .rst_n (core_side_reset_n),
       .d     (write_gray[i]),
       .q     (write_gray_core[i])
     );
   end
 
   // Read side, ready once out of reset and initialized
-  always_ff @(posedge clk or negedge rst_fifo_n) begin
-    if (!rst_fifo_n) begin
+  always_ff @(posedge clk or negedge core_side_reset_n) begin
+    if (!core_side_reset_n) begin
       read_side_up <= 1'b0;
     end else begin
       read_side_up <= core_ready;
@@ -119,8 +125,8 @@ module ingress_fifo (
   assign read_data         = entries[read_pointer[2:0]];
   assign read_pointer_next = read_pointer + {3'd0, read_pop & read_valid};
 
-  always_ff @(posedge clk or negedge rst_fifo_n) begin
-    if (!rst_fifo_n) begin
+  always_ff @(posedge clk or negedge core_side_reset_n) begin
+    if (!core_side_reset_n) begin
       read_pointer <= 4'd0;
       read_gray    <= 4'd0;
     end else begin

@@ -144,7 +144,9 @@ module output_stage
   end
 
   // Drive the DAC port, zero while stopped
-  always_ff @(posedge clk_dac or negedge rst_dac_n) begin
+  // Clear the port at a clk_dac edge, never between edges, so that the DAC only ever takes
+  // whole samples. rst_dac_n is asserted and released at clk_dac edges.
+  always_ff @(posedge clk_dac) begin
     if (!rst_dac_n) begin
       capture_valid <= 1'b0;
       dac_valid     <= 1'b0;
