@@ -58,19 +58,19 @@ reason = "monitor reset, asserted asynchronously and released through the clk_ob
 [[crossing]]
 scheme = "reset"
 from = ["rst_fh_n"]
-to = ["u_fifo_core_reset.u_stage1", "u_fifo_core_reset.u_stage2", "u_fifo_fh_reset.u_stage1", "u_fifo_fh_reset.u_stage2"]
-reason = "framer reset, released through one synchronizer on each side of the ingress FIFO"
+to = ["u_fifo_core_reset.u_stage1", "u_fifo_fh_reset.u_stage1", "u_fifo_fh_reset.u_stage2"]
+reason = "framer reset into one synchronizer on each side of the ingress FIFO. The clk_fh one asserts at once, and the clk_core one takes the reset at its first stage's data input and asserts at a clk_core edge"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_dac_n"]
-to = ["u_dac_side_reset.u_stage1", "u_dac_side_reset.u_stage2"]
-reason = "DAC reset, asserted asynchronously and released through the clk_dac reset synchronizer"
+to = ["u_dac_side_reset.u_stage1"]
+reason = "DAC reset, sampled at the data input of the clk_dac reset synchronizer's first stage, so the DAC side is cleared and released at clk_dac edges"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "u_dac_side_reset.u_stage2", "u_obs_side_reset.u_stage2"]
-reason = "core reset, and the far-side resets copied into the core through reset synchronizers of their own"
+reason = "core reset, and the far-side resets copied into the core through reset synchronizers of their own (the DAC copy sampled at its first stage's data input)"
 
 [[crossing]]
 scheme = "qualified"

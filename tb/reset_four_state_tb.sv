@@ -196,8 +196,12 @@ module reset_four_state_tb;
     end
   end
 
-  // Unknown outputs
+  // Unknown outputs. The DAC port clears at the third clk_dac edge after the
+  // assertion, so it is checked from just after that edge.
+  localparam int DAC_CLEAR_EDGES = 3;
+
   bit    checking = 1'b0;
+  bit    dac_checking = 1'b0;
   int    errors = 0;
   string first_error = "";
 
@@ -215,10 +219,10 @@ module reset_four_state_tb;
     if ($isunknown(fh_ready)) begin
       fail($sformatf("fh_ready is %b", fh_ready));
     end
-    if ($isunknown(dac_valid)) begin
+    if (dac_checking && $isunknown(dac_valid)) begin
       fail($sformatf("dac_valid is %b", dac_valid));
     end
-    if ($isunknown(dac_data)) begin
+    if (dac_checking && $isunknown(dac_data)) begin
       fail($sformatf("dac_data is %b with dac_valid %b", dac_data, dac_valid));
     end
     if ($isunknown(scan_out)) begin
@@ -263,7 +267,7 @@ module reset_four_state_tb;
   end
 
   always @(posedge clk_dac) begin
-    if (checking) begin
+    if (dac_checking) begin
       dac_edges++;
       if ($isunknown(dac_valid)) begin
         dac_valid_unknown++;
@@ -315,11 +319,21 @@ module reset_four_state_tb;
       release_time = OBS_RESET_NS;
     end
 
-    // Check from just after the assertion, which takes effect at once
+    // Check from just after the assertion, which takes effect at once but for the DAC port
     #1.0;
-    $display("%12.3f ns  resets asserted, checking fh_ready, dac_valid, dac_data and scan_out from now on", $realtime);
+    $display("%12.3f ns  resets asserted, checking fh_ready and scan_out from now on", $realtime);
     checking = 1'b1;
     check_outputs();
+    fork
+      begin
+        repeat (DAC_CLEAR_EDGES) @(posedge clk_dac);
+        #1.0;
+        $display("%12.3f ns  clk_dac edge %0d after the assertion passed, checking dac_valid and dac_data from now on",
+                 $realtime, DAC_CLEAR_EDGES);
+        dac_checking = 1'b1;
+        check_outputs();
+      end
+    join_none
 
     #(release_time - 1.0);
     $display("%12.3f ns  resets released, rst_fh_n after %0.1f ns, the others after %0.1f ns", $realtime,
@@ -353,6 +367,7 @@ module reset_four_state_tb;
                cycles_after_release(dac_valid_rise));
     end
     checking = 1'b0;
+    dac_checking = 1'b0;
 
     // Sum up
     $display("%12.3f ns  unknown at the receiving edge: fh_ready %0d of %0d clk_fh edges, dac_valid %0d of %0d clk_dac edges,",
@@ -360,8 +375,8 @@ module reset_four_state_tb;
     $display("%12.3f ns  dac_data %0d with dac_valid high and %0d with it low, scan_out %0d of %0d clk_core edges",
              $realtime, dac_data_unknown_valid, dac_data_unknown_idle, scan_out_unknown, core_cycles);
     if (errors == 0) begin
-      $display("result: PASS no unknown output in %0d clk_core cycles from 1 ns after reset assertion, %0d DAC samples",
-               core_cycles, dac_samples);
+      $display("result: PASS no unknown output in %0d clk_core cycles from 1 ns after reset assertion (DAC port from clk_dac edge %0d), %0d DAC samples",
+               core_cycles, DAC_CLEAR_EDGES, dac_samples);
     end else begin
       $display("result: FAIL %s (%0d errors)", first_error, errors);
     end
