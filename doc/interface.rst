@@ -175,12 +175,15 @@ All four functional clocks must run for the block to work. ``clk_dac`` must
 stay locked to ``clk_core``, because the output buffer takes exactly 224
 samples per 896 ``clk_core`` cycles and has no rate adaptation.
 
-Each domain has its own active-low reset. Assertion takes effect at once.
+Each domain has its own active-low reset. Assertion takes effect at once,
+except for the DAC side of the output buffer and the core side of the ingress
+FIFO. These two take the assertion at the second or third rising edge of their
+own clock, so that the DAC and the core never sample a clear between edges.
 Release takes effect on the second or third rising edge of the domain's own
-clock, so that clock must run while the reset is released. A structure that
-crosses two domains (the ingress FIFO, the output buffer and the observation
-buffer) is cleared as one unit when the reset of either side is asserted.
-While ``scan_mode`` is high every internal reset is held inactive. You may
+clock, so that clock must run while the reset is asserted and released. A
+structure that crosses two domains (the ingress FIFO, the output buffer and
+the observation buffer) is cleared on both sides when the reset of either side
+is asserted. While ``scan_mode`` is high every internal reset is held inactive. You may
 assert the resets in any combination and order. Each must be held for at
 least its minimum length, with every clock running. The specification,
 section Resets, gives each reset's minimum length, what it clears and what
@@ -189,7 +192,8 @@ the ports show while and after it acts.
 No port accepts a transfer while the logic behind it is in reset.
 ``fh_ready`` is low while the ``clk_fh`` side or the core is in reset and
 during the coefficient initialization that follows a core reset.
-``dac_valid`` is low while either side of the output buffer is in reset.
+``dac_valid`` falls at the ``clk_dac`` edge given under DAC interface and
+stays low while either side of the output buffer is in reset.
 After shift mode, assert every reset before you use the block again.
 
 Framer interface
@@ -477,9 +481,17 @@ While ``dac_valid`` is high, ``dac_data`` carries one output sample per
 of the input, so with the identity coefficients and no probe ``dac_data``
 equals the input sample within the rounding of the two transforms.
 ``dac_valid`` rises with the output of the first sample received after a
-reset or a restart and then stays high. It is low during and after a reset
-or a restart until that sample, and after a ``clk_dac`` reset until the next
+reset or a restart and then stays high. It falls at a reset or a restart
+and stays low until that sample, and after a ``clk_dac`` reset until the next
 block. ``dac_data`` is zero while ``dac_valid`` is low.
+
+The port is cleared at a ``clk_dac`` edge, never between edges. When
+``rst_dac_n`` or ``rst_core_n`` is asserted, ``dac_valid`` and ``dac_data``
+clear at the third rising edge of ``clk_dac`` after the assertion, or at the
+fourth if the assertion meets an edge. Up to and including that edge the
+DAC takes whole
+samples with ``dac_valid`` high, and from the next edge it sees ``dac_valid``
+low and ``dac_data`` zero. At power-on the port is unknown until it clears.
 
 The latency of a beat runs from the ``clk_fh`` edge that accepts it to the
 ``clk_dac`` edge that launches its earlier sample. Under the contract every
@@ -621,12 +633,14 @@ A beat in flight at a reset is lost whole or taken whole, never in part:
   A beat that the framer presents during the reset stays with the framer and
   is transferred after ``fh_ready`` rises, including a beat presented at the
   first edge after the release.
-* Beats in the FIFO are lost at either reset. A beat that the core has
-  already taken from the FIFO is carried out in full at a ``clk_fh`` reset
-  and lost at a core reset.
+* Beats in the FIFO are lost at either reset. At a ``clk_fh`` reset the
+  FIFO's core side clears at the second or third rising edge of ``clk_core``
+  after the assertion, and a beat that the core has taken from the FIFO before
+  then is carried out in full. A core reset loses it.
 * A coefficient word and a probe entry are written whole or not at all.
 * At a ``clk_dac`` reset the DAC sees whole samples with ``dac_valid`` high
-  and then ``dac_valid`` low, and no sample is repeated when it rises again.
+  and then ``dac_valid`` low (see DAC interface for the edge), and no sample
+  is repeated when it rises again.
 * At a ``clk_obs`` reset the ADC samples are not captured, and the sets that
   hold the observation in flight and the next observation are discarded.
 * A packet cut by a ``clk_fh`` reset completes only if its remaining beats

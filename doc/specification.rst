@@ -566,6 +566,21 @@ that are released only after those sides are. You must hold each reset for at le
 minimum length, three cycles of the slowest clock whose logic it clears, with every clock
 running.
 
+Three synchronizers take the reset at their first stage's data input instead of the clear
+pins, so their output falls as well as rises at an edge of their own clock, two or three
+edges after the input changes. Each serves logic that a register outside its reset samples.
+
+=====================  ============  ==========================================================
+Synchronizer           Clock         What it clears at an edge
+=====================  ============  ==========================================================
+``u_fifo_core_reset``  ``clk_core``  The FIFO's core side at a ``clk_fh`` reset, so that the
+                                     parser never samples a clear. A core reset clears that
+                                     side at once, with the parser.
+``u_dac_side_reset``   ``clk_dac``   The DAC side, and the port registers one edge later.
+``u_dac_core_reset``   ``clk_core``  The core copy of the DAC-side reset, which the output
+                                     stage uses as a level in its logic.
+=====================  ============  ==========================================================
+
 ==============  ==============  ====================================  ==========================================
 Reset           Minimum length  What it clears                        What the other domains and the ports see
 ==============  ==============  ====================================  ==========================================
@@ -585,12 +600,14 @@ Reset           Minimum length  What it clears                        What the o
                                 entries and partial packets are       reset reaches the schedule, so it restarts
                                 kept.                                 only if lost or delayed beats change the
                                                                       sample count at the next check.
-``rst_dac_n``   98 ns, three    The DAC side of the output buffer.    ``dac_valid`` is low. The core starts the
-                ``clk_dac``                                           DAC side again at cycle 200 of the next
-                cycles                                                period that carries an inverse output, so
-                                                                      ``dac_valid`` rises within 1,000
-                                                                      ``clk_core`` cycles (8.1 µs) of the
-                                                                      release, at the fixed latency. The
+``rst_dac_n``   98 ns, three    The DAC side of the output buffer.    ``dac_valid`` is low from the fourth or
+                ``clk_dac``                                           fifth ``clk_dac`` edge after the assertion
+                cycles                                                (see the interface, DAC interface). The
+                                                                      core starts the DAC side again at cycle
+                                                                      200 of the next period that carries an
+                                                                      inverse output, so ``dac_valid`` rises
+                                                                      within 1,000 ``clk_core`` cycles (8.1 µs)
+                                                                      of the release, at the fixed latency. The
                                                                       samples due in between are not sent. The
                                                                       schedule and the other ports are not
                                                                       affected.
