@@ -57,9 +57,11 @@ set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # Asynchronous resets enter the reset synchronizers only. The bound keeps the port-to-
 # synchronizer delay under one clk_core period. The assertion then reaches the registers
-# through the synchronizers' clear arcs, untimed like any asynchronous assertion.
+# through the synchronizers' clear arcs, untimed like any asynchronous assertion, except
+# at the FIFO's core side and the DAC side, whose synchronizers take the reset at the
+# first stage's data input and assert it at an edge of their own clock.
 set reset_ports [get_ports {rst_core_n rst_fh_n rst_dac_n rst_obs_n}]
-set reset_stages [get_pins {u_core_reset.u_stage*/RESET_B u_fifo_*_reset.u_stage*/RESET_B u_dac_side_reset.u_stage*/RESET_B u_obs_side_reset.u_stage*/RESET_B}]
+set reset_stages [get_pins {u_core_reset.u_stage*/RESET_B u_fifo_fh_reset.u_stage*/RESET_B u_obs_side_reset.u_stage*/RESET_B u_fifo_core_reset.u_stage1/D u_dac_side_reset.u_stage1/D}]
 set_max_delay 8.138 -ignore_clock_latency -from $reset_ports -to $reset_stages
 # Release is resynchronized in each domain, so no removal check applies at the ports.
 set_false_path -hold -from $reset_ports -to $reset_stages
@@ -102,11 +104,11 @@ set_max_delay 8.138 -ignore_clock_latency -from [get_cells u_output_stage.start_
 # The address is held stable while the DAC side loads it, so hold cannot fail.
 set_false_path -hold -from [get_cells u_output_stage.start_address*] -to [get_clocks clk_dac]
 
-# Reset copies: the core-side copy of each far-side reset is released through its own
-# reset_sync, whose first stage absorbs the far side's release.
-set_max_delay 8.138 -ignore_clock_latency -from [get_clocks {clk_dac clk_obs}] -to [get_pins {u_dac_core_reset.u_stage*/RESET_B u_obs_core_reset.u_stage*/RESET_B}]
-# Assertion is asynchronous and release is resynchronized, so no removal check applies.
-set_false_path -hold -from [get_clocks {clk_dac clk_obs}] -to [get_pins {u_dac_core_reset.u_stage*/RESET_B u_obs_core_reset.u_stage*/RESET_B}]
+# Reset copies: the core-side copy of each far-side reset takes that reset at the data
+# input of its own reset_sync, so it is asserted and released at clk_core edges.
+set_max_delay 8.138 -ignore_clock_latency -from [get_clocks {clk_dac clk_obs}] -to [get_pins {u_dac_core_reset.u_stage1/D u_obs_core_reset.u_stage1/D}]
+# Both copies are resynchronized in the core, so their hold window is meaningless.
+set_false_path -hold -from [get_clocks {clk_dac clk_obs}] -to [get_pins {u_dac_core_reset.u_stage1/D u_obs_core_reset.u_stage1/D}]
 
 # ---------------------------------------------------------------- scheduled offsets
 # Planned early offsets of the SRAM clk_core clock pins, built by the clock tree. An early

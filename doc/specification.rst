@@ -574,7 +574,7 @@ that are released only after those sides are. You must hold each reset for at le
 minimum length, three cycles of the slowest clock whose logic it clears, with every clock
 running.
 
-Three synchronizers take the reset at their first stage's data input instead of the clear
+Four synchronizers take the reset at their first stage's data input instead of the clear
 pins, so their output falls as well as rises at an edge of their own clock, two or three
 edges after the input changes. Each serves logic that a register outside its reset samples.
 
@@ -587,6 +587,8 @@ Synchronizer           Clock         What it clears at an edge
 ``u_dac_side_reset``   ``clk_dac``   The DAC side, and the port registers one edge later.
 ``u_dac_core_reset``   ``clk_core``  The core copy of the DAC-side reset, which the output
                                      stage uses as a level in its logic.
+``u_obs_core_reset``   ``clk_core``  The core copy of the capture-side reset, which the
+                                     assembler uses as a level in its logic.
 =====================  ============  ==========================================================
 
 ==============  ==============  ====================================  ==========================================

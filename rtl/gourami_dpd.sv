@@ -189,8 +189,8 @@ module gourami_dpd
   );
 
   // Core copies follow the far side's own release, so the core never acts on
-  // a side that is still held in reset. The core uses the DAC copy as a level in
-  // its logic, so it is asserted at a clk_core edge as well.
+  // a side that is still held in reset. The core uses both copies as levels in
+  // its logic, so they are asserted at a clk_core edge as well.
   reset_sync #(
     .SYNC_ASSERT (1'b1)
   ) u_dac_core_reset (
@@ -200,7 +200,9 @@ module gourami_dpd
     .rst_n       (dac_core_reset_n)
   );
 
-  reset_sync u_obs_core_reset (
+  reset_sync #(
+    .SYNC_ASSERT (1'b1)
+  ) u_obs_core_reset (
     .clk         (core_clk),
     .rst_async_n (obs_side_reset_n),
     .scan_mode   (scan_mode),

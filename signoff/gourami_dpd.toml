@@ -70,7 +70,7 @@ reason = "DAC reset, sampled at the data input of the clk_dac reset synchronizer
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "u_dac_side_reset.u_stage2", "u_obs_side_reset.u_stage2"]
-reason = "core reset, and the far-side resets copied into the core through reset synchronizers of their own (the DAC copy sampled at its first stage's data input)"
+reason = "core reset, and the far-side resets copied into the core through reset synchronizers of their own, each sampled at its first stage's data input"
 
 [[crossing]]
 scheme = "qualified"
