@@ -11,8 +11,7 @@ module averager
   input  logic [1:0]  sched_age,
   input  logic        obs_frame,
   input  logic        obs_bad,
-  input  logic        obs_later,
-  input  logic        obs_earlier,
+  input  logic [2:0]  obs_phase,
   input  logic signed [9:0] obs_delay_step,
   input  logic        ctrl_update_enable,
   input  logic [2:0]  ctrl_avg_length,
@@ -67,7 +66,6 @@ module averager
   // CORDIC constants: 2^19 / K for 16 steps, and atan(2^-i) with a half turn as 2^19
   localparam logic signed [20:0] CORDIC_START = 21'sd318375;
   localparam logic signed [20:0] HALF_TURN = 21'sd524288;
-  localparam logic signed [20:0] SAMPLE_TURN = 21'sd4096;
 
   // Look up the CORDIC angle of a step, as a function since Icarus takes no array parameter
   function automatic logic [20:0] cordic_angle_of(input logic [3:0] step);
@@ -142,9 +140,13 @@ module averager
   logic signed [16:0] slope_phasor_re;
   logic signed [16:0] slope_phasor_im;
   logic [1:0] half_stale;
+  logic       collect_discarded;
 
   assign pass_period  = run & pass_active;
   assign set_complete = (collect_count + 8'd1) == (8'd1 << collect_length);
+
+  // Every reason to discard the set being collected, for the pass and the held angle
+  assign collect_discarded = collect_bad | half_stale[collect_set];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -197,7 +199,7 @@ module averager
           pass_active   <= 1'b1;
           pass_set      <= collect_set;
           pass_quarter  <= 2'd0;
-          pass_write    <= ctrl_update_enable & ~collect_bad & ~obs_bad & ~half_stale[collect_set];
+          pass_write    <= ctrl_update_enable & ~collect_discarded & ~obs_bad;
           half_stale[collect_set] <= 1'b0;
           pass_step     <= ctrl_step;
           pass_phasor_re <= slope_phasor_re;
@@ -788,9 +790,11 @@ module averager
   logic signed [20:0] rounded_angle;
   logic signed [20:0] held_angle;
   logic               held_valid;
+  logic [2:0]         held_phase;
+  logic signed [20:0] phase_angle;
+  logic signed [20:0] follow_angle;
   logic               window_turn;
   logic               delay_near;
-  logic signed [20:0] window_angle;
   logic signed [20:0] delay_angle;
 
   assign sum_adding   = slope_period & (sched_cycle >= 10'(SLOPE_SUM_FIRST)) & (sched_cycle <= 10'(SLOPE_SUM_LAST));
@@ -803,8 +807,11 @@ module averager
   assign rounded_angle = (cordic_angle + 21'sd8) >>> 4;
   assign window_turn   = run & obs_frame & (sched_cycle == 10'(OBS_OUT_START)) & held_valid;
   assign delay_near    = (obs_delay_step >= -10'sd7) & (obs_delay_step <= 10'sd7);
-  assign window_angle  = obs_later ? -SAMPLE_TURN : (obs_earlier ? SAMPLE_TURN : 21'sd0);
   assign delay_angle   = 21'(obs_delay_step) <<< 12;
+
+  // Carry the held angle along the ADC phase drift since the held set, a quarter sample a step
+  assign phase_angle   = 21'($signed({1'b0, obs_phase}) - $signed({1'b0, held_phase})) <<< 10;
+  assign follow_angle  = held_angle + phase_angle;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -821,6 +828,7 @@ module averager
       slope_phasor_im <= 17'sd0;
       held_angle      <= 21'sd0;
       held_valid      <= 1'b0;
+      held_phase      <= 3'd0;
     end else if (!sched_run) begin
       // Drop a measurement that a restart cuts, keeping the held angle
       cordic_state <= CORDIC_IDLE;
@@ -848,7 +856,7 @@ module averager
           if (sum_mask == 42'd0) begin
             cordic_x     <= CORDIC_START;
             cordic_y     <= 21'sd0;
-            cordic_angle <= held_angle;
+            cordic_angle <= follow_angle;
             cordic_step  <= 4'd0;
             if (held_valid) begin
               cordic_state <= CORDIC_ROTATE;
@@ -882,7 +890,7 @@ module averager
           cordic_y    <= 21'sd0;
           cordic_step <= 4'd0;
           if (scaled_x < 24'(energy_limit)) begin
-            cordic_angle <= held_angle;
+            cordic_angle <= follow_angle;
             if (held_valid) begin
               cordic_state <= CORDIC_ROTATE;
             end else begin
@@ -893,9 +901,10 @@ module averager
           end else begin
             cordic_angle <= -rounded_angle;
             cordic_state <= CORDIC_ROTATE;
-            if (!collect_bad) begin
+            if (!collect_discarded) begin
               held_angle <= -rounded_angle;
               held_valid <= 1'b1;
+              held_phase <= obs_phase;
             end
           end
         end
@@ -923,11 +932,11 @@ module averager
         end
       endcase
 
-      // Turn the held angle back by the samples that the window move and the OBS_DELAY change
-      // take out. The slope of the period is done by now, so this never meets the check's write.
-      // Drop the angle for a change of OBS_DELAY beyond the estimate's range.
+      // Turn the held angle back by the samples that an OBS_DELAY change takes out. The slope of
+      // the period is done by now, so this never meets the check's write. Drop the angle for a
+      // change beyond the estimate's range.
       if (window_turn && delay_near) begin
-        held_angle <= held_angle + window_angle - delay_angle;
+        held_angle <= held_angle - delay_angle;
       end else if (window_turn) begin
         held_valid <= 1'b0;
       end

@@ -69,12 +69,12 @@ module gourami_dpd
   logic [1:0]  sched_age;
   logic        obs_frame;
   logic        obs_bad;
-  logic        obs_later;
-  logic        obs_earlier;
+  logic [2:0]  obs_phase;
   logic signed [9:0] obs_delay_step;
   logic        init_done;
   logic        coefficients_ready;
   logic        accumulators_ready;
+  logic        dac_running;
 
   // engine input and output
   logic        fwd_valid;
@@ -247,6 +247,8 @@ module gourami_dpd
     .rst_obs_n           (obs_side_reset_n),
     .obs_reset_n         (obs_core_reset_n),
     .adc_data            (adc_data),
+    .dac_reset_n         (dac_core_reset_n),
+    .dac_running         (dac_running),
     .sched_run           (sched_run),
     .sched_lead          (sched_lead),
     .sched_cycle         (sched_cycle),
@@ -255,8 +257,7 @@ module gourami_dpd
     .sched_age           (sched_age),
     .obs_frame           (obs_frame),
     .obs_bad             (obs_bad),
-    .obs_later           (obs_later),
-    .obs_earlier         (obs_earlier),
+    .obs_phase           (obs_phase),
     .obs_delay_step      (obs_delay_step),
     .fwd_valid           (fwd_valid),
     .fwd_first           (fwd_first),
@@ -355,8 +356,7 @@ module gourami_dpd
     .sched_age          (sched_age),
     .obs_frame          (obs_frame),
     .obs_bad            (obs_bad),
-    .obs_later          (obs_later),
-    .obs_earlier        (obs_earlier),
+    .obs_phase          (obs_phase),
     .obs_delay_step     (obs_delay_step),
     .ctrl_update_enable (ctrl_update_enable),
     .ctrl_avg_length    (ctrl_avg_length),
@@ -398,6 +398,7 @@ module gourami_dpd
     .clk_dac     (dac_clk),
     .rst_dac_n   (dac_side_reset_n),
     .dac_reset_n (dac_core_reset_n),
+    .dac_running (dac_running),
     .dac_valid   (dac_valid),
     .dac_data    (dac_data)
   );

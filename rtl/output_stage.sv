@@ -18,6 +18,7 @@ module output_stage
   input  logic        clk_dac,
   input  logic        rst_dac_n,
   input  logic        dac_reset_n,
+  output logic        dac_running,
   output logic        dac_valid,
   output logic [15:0] dac_data
 );
@@ -137,6 +138,9 @@ module output_stage
       end
     end
   end
+
+  // Report the running level to the core, which times the launch from it
+  assign dac_running = running;
 
   // Capture the read data at the macro
   always_ff @(posedge clk_dac) begin

@@ -50,6 +50,11 @@ from = ["u_assembler.u_window.g_count_sync[*].u_sync.d_reg", "u_ingress.u_fifo.g
 reason = "Gray-coded FIFO pointers and ADC write count, and single levels that change once per restart, each into a two-stage synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_output_stage.running_reg"]
+reason = "DAC-side running level, which rises once per start of the DAC side, into a two-stage synchronizer. The core times the block launch from its arrival, and a metastable first stage moves that by one core cycle, a quarter sample of window placement."
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_obs_n"]
 to = ["u_obs_side_reset.u_stage1", "u_obs_side_reset.u_stage2"]
