@@ -351,6 +351,7 @@ HALF_TURN = 1 << 19
 CORDIC_ANGLE = [round(math.atan(2.0 ** -i) * HALF_TURN / math.pi) for i in range(CORDIC_STEPS)]
 ENERGY_LIMIT = (1 << 21) - 1
 SAMPLE_TURN = HALF_TURN // 128
+PHASE_TURN = SAMPLE_TURN // 4
 
 
 def magnitude_bits(v):
@@ -619,8 +620,10 @@ def run_closed_loop(samples, config, observe):
 
     config["window_moves"] maps an observed block to the move of its window
     against the schedule, +1 for a write count one ahead (clk_obs fast). A
-    move discards its set and turns the held delay angle back by the sample
-    that the move takes out.
+    move discards its set. config["window_phases"] gives the quarter-sample
+    phase of the ADC count at the launch from an observed block on (0 before
+    the first entry). A set that fails the check is turned by the held angle
+    plus 1024 for each quarter that the phase has gained since the held set.
     """
     chain = Chain(samples, config)
     observe_enable = config.get("observe_enable", True)
@@ -635,7 +638,9 @@ def run_closed_loop(samples, config, observe):
     pass_rotation = None
     pass_write = False
     held = None
+    held_phase = 0
     moves = config.get("window_moves", {})
+    phases = sorted(config.get("window_phases", {}).items())
     discarded = False
     history = []
 
@@ -668,20 +673,24 @@ def run_closed_loop(samples, config, observe):
         if observe_enable and observed >= 0 and observed % 2 == 0:
             adc = observe(observed, chain)
             o_positions = fft_engine(*observation_frame(adc), "observe")
+            phase = 0
+            for block, value in phases:
+                if block <= observed:
+                    phase = value
             if observed_in_set + 1 == 1 << length:
                 residual = delay_angle(sets[filling][0])
+                follow = None if held is None else held + PHASE_TURN * (phase - held_phase)
                 if residual is not None and not discarded:
-                    delay_step_check(residual, held)
+                    delay_step_check(residual, follow)
                     held = residual
-                phasor = delay_phasor(sets[filling][0], held)
+                    held_phase = phase
+                    follow = held
+                phasor = delay_phasor(sets[filling][0], follow)
             averager_accumulate(sets[filling], o_positions, chain.banks[observed])
 
-            # Turn the held angle with the window
-            move = moves.get(observed, 0)
-            if move != 0:
+            # A window move discards the set
+            if moves.get(observed, 0) != 0:
                 discarded = True
-                if held is not None and abs(move) == 1:
-                    held -= move * SAMPLE_TURN
 
             observed_in_set += 1
             if observed_in_set == 1 << length:

@@ -676,7 +676,7 @@ def test_held_phasor():
 # Sets of four observations: wideband until set 12, then two tone-only sets
 # for each wideband one. In set 15 the write count steps one ahead, which
 # moves the residual delay from -0.1 to 0.9 samples, and set 16 has only the
-# held angle, turned by the move.
+# held angle, turned by the four quarters that the ADC phase loses at the move.
 HELD_TONES = (90, 97, 104)
 HELD_MOVE_BLOCK = 8 * 15 + 2
 
@@ -697,7 +697,9 @@ def held_run():
 
     def observe(n, chain):
         return late(n, chain) if n >= HELD_MOVE_BLOCK else early(n, chain)
-    config = {"blocks": blocks, "avg_length": 2, "step": 2, "window_moves": {HELD_MOVE_BLOCK: 1}}
+    # The residual drops by one whole sample at the move, so the phase drops by four quarters
+    config = {"blocks": blocks, "avg_length": 2, "step": 2, "window_moves": {HELD_MOVE_BLOCK: 1},
+              "window_phases": {0: 4, HELD_MOVE_BLOCK: 0}}
     before = gm.range_events["delay_step"]
     _, history, _ = gm.run_closed_loop(samples, config, observe)
     assert gm.range_events["delay_step"] == before, "the delay estimate moved by half a sample in a set"
@@ -719,17 +721,17 @@ def test_held_phasor_closed_loop():
     report("held_phasor_tone_bin_error_max", round(worst, 4))
     assert worst < 0.1, f"tone bins off by {worst:.3f} after a tone-only set"
 
-    # The check must catch a held angle that the move does not turn
-    turn = gm.SAMPLE_TURN
+    # The check must catch a held angle that does not follow the ADC phase
+    turn = gm.PHASE_TURN
 
     events = gm.range_events["delay_step"]
 
     def unturned():
-        gm.SAMPLE_TURN = 0
+        gm.PHASE_TURN = 0
         try:
             worst = held_run()
         finally:
-            gm.SAMPLE_TURN = turn
+            gm.PHASE_TURN = turn
             gm.range_events["delay_step"] = events
         assert worst < 0.1, f"tone bins off by {worst:.3f} with the held angle left unturned"
     expect_rejection("unturned held angle", unturned)
