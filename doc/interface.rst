@@ -235,8 +235,12 @@ Any difference, of one beat or more, early or late, restarts the schedule.
 
 A restart stops the schedule and discards every block in the pipeline.
 ``dac_valid`` falls, and samples that were accepted but not yet sent are
-lost. The averaging set being collected is discarded if the restart cuts one
-of its observations, and otherwise goes on. An update pass in progress stops
+lost. The observation in flight is lost as well. The averaging set being
+collected goes on only if the first observation window after the restart
+lies exactly a whole number of block pairs after the last one before it, at
+the same OBS_DELAY and with no ``clk_obs`` reset in between. The new anchor
+falls at an arbitrary point of the sample stream, so this seldom holds, and
+you should expect the set to be discarded. An update pass in progress stops
 writing and only clears the rest of its set (the words it has written take
 effect at the next swap). Registers, probe entries, coefficients and partial
 packets are kept, and ``fh_ready`` stays high. The schedule anchors again on
@@ -494,9 +498,9 @@ ADC interface
 ``adc_data`` is captured at every rising edge of ``clk_obs``, one sample per
 cycle, with no valid strobe. While ``observe_enable`` is set, every second
 block is observed. Its observation window is 256 consecutive ADC samples,
-placed from the count of captured samples so that it lines up with the
-block's 256 output samples (the 224 new ones and the 32 sent before them)
-delayed by OBS_DELAY.
+placed from the count of captured samples at the launch of the block's
+first new sample, so that it lines up with the block's 256 output samples
+(the 224 new ones and the 32 sent before them) delayed by OBS_DELAY.
 
 OBS_DELAY is the delay of the monitor path in whole samples, from the launch
 of a sample at ``dac_data`` to its capture from ``adc_data``, with the DAC,
@@ -510,9 +514,10 @@ is discarded. A set lasts 2^(L+1) block periods of 7.29 µs, and the share
 of sets discarded is about the set length divided by the time between
 slides. At 20 ppm between ``clk_obs`` and ``clk_dac`` a slide comes about
 every 1.6 ms, so about 14% of the sets are lost at L = 4 and nearly all at
-L = 7. The fractional part of the same drift is not removed and turns the
-phase of the estimated link response, which is an open fault in the design
-review.
+L = 7. Between slides the same drift turns the phase of the link response
+by a fraction of a sample. The averager measures that phase from each set
+with broadband traffic, and carries it along the drift, to a quarter sample,
+for sets that it cannot measure (specification, Delay slope).
 
 Scan
 ----
@@ -591,7 +596,8 @@ pass half way:
 * ``probe_enable`` acts as a probe write (see above).
 
 A write that changes OBS_DELAY moves the observation window, so the set
-being collected is discarded as for any slide.
+being collected is discarded as for any slide. This holds also for a write
+while the schedule is stopped.
 
 Coefficient packet interleaved with a probe packet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

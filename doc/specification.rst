@@ -212,9 +212,9 @@ so bins are handled in pairs, in the order read a, read b, write a, write b.
 An averaging set holds ``2^L`` observed blocks, with ``L`` from ``average_length`` (1 to 7,
 0 acts as 1) taken at the set's first observation. Sets alternate between the two address
 halves. A set is discarded if its window moved against the schedule, OBS_DELAY changed, the
-``clk_obs`` side was reset, a restart cut one of its observations, or a restart stopped the
-last update pass in its half (see Schedule restart). The update pass still reads and clears
-a discarded set, but writes nothing.
+``clk_obs`` side was reset, the DAC side did not send all the output samples of one of its
+blocks (see Resets), or a restart stopped the last update pass in its half (see Schedule
+restart). The update pass still reads and clears a discarded set, but writes nothing.
 
 Delay slope
 ~~~~~~~~~~~
@@ -276,24 +276,29 @@ more than 16 bins for the sum to pass the check in step 5. The phasor's angle is
 the set completes.
 
 The averager holds the residual angle of the last set that passed the check and was not
-discarded before its last observation. A set that fails, such as a tone-only or narrow-band
-set, is therefore turned by the last measured slope instead of none. The held angle follows
-the window. A move of exactly one sample against the schedule (see Observation window)
-takes out the sample that the delay drifted by, so the held angle loses 4096 when the count
-``N`` is one ahead of the previous window's (``clk_obs`` fast) and gains 4096 when it is one
-behind. This is done at cycle 616 of the period that carries the moved observation, after
-the slope of that period. A larger move leaves it alone. A change of OBS_DELAY by ``d``
-samples moves the window by ``d`` samples as well, so at the same cycle the held angle loses
-``4096*d`` for ``d`` from -7 to +7, and a larger change drops it until a set passes the check
-again. The set that spans the change is discarded in either case. A core reset clears the
-held angle, and a schedule restart keeps it, but a change of OBS_DELAY during a restart is
-not turned out.
+discarded before its last observation, together with the ADC phase ``q`` of that set's last
+observation. A set that fails, such as a tone-only or narrow-band set, is turned by the held
+angle carried along the drift since then, ``r = held + 1024*(q - q_held)``, with ``q`` the
+ADC phase of its own last observation. The window is placed from the ADC count at the
+launch (see Observation window), so the residual delay is a constant plus the fraction of a
+sample by which the ADC count has moved past ``N`` at the launch. ``q`` measures that
+fraction in quarter samples, so the held angle follows the drift between window moves. A
+move changes ``N`` by one and takes ``q`` back by four quarters at the same time, so it needs
+no turn of its own. Each ``q`` is floored to a quarter sample, so the angle carried along is
+within a quarter sample (1024 in ``r``) of the drift.
+
+A change of OBS_DELAY by ``d`` samples moves the window by ``d`` samples, so at cycle 616 of
+the period that carries the moved observation, after the slope of that period, the held
+angle loses ``4096*d`` for ``d`` from -7 to +7. A larger change drops it until a set passes
+the check again. The set that spans the change is discarded in either case, also when the
+change is written while the schedule is stopped. A core reset clears the held angle, and a
+schedule restart keeps it.
 
 The update is stable only while the loop phase of the ``H2`` update, the angle of
 ``G1·z·H1``, stays well inside 90 degrees. The estimate must therefore move by less than
-half a sample from one set to the next, 2048 in ``r``, which is 89 degrees at bin 127. The
-turns at window moves are not counted. The model counts every estimate that breaks this rule,
-and its tests require none.
+half a sample from one set to the next, 2048 in ``r``, which is 89 degrees at bin 127. Each
+estimate is compared with the held angle carried along the ADC phase. The model counts every
+estimate that breaks this rule, and its tests require none.
 
 The residual delay drifts by ``224 * 2^(L+1) * δ`` samples over a set when ``clk_obs`` is off
 by ``δ`` against ``clk_core``. The design supports a drift of at most 0.1 sample a set. At
@@ -508,16 +513,30 @@ Observation window
 
 The observation window of block ``n`` is the 256 consecutive ADC samples that line up with
 the block's 256 output samples (the 32 sent before its first new sample and its 224 new
-ones) delayed by OBS_DELAY, ``D`` samples. At cycle 224 of period ``n+1`` the assembler takes
-the synchronized ADC write count ``N``. That is the address of the first sample written
-after edge 222, which the ADC captured at about the launch of the block's first new sample.
-The window starts at address ``N - 31 + D``, one sample later than the count alone gives,
-because the count is sampled three core cycles before the launch edge and the port register
-and buffer write add about one sample. Over clock phases the alignment error then lies
-within half a sample either way (measured -0.48 to +0.41 samples over 24 seeds). The update
-removes this residual delay (see Delay slope). The set
-is discarded unless ``N`` is 448 past the previous window's count and OBS_DELAY is
-unchanged.
+ones) delayed by OBS_DELAY, ``D`` samples. The window is placed in the cycle of period
+``n+1`` in which the DAC side launches the block's first new sample. The DAC side's running
+level returns to the core through a two-flop ``sync_bit``, and the launch follows 10 core
+cycles after the first cycle in which the synchronized level reads high, at cycle 220 to 224
+(see Beat latency). The core measures this launch cycle at every start of the DAC side and
+uses it for every block of the run.
+
+In the launch cycle the assembler takes the synchronized ADC write count ``N`` and the ADC
+phase ``q``, the number of core cycles since ``N`` last changed (0 to 3 at the nominal
+``clk_obs``). ``N`` is the address of the sample captured at the last ``clk_obs`` edge more
+than about three core cycles before the launch, so address ``N + 1`` holds the sample
+captured nearest the launch, and the window starts at address ``N - 31 + D``.
+
+The core knows the launch to a whole core cycle only, and ``clk_dac`` follows ``clk_core``
+by a fraction ``p`` of a cycle that it cannot measure. The alignment error therefore lies
+from ``-(0.5 + p/4)`` to ``0.5 - p/4`` samples, which is -0.75 to +0.5 samples over all
+clock phases. The ``adapt`` run at seeds 1 to 3 measured -0.46 to +0.17 samples. A metastable first stage in the level's synchronizer can
+move the measured launch cycle by one, but only for a ``clk_dac`` edge that meets a
+``clk_core`` edge, where ``p`` is 0 or 1. Either outcome gives one of these two ends of the
+range, so metastability does not widen it. The update removes the residual delay (see Delay
+slope).
+
+The set is discarded unless ``N`` is 448 past the previous window's count for every block
+pair since, also across a schedule restart, and OBS_DELAY is unchanged.
 
 Address ``N + k`` is written before edge ``226 + 4k`` of period ``n+1``. The last window
 sample, ``k = 224 + D``, is therefore written before edge ``226 + 4D`` of period ``n+2``,
@@ -593,7 +612,13 @@ Reset           Minimum length  What it clears                        What the o
                                                                       release, at the fixed latency. The
                                                                       samples due in between are not sent. The
                                                                       schedule and the other ports are not
-                                                                      affected.
+                                                                      affected. The observations of the blocks
+                                                                      not sent in full are marked bad and their
+                                                                      sets discarded: every block during which
+                                                                      the DAC side or its core copy was in
+                                                                      reset, and the first block after the side
+                                                                      starts again, which lacks the 32 samples
+                                                                      ahead of its first new sample.
 ``rst_obs_n``   98 ns, three    The capture side of the observation   No port changes. The window in flight is
                 ``clk_obs``     buffer, whose write count restarts    not read, and the sets that hold it and
                 cycles          at 0.                                 the next observation are discarded (see
@@ -608,9 +633,13 @@ A failed check at cycle 2 (see Anchoring and slips) restarts the schedule.
 * The DAC side stops. ``dac_valid`` falls and ``dac_data`` goes to zero within three
   ``clk_dac`` cycles, and samples accepted but not yet sent are lost. Frames already in the
   engine run out unused.
-* The averaging set being collected is discarded if the restart cuts one of its
-  observations (cycles 616 to 880 of an observed period). Otherwise the set goes on with the
-  observations after the restart.
+* An observation whose window was placed before the restart but not yet accumulated is
+  lost. A restart comes at cycle 2 and never cuts an accumulation. The set being collected
+  goes on, and the first window after the restart is compared with the last one before it,
+  as across paused blocks (see Observation window). The set is therefore discarded unless
+  the count has advanced by exactly 448 for each block pair since, OBS_DELAY is unchanged
+  and the ``clk_obs`` side was not reset during the stop. The new anchor falls at an
+  arbitrary point of the stream, so nearly every set that spans a restart is discarded.
 * A running update pass stops at once and does not commit. Words that it has written stay
   in the inactive copy until the next swap. The next set collected in the pass's address
   half is discarded, so that its own pass reads and clears the words that the stopped pass
@@ -1244,8 +1273,16 @@ Known weaknesses
   specification does not say what happens to such a beat, and no bench run covers it.
 * After a window move, a tone-only set changes the coefficients of the tone bins by more than
   an ordinary update does (``tones`` run), as case 19 of the design review describes.
-* A set that spans a restart without losing an observation is kept, and the window check
-  starts again after the restart, so such a set can mix windows placed in the two runs. The
-  ``restartpass`` run shows such a set at 4 of 12 seeds, with its two windows a sample apart.
+* The held angle follows the ADC phase as a linear delay. With a monitor link that holds
+  each DAC sample until the next, the residual delay moves in whole-sample steps instead, one
+  at the window move and one where the ADC edges pass the DAC edges, so between the two the
+  carried angle is off by up to about a sample. In RTL simulation of such a link at 20
+  samples, ``L`` = 1 and ``step`` 2, with tones at bins 98 to 106 after 40 broadband blocks,
+  the output/input RMS reached 2.0 at +100 ppm, 2.6 at -100 ppm and 1.9 at -50 ppm within
+  110 tone blocks.
+* A restart nearly always costs the set being collected, even one that holds no observation
+  from before the restart, because its first window after the restart is compared with the
+  last window before it and the new anchor seldom lies a whole number of block pairs later.
+  With a set of two observations this adds one discarded set to each restart.
 * The latency window across restarts and the drift of a ``clk_fh`` that is not phase-stable
   add, so their sum can exceed one DAC sample. No testbench run combines the two.
