@@ -141,6 +141,7 @@ module averager
   logic signed [16:0] slope_phasor_im;
   logic [1:0] half_stale;
   logic       collect_discarded;
+  logic       slope_usable;
 
   assign pass_period  = run & pass_active;
   assign set_complete = (collect_count + 8'd1) == (8'd1 << collect_length);
@@ -199,7 +200,7 @@ module averager
           pass_active   <= 1'b1;
           pass_set      <= collect_set;
           pass_quarter  <= 2'd0;
-          pass_write    <= ctrl_update_enable & ~collect_discarded & ~obs_bad;
+          pass_write    <= ctrl_update_enable & ~collect_discarded & ~obs_bad & slope_usable;
           half_stale[collect_set] <= 1'b0;
           pass_step     <= ctrl_step;
           pass_phasor_re <= slope_phasor_re;
@@ -791,8 +792,7 @@ module averager
   logic signed [20:0] held_angle;
   logic               held_valid;
   logic [2:0]         held_phase;
-  logic signed [20:0] phase_angle;
-  logic signed [20:0] follow_angle;
+  logic               held_current;
   logic               window_turn;
   logic               delay_near;
   logic signed [20:0] delay_angle;
@@ -809,9 +809,10 @@ module averager
   assign delay_near    = (obs_delay_step >= -10'sd7) & (obs_delay_step <= 10'sd7);
   assign delay_angle   = 21'(obs_delay_step) <<< 12;
 
-  // Carry the held angle along the ADC phase drift since the held set, a quarter sample a step
-  assign phase_angle   = 21'($signed({1'b0, obs_phase}) - $signed({1'b0, held_phase})) <<< 10;
-  assign follow_angle  = held_angle + phase_angle;
+  // The held angle stands only at the ADC phase at which it was measured. Once clk_obs has
+  // drifted from there, the residual delay of a monitor path may have moved by any fraction
+  // of a sample, or by a whole one where the path holds each sample.
+  assign held_current  = held_valid & (obs_phase == held_phase);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -829,6 +830,7 @@ module averager
       held_angle      <= 21'sd0;
       held_valid      <= 1'b0;
       held_phase      <= 3'd0;
+      slope_usable    <= 1'b1;
     end else if (!sched_run) begin
       // Drop a measurement that a restart cuts, keeping the held angle
       cordic_state <= CORDIC_IDLE;
@@ -840,6 +842,7 @@ module averager
             slope_sum_im <= 42'sd0;
             slope_energy <= 42'd0;
             energy_high  <= 1'b0;
+            slope_usable <= 1'b1;
           end
           if (sum_adding) begin
             slope_sum_re <= slope_sum_re + 42'(pair_sum[0]);
@@ -856,9 +859,10 @@ module averager
           if (sum_mask == 42'd0) begin
             cordic_x     <= CORDIC_START;
             cordic_y     <= 21'sd0;
-            cordic_angle <= follow_angle;
+            cordic_angle <= held_angle;
             cordic_step  <= 4'd0;
-            if (held_valid) begin
+            slope_usable <= held_current | ~held_valid;
+            if (held_current) begin
               cordic_state <= CORDIC_ROTATE;
             end else begin
               slope_phasor_re <= 17'sd32768;
@@ -884,14 +888,16 @@ module averager
         end
 
         // Turn by a sixteenth of the angle when the sum carries at least 1/8 of the energy, and
-        // hold that angle for a kept set. Otherwise turn by the held angle, or not at all.
+        // hold that angle for a kept set. Otherwise turn by the held angle while the ADC phase
+        // is the held one, write nothing once it has moved, and turn not at all with none held.
         CORDIC_CHECK: begin
           cordic_x    <= CORDIC_START;
           cordic_y    <= 21'sd0;
           cordic_step <= 4'd0;
           if (scaled_x < 24'(energy_limit)) begin
-            cordic_angle <= follow_angle;
-            if (held_valid) begin
+            cordic_angle <= held_angle;
+            slope_usable <= held_current | ~held_valid;
+            if (held_current) begin
               cordic_state <= CORDIC_ROTATE;
             end else begin
               slope_phasor_re <= 17'sd32768;
