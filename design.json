@@ -100,13 +100,13 @@
     "seconds": 6,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=latency +seed=1",
+      "+test=latency,obsdrift +seed=1",
       "+test=resets +seed=1",
-      "+test=resets +seed=2",
+      "+test=resets,dacreset +seed=2",
       "+test=malformed,stall,saturation,probes,burst,coefficients +seed=1",
       "+test=obsreset +seed=1",
       "+test=ppm,obsppm +seed=1",
-      "+test=loop +seed=1",
+      "+test=loop,windowphase +seed=1",
       "+test=adapt,drift,zeroset,tonedelay,delayjump +seed=1",
       "+test=adapt,restartpass +seed=2",
       "+test=adapt,obsppm20,obsppm50 +seed=10",

@@ -624,6 +624,11 @@ module gourami_dpd_tb;
   real         head_launch [0:7];
   int          match_anchor = -1;
 
+  // Stream position of the first sample of a segment that resumes on the block grid
+  bit          meter_on_grid = 1'b0;
+  real         meter_origin = 0.0;
+  int          meter_offset = 0;
+
   function automatic logic [63:0] all_candidates(input int count);
     if (count >= 64)
       return '1;
@@ -650,6 +655,8 @@ module gourami_dpd_tb;
       active_plan = -1;
     segment_start[s] = launch;
     segment_blocks[s] = 0;
+    if (meter_on_grid)
+      meter_offset = BLOCK_NEW * int'($floor((launch - meter_origin) / (real'(BLOCK_CYCLES) * period) + 0.5));
     segment_first_mask[s] = '0;
     segment_failed[s] = 1'b0;
     segment_latency_min[s] = 1.0e9;
@@ -890,6 +897,8 @@ module gourami_dpd_tb;
   endtask
 
   // DAC clock, locked to clk_core; samples the port 1 ps before each edge
+  real dac_new_start = 0.0;
+
   initial begin : dac_clock
     real edge_time;
     int  k;
@@ -905,6 +914,14 @@ module gourami_dpd_tb;
       #(edge_time + dac_period / 2.0 - $realtime);
       clk_dac = 1'b0;
       k++;
+
+      // Move to a requested start, which restarts the sample history of the link
+      if (dac_new_start > 0.0) begin
+        dac_start = dac_new_start;
+        dac_new_start = 0.0;
+        dac_edges = 0;
+        k = 0;
+      end
     end
   end
 
@@ -1759,8 +1776,9 @@ module gourami_dpd_tb;
     int  value;
     real x;
     real y;
-    if (metering && in_segment && position > 0 && (feed_periodic || position < sample_length[0])) begin
-      index = position - 1;
+    if (metering && in_segment && position > 0
+        && (feed_periodic || position + meter_offset < sample_length[0])) begin
+      index = position - 1 + meter_offset;
       if (index / BLOCK_NEW < MAX_BLOCKS) begin
         value = dac_history[(dac_edges - 1) % 1024];
         x = muted(index) ? 0.0 : real'(sample_at(0, index % sample_length[0]));
@@ -2929,6 +2947,368 @@ module gourami_dpd_tb;
                      blocks - 1, early));
   endtask
 
+  // Stimulus that the bench writes itself as vector 0: independent uniform
+  // samples, then nine tones at bins 98 to 106 with Schroeder phases, so
+  // that their sum stays within the 3,000 of the uniform samples
+  localparam int NOISE_PEAK = 3000;
+  localparam int TONE_FIRST = 98;
+  localparam int TONE_COUNT = 9;
+  localparam int TONE_AMPLITUDE = 700;
+  localparam real TWO_PI = 6.283185307179586;
+
+  task automatic make_stimulus(input int noise_blocks, input int tone_blocks);
+    int  length;
+    int  value;
+    real sum;
+    length = (noise_blocks + tone_blocks) * BLOCK_NEW;
+    sample_mem[0] = 16'd1;
+    sample_mem[1] = 16'(length);
+    sample_base[0] = 2;
+    sample_length[0] = length;
+    for (int i = 0; i < length; i++) begin
+      if (i < noise_blocks * BLOCK_NEW)
+        value = random_range(-NOISE_PEAK, NOISE_PEAK);
+      else begin
+        sum = 0.0;
+        for (int t = 0; t < TONE_COUNT; t++)
+          sum += real'(TONE_AMPLITUDE) * $cos(TWO_PI * real'(((TONE_FIRST + t) * i) % 256) / 256.0
+                                             + 3.141592653589793 * real'(t * t) / real'(TONE_COUNT));
+        value = int'($floor(sum + 0.5));
+      end
+      sample_mem[2 + i] = 16'(value);
+    end
+    table_count = 0;
+    list_count = 0;
+    note($sformatf("stimulus: %0d blocks of uniform samples within %0d, then %0d blocks of %0d tones at bins %0d to %0d",
+                   noise_blocks, NOISE_PEAK, tone_blocks, TONE_COUNT, TONE_FIRST, TONE_FIRST + TONE_COUNT - 1));
+  endtask
+
+  // Response of each tone bin over the 768 output samples from stream
+  // sample start, three whole periods of every tone, so the bins do not leak
+  // into each other
+  real tone_gain [0:TONE_COUNT-1];
+  real tone_angle [0:TONE_COUNT-1];
+
+  task automatic tone_response(input int start);
+    real cosine [0:255];
+    real sine [0:255];
+    real xr;
+    real xi;
+    real yr;
+    real yi;
+    real x;
+    real y;
+    real power;
+    int  m;
+    for (int i = 0; i < 256; i++) begin
+      cosine[i] = $cos(TWO_PI * real'(i) / 256.0);
+      sine[i] = $sin(TWO_PI * real'(i) / 256.0);
+    end
+    for (int t = 0; t < TONE_COUNT; t++) begin
+      xr = 0.0;
+      xi = 0.0;
+      yr = 0.0;
+      yi = 0.0;
+      for (int n = start; n < start + 3 * 256; n++) begin
+        m = ((TONE_FIRST + t) * n) % 256;
+        x = real'(sample_at(0, n));
+        y = real'(block_output[n / BLOCK_NEW][n % BLOCK_NEW]);
+        xr += x * cosine[m];
+        xi -= x * sine[m];
+        yr += y * cosine[m];
+        yi -= y * sine[m];
+      end
+      power = xr * xr + xi * xi;
+      tone_gain[t] = $sqrt((yr * yr + yi * yi) / power);
+      tone_angle[t] = $atan2(yi * xr - yr * xi, yr * xr + yi * xi) * 360.0 / TWO_PI;
+    end
+  endtask
+
+  // Largest output to input RMS ratio over blocks from to to - 1
+  task automatic worst_rms(input int from, input int to, output real worst, output int worst_block);
+    real ratio;
+    worst = 0.0;
+    worst_block = -1;
+    for (int b = from; b < to; b++) begin
+      ratio = $sqrt(adapt_output[b] / adapt_input[b]);
+      if (ratio > worst || ratio != ratio) begin
+        worst = ratio;
+        worst_block = b;
+      end
+    end
+  endtask
+
+  // Adaptation with clk_obs off in frequency, first on broadband input and
+  // then on tones alone, whose sets fail the slope check. Sets of two
+  // observations swap in at blocks 4k + 1, so blocks 4k + 1 to 4k + 4 share
+  // one set of coefficients, and the tone response is read from their last
+  // 768 samples. The loop must stay converged, and H1 of the tone bins must
+  // stay near the inverse of the link gain of 0.8. After the broadband sets
+  // the tone bins lie 13% either side of it, hence the wide gain limit.
+  // clk_obs starts at a phase that brings its edges across the clk_dac
+  // edges about two blocks into the tones, where the bench's link, which
+  // holds each DAC sample, steps its delay by a whole sample.
+  localparam int OBSDRIFT_NOISE = 40;
+  localparam int OBSDRIFT_TONES = 24;
+  localparam int OBSDRIFT_SPARE = 6;
+  localparam real OBSDRIFT_PPM = 95.0;
+  localparam real OBSDRIFT_PHASE = 0.945;
+  localparam real OBSDRIFT_RMS = 1.5;
+  localparam real OBSDRIFT_INVERSE = 1.25;
+  localparam real OBSDRIFT_GAIN = 0.25;
+  localparam real OBSDRIFT_TURN = 30.0;
+
+  task automatic obsdrift_round(input real ppm);
+    int    first;
+    int    s;
+    int    blocks;
+    int    worst_block;
+    int    gain_block;
+    int    gain_bin;
+    real   worst;
+    real   deviation;
+    real   worst_deviation;
+    real   worst_turn;
+    string what;
+    string text;
+    what = $sformatf("obsdrift at %s%0.0f ppm", ppm > 0.0 ? "+" : "", ppm);
+    note($sformatf("step: %s", what));
+    s = segment_count;
+    blocks = OBSDRIFT_NOISE + OBSDRIFT_TONES;
+
+    // Start clk_obs at a known phase against clk_dac, then offset it
+    obs_set_phase = ppm > 0.0 ? OBSDRIFT_PHASE : 1.0 - OBSDRIFT_PHASE;
+    wait_core(16);
+    obs_new_period = dac_period / (1.0 + ppm * 1.0e-6);
+    wait_core(16);
+    if (s == 0)
+      power_on_reset();
+    else begin
+      pulse_resets(RESET_ALL, min_length(RESET_ALL), 1'b0);
+      wait_core(300);
+    end
+    clear_meter();
+    void'(new_plan(PLAN_FIXED, 1'b0));
+    start_stream(0, 0, sample_length[0] / 2, -1, 1'b0, -1, first);
+    send_beat(register_beat(2, link_delay));
+    send_beat(control_beat(5, 1, 2));
+    for (int b = 8; b <= blocks; b += 8) begin
+      wait_blocks(s, b, (b + 6) * BLOCK_CYCLES, what);
+      note($sformatf("%s: block %0d, output to input RMS %0.4f", what, b - 1,
+                     $sqrt(adapt_output[b - 1] / adapt_input[b - 1])));
+    end
+    wait_blocks(s, blocks, 4 * BLOCK_CYCLES, what);
+    stop_stream();
+    wait_segment_end(s, 4 * BLOCK_CYCLES);
+    if (segment_count != s + 1)
+      fail($sformatf("%s: the DAC output restarted under the clk_obs offset", what));
+
+    // The loop stays converged in every block
+    worst_rms(1, blocks, worst, worst_block);
+    note($sformatf("%s: output to input RMS %0.4f in block %0d, the last broadband block, %0.4f in block %0d, largest %0.4f in block %0d",
+                   what, $sqrt(adapt_output[OBSDRIFT_NOISE - 1] / adapt_input[OBSDRIFT_NOISE - 1]),
+                   OBSDRIFT_NOISE - 1, $sqrt(adapt_output[blocks - 1] / adapt_input[blocks - 1]), blocks - 1,
+                   worst, worst_block));
+    if (!(worst <= OBSDRIFT_RMS))
+      fail($sformatf("%s: output to input RMS %0.3f in block %0d, limit %0.1f, so the loop left convergence",
+                     what, worst, worst_block, OBSDRIFT_RMS));
+
+    // H1 of the tone bins at the inverse link gain between swaps
+    worst_deviation = 0.0;
+    worst_turn = 0.0;
+    gain_block = -1;
+    gain_bin = 0;
+    for (int b = OBSDRIFT_NOISE + 1; b + 4 <= blocks; b += 4) begin
+      tone_response(b * BLOCK_NEW + 128);
+      text = "";
+      for (int t = 0; t < TONE_COUNT; t++) begin
+        text = {text, $sformatf(" %0.3f/%0.0f", tone_gain[t], tone_angle[t])};
+        deviation = tone_gain[t] / OBSDRIFT_INVERSE - 1.0;
+        deviation = deviation < 0.0 ? -deviation : deviation;
+        if ((deviation > OBSDRIFT_GAIN || tone_angle[t] > OBSDRIFT_TURN || tone_angle[t] < -OBSDRIFT_TURN
+             || deviation != deviation) && gain_block < 0) begin
+          gain_block = b;
+          gain_bin = t;
+        end
+        if (deviation > worst_deviation)
+          worst_deviation = deviation;
+        if (tone_angle[t] > worst_turn || -tone_angle[t] > worst_turn)
+          worst_turn = tone_angle[t] > 0.0 ? tone_angle[t] : -tone_angle[t];
+      end
+      note($sformatf("%s: blocks %0d to %0d, H1 of bins %0d to %0d (gain/degrees):%s", what, b, b + 3, TONE_FIRST,
+                     TONE_FIRST + TONE_COUNT - 1, text));
+      if (gain_block == b) begin
+        fail($sformatf("%s: H1 of bin %0d is %0.3f at %0.1f degrees in blocks %0d to %0d, limit %0.2f within %0.0f%% and %0.0f degrees, so tone-only sets were turned by an angle that the drift had left behind",
+                       what, TONE_FIRST + gain_bin, tone_gain[gain_bin], tone_angle[gain_bin], b, b + 3,
+                       OBSDRIFT_INVERSE, 100.0 * OBSDRIFT_GAIN, OBSDRIFT_TURN));
+      end
+    end
+    note($sformatf("%s: H1 of the tone bins at most %0.1f%% from %0.2f in gain and %0.1f degrees in phase", what,
+                   100.0 * worst_deviation, OBSDRIFT_INVERSE, worst_turn));
+  endtask
+
+  task automatic test_obsdrift();
+    link_mode = 1;
+    link_gain = 13107;
+    link_delay = 20;
+    make_stimulus(OBSDRIFT_NOISE, OBSDRIFT_TONES + OBSDRIFT_SPARE);
+    obsdrift_round(OBSDRIFT_PPM);
+    obsdrift_round(-OBSDRIFT_PPM);
+  endtask
+
+  // A clk_dac reset of six block periods during adaptation on broadband
+  // input. The blocks that the DAC did not send must not be learned from,
+  // so the loop stays converged after the release.
+  localparam int DACRESET_BEFORE = 40;
+  localparam int DACRESET_LENGTH = 6;
+  localparam int DACRESET_AFTER = 24;
+  localparam real DACRESET_RMS = 1.5;
+
+  task automatic test_dacreset();
+    int  first;
+    int  resumed;
+    int  last;
+    int  worst_block;
+    real worst;
+    real settled;
+    real released;
+    link_mode = 1;
+    link_gain = 13107;
+    link_delay = 20;
+    make_stimulus(DACRESET_BEFORE + DACRESET_LENGTH + DACRESET_AFTER + 6, 0);
+    clear_meter();
+    power_on_reset();
+    void'(new_plan(PLAN_FIXED, 1'b1));
+    start_stream(0, 0, sample_length[0] / 2, -1, 1'b0, -1, first);
+    send_beat(register_beat(2, link_delay));
+    send_beat(control_beat(5, 1, 2));
+    wait_blocks(0, DACRESET_BEFORE, (DACRESET_BEFORE + 5) * BLOCK_CYCLES, "dacreset");
+    settled = $sqrt(adapt_output[DACRESET_BEFORE - 1] / adapt_input[DACRESET_BEFORE - 1]);
+    note($sformatf("dacreset: output to input RMS %0.4f in block 1, %0.4f in block %0d", $sqrt(adapt_output[1] /
+                   adapt_input[1]), settled, DACRESET_BEFORE - 1));
+    if (settled < 1.05 * $sqrt(adapt_output[1] / adapt_input[1]) || settled > DACRESET_RMS)
+      fail($sformatf("dacreset: output to input RMS %0.4f in block %0d, not converged before the reset", settled,
+                     DACRESET_BEFORE - 1));
+
+    // Hold the DAC side in reset for six block periods
+    meter_origin = segment_start[0];
+    meter_on_grid = 1'b1;
+    pulse_resets(RESET_DAC, real'(DACRESET_LENGTH * BLOCK_CYCLES) * period, 1'b0);
+    released = $realtime;
+    wait_blocks(1, DACRESET_AFTER, (DACRESET_AFTER + 3) * BLOCK_CYCLES, "dacreset");
+    if (segment_count != 2) begin
+      fail($sformatf("dacreset: %0d DAC segments, expected two", segment_count));
+      return;
+    end
+    if (!whole_cycles(segment_start[1] - segment_start[0], BLOCK_CYCLES)) begin
+      fail($sformatf("dacreset: DAC resumed %0.2f core cycles after block 0, not on the block grid",
+                     (segment_start[1] - segment_start[0]) / period));
+      return;
+    end
+    resumed = meter_offset / BLOCK_NEW;
+    last = resumed + DACRESET_AFTER - 1;
+    note($sformatf("dacreset: DAC resumed with block %0d, %0.0f core cycles after the release", resumed,
+                   (segment_start[1] - released) / period));
+    for (int b = resumed; b <= last; b += 4)
+      note($sformatf("dacreset: block %0d, output to input RMS %0.4f", b, $sqrt(adapt_output[b] / adapt_input[b])));
+
+    // The loop stays where it was
+    worst_rms(resumed, last + 1, worst, worst_block);
+    note($sformatf("dacreset: output to input RMS %0.4f before the reset, %0.4f in block %0d after it, largest %0.4f in block %0d, %0.4f in block %0d",
+                   settled, $sqrt(adapt_output[resumed] / adapt_input[resumed]), resumed, worst, worst_block,
+                   $sqrt(adapt_output[last] / adapt_input[last]), last));
+    if (!(worst <= DACRESET_RMS))
+      fail($sformatf("dacreset: output to input RMS %0.3f in block %0d after the clk_dac reset (%0.3f before it, %0.3f at the end), limit %0.1f, so blocks that were not sent were learned from",
+                     worst, worst_block, settled, $sqrt(adapt_output[last] / adapt_input[last]), DACRESET_RMS));
+  endtask
+
+  // Window alignment over the four places of cycle 0 against clk_dac. The
+  // clocks are set as a locked monitor path sees them: clk_dac 1.6 ns after
+  // clk_core and clk_obs 0.3 of a sample after clk_dac, so that the window
+  // that lines up with the launch plus OBS_DELAY starts 0.3 samples late.
+  // Each schedule follows a core reset, with its first sample beat accepted
+  // k + 0.5 core cycles after a clk_dac edge. The closed loop of the loop
+  // test's first segment gives the window alignment bit-exactly from the
+  // first swap on, at block 9.
+  localparam real WINDOW_DAC_DELAY = 1.6;
+  localparam real WINDOW_OBS_PHASE = 0.3;
+  localparam int WINDOW_BLOCKS = 11;
+  localparam real WINDOW_LIMIT = 0.5;
+
+  task automatic test_windowphase();
+    int  p;
+    int  first;
+    int  chosen;
+    real shift;
+    real accept;
+    real fraction;
+    real error;
+    real place [0:3];
+    real alignment [0:3];
+    load_cases("loop", 1'b1);
+    link_mode = 1;
+    link_gain = int'(list_beat(2, 0));
+    link_delay = 20;
+
+    // Move clk_dac, then clk_obs against it
+    dac_new_start = core_start + $ceil(($realtime + 3.0 * dac_period - core_start) / period) * period
+                  + WINDOW_DAC_DELAY;
+    wait_until(dac_new_start + dac_period);
+    obs_set_phase = WINDOW_OBS_PHASE;
+    wait_core(16);
+    fraction = (obs_start - dac_start) / dac_period;
+    fraction -= $floor(fraction);
+    note($sformatf("windowphase: clk_dac %0.2f ns after clk_core, clk_obs %0.3f samples after clk_dac",
+                   WINDOW_DAC_DELAY, fraction));
+    power_on_reset();
+
+    for (int k = 0; k < 4; k++) begin
+      note($sformatf("step: schedule %0d", k));
+      if (k > 0) begin
+        stop_stream();
+        wait_segment_end(k - 1, 2 * BLOCK_CYCLES);
+      end
+      pulse_resets(RESET_CORE, CORE_RESET_NS, 1'b0);
+      wait_core(300);
+
+      // Put every second clk_fh edge k + 0.5 core cycles after a clk_dac edge
+      shift = (dac_start + (real'(k) + 0.5) * period - fh_start) / fh_period;
+      fh_shift = (shift - $floor(shift)) * fh_period;
+      wait_core(8);
+      accept = dac_start + (real'(k) + 0.5) * period
+             + $ceil(($realtime + 60.0 * period - dac_start) / dac_period) * dac_period;
+
+      // Present the first sample beat at the edge before that one
+      p = new_plan(PLAN_FIXED, 1'b0);
+      for (int c = 0; c < 7; c++)
+        plan_add(p, c, -1);
+      start_stream(0, 0, sample_length[0] / 2, 0, 1'b0, -1, first);
+      feed_t0 = accept - 0.25 * fh_period;
+      wait_blocks(k, WINDOW_BLOCKS, (WINDOW_BLOCKS + 5) * BLOCK_CYCLES, "windowphase");
+      place[k] = (acc_time[first] - dac_start) / period;
+      place[k] -= 4.0 * $floor(place[k] / 4.0);
+
+      // Read the alignment from the candidate that the output follows
+      chosen = lowest_candidate(mask);
+      if (segment_failed[k] || chosen < 0 || (mask & (mask - 64'd1)) != '0) begin
+        fail($sformatf("windowphase: schedule %0d follows no single window alignment of the model", k));
+        alignment[k] = 1.0e9;
+        continue;
+      end
+      alignment[k] = real'(chosen - 3) + fraction;
+      note($sformatf("windowphase: schedule %0d, first beat accepted %0.2f core cycles after a clk_dac edge, window %0d samples from nominal, alignment error %0.2f samples",
+                     k, place[k], chosen - 3, alignment[k]));
+    end
+
+    // Every schedule within half a sample of the launch plus OBS_DELAY
+    for (int k = 0; k < 4; k++) begin
+      error = alignment[k];
+      if (error < 1.0e8 && (error > WINDOW_LIMIT || error < -WINDOW_LIMIT))
+        fail($sformatf("windowphase: schedule %0d (first beat %0.2f core cycles after a clk_dac edge) starts its window %0.2f samples from the launch of the block's first output sample plus OBS_DELAY, limit %0.1f either way",
+                       k, place[k], error, WINDOW_LIMIT));
+    end
+  endtask
+
   // A run takes one test or several, separated by commas
   string tests [$];
 
@@ -2960,6 +3340,9 @@ module gourami_dpd_tb;
       "restartpass":  return 400000.0;
       "obsppm20":     return 480000.0;
       "obsppm50":     return 240000.0;
+      "obsdrift":     return 300000.0;
+      "dacreset":     return 160000.0;
+      "windowphase":  return 120000.0;
       default:        return 50000.0;
     endcase
   endfunction
@@ -3002,6 +3385,8 @@ module gourami_dpd_tb;
     link_fraction = 0.0;
     mute_from = -1;
     mute_to = -1;
+    meter_on_grid = 1'b0;
+    meter_offset = 0;
   endtask
 
   // Watchdog, about twice each test's length
@@ -3090,6 +3475,9 @@ module gourami_dpd_tb;
         "restartpass":  test_restartpass();
         "obsppm20":     test_obsset("obsppm20", 20.0, 3);
         "obsppm50":     test_obsset("obsppm50", 50.0, 2);
+        "obsdrift":     test_obsdrift();
+        "dacreset":     test_dacreset();
+        "windowphase":  test_windowphase();
         default:        fail($sformatf("unknown test %s", tests[i]));
       endcase
       note($sformatf("%s: %0d sample beats and %0d configuration beats taken, %0d DAC segments", tests[i],
