@@ -1023,6 +1023,16 @@ checks the requirement and fails on the current RTL.
        saturation
      - ``loop``: every DAC sample against the model at window offsets of -3 to +3 samples
      - covered
+   * - Observation window within half a sample of the launch plus OBS_DELAY at each place of
+       cycle 0 against ``clk_dac`` (see Observation window)
+     - ``windowphase`` (in the run with ``loop``): ``clk_dac`` 1.6 ns after ``clk_core`` and
+       ``clk_obs`` 0.3 samples after ``clk_dac``, four schedules after core resets, whose first
+       sample beats are accepted 0.5, 1.5, 2.5 and 3.5 ``clk_core`` cycles after a ``clk_dac``
+       edge. The closed loop of the first segment of ``loop`` must follow the model at one of
+       the window offsets -3 to +3, whose outputs first differ at the swap in block 9. That
+       offset plus 0.3 is the alignment error, which must lie within 0.5 samples either way.
+     - miss: the schedule at 0.5 cycles is 1.30 samples late, the other three 0.30. Other
+       phases of ``clk_dac`` and ``clk_obs`` are not run.
    * - Adaptation towards the inverse link gain at every clock phase
      - ``adapt`` at seeds 1, 2 and 10 (2 and 10 are among the worst of 24), and
        ``make adapt-sweep`` at seeds 1 to 24: output to input RMS ratio after 25 blocks
@@ -1100,6 +1110,19 @@ checks the requirement and fails on the current RTL.
        20 ppm, 1.238 to 1.350), which the criterion allows. Discarded sets are not counted,
        since this input hides the swaps. With 2000 ppm (``+bad=offset``) every set is
        discarded and both runs fail at a ratio of 0.9999.
+   * - Tone-only sets with ``clk_obs`` off in frequency at ``L`` = 1 keep the loop converged and
+       ``H1`` of the tone bins at the inverse link (see Delay slope)
+     - ``obsdrift`` (in the run with ``latency``): a link of gain 0.8 that holds each DAC sample,
+       OBS_DELAY 20, ``L`` = 1 at step 2^-2, and ``clk_obs`` 95 ppm fast and then 95 ppm slow,
+       each from reset. The input is 40 blocks of uniform samples within 3,000 and then nine
+       tones of amplitude 700 at bins 98 to 106. ``clk_obs`` starts at a phase that steps the
+       link's delay by a sample about two blocks into the tones. The output to input RMS ratio
+       of every block must stay within 1.5. ``H1`` of each tone bin, read from the last 768
+       samples of each swap interval, must stay within 25% of 1.25 in gain and 30 degrees in
+       phase. The broadband sets leave the tone bins at 1.09 to 1.24.
+     - miss: both signs fail from the swap at block 49, with RMS ratios up to 3.47 (fast) and
+       4.64 (slow) and ``H1`` of the tone bins up to 2.4 at 14 degrees and 3.7 at -26 degrees.
+       Seeds 1 to 3, run alone, fail in the same way.
    * - A ``clk_obs`` reset discards the set that holds the cut observation, and no other
      - ``drift``: resets in the middle of the windows of blocks 4, 8, 12 and 16, each in
        another core cycle of an ADC sample
@@ -1134,6 +1157,18 @@ checks the requirement and fails on the current RTL.
        block grid at its phase within 1,000 cycles.
      - covered. The ``rst_obs_n`` points of ``resets`` check the running DAC output, and
        those of ``drift`` the discarded sets.
+   * - A ``clk_dac`` reset during adaptation: the blocks that the DAC did not send are not
+       learned from, and the loop stays where it was
+     - ``dacreset`` (in the run with ``resets`` at seed 2): the link and settings of
+       ``obsdrift`` at the nominal ``clk_obs``, with uniform samples throughout. After 40
+       blocks ``rst_dac_n`` is held for six block periods (5,376 ``clk_core`` cycles), and 24
+       blocks follow the release. The output to input RMS ratio of every block after the
+       release must stay within 1.5. The reset falls at one place of a ``clk_dac`` cycle. A
+       zero-delay simulation shows which observations the averager takes across the reset,
+       but not what a clear that lands in a capture window does to a register, so the crossing
+       itself is not checked here.
+     - miss: 1.175 before the reset, up to 1.71 after it and 1.374 at the end. Seeds 1 and 3
+       to 5, run alone, give 1.68 to 1.71.
    * - A ``clk_obs`` reset during an observed window leaves the RTL's port-use assertions
        holding and the DAC output running
      - ``obsreset``, a run of its own: three ``rst_obs_n`` resets eight blocks
