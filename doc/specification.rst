@@ -1115,8 +1115,9 @@ checks the requirement and fails on the current RTL.
      - ``obsdrift`` (in the run with ``latency``): a link of gain 0.8 that holds each DAC sample,
        OBS_DELAY 20, ``L`` = 1 at step 2^-2, and ``clk_obs`` 95 ppm fast and then 95 ppm slow,
        each from reset. The input is 40 blocks of uniform samples within 3,000 and then nine
-       tones of amplitude 700 at bins 98 to 106. ``clk_obs`` starts at a phase that steps the
-       link's delay by a sample about two blocks into the tones. The output to input RMS ratio
+       tones of amplitude 700 at bins 98 to 106. ``clk_obs`` starts at a phase that brings its
+       edges across the ``clk_dac`` edges about two blocks into the tones, where the link's
+       delay steps by a whole sample instead of drifting. The output to input RMS ratio
        of every block must stay within 1.5. ``H1`` of each tone bin, read from the last 768
        samples of each swap interval, must stay within 25% of 1.25 in gain and 30 degrees in
        phase. The broadband sets leave the tone bins at 1.09 to 1.24.
