@@ -104,6 +104,12 @@ set_max_delay 8.138 -ignore_clock_latency -from [get_cells u_output_stage.start_
 # The address is held stable while the DAC side loads it, so hold cannot fail.
 set_false_path -hold -from [get_cells u_output_stage.start_address*] -to [get_clocks clk_dac]
 
+# DAC side to the core: the running level, which rises once per start of the DAC side and
+# times the block launch in the core.
+set_max_delay 8.138 -ignore_clock_latency -from [get_clocks clk_dac] -to [get_pins u_assembler.u_window.u_running_sync.u_stage1/D]
+# The level is sampled by a synchronizer, so its hold window is meaningless.
+set_false_path -hold -from [get_clocks clk_dac] -to [get_pins u_assembler.u_window.u_running_sync.u_stage1/D]
+
 # Reset copies: the core-side copy of each far-side reset takes that reset at the data
 # input of its own reset_sync, so it is asserted and released at clk_core edges.
 set_max_delay 8.138 -ignore_clock_latency -from [get_clocks {clk_dac clk_obs}] -to [get_pins {u_dac_core_reset.u_stage1/D u_obs_core_reset.u_stage1/D}]

@@ -793,6 +793,11 @@ module averager
   logic               held_valid;
   logic [2:0]         held_phase;
   logic               held_current;
+  logic [2:0]         last_phase;
+  logic               phase_known;
+  logic [8:0]         steady_count;
+  logic               phase_steady;
+  logic               phase_seen;
   logic               window_turn;
   logic               delay_near;
   logic signed [20:0] delay_angle;
@@ -809,10 +814,30 @@ module averager
   assign delay_near    = (obs_delay_step >= -10'sd7) & (obs_delay_step <= 10'sd7);
   assign delay_angle   = 21'(obs_delay_step) <<< 12;
 
-  // The held angle stands only at the ADC phase at which it was measured. Once clk_obs has
-  // drifted from there, the residual delay of a monitor path may have moved by any fraction
-  // of a sample, or by a whole one where the path holds each sample.
-  assign held_current  = held_valid & (obs_phase == held_phase);
+  // The held angle stands only while clk_obs shows no drift: the ADC phase is the held one
+  // and has not changed since the core reset or over the last 511 observations. Under drift
+  // the residual delay of a monitor path that holds each sample steps by a whole sample
+  // wherever the ADC edges pass the DAC edges, which the phase cannot show.
+  assign phase_seen    = run & obs_frame & (sched_cycle == 10'(OBS_OUT_START));
+  assign phase_steady  = &steady_count;
+  assign held_current  = held_valid & phase_steady & (obs_phase == held_phase);
+
+  // Count the observations since the ADC phase last changed
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_phase   <= 3'd0;
+      phase_known  <= 1'b0;
+      steady_count <= 9'h1ff;
+    end else if (phase_seen) begin
+      last_phase  <= obs_phase;
+      phase_known <= 1'b1;
+      if (phase_known && obs_phase != last_phase) begin
+        steady_count <= 9'd0;
+      end else if (!phase_steady) begin
+        steady_count <= steady_count + 9'd1;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -888,8 +913,8 @@ module averager
         end
 
         // Turn by a sixteenth of the angle when the sum carries at least 1/8 of the energy, and
-        // hold that angle for a kept set. Otherwise turn by the held angle while the ADC phase
-        // is the held one, write nothing once it has moved, and turn not at all with none held.
+        // hold that angle for a kept set. Otherwise turn by the held angle while clk_obs shows
+        // no drift, write nothing when it does, and turn not at all with none held.
         CORDIC_CHECK: begin
           cordic_x    <= CORDIC_START;
           cordic_y    <= 21'sd0;
