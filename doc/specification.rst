@@ -278,15 +278,15 @@ set completes.
 
 The averager holds the residual angle of the last set that passed the check and was not
 discarded before its last observation, together with the ADC phase ``q`` of that set's last
-observation. A set that fails, such as a tone-only or narrow-band set, is turned by the held
-angle carried along the drift since then, ``r = held + 1024*(q - q_held)``, with ``q`` the
-ADC phase of its own last observation. The window is placed from the ADC count at the
-launch (see Observation window), so the residual delay is a constant plus the fraction of a
-sample by which the ADC count has moved past ``N`` at the launch. ``q`` measures that
-fraction in quarter samples, so the held angle follows the drift between window moves. A
-move changes ``N`` by one and takes ``q`` back by four quarters at the same time, so it needs
-no turn of its own. Each ``q`` is floored to a quarter sample, so the angle carried along is
-within a quarter sample (1024 in ``r``) of the drift.
+observation (see Observation window). A set that fails, such as a tone-only or narrow-band
+set, is turned by the held angle only while ``clk_obs`` shows no drift. That is the case
+while ``q`` of its last observation equals the held one and ``q`` has not changed since the
+core reset or over the last 511 observations. Otherwise the pass of the failing set writes
+nothing, and ``H1`` keeps what the last passing sets gave. Under drift the residual delay
+moves by up to a sample between window moves, and on a monitor path that holds each DAC
+sample it steps by a whole sample wherever the ADC edges pass the DAC edges. ``q`` cannot
+show that step, so no turn derived from it is safe. A window move discards its set and turns
+nothing.
 
 A change of OBS_DELAY by ``d`` samples moves the window by ``d`` samples, so at cycle 616 of
 the period that carries the moved observation, after the slope of that period, the held
@@ -298,8 +298,8 @@ schedule restart keeps it.
 The update is stable only while the loop phase of the ``H2`` update, the angle of
 ``G1·z·H1``, stays well inside 90 degrees. The estimate must therefore move by less than
 half a sample from one set to the next, 2048 in ``r``, which is 89 degrees at bin 127. Each
-estimate is compared with the held angle carried along the ADC phase. The model counts every
-estimate that breaks this rule, and its tests require none.
+estimate is compared with the held angle while that angle may turn a failing set. The model
+counts every estimate that breaks this rule, and its tests require none.
 
 The residual delay drifts by ``224 * 2^(L+1) * δ`` samples over a set when ``clk_obs`` is off
 by ``δ`` against ``clk_core``. The design supports a drift of at most 0.1 sample a set. At
@@ -1332,13 +1332,19 @@ Known weaknesses
   that set and the next.
 * After a window move, a tone-only set changes the coefficients of the tone bins by more than
   an ordinary update does (``tones`` run), as case 19 of the design review describes.
-* The held angle follows the ADC phase as a linear delay. With a monitor link that holds
-  each DAC sample until the next, the residual delay moves in whole-sample steps instead, one
-  at the window move and one where the ADC edges pass the DAC edges, so between the two the
-  carried angle is off by up to about a sample. In RTL simulation of such a link at 20
-  samples, ``L`` = 1 and ``step`` 2, with tones at bins 98 to 106 after 40 broadband blocks,
-  the output/input RMS reached 2.0 at +100 ppm, 2.6 at -100 ppm and 1.9 at -50 ppm within
-  110 tone blocks.
+* Under ``clk_obs`` drift, tone-only and narrow-band sets write nothing, so ``H1`` of their
+  bins stays where the last passing sets left it, and a change of the link during such a
+  stretch is not followed. Drift is seen through the ADC phase, a quarter sample at a time.
+  Below about 1.1 ppm the phase can stay put for 511 observations, and on a monitor path
+  that holds each DAC sample the held angle can then be a whole sample off until the phase
+  moves (up to about 1,100 blocks at 1 ppm). A ``clk_obs`` reset or a restart that moves the
+  phase counts as drift as well.
+* At a ``clk_fh`` reset alone, the FIFO's write pointer is cleared at once on the ``clk_fh``
+  side and the core side two or three ``clk_core`` edges later. The core must not see the
+  cleared pointer through its synchronizer before its own side is cleared. That holds
+  because the pointer's path from ``rst_fh_n`` passes the ``clk_fh`` reset synchronizer's
+  clear arc and the pointer registers after the gate that feeds the core side's
+  synchronizer, but no timing constraint enforces the order.
 * A restart nearly always costs the set being collected, even one that holds no observation
   from before the restart, because its first window after the restart is compared with the
   last window before it and the new anchor seldom lies a whole number of block pairs later.
