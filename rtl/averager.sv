@@ -820,7 +820,7 @@ module averager
   // wherever the ADC edges pass the DAC edges, which the phase cannot show.
   assign phase_seen    = run & obs_frame & (sched_cycle == 10'(OBS_OUT_START));
   assign phase_steady  = &steady_count;
-  assign held_current  = held_valid & phase_steady & (obs_phase == held_phase);
+  assign held_current  = held_valid & phase_steady & (obs_phase == last_phase) & (obs_phase == held_phase);
 
   // Count the observations since the ADC phase last changed
   always_ff @(posedge clk or negedge rst_n) begin
