@@ -351,7 +351,7 @@ HALF_TURN = 1 << 19
 CORDIC_ANGLE = [round(math.atan(2.0 ** -i) * HALF_TURN / math.pi) for i in range(CORDIC_STEPS)]
 ENERGY_LIMIT = (1 << 21) - 1
 SAMPLE_TURN = HALF_TURN // 128
-PHASE_TURN = SAMPLE_TURN // 4
+PHASE_STEADY = 511
 
 
 def magnitude_bits(v):
@@ -445,6 +445,33 @@ def delay_phasor(c1_words, held=None):
     if residual is None:
         return PHASOR_ONE, 0
     return angle_phasor(residual)
+
+
+class PhaseWatch:
+    """Count the observations since the ADC phase last changed.
+
+    The count saturates at PHASE_STEADY and starts there after a core reset.
+    The first observation only sets the reference phase.
+    """
+
+    def __init__(self):
+        self.last = None
+        self.count = PHASE_STEADY
+
+    def steady(self):
+        return self.count == PHASE_STEADY
+
+    def observe(self, phase):
+        if self.last is not None and phase != self.last:
+            self.count = 0
+        elif self.count < PHASE_STEADY:
+            self.count += 1
+        self.last = phase
+
+
+def held_current(held, held_phase, phase, watch):
+    # Use the held angle only while clk_obs shows no drift
+    return held is not None and watch.steady() and phase == held_phase
 
 
 def delay_step_check(residual, held):
@@ -620,10 +647,18 @@ def run_closed_loop(samples, config, observe):
 
     config["window_moves"] maps an observed block to the move of its window
     against the schedule, +1 for a write count one ahead (clk_obs fast). A
-    move discards its set. config["window_phases"] gives the quarter-sample
-    phase of the ADC count at the launch from an observed block on (0 before
-    the first entry). A set that fails the check is turned by the held angle
-    plus 1024 for each quarter that the phase has gained since the held set.
+    move discards its set and turns nothing. config["window_phases"] gives
+    the ADC phase (0 to 7, core cycles since the synchronized write count
+    last changed) at the window placement from an observed block on (0
+    before the first entry).
+
+    The angle of the last set that passes the check and is not discarded is
+    held with the phase of that set's last observation. A set that fails the
+    check is turned by the held angle only while the phase of its last
+    observation equals the held one and the phase has not changed since the
+    reset or over the last PHASE_STEADY observations before that one.
+    Otherwise its pass writes nothing and does not commit. With no angle
+    held, a failing set is turned by the identity.
     """
     chain = Chain(samples, config)
     observe_enable = config.get("observe_enable", True)
@@ -639,6 +674,7 @@ def run_closed_loop(samples, config, observe):
     pass_write = False
     held = None
     held_phase = 0
+    watch = PhaseWatch()
     moves = config.get("window_moves", {})
     phases = sorted(config.get("window_phases", {}).items())
     discarded = False
@@ -679,14 +715,17 @@ def run_closed_loop(samples, config, observe):
                     phase = value
             if observed_in_set + 1 == 1 << length:
                 residual = delay_angle(sets[filling][0])
-                follow = None if held is None else held + PHASE_TURN * (phase - held_phase)
+                current = held_current(held, held_phase, phase, watch)
+                slope_usable = residual is not None or current or held is None
+                phasor = delay_phasor(sets[filling][0], held if current else None)
                 if residual is not None and not discarded:
-                    delay_step_check(residual, follow)
+                    delay_step_check(residual, held if current else None)
                     held = residual
                     held_phase = phase
-                    follow = held
-                phasor = delay_phasor(sets[filling][0], follow)
             averager_accumulate(sets[filling], o_positions, chain.banks[observed])
+
+            # Count the phase after the check, which runs before the last observation arrives
+            watch.observe(phase)
 
             # A window move discards the set
             if moves.get(observed, 0) != 0:
@@ -696,7 +735,7 @@ def run_closed_loop(samples, config, observe):
             if observed_in_set == 1 << length:
                 pass_set, pass_period = filling, 0
                 pass_rotation = rotator_phasors(phasor)
-                pass_write = update_enable and not discarded
+                pass_write = update_enable and not discarded and slope_usable
                 filling ^= 1
                 observed_in_set = 0
                 discarded = False

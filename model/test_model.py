@@ -672,13 +672,41 @@ def test_held_phasor():
         report(f"held_phasor_slope_error_deg_per_bin_after_move_{move:+d}", round(float(error), 5))
         assert abs(error) < 0.004
 
+    # Start steady, take the first phase as the reference, and settle 511 observations after a change
+    watch = gm.PhaseWatch()
+    assert watch.steady()
+    watch.observe(5)
+    watch_steady_after_first(watch)
+    watch.observe(6)
+    for _ in range(gm.PHASE_STEADY - 1):
+        assert not watch.steady()
+        watch.observe(6)
+    assert not watch.steady()
+    watch.observe(6)
+    assert watch.steady()
+    assert gm.held_current(residual, 6, 6, watch) and not gm.held_current(residual, 5, 6, watch)
+    assert not gm.held_current(None, 6, 6, watch)
+
+    # Reject a watch that counts the first phase after reset as a change
+    eager = gm.PhaseWatch()
+    eager.last = 0
+    eager.observe(5)
+    expect_rejection("first phase counted as a change", lambda: watch_steady_after_first(eager))
+
+
+def watch_steady_after_first(watch):
+    assert watch.steady(), f"the first phase left {watch.count} observations counted"
+
 
 # Sets of four observations: wideband until set 12, then two tone-only sets
 # for each wideband one. In set 15 the write count steps one ahead, which
-# moves the residual delay from -0.1 to 0.9 samples, and set 16 has only the
-# held angle, turned by the four quarters that the ADC phase loses at the move.
+# moves the residual delay from -0.1 to 0.9 samples and the ADC phase from 4
+# to 0. Sets 12 and 13 are turned by the angle held at phase 4. Sets 16 and 18
+# come within 511 observations of the phase change, so they must write nothing.
 HELD_TONES = (90, 97, 104)
 HELD_MOVE_BLOCK = 8 * 15 + 2
+HELD_TURNED_SETS = (12, 13)
+HELD_SKIPPED_SETS = (15, 16, 18)
 
 
 def held_set_kind(block):
@@ -686,8 +714,13 @@ def held_set_kind(block):
     return "wide" if s < 12 or (s - 12) % 3 == 2 else "tones"
 
 
+def held_commit_block(s):
+    # Set s completes in period 8s + 8 and swaps in five periods later
+    return 8 * s + 13
+
+
 def held_run():
-    blocks = 8 * 19
+    blocks = 8 * 20
     wide = band_stream(blocks * 224, 1500, *BAND)
     t = np.arange(blocks * 224)
     tones = sum(np.cos(2 * np.pi * k * t / 256 + k) for k in HELD_TONES) * 1500 / np.sqrt(1.5)
@@ -697,12 +730,12 @@ def held_run():
 
     def observe(n, chain):
         return late(n, chain) if n >= HELD_MOVE_BLOCK else early(n, chain)
-    # The residual drops by one whole sample at the move, so the phase drops by four quarters
     config = {"blocks": blocks, "avg_length": 2, "step": 2, "window_moves": {HELD_MOVE_BLOCK: 1},
               "window_phases": {0: 4, HELD_MOVE_BLOCK: 0}}
     before = gm.range_events["delay_step"]
     _, history, _ = gm.run_closed_loop(samples, config, observe)
-    assert gm.range_events["delay_step"] == before, "the delay estimate moved by half a sample in a set"
+    steps = gm.range_events["delay_step"] - before
+    gm.range_events["delay_step"] = before
 
     # Take the worst tone bin after each commit of the tone-only part
     worst = 0.0
@@ -713,28 +746,37 @@ def held_run():
         for k in HELD_TONES:
             h1r, h1i, _, _ = gm.unpack_coefficients(words[k])
             worst = max(worst, abs((h1r + 1j * h1i) / 8192 * response(k) - 1))
-    return worst
+    return worst, {block for block, _ in history}, steps
+
+
+def held_tones_within_bar(worst):
+    assert worst < 0.1, f"tone bins off by {worst:.3f} after a tone-only set"
 
 
 def test_held_phasor_closed_loop():
-    worst = held_run()
+    worst, commits, steps = held_run()
     report("held_phasor_tone_bin_error_max", round(worst, 4))
-    assert worst < 0.1, f"tone bins off by {worst:.3f} after a tone-only set"
+    report("held_phasor_delay_steps", steps)
+    held_tones_within_bar(worst)
+    assert steps == 0, f"the delay estimate moved by half a sample {steps} times"
 
-    # The check must catch a held angle that does not follow the ADC phase
-    turn = gm.PHASE_TURN
+    # Check that the steady phase lets tone-only sets write and the changed phase stops them
+    turned = [s for s in HELD_TURNED_SETS if held_commit_block(s) in commits]
+    skipped = [s for s in HELD_SKIPPED_SETS if held_commit_block(s) not in commits]
+    report("held_phasor_tone_sets_written_at_steady_phase", turned)
+    report("held_phasor_tone_sets_skipped_after_phase_change", skipped)
+    assert turned == list(HELD_TURNED_SETS), f"tone-only sets {turned} wrote, not all of {HELD_TURNED_SETS}"
+    assert skipped == list(HELD_SKIPPED_SETS), f"sets {skipped} wrote nothing, not all of {HELD_SKIPPED_SETS}"
 
-    events = gm.range_events["delay_step"]
-
-    def unturned():
-        gm.PHASE_TURN = 0
-        try:
-            worst = held_run()
-        finally:
-            gm.PHASE_TURN = turn
-            gm.range_events["delay_step"] = events
-        assert worst < 0.1, f"tone bins off by {worst:.3f} with the held angle left unturned"
-    expect_rejection("unturned held angle", unturned)
+    # Reject a held angle that turns a failing set whatever the ADC phase
+    original = gm.held_current
+    gm.held_current = lambda held, held_phase, phase, watch: held is not None
+    try:
+        worst, _, _ = held_run()
+    finally:
+        gm.held_current = original
+    report("held_phasor_tone_bin_error_max_phase_ignored", round(worst, 4))
+    expect_rejection("held angle used across a phase change", lambda: held_tones_within_bar(worst))
 
 
 def test_delay_step_rule():
@@ -799,8 +841,8 @@ def main():
         ("delay phasor", test_delay_phasor),
         ("rotator drift over the bins", test_rotator_drift),
         ("closed loop, window off by whole and fractional samples", test_closed_loop_window_offsets),
-        ("held delay phasor and its turn at a window move", test_held_phasor),
-        ("closed loop, tone-only sets and a window move", test_held_phasor_closed_loop),
+        ("held delay phasor, its turn at a window move, and the phase watch", test_held_phasor),
+        ("closed loop, tone-only sets before and after an ADC phase change", test_held_phasor_closed_loop),
         ("stability rule of the delay estimate", test_delay_step_rule),
     ]
     for name, function in tests:
