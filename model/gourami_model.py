@@ -470,8 +470,8 @@ class PhaseWatch:
 
 
 def held_current(held, held_phase, phase, watch):
-    # Use the held angle only while clk_obs shows no drift
-    return held is not None and watch.steady() and phase == held_phase
+    # Use the held angle only while clk_obs shows no drift, counting the set's last observation
+    return held is not None and watch.steady() and phase == watch.last and phase == held_phase
 
 
 def delay_step_check(residual, held):
