@@ -658,6 +658,7 @@ A beat in flight at a reset is lost whole or taken whole, never in part:
 * At a ``clk_obs`` reset the ADC samples are not captured, and the
   observation in flight and the next observation are discarded with their
   sets. The next observation is discarded only if a window was placed before
-  the reset since the schedule started.
+  the reset since the last core reset, in this run of the schedule or an
+  earlier one.
 * A packet cut by a ``clk_fh`` reset completes only if its remaining beats
   follow in order. A core reset drops every unfinished packet.

@@ -563,7 +563,8 @@ release. The observation buffer is not read for a lost window, and its frame car
 from the first sample not yet read.
 The lost observation is marked bad, and so is the next one, whose count cannot be compared
 with the window placed before the reset. The next observation is discarded only if a window
-was placed before the reset since the schedule started. The sets that hold the bad
+was placed before the reset since the last core reset, in this run of the schedule or an
+earlier one. The sets that hold the bad
 observations are discarded, so a reset in the middle of a set costs that set alone.
 
 Clocks, resets and modes
