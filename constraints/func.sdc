@@ -61,6 +61,10 @@ set_false_path -hold -to [get_ports {scan_out[*]}]
 # at the FIFO's core side and the DAC side, whose synchronizers take the reset at the
 # first stage's data input and assert it at an edge of their own clock.
 set reset_ports [get_ports {rst_core_n rst_fh_n rst_dac_n rst_obs_n}]
+# The two synchronizers that take a raw reset at a data input need a launch for the bound
+# to time that path. Each port is given the clock of the side it is sampled on.
+set_input_delay 0.0 -clock clk_core [get_ports {rst_core_n rst_fh_n}]
+set_input_delay 0.0 -clock clk_dac [get_ports rst_dac_n]
 set reset_stages [get_pins {u_core_reset.u_stage*/RESET_B u_fifo_fh_reset.u_stage*/RESET_B u_obs_side_reset.u_stage*/RESET_B u_fifo_core_reset.u_stage1/D u_dac_side_reset.u_stage1/D}]
 set_max_delay 8.138 -ignore_clock_latency -from $reset_ports -to $reset_stages
 # Release is resynchronized in each domain, so no removal check applies at the ports.
