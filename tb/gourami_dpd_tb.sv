@@ -2699,27 +2699,31 @@ module gourami_dpd_tb;
                      link, PASS_LIMIT));
   endtask
 
-  // Swaps at blocks first, first + 4 and so on, none at the discarded set's
-  // block, and each one the update of a clean set. The mixed set holds one
-  // observation from each side of a restart, whose windows may lie a sample
-  // apart, so it is only reported.
-  task automatic check_pass_swaps(input string what, input int blocks, input int first, input int skipped,
-                                  input int mixed, input real link, input real mixed_link);
+  // Swaps at blocks first, first + 4 and so on, each the update of a clean
+  // set. After a restart the blocks spanning and skipped, those of the two
+  // discarded sets, must get none.
+  task automatic check_pass_swaps(input string what, input int blocks, input int first, input int spanning,
+                                  input int skipped, input real link);
     bit    due;
     int    swaps;
-    string label;
     swaps = 0;
     for (int b = 2; b < blocks; b++) begin
-      due = b >= first && (b - first) % 4 == 0 && b != skipped;
+      due = b >= first && (b - first) % 4 == 0;
       if (adapt_changed[b] && !due) begin
-        fail($sformatf("%s: swap at block %0d, where none is due", what, b));
+        if (b == spanning)
+          fail($sformatf("%s: swap at block %0d from the set that spans the restart, which must be discarded", what,
+                         b));
+        else
+          fail($sformatf("%s: swap at block %0d, where none is due", what, b));
         continue;
       end
       if (!adapt_changed[b]) begin
         if (due)
           fail($sformatf("%s: no swap at block %0d", what, b));
+        else if (b == spanning)
+          note($sformatf("%s: no swap at block %0d, the set that spans the restart is discarded", what, b));
         else if (b == skipped)
-          note($sformatf("%s: no swap at block %0d, its set is discarded", what, b));
+          note($sformatf("%s: no swap at block %0d, the set in the stopped pass's half is discarded", what, b));
         continue;
       end
       swaps++;
@@ -2727,10 +2731,7 @@ module gourami_dpd_tb;
       from_re = quarter_re;
       from_im = quarter_im;
       measure_quarters(b);
-      label = $sformatf("%s, swap at block %0d", what, b);
-      if (b == mixed)
-        label = {label, " (one observation from each run, not judged)"};
-      judge_change(label, b == mixed ? mixed_link : link, b != mixed);
+      judge_change($sformatf("%s, swap at block %0d", what, b), link, 1'b1);
     end
     if (swaps == 0)
       fail($sformatf("%s: no swap to judge", what));
@@ -2754,8 +2755,8 @@ module gourami_dpd_tb;
     int  quarter;
     int  differ;
     int  first_swap;
+    int  spanning;
     int  skipped;
-    int  mixed;
     real cut_time;
     real g_before;
     real g_after;
@@ -2795,7 +2796,7 @@ module gourami_dpd_tb;
     end
     wait_segment_end(s, 4 * BLOCK_CYCLES);
     last = segment_blocks[s] - 1;
-    check_pass_swaps({what, ", before the cut"}, last + 1, 9, -1, -1, g_before, g_before);
+    check_pass_swaps({what, ", before the cut"}, last + 1, 9, -1, -1, g_before);
     measure_quarters(last);
     kept_re = quarter_re;
     kept_im = quarter_im;
@@ -2850,10 +2851,14 @@ module gourami_dpd_tb;
         judge_change($sformatf("%s, block %0d to block 1 over the swap that block %0d missed", what, last,
                                last + 2), g_before, 1'b1);
       end
+
+      // Expect the spanning set and the next one, in the stopped pass's
+      // half, to be discarded. A restart in the last quarter leaves the
+      // spanning set one observation short, so its slot is block 7.
       quarter = period_index - PASS_SET_END - 1;
-      first_swap = quarter < 2 ? 9 : 7;
-      skipped = first_swap + 4;
-      mixed = quarter < 2 ? -1 : first_swap;
+      spanning = quarter < 2 ? 9 : 7;
+      skipped = spanning + 4;
+      first_swap = spanning + 8;
     end
     else begin
       note($sformatf("%s: block 1 after the cut has gain %0.4f and residual %0.5f", what, block_gain(1),
@@ -2863,11 +2868,10 @@ module gourami_dpd_tb;
         fail($sformatf("%s: block 1 after the core reset has gain %0.4f, not the identity within %0.2f", what,
                        block_gain(1), PASS_IDENTITY));
       first_swap = 9;
+      spanning = -1;
       skipped = -1;
-      mixed = -1;
     end
-    check_pass_swaps({what, ", after the cut"}, PASS_BLOCKS, first_swap, skipped, mixed, g_after,
-                     (g_before + g_after) / 2.0);
+    check_pass_swaps({what, ", after the cut"}, PASS_BLOCKS, first_swap, spanning, skipped, g_after);
 
     // Convergence as in adapt
     early = $sqrt(adapt_output[1] / adapt_input[1]);
