@@ -1048,7 +1048,7 @@ checks the requirement and fails on the current RTL.
      - covered at these four points (``g`` from 0.813 to 0.822). A restart falls only at
        cycle 2, so it cannot meet the sweep, and core resets at other cycles are not run.
    * - Restart and core reset during an update pass and a slope sweep with adaptation
-       running: the stopped pass and the set after it follow Schedule restart, no stale sums
+       running: the stopped pass and the sets after it follow Schedule restart, no stale sums
        reach a later estimate or ``G1``, and the adaptation converges (case 24 of the design
        review, Review of the delay-slope change)
      - ``restartpass`` (in the run with ``adapt`` at seed 2): four cuts, each from reset
@@ -1058,25 +1058,27 @@ checks the requirement and fails on the current RTL.
        of its sweep), core resets at about cycle 430 of the period that completes a set (the
        second sweep) and cycle 135 of the third pass period. After a restart, block 1 must
        repeat the last block before the cut sample for sample, or differ from it by the one
-       swap that it missed. The swaps must then come at blocks 9, 17, 21 and 25, or 7, 15, 19
-       and 23, with none where the set in the stopped pass's half completes. After a core
-       reset, block 1 must be the identity within 1% and every set must swap. Each swap is
-       measured in four bands (about bins 2 to 29, 34 to 61, 66 to 93 and 98 to 125), where
-       the change from ``h`` to ``h'`` implies the link gain ``G = (1 - 4*(h'/h - 1)) / h``,
-       which must lie within 0.07 of the link. Clean sets come within 0.05, while a set with
-       one stale sum in three measures 0.15 off and a stopped pass made active about 0.09 off,
-       so a change may differ from a clean set's by at most 1.6% of ``h`` against normal
-       changes of 2 to 8%. The RMS ratio at block 25 must meet the
-       criterion of ``adapt``. The swap after the fourth-period restart holds one observation
-       from each run and is reported, not judged.
-     - covered at these four points at seeds 1 to 12 (``G`` at most 0.059 from the link, RMS
-       ratio from 0.908 in block 1 to 1.059 to 1.105 in block 25 after a restart, and from
-       1.000 to 1.160 to 1.165 after a core reset). At seeds 5, 8, 10 and 11 the two windows
-       of the reported swap lie a sample apart (see Known weaknesses), and its top band
-       implies 0.46 to 0.49 against 1.025. ``make adapt-extra-bad`` shows each check failing, on a restart one period late
-       (a swap at block 7 where none is due), a COMMIT while the schedule is stopped (``G``
-       0.091 off, and block 1 differs in 222 samples), the link left at 1.25 (``G`` 0.43 off,
-       and the RMS ratio falls) and core resets left out (block 1 has gain 0.907).
+       swap that it missed. The set that spans the restart must be discarded, and so must the
+       next one, which completes in the stopped pass's half, so no swap may come at blocks 9
+       and 13 (7 and 11 after the fourth-period restart). The set after those must swap, and
+       the swaps must then come at blocks 17, 21 and 25 (15, 19 and 23). After a core reset,
+       block 1 must be the identity within 1% and the swaps must come at blocks 9, 13, 17, 21
+       and 25. Each swap is measured in four bands (about bins 2 to 29, 34 to 61, 66 to 93 and
+       98 to 125), where the change from ``h`` to ``h'`` implies the link gain
+       ``G = (1 - 4*(h'/h - 1)) / h``, which must lie within 0.07 of the link. Clean sets come
+       within 0.05, while a set with one stale sum in three measures 0.15 off and a stopped
+       pass made active about 0.09 off, so a change may differ from a clean set's by at most
+       1.6% of ``h`` against normal changes of 2 to 8%. The RMS ratio at block 25 must meet
+       the criterion of ``adapt``.
+     - covered at these four points at seeds 1 to 12, run alone (``G`` at most 0.047 from
+       the link, RMS ratio from 0.908 in block 1 to 1.053 to 1.054 in block 25 after a
+       restart, and from 1.000 to 1.160 to 1.161 after a core reset). A new anchor that falls
+       a whole number of block pairs after the old one would keep the spanning set and fail
+       the run. None of the seeds run does so. ``make adapt-extra-bad`` shows each check
+       failing, on a restart one period late (a swap at block 15 where none is due), a COMMIT
+       while the schedule is stopped (``G`` 0.091 off, and block 1 differs in 222 samples),
+       the link left at 1.25 (``G`` 0.43 off, and the RMS ratio falls) and core resets left
+       out (block 1 has gain 0.907).
    * - Averager and update bit-exact with ``clk_obs`` locked to ``clk_dac``, accumulator
        saturation
      - ``loop``: every DAC sample against the model at window offsets of -3 to +3 samples
@@ -1342,7 +1344,10 @@ Known weaknesses
 * A restart nearly always costs the set being collected, even one that holds no observation
   from before the restart, because its first window after the restart is compared with the
   last window before it and the new anchor seldom lies a whole number of block pairs later.
-  With a set of two observations this adds one discarded set to each restart.
+  A restart during an update pass also costs the next set, in the stopped pass's half. In
+  ``restartpass``, with sets of two observations, the first swap after such a restart comes
+  at block 17 (15 after a restart in the last pass period) instead of block 9 after a core
+  reset, and the RMS ratio reaches 1.054 in block 25 against 1.161.
 * With a ``clk_fh`` that drifts against ``clk_core``, the latency is not held within one DAC
   sample, and the beats of a run lie in the wider window that the table under Beat latency
   gives. No testbench run judges that window. ``ppm`` reports its latency without a limit,
