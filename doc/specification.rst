@@ -1173,17 +1173,17 @@ checks the requirement and fails on the current RTL.
    * - Tone-only sets with ``clk_obs`` off in frequency at ``L`` = 1 keep the loop converged and
        ``H1`` of the tone bins at the inverse link (see Delay slope)
      - ``obsdrift`` (in the run with ``latency``): a link of gain 0.8 that holds each DAC sample,
-       OBS_DELAY 20, ``L`` = 1 at step 2^-2, and ``clk_obs`` 95 ppm fast and then 95 ppm slow,
-       each from reset. The input is 40 blocks of uniform samples within 3,000 and then nine
-       tones of amplitude 700 at bins 98 to 106. ``clk_obs`` starts at a phase that brings its
-       edges across the ``clk_dac`` edges about two blocks into the tones, where the link's
-       delay steps by a whole sample instead of drifting. The output to input RMS ratio
-       of every block must stay within 1.5. ``H1`` of each tone bin, read from the last 768
-       samples of each swap interval, must stay within 25% of 1.25 in gain and 30 degrees in
-       phase. The broadband sets leave the tone bins at 1.09 to 1.24.
-     - miss: both signs fail from the swap at block 49, with RMS ratios up to 3.47 (fast) and
-       4.64 (slow) and ``H1`` of the tone bins up to 2.4 at 14 degrees and 3.7 at -26 degrees.
-       Seeds 1 to 3, run alone, fail in the same way.
+       OBS_DELAY 20, ``L`` = 1 at step 2^-2, and ``clk_obs`` 95 ppm fast, 95 ppm slow, 40 ppm
+       fast and 40 ppm slow, each from reset. The input is 40 blocks of uniform samples within
+       3,000 and then nine tones of amplitude 700 at bins 98 to 106. At each offset ``clk_obs``
+       starts at a phase that brings its edges across the ``clk_dac`` edges about two blocks
+       into the tones, where the link's delay steps by a whole sample instead of drifting. The
+       output to input RMS ratio of every block must stay within 1.5. ``H1`` of each tone bin,
+       read from the last 768 samples of each swap interval, must stay within 25% of 1.25 in
+       gain and 30 degrees in phase. The broadband sets leave the tone bins at 1.09 to 1.24.
+     - covered at these four offsets at seeds 1 to 3 (RMS ratio at most 1.214, ``H1`` of the
+       tone bins within 13.0% and 2.8 degrees). The other offsets from 40 to 100 ppm are not
+       run, and ``tones`` covers tone-only sets at the nominal ``clk_obs``.
    * - A ``clk_obs`` reset discards the set that holds the cut observation, and no other
      - ``drift``: resets in the middle of the windows of blocks 4, 8, 12 and 16, each in
        another core cycle of an ADC sample

@@ -3049,14 +3049,16 @@ module gourami_dpd_tb;
   // 768 samples. The loop must stay converged, and H1 of the tone bins must
   // stay near the inverse of the link gain of 0.8. After the broadband sets
   // the tone bins lie 13% either side of it, hence the wide gain limit.
-  // clk_obs starts at a phase that brings its edges across the clk_dac
-  // edges about two blocks into the tones, where the bench's link, which
-  // holds each DAC sample, steps its delay by a whole sample.
+  // At every offset clk_obs starts at a phase that brings its edges across
+  // the clk_dac edges OBSDRIFT_CROSSING DAC samples later, about two blocks
+  // into the tones, where the bench's link, which holds each DAC sample,
+  // steps its delay by a whole sample.
   localparam int OBSDRIFT_NOISE = 40;
   localparam int OBSDRIFT_TONES = 24;
   localparam int OBSDRIFT_SPARE = 6;
-  localparam real OBSDRIFT_PPM = 95.0;
-  localparam real OBSDRIFT_PHASE = 0.945;
+  localparam int OBSDRIFT_ROUNDS = 4;
+  localparam real OBSDRIFT_PPM [OBSDRIFT_ROUNDS] = '{95.0, -95.0, 40.0, -40.0};
+  localparam real OBSDRIFT_CROSSING = 9947.4;
   localparam real OBSDRIFT_RMS = 1.5;
   localparam real OBSDRIFT_INVERSE = 1.25;
   localparam real OBSDRIFT_GAIN = 0.25;
@@ -3081,7 +3083,7 @@ module gourami_dpd_tb;
     blocks = OBSDRIFT_NOISE + OBSDRIFT_TONES;
 
     // Start clk_obs at a known phase against clk_dac, then offset it
-    obs_set_phase = ppm > 0.0 ? OBSDRIFT_PHASE : 1.0 - OBSDRIFT_PHASE;
+    obs_set_phase = ppm > 0.0 ? OBSDRIFT_CROSSING * ppm * 1.0e-6 : 1.0 + OBSDRIFT_CROSSING * ppm * 1.0e-6;
     wait_core(16);
     obs_new_period = dac_period / (1.0 + ppm * 1.0e-6);
     wait_core(16);
@@ -3156,8 +3158,8 @@ module gourami_dpd_tb;
     link_gain = 13107;
     link_delay = 20;
     make_stimulus(OBSDRIFT_NOISE, OBSDRIFT_TONES + OBSDRIFT_SPARE);
-    obsdrift_round(OBSDRIFT_PPM);
-    obsdrift_round(-OBSDRIFT_PPM);
+    for (int r = 0; r < OBSDRIFT_ROUNDS; r++)
+      obsdrift_round(OBSDRIFT_PPM[r]);
   endtask
 
   // A clk_dac reset of six block periods during adaptation on broadband
@@ -3344,7 +3346,7 @@ module gourami_dpd_tb;
       "restartpass":  return 400000.0;
       "obsppm20":     return 480000.0;
       "obsppm50":     return 240000.0;
-      "obsdrift":     return 300000.0;
+      "obsdrift":     return 500000.0;
       "dacreset":     return 160000.0;
       "windowphase":  return 120000.0;
       default:        return 50000.0;
