@@ -1049,7 +1049,7 @@ checks the requirement and fails on the current RTL.
      - covered at these four points (``g`` from 0.813 to 0.822). A restart falls only at
        cycle 2, so it cannot meet the sweep, and core resets at other cycles are not run.
    * - Restart and core reset during an update pass and a slope sweep with adaptation
-       running: the stopped pass and the set after it follow Schedule restart, no stale sums
+       running: the stopped pass and the sets after it follow Schedule restart, no stale sums
        reach a later estimate or ``G1``, and the adaptation converges (case 24 of the design
        review, Review of the delay-slope change)
      - ``restartpass`` (in the run with ``adapt`` at seed 2): four cuts, each from reset
@@ -1059,25 +1059,27 @@ checks the requirement and fails on the current RTL.
        of its sweep), core resets at about cycle 430 of the period that completes a set (the
        second sweep) and cycle 135 of the third pass period. After a restart, block 1 must
        repeat the last block before the cut sample for sample, or differ from it by the one
-       swap that it missed. The swaps must then come at blocks 9, 17, 21 and 25, or 7, 15, 19
-       and 23, with none where the set in the stopped pass's half completes. After a core
-       reset, block 1 must be the identity within 1% and every set must swap. Each swap is
-       measured in four bands (about bins 2 to 29, 34 to 61, 66 to 93 and 98 to 125), where
-       the change from ``h`` to ``h'`` implies the link gain ``G = (1 - 4*(h'/h - 1)) / h``,
-       which must lie within 0.07 of the link. Clean sets come within 0.05, while a set with
-       one stale sum in three measures 0.15 off and a stopped pass made active about 0.09 off,
-       so a change may differ from a clean set's by at most 1.6% of ``h`` against normal
-       changes of 2 to 8%. The RMS ratio at block 25 must meet the
-       criterion of ``adapt``. The swap after the fourth-period restart holds one observation
-       from each run and is reported, not judged.
-     - covered at these four points at seeds 1 to 12 (``G`` at most 0.059 from the link, RMS
-       ratio from 0.908 in block 1 to 1.059 to 1.105 in block 25 after a restart, and from
-       1.000 to 1.160 to 1.165 after a core reset). At seeds 5, 8, 10 and 11 the two windows
-       of the reported swap lie a sample apart (see Known weaknesses), and its top band
-       implies 0.46 to 0.49 against 1.025. ``make adapt-extra-bad`` shows each check failing, on a restart one period late
-       (a swap at block 7 where none is due), a COMMIT while the schedule is stopped (``G``
-       0.091 off, and block 1 differs in 222 samples), the link left at 1.25 (``G`` 0.43 off,
-       and the RMS ratio falls) and core resets left out (block 1 has gain 0.907).
+       swap that it missed. The set that spans the restart must be discarded, and so must the
+       next one, which completes in the stopped pass's half, so no swap may come at blocks 9
+       and 13 (7 and 11 after the fourth-period restart). The set after those must swap, and
+       the swaps must then come at blocks 17, 21 and 25 (15, 19 and 23). After a core reset,
+       block 1 must be the identity within 1% and the swaps must come at blocks 9, 13, 17, 21
+       and 25. Each swap is measured in four bands (about bins 2 to 29, 34 to 61, 66 to 93 and
+       98 to 125), where the change from ``h`` to ``h'`` implies the link gain
+       ``G = (1 - 4*(h'/h - 1)) / h``, which must lie within 0.07 of the link. Clean sets come
+       within 0.05, while a set with one stale sum in three measures 0.15 off and a stopped
+       pass made active about 0.09 off, so a change may differ from a clean set's by at most
+       1.6% of ``h`` against normal changes of 2 to 8%. The RMS ratio at block 25 must meet
+       the criterion of ``adapt``.
+     - covered at these four points at seeds 1 to 12, run alone (``G`` at most 0.047 from
+       the link, RMS ratio from 0.908 in block 1 to 1.053 to 1.054 in block 25 after a
+       restart, and from 1.000 to 1.160 to 1.161 after a core reset). A new anchor that falls
+       a whole number of block pairs after the old one would keep the spanning set and fail
+       the run. None of the seeds run does so. ``make adapt-extra-bad`` shows each check
+       failing, on a restart one period late (a swap at block 15 where none is due), a COMMIT
+       while the schedule is stopped (``G`` 0.091 off, and block 1 differs in 222 samples),
+       the link left at 1.25 (``G`` 0.43 off, and the RMS ratio falls) and core resets left
+       out (block 1 has gain 0.907).
    * - Averager and update bit-exact with ``clk_obs`` locked to ``clk_dac``, accumulator
        saturation
      - ``loop``: every DAC sample against the model at window offsets of -3 to +3 samples
@@ -1172,17 +1174,17 @@ checks the requirement and fails on the current RTL.
    * - Tone-only sets with ``clk_obs`` off in frequency at ``L`` = 1 keep the loop converged and
        ``H1`` of the tone bins at the inverse link (see Delay slope)
      - ``obsdrift`` (in the run with ``latency``): a link of gain 0.8 that holds each DAC sample,
-       OBS_DELAY 20, ``L`` = 1 at step 2^-2, and ``clk_obs`` 95 ppm fast and then 95 ppm slow,
-       each from reset. The input is 40 blocks of uniform samples within 3,000 and then nine
-       tones of amplitude 700 at bins 98 to 106. ``clk_obs`` starts at a phase that brings its
-       edges across the ``clk_dac`` edges about two blocks into the tones, where the link's
-       delay steps by a whole sample instead of drifting. The output to input RMS ratio
-       of every block must stay within 1.5. ``H1`` of each tone bin, read from the last 768
-       samples of each swap interval, must stay within 25% of 1.25 in gain and 30 degrees in
-       phase. The broadband sets leave the tone bins at 1.09 to 1.24.
-     - miss: both signs fail from the swap at block 49, with RMS ratios up to 3.47 (fast) and
-       4.64 (slow) and ``H1`` of the tone bins up to 2.4 at 14 degrees and 3.7 at -26 degrees.
-       Seeds 1 to 3, run alone, fail in the same way.
+       OBS_DELAY 20, ``L`` = 1 at step 2^-2, and ``clk_obs`` 95 ppm fast, 95 ppm slow, 40 ppm
+       fast and 40 ppm slow, each from reset. The input is 40 blocks of uniform samples within
+       3,000 and then nine tones of amplitude 700 at bins 98 to 106. At each offset ``clk_obs``
+       starts at a phase that brings its edges across the ``clk_dac`` edges about two blocks
+       into the tones, where the link's delay steps by a whole sample instead of drifting. The
+       output to input RMS ratio of every block must stay within 1.5. ``H1`` of each tone bin,
+       read from the last 768 samples of each swap interval, must stay within 25% of 1.25 in
+       gain and 30 degrees in phase. The broadband sets leave the tone bins at 1.09 to 1.24.
+     - covered at these four offsets at seeds 1 to 3 (RMS ratio at most 1.214, ``H1`` of the
+       tone bins within 13.0% and 2.8 degrees). The other offsets from 40 to 100 ppm are not
+       run, and ``tones`` covers tone-only sets at the nominal ``clk_obs``.
    * - A ``clk_obs`` reset discards the set that holds the cut observation, and no other
      - ``drift``: resets in the middle of the windows of blocks 4, 8, 12 and 16, each in
        another core cycle of an ADC sample
@@ -1349,7 +1351,10 @@ Known weaknesses
 * A restart nearly always costs the set being collected, even one that holds no observation
   from before the restart, because its first window after the restart is compared with the
   last window before it and the new anchor seldom lies a whole number of block pairs later.
-  With a set of two observations this adds one discarded set to each restart.
+  A restart during an update pass also costs the next set, in the stopped pass's half. In
+  ``restartpass``, with sets of two observations, the first swap after such a restart comes
+  at block 17 (15 after a restart in the last pass period) instead of block 9 after a core
+  reset, and the RMS ratio reaches 1.054 in block 25 against 1.161.
 * With a ``clk_fh`` that drifts against ``clk_core``, the latency is not held within one DAC
   sample, and the beats of a run lie in the wider window that the table under Beat latency
   gives. No testbench run judges that window. ``ppm`` reports its latency without a limit,
