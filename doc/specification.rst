@@ -1256,10 +1256,9 @@ checks the requirement and fails on the current RTL.
 Mutants that no port shows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Four mutants of the sign-off draw survive every run, because no input that this
-specification allows lets them change a port. With all four applied together to a copy of the
-RTL, every run gives the same DAC samples as the RTL itself, and every bench check gives the
-same verdict.
+Four mutants of the sign-off draw on the present RTL survive every run, because no input
+that this specification allows lets them change a port. Each row gives the reasoning. The
+four were not simulated together on this RTL.
 
 .. list-table::
    :header-rows: 1
@@ -1272,14 +1271,12 @@ same verdict.
        pass ends by step 591, and the counter starts again at the next pass start (cycle 279
        of each period while the schedule runs) or stops with the schedule. It never wraps into
        a window, so the extra steps make no access.
-   * - ``u_ingress.u_fifo.read_side_up`` never reset
-     - Its only load is the framer-side synchronizer, which the same two resets hold. A core
-       reset clears the initialization flag at once, so the flop falls at the next ``clk_core``
-       edge. After a framer reset alone the core side is up at most three ``clk_core`` cycles
-       after the release (24.4 ns), and the framer side first samples the flop two ``clk_fh``
-       cycles after it (32.6 ns) at the earliest. With one more edge on the core side the
-       mutant could only raise ``fh_ready`` one ``clk_fh`` cycle sooner, with the FIFO already
-       out of reset, which the reset table allows.
+   * - ``u_assembler.u_window.pending_phase[2]`` inverted where it passes to ``obs_phase``
+     - The ADC phase is used only in comparisons for equality: with the held phase, with the
+       phase of the observation before, and for a change. Inverting one bit maps the eight
+       values onto themselves one to one, and every stored copy (``held_phase`` and
+       ``last_phase``) is taken from the inverted value, so every comparison gives the same
+       result.
    * - ``u_ingress.u_parser.beat_valid`` never reset
      - Only a sample beat held at a core reset survives it, because the reset clears the
        second-half flag and the beat is then never done. After the release it gives its two
