@@ -1019,6 +1019,34 @@ checks the requirement and fails on the current RTL.
        (a swap at block 7 where none is due), a COMMIT while the schedule is stopped (``G``
        0.091 off, and block 1 differs in 222 samples), the link left at 1.25 (``G`` 0.43 off,
        and the RMS ratio falls) and core resets left out (block 1 has gain 0.907).
+   * - A change of OBS_DELAY while the schedule is stopped discards the set that spans the
+       restart, so its pass writes and commits nothing (Interface, CONTROL write while a set
+       is collected)
+     - ``delayrestart`` (in the run with ``obsreset``): a link of gain 0.8 and 10 to 60
+       samples with OBS_DELAY at the same value, sets of two observations at step 2^-2. The
+       stream stops before the check of period 15, after set 3 has taken its first
+       observation, and OBS_DELAY moves by 1 to 7 samples while the schedule is stopped, with
+       the link unchanged. After the restart there must be no swap at block 7, where set 3
+       would swap, nor at block 11, where set 4 is discarded for the stopped pass, and swaps
+       at blocks 15, 19 and 23. A COMMIT whose swap is decided in period 5, while set 3's pass
+       runs, may make the stopped pass's words in bins 1 to 63 active, but may move the
+       response over bins 66 to 125 by at most 1%.
+     - miss: at seed 1 (OBS_DELAY 14 to 10) the COMMIT moves bins 66 to 125 by 15.2%, and
+       set 3 swaps at block 7 with an implied link gain of 0.39 at 32 degrees over bins 98
+       to 125 against 0.8. At seeds 1 to 12, run alone, every run swaps at block 7. The
+       later swaps run with OBS_DELAY off the link and are reported, not judged.
+   * - After a restart has stopped an update pass, a set that fails the coherence check takes
+       the angle of the last set that passed and was kept, not that of the set in the stopped
+       pass's half (Specification, Delay slope)
+     - ``stalehold`` (in the run with ``obsreset``): a restart at the check of period 16
+       stops the pass of set 2. Set 4 (blocks 2 and 4 of the new run) sees the link two
+       samples off OBS_DELAY, the other sets at it, and from block 5 the input is two tones
+       at bins 37 and 90, so that the later sets fail the check. At each tone swap (blocks 15,
+       19, 23 and 27) the change of ``H1`` at both bins, measured over 256 output samples,
+       gives the implied link ``G·z``, whose angle must lie within 10 degrees and whose gain
+       within 0.07 of 0.8.
+     - miss: at seed 1 the swaps turn bin 37 by an implied link at -111 degrees and bin 90 at
+       90 degrees, and the tone bins diverge (``H1`` of bin 37 at 3.0 by block 27)
    * - Averager and update bit-exact with ``clk_obs`` locked to ``clk_dac``, accumulator
        saturation
      - ``loop``: every DAC sample against the model at window offsets of -3 to +3 samples

@@ -2876,6 +2876,284 @@ module gourami_dpd_tb;
                    PASS_LIMIT));
   endtask
 
+  // An OBS_DELAY change while the schedule is stopped, between the first and
+  // the second observation of a set. The stream stops one beat short of the
+  // check at cycle 2 of period 15, after set 3 has accumulated block 12, and
+  // OBS_DELAY moves by 1 to 7 samples before the stream resumes. The link
+  // keeps its delay. Set 3 then takes block 0 of the new run through a
+  // window the change away from its first one, and it must be discarded:
+  // its pass in periods 3 to 6 writes nothing and commits nothing, so no
+  // swap comes at block 7. The restart also stops the pass of set 2, so set
+  // 4 (blocks 2 and 4) is discarded as well and the next swap is at block 15.
+  // A COMMIT whose swap is decided in period 5 shows what set 3's pass has
+  // written by then. It makes the stopped pass's words in bins 1 to 63
+  // active, and bins 66 to 125 must not move.
+  localparam int DELAY_RESTART_PERIOD = 15;
+  localparam int DELAY_BLOCKS = 24;
+  localparam int DELAY_COMMIT = 6;
+  localparam int DELAY_COMMIT_SAMPLE = DELAY_COMMIT * BLOCK_NEW + 56;
+  localparam int DELAY_FIRST_SWAP = 15;
+  localparam real DELAY_STILL = 0.01;
+
+  task automatic test_delayrestart();
+    int    first;
+    int    s;
+    int    base;
+    int    last;
+    int    delay;
+    int    change;
+    int    differ;
+    real   moved;
+    real   still;
+    string label;
+    load_cases("drift", 1'b0);
+    link_mode = 1;
+    link_gain = PASS_GAIN_AFTER;
+    delay = random_range(10, 60);
+    change = random_range(1, 7);
+    if (next_random() % 2 == 0)
+      change = -change;
+    link_delay = delay;
+    clear_meter();
+    power_on_reset();
+    void'(new_plan(PLAN_FIXED, 1'b0));
+    s = segment_count;
+
+    // Adapt, then stop after set 3 has taken its first observation
+    start_stream(0, 0, 112 * DELAY_RESTART_PERIOD + 87, 0, 1'b1, -1, first);
+    send_beat(register_beat(2, delay));
+    send_beat(control_beat(5, 1, PASS_STEP));
+    note($sformatf("delayrestart: link and OBS_DELAY %0d samples, stream stops before the check of period %0d",
+                   delay, DELAY_RESTART_PERIOD));
+    wait_stream_done();
+    wait_segment_end(s, 4 * BLOCK_CYCLES);
+    last = segment_blocks[s] - 1;
+    check_pass_swaps("delayrestart, before the restart", last + 1, 9, -1, -1, 0.8, 0.8);
+    for (int i = 0; i < BLOCK_NEW; i++)
+      kept_output[i] = block_output[last][i];
+    measure_quarters(last);
+    kept_re = quarter_re;
+    kept_im = quarter_im;
+
+    // Move OBS_DELAY while the schedule is stopped
+    ring_push($realtime, register_beat(2, delay + change), -1);
+    note($sformatf("delayrestart: OBS_DELAY written %0d while the schedule is stopped", delay + change));
+    wait_core(random_range(1000, 2000));
+    clear_meter();
+    void'(new_plan(PLAN_FIXED, 1'b0));
+    base = beats_accepted;
+    start_stream(0, 0, -1, -1, 1'b1, -1, first);
+    wait_stream(base, DELAY_COMMIT_SAMPLE);
+    send_beat(register_beat(1, 0));
+    note("delayrestart: COMMIT written in period 5");
+    wait_blocks(s + 1, DELAY_BLOCKS, (DELAY_BLOCKS + 5) * BLOCK_CYCLES, "delayrestart");
+    stop_stream();
+    wait_segment_end(s + 1, 4 * BLOCK_CYCLES);
+    if (segment_count != s + 2)
+      fail($sformatf("delayrestart: %0d DAC segments after the restart, expected one", segment_count - s - 1));
+
+    // A restart keeps the coefficients, and block 1 may hold a swap that
+    // came after the last block the DAC sent
+    if (last >= 13) begin
+      differ = 0;
+      for (int i = 0; i < BLOCK_NEW; i++)
+        if (block_output[1][i] != kept_output[i])
+          differ++;
+      if (differ != 0)
+        fail($sformatf("delayrestart: block 1 differs from the last block before the restart in %0d samples", differ));
+    end
+    else begin
+      from_re = kept_re;
+      from_im = kept_im;
+      measure_quarters(1);
+      judge_change($sformatf("delayrestart, block %0d to block 1 over the swap at block 13", last), 0.8, 1'b1);
+    end
+
+    // Changes only at the COMMIT and at blocks 15, 19 and 23. The later
+    // swaps run with OBS_DELAY off the link, so they are reported, not judged.
+    for (int b = 2; b < DELAY_BLOCKS; b++) begin
+      if (!adapt_changed[b]) begin
+        if (b >= DELAY_FIRST_SWAP && (b - DELAY_FIRST_SWAP) % 4 == 0)
+          fail($sformatf("delayrestart: no swap at block %0d", b));
+        continue;
+      end
+      measure_quarters(b - 1);
+      from_re = quarter_re;
+      from_im = quarter_im;
+      measure_quarters(b);
+      label = $sformatf("delayrestart, swap at block %0d", b);
+      judge_change(label, 0.8, 1'b0);
+      if (b == DELAY_COMMIT) begin
+        still = 0.0;
+        for (int q = 2; q < 4; q++) begin
+          moved = $sqrt(((quarter_re[q] - from_re[q]) ** 2 + (quarter_im[q] - from_im[q]) ** 2)
+                        / (from_re[q] ** 2 + from_im[q] ** 2));
+          if (moved > still)
+            still = moved;
+        end
+        if (still > DELAY_STILL)
+          fail($sformatf("delayrestart: the COMMIT at block %0d moves bins 66 to 125 by %0.2f%%, limit %0.0f%%, so the pass of the set that spans the change of OBS_DELAY from %0d to %0d wrote words (Specification, Accumulation)",
+                         b, 100.0 * still, 100.0 * DELAY_STILL, delay, delay + change));
+      end
+      else if (b == 7)
+        fail($sformatf("delayrestart: swap at block 7, so the set that spans the restart and the change of OBS_DELAY from %0d to %0d was kept and committed; Interface, CONTROL write while a set is collected, discards it",
+                       delay, delay + change));
+      else if (b < DELAY_FIRST_SWAP || (b - DELAY_FIRST_SWAP) % 4 != 0)
+        fail($sformatf("delayrestart: swap at block %0d, where none is due", b));
+    end
+    note($sformatf("delayrestart: output to input RMS %0.4f in block 1 and %0.4f in block %0d",
+                   $sqrt(adapt_output[1] / adapt_input[1]),
+                   $sqrt(adapt_output[DELAY_BLOCKS - 1] / adapt_input[DELAY_BLOCKS - 1]), DELAY_BLOCKS - 1));
+  endtask
+
+  // The held angle after a restart has stopped an update pass. The stream
+  // stops one beat short of the check at cycle 2 of period 16, in the last
+  // period of the pass of set 2, after set 3 has taken block 12. Set 3 then
+  // takes block 0 of the new run, and set 4 blocks 2 and 4. Set 4 lies in
+  // the stopped pass's half, so it is discarded. Set 3 is discarded as well,
+  // since the DAC did not send the samples ahead of block 0 and its window
+  // does not follow the last one before the stop, so the last set that
+  // passed the slope check and was kept is set 2. Sets 2 and 3 see the link
+  // at OBS_DELAY and set 4 two samples off it. Set 4's sums start from
+  // what the stopped pass left in bins 96 to 127, and it passes the check
+  // as well. From block 5 the input is two tones, so the later sets fail the
+  // check and take the held angle. Each of their swaps turns H1 of the tone
+  // bins by the implied link, G z, whose angle is the difference between the
+  // link's delay and the held angle: none for set 2's angle. Set 4 sees the
+  // link two samples off, and its estimate, which the stale sums pull
+  // towards the link, turns the tone bins by tens of degrees.
+  localparam int STALE_CUT = 16;
+  localparam int STALE_BLOCKS = 31;
+  localparam int STALE_TONES = 5;
+  localparam int STALE_FIRST_SWAP = 15;
+  localparam int STALE_AMPLITUDE = 2000;
+  localparam int STALE_BINS [2] = '{37, 90};
+  localparam real STALE_TURN = 10.0;
+  localparam real STALE_GAIN = 0.07;
+
+  // Response at bin k of the 256 output samples that end with block b, over
+  // the input of vector 0 in the same samples
+  task automatic tone_response(input int b, input int k, output real re, output real im);
+    real xr;
+    real xi;
+    real yr;
+    real yi;
+    real c;
+    real v;
+    real power;
+    int  n;
+    xr = 0.0;
+    xi = 0.0;
+    yr = 0.0;
+    yi = 0.0;
+    for (int i = 0; i < 256; i++) begin
+      n = b * BLOCK_NEW - 32 + i;
+      c = $cos(6.283185307179586 * real'((k * n) % 256) / 256.0);
+      v = -$sin(6.283185307179586 * real'((k * n) % 256) / 256.0);
+      xr += real'(sample_at(0, n)) * c;
+      xi += real'(sample_at(0, n)) * v;
+      yr += real'(block_output[n / BLOCK_NEW][n % BLOCK_NEW]) * c;
+      yi += real'(block_output[n / BLOCK_NEW][n % BLOCK_NEW]) * v;
+    end
+    power = xr * xr + xi * xi;
+    re = (yr * xr + yi * xi) / power;
+    im = (yi * xr - yr * xi) / power;
+  endtask
+
+  task automatic test_stalehold();
+    int  first;
+    int  s;
+    int  step;
+    int  swap;
+    int  value;
+    int  bin;
+    real phase [0:1];
+    real h_re;
+    real h_im;
+    real next_re;
+    real next_im;
+    real g_re;
+    real g_im;
+    real turn;
+    real gain;
+    real change;
+    load_cases("drift", 1'b0);
+    link_mode = 1;
+    link_gain = PASS_GAIN_AFTER;
+    step = next_random() % 2 == 0 ? 2 : -2;
+
+    // Vector 1 is the drift block, vector 0 the second run's input: the
+    // drift block up to block 5, then two tones
+    sample_base[1] = sample_base[0];
+    sample_length[1] = sample_length[0];
+    sample_base[0] = 4096;
+    sample_length[0] = (STALE_BLOCKS + 8) * BLOCK_NEW;
+    for (int t = 0; t < 2; t++)
+      phase[t] = 6.283185307179586 * uniform();
+    for (int n = 0; n < sample_length[0]; n++) begin
+      if (n < STALE_TONES * BLOCK_NEW)
+        value = sample_at(1, n % BLOCK_NEW);
+      else
+        value = int'($floor(real'(STALE_AMPLITUDE)
+                            * ($cos(6.283185307179586 * real'((STALE_BINS[0] * n) % 256) / 256.0 + phase[0])
+                               + $cos(6.283185307179586 * real'((STALE_BINS[1] * n) % 256) / 256.0 + phase[1]))
+                            + 0.5));
+      sample_mem[sample_base[0] + n] = 16'(value);
+    end
+    power_on_reset();
+    void'(new_plan(PLAN_FIXED, 1'b1));
+    s = segment_count;
+
+    // Adapt, then stop in the last period of set 2's pass
+    start_stream(1, 0, 112 * STALE_CUT + 87, 0, 1'b1, -1, first);
+    send_beat(control_beat(5, 1, PASS_STEP));
+    wait_stream_done();
+    wait_segment_end(s, 4 * BLOCK_CYCLES);
+    note($sformatf("stalehold: restart at the check of period %0d, %0d blocks sent", STALE_CUT, segment_blocks[s]));
+
+    // New run: set 4 sees the link two samples off, then two tones
+    wait_core(random_range(1000, 2000));
+    clear_meter();
+    start_stream(0, 0, -1, -1, 1'b1, -1, first);
+    wait_position(BLOCK_NEW + BLOCK_NEW / 2);
+    link_delay = 20 + step;
+    note($sformatf("stalehold: link delay %0d samples for set 4 (blocks 2 and 4)", link_delay));
+    wait_position(STALE_TONES * BLOCK_NEW + BLOCK_NEW / 2);
+    link_delay = 20;
+    note($sformatf("stalehold: link delay back at 20 samples, tones at bins 37 and 90 from block %0d", STALE_TONES));
+    wait_blocks(s + 1, STALE_BLOCKS, (STALE_BLOCKS + 5) * BLOCK_CYCLES, "stalehold");
+    stop_stream();
+    wait_segment_end(s + 1, 4 * BLOCK_CYCLES);
+    if (segment_count != s + 2)
+      fail($sformatf("stalehold: %0d DAC segments after the restart, expected one", segment_count - s - 1));
+
+    // Each tone swap's implied link at both tone bins
+    for (swap = STALE_FIRST_SWAP; swap + 1 < STALE_BLOCKS; swap += 4) begin
+      for (int t = 0; t < 2; t++) begin
+        bin = STALE_BINS[t];
+        tone_response(swap - 1, bin, h_re, h_im);
+        tone_response(swap + 1, bin, next_re, next_im);
+        implied_link(h_re, h_im, next_re, next_im, g_re, g_im);
+        turn = $atan2(g_im, g_re) * 180.0 / 3.141592653589793;
+        gain = $sqrt(g_re ** 2 + g_im ** 2);
+        change = $sqrt(((next_re - h_re) ** 2 + (next_im - h_im) ** 2) / (h_re ** 2 + h_im ** 2));
+        note($sformatf("stalehold: swap at block %0d, bin %0d: H1 %0.4f at %0.2f degrees to %0.4f at %0.2f degrees, implied link %0.3f at %0.1f degrees",
+                       swap, bin, $sqrt(h_re ** 2 + h_im ** 2), $atan2(h_im, h_re) * 180.0 / 3.141592653589793,
+                       $sqrt(next_re ** 2 + next_im ** 2), $atan2(next_im, next_re) * 180.0 / 3.141592653589793,
+                       gain, turn));
+        if (!(change > 0.001))
+          fail($sformatf("stalehold: the swap at block %0d leaves H1 at bin %0d unchanged (%0.4f%%)", swap, bin,
+                         100.0 * change));
+        else if (!(turn <= STALE_TURN && turn >= -STALE_TURN))
+          fail($sformatf("stalehold: the swap at block %0d turns bin %0d by an implied link at %0.1f degrees, limit %0.0f, which a held angle %0.2f samples from that of the last set that passed the check and was kept gives (Specification, Delay slope)",
+                         swap, bin, turn, STALE_TURN, turn / 360.0 * 256.0 / real'(bin)));
+        else if (!(gain <= 0.8 + STALE_GAIN && gain >= 0.8 - STALE_GAIN))
+          fail($sformatf("stalehold: the swap at block %0d at bin %0d implies a link gain %0.3f, expected 0.8 within %0.2f",
+                         swap, bin, gain, STALE_GAIN));
+      end
+    end
+  endtask
+
   // Adaptation with clk_obs offset in frequency, in sets of the length that
   // the delay-slope table allows for the offset. The run lasts until the
   // monitor delay has drifted by more than one sample, so that the window
@@ -2960,6 +3238,8 @@ module gourami_dpd_tb;
       "restartpass":  return 400000.0;
       "obsppm20":     return 480000.0;
       "obsppm50":     return 240000.0;
+      "delayrestart": return 90000.0;
+      "stalehold":    return 90000.0;
       default:        return 50000.0;
     endcase
   endfunction
@@ -3090,6 +3370,8 @@ module gourami_dpd_tb;
         "restartpass":  test_restartpass();
         "obsppm20":     test_obsset("obsppm20", 20.0, 3);
         "obsppm50":     test_obsset("obsppm50", 50.0, 2);
+        "delayrestart": test_delayrestart();
+        "stalehold":    test_stalehold();
         default:        fail($sformatf("unknown test %s", tests[i]));
       endcase
       note($sformatf("%s: %0d sample beats and %0d configuration beats taken, %0d DAC segments", tests[i],
