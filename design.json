@@ -102,7 +102,7 @@
       "+test=workload +seed=1",
       "+test=latency +seed=1",
       "+test=resets +seed=1",
-      "+test=resets +seed=2",
+      "+test=resets,dacresetcycle +seed=2",
       "+test=malformed,stall,saturation,probes,burst,coefficients +seed=1",
       "+test=obsreset,delayrestart,stalehold +seed=1",
       "+test=ppm,obsppm +seed=1",

@@ -873,9 +873,11 @@ with BENCH PASS or BENCH FAIL. Sign-off runs the twelve runs that the design fil
 takes one test or several separated by commas, and its seed sets the clock phases and every
 random choice. In every run the bench checks at each ``clk_fh`` and ``clk_dac`` edge that
 ``fh_ready`` is low while the core or the framer side is in reset, that ``dac_valid`` is low
-while the core or the DAC side is in reset, and that ``dac_data`` is zero while
-``dac_valid`` is low. The RTL's assertions are built into the bench, so a failed assertion
-fails the run.
+while the core or the DAC side is in reset from the fifth ``clk_dac`` edge after the
+assertion on, and that ``dac_data`` is zero while ``dac_valid`` is low. The port clears at
+the third edge after the assertion, or the fourth if the assertion meets an edge (Interface,
+DAC interface), and every sample that the DAC takes up to then is checked like any other.
+The RTL's assertions are built into the bench, so a failed assertion fails the run.
 
 Three more checks are run by make. ``make adapt-sweep`` runs the adaptation test at 24 seeds
 and prints the clock phase and output RMS ratio of each, outside CI. ``make scan-shift``
@@ -1162,6 +1164,19 @@ checks the requirement and fails on the current RTL.
        block grid at its phase within 1,000 cycles.
      - covered. The ``rst_obs_n`` points of ``resets`` check the running DAC output, and
        those of ``drift`` the discarded sets.
+   * - At a ``clk_dac`` or core reset the DAC takes whole samples with ``dac_valid`` high and
+       then ``dac_valid`` low, from the edge that the interface gives (Interface, Resets
+       against traffic and DAC interface)
+     - ``dacresetcycle`` (in the run with ``resets`` at seed 2): ``rst_dac_n`` at 0.1 and 0.9
+       of each core cycle of a DAC sample and ``rst_core_n`` in the middle of each, 12
+       points. Every sample taken with ``dac_valid`` high is compared with the model's
+       tables, ``dac_valid`` must be low with ``dac_data`` zero from the fourth ``clk_dac``
+       edge after the assertion (the fifth if the assertion meets an edge), and the DAC must
+       resume on the block grid or restart at block 0.
+     - miss: the current RTL clears the port as soon as the reset is asserted, so the DAC sees
+       ``dac_valid`` low from the first edge after each of the 12 assertions. A zero-delay
+       simulation shows at which edge the port clears, but not a clear that lands inside the
+       DAC's capture window, which is argued from the RTL.
    * - A ``clk_obs`` reset during an observed window leaves the RTL's port-use assertions
        holding and the DAC output running
      - ``obsreset``, a run of its own: three ``rst_obs_n`` resets eight blocks

@@ -869,15 +869,35 @@ module gourami_dpd_tb;
     position++;
   endtask
 
+  // The port clears at the third clk_dac edge after rst_dac_n or rst_core_n
+  // falls, the fourth if the fall meets an edge. Up to that edge the DAC
+  // takes whole samples, and from the next one dac_valid is low.
+  localparam int DAC_CLEAR_EDGE = 3;
+
+  // clk_dac edges since rst_dac_n or rst_core_n last fell, counted on after
+  // the release, and the first of them at which dac_valid was low
+  int dac_reset_edges = 0;
+  int dac_fall_edge = 0;
+  bit dac_in_reset = 1'b0;
+
   task automatic dac_observe(input logic valid, input logic [15:0] data, input real launch);
     int value;
     value = int'($signed(data));
     dac_history[dac_edges % 1024] = valid ? value : 0;
     dac_edges++;
+    if ((!rst_core_n || !rst_dac_n) && !dac_in_reset) begin
+      dac_reset_edges = 0;
+      dac_fall_edge = 0;
+    end
+    dac_in_reset = !rst_core_n || !rst_dac_n;
+    if (dac_reset_edges < BLOCK_CYCLES)
+      dac_reset_edges++;
+    if (!valid && dac_fall_edge == 0)
+      dac_fall_edge = dac_reset_edges;
     if (!checking)
       return;
-    if (valid && (!rst_core_n || !rst_dac_n))
-      fail("dac_valid high while the core or DAC side is in reset");
+    if (valid && dac_in_reset && dac_reset_edges > DAC_CLEAR_EDGE + 1)
+      fail($sformatf("dac_valid high at clk_dac edge %0d after the core or DAC side went into reset", dac_reset_edges));
     if (!valid && data != 16'd0)
       fail($sformatf("dac_data %0d while dac_valid is low", value));
     if (valid) begin
@@ -1183,7 +1203,7 @@ module gourami_dpd_tb;
     pulse_resets(which, length, 1'b0);
   endtask
 
-  task automatic dac_reset_check(input string what, input int sweep);
+  task automatic dac_reset_check(input string what, input int sweep, input real fraction = 0.37);
     int  s;
     int  phase;
     int  blocks;
@@ -1200,7 +1220,7 @@ module gourami_dpd_tb;
       reset_before_beat(RESET_DAC, DAC_RESET_NS);
     else begin
       @(posedge clk_dac);
-      #((real'(sweep) + 0.37) * period);
+      #((real'(sweep) + fraction) * period);
       pulse_resets(RESET_DAC, DAC_RESET_NS, 1'b0);
     end
     released = $realtime;
@@ -3154,6 +3174,56 @@ module gourami_dpd_tb;
     end
   endtask
 
+  // rst_dac_n and rst_core_n at each clk_core cycle of a DAC sample. Every
+  // sample that the DAC captures with dac_valid high is compared with the
+  // model's tables, so the samples up to the clear must be whole and due.
+  // dac_valid must then be low, with dac_data zero, from the edge after the
+  // one at which the port clears.
+  task automatic dac_fall_check(input string what);
+    if (dac_fall_edge < DAC_CLEAR_EDGE + 1 || dac_fall_edge > DAC_CLEAR_EDGE + 2)
+      fail($sformatf("%s: dac_valid low from clk_dac edge %0d after the assertion, expected edge %0d or %0d (Interface, DAC interface)",
+                     what, dac_fall_edge, DAC_CLEAR_EDGE + 1, DAC_CLEAR_EDGE + 2));
+    else
+      note($sformatf("%s: dac_valid low from clk_dac edge %0d after the assertion", what, dac_fall_edge));
+  endtask
+
+  task automatic test_dacresetcycle();
+    int    p;
+    int    first;
+    int    s;
+    real   fraction;
+    string what;
+    load_cases("resets", 1'b1);
+    link_mode = 1;
+    link_gain = 14746;
+    power_on_reset(min_length(RESET_ALL));
+    p = new_plan(PLAN_PHASE, 1'b1);
+    for (int c = 0; c < 64; c++)
+      plan_add(p, c, -1);
+    start_stream(0, 0, -1, 0, 1'b1, -1, first);
+    settle("dacresetcycle start");
+
+    // DAC side early and late in each core cycle
+    for (int point = 0; point < 8; point++) begin
+      fraction = point < 4 ? 0.1 : 0.9;
+      what = $sformatf("rst_dac_n at core cycle %0.1f of a DAC sample", real'(point % 4) + fraction);
+      dac_reset_check(what, point % 4, fraction);
+      dac_fall_check(what);
+    end
+
+    // Core in each core cycle, which restarts the output
+    for (int k = 0; k < 4; k++) begin
+      wait (in_segment && segment_blocks[segment_count - 1] >= 1);
+      s = segment_count - 1;
+      @(posedge clk_dac);
+      #((real'(k) + 0.5) * period);
+      pulse_resets(RESET_CORE, CORE_RESET_NS, 1'b0);
+      what = $sformatf("rst_core_n at core cycle %0d.5 of a DAC sample", k);
+      recovered(what, s, 1'b1);
+      dac_fall_check(what);
+    end
+  endtask
+
   // Adaptation with clk_obs offset in frequency, in sets of the length that
   // the delay-slope table allows for the offset. The run lasts until the
   // monitor delay has drifted by more than one sample, so that the window
@@ -3240,6 +3310,7 @@ module gourami_dpd_tb;
       "obsppm50":     return 240000.0;
       "delayrestart": return 90000.0;
       "stalehold":    return 90000.0;
+      "dacresetcycle": return 80000.0;
       default:        return 50000.0;
     endcase
   endfunction
@@ -3372,6 +3443,7 @@ module gourami_dpd_tb;
         "obsppm50":     test_obsset("obsppm50", 50.0, 2);
         "delayrestart": test_delayrestart();
         "stalehold":    test_stalehold();
+        "dacresetcycle": test_dacresetcycle();
         default:        fail($sformatf("unknown test %s", tests[i]));
       endcase
       note($sformatf("%s: %0d sample beats and %0d configuration beats taken, %0d DAC segments", tests[i],
