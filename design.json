@@ -100,7 +100,7 @@
     "seconds": 6,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=latency +seed=1",
+      "+test=latency,fhresetcycle +seed=1",
       "+test=resets +seed=1",
       "+test=resets,dacresetcycle +seed=2",
       "+test=malformed,stall,saturation,probes,burst,coefficients +seed=1",

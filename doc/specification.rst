@@ -1177,6 +1177,23 @@ checks the requirement and fails on the current RTL.
        ``dac_valid`` low from the first edge after each of the 12 assertions. A zero-delay
        simulation shows at which edge the port clears, but not a clear that lands inside the
        DAC's capture window, which is argued from the RTL.
+   * - A configuration beat in flight at a ``clk_fh`` reset is lost whole or taken whole,
+       registers, coefficient words and probe entries take only values written whole, and no
+       COMMIT is replayed (Interface, Resets against traffic)
+     - ``fhresetcycle`` (in the run with ``latency``): eight points, each a coefficient
+       packet, a probe packet, CONTROL and COMMIT early in one block period and a second
+       coefficient packet early in the next, one configuration beat after each sample beat,
+       with ``rst_fh_n`` asserted 0 to 7 core cycles after the port takes one of them. A new
+       stream of 111 tones then shows ``H1`` of every tone bin and the probe tone of 16 empty
+       bins, before and after a COMMIT of its own. Both views must equal what the packet
+       rules give when some of the beats taken in the last 10 core cycles before the reset
+       are lost, whole and in order. ``+bad=replay`` sends the COMMIT again after the
+       traffic, which the run must reject.
+     - covered as far as a zero-delay simulation can show. The current RTL passes, and loses
+       the beat in flight when the reset comes up to 3.2 core cycles after the port took it.
+       The simulation clears every flop at the instant of the assertion, so it cannot show
+       a clear that lands inside a capture window and loads an older or a mixed beat, which
+       is argued from the RTL. OBS_DELAY shows at no port in this run.
    * - A ``clk_obs`` reset during an observed window leaves the RTL's port-use assertions
        holding and the DAC output running
      - ``obsreset``, a run of its own: three ``rst_obs_n`` resets eight blocks

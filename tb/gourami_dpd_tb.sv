@@ -271,6 +271,7 @@ module gourami_dpd_tb;
   int  beats_accepted = 0;
   int  config_accepted = 0;
   real last_sample_accept = 0.0;
+  real config_time [0:MAX_BEATS-1];
   event sample_accepted;
 
   // Framer state
@@ -338,8 +339,11 @@ module gourami_dpd_tb;
           beats_accepted++;
           -> sample_accepted;
         end
-        else
+        else begin
+          if (config_accepted < MAX_BEATS)
+            config_time[config_accepted] = edge_time;
           config_accepted++;
+        end
         current_valid = 1'b0;
       end
       if (flush_request) begin
@@ -3224,6 +3228,444 @@ module gourami_dpd_tb;
     end
   endtask
 
+  // rst_fh_n at each clk_core cycle of a configuration beat's transfer. Each
+  // point sends 13 configuration beats, one after each sample beat: a
+  // coefficient packet, a probe packet, CONTROL and COMMIT early in one block
+  // period, and a second coefficient packet early in the next, which no
+  // COMMIT follows. A swap takes every word written before the block
+  // boundary, so only this split keeps the second packet out of the first
+  // COMMIT's swap. The reset falls 0 to 7 core cycles after the port takes
+  // one of the beats. A new stream then shows the state at the ports twice,
+  // before and after a COMMIT of its own: H1 of every bin that the input
+  // carries, and the probe tone of every bin that it leaves empty. The
+  // traffic's CONTROL turns the probes off and the new stream's turns them
+  // on for the second view, so that both CONTROL and every probe entry show
+  // at the ports. The state must equal what the packet rules give when some
+  // of the beats taken in the last TRAFFIC_WINDOW core cycles before the
+  // reset are lost, always whole beats and always the latest ones. A
+  // replayed COMMIT would show as the second packet's word in the first
+  // view, and +bad=replay sends one.
+  localparam int TRAFFIC_POINTS = 8;
+  localparam int TRAFFIC_BEATS = 13;
+  localparam int TRAFFIC_SECOND = 9;
+  localparam int TRAFFIC_LEAD = 100;
+  localparam int TRAFFIC_WINDOW = 10;
+  localparam int TRAFFIC_PEAK = 6000;
+  localparam int TRAFFIC_PROBES = 16;
+  localparam int TRAFFIC_VIEW_FIRST = BLOCK_NEW;
+  localparam int TRAFFIC_VIEW_SECOND = 3 * BLOCK_NEW;
+  localparam int TRAFFIC_COMMIT = 3 * BLOCK_NEW + 118;
+  localparam int TRAFFIC_TARGET [TRAFFIC_POINTS] = '{3, 6, 7, 8, 12, 1, 5, 8};
+  localparam real TRAFFIC_H1_LIMIT = 0.02;
+  localparam real TRAFFIC_PROBE_LIMIT = 0.03;
+
+  // Parser state as the packet rules give it, in two copies: 0 holds the
+  // state before a point's traffic, 1 the state under trial
+  logic [63:0] model_active [0:1][0:127];
+  logic [63:0] model_inactive [0:1][0:127];
+  bit          model_written [0:1][0:127];
+  logic [15:0] model_probe_re [0:1][0:TRAFFIC_PROBES-1];
+  logic [15:0] model_probe_im [0:1][0:TRAFFIC_PROBES-1];
+  bit          model_probe_on [0:1][0:TRAFFIC_PROBES-1];
+  int          model_probe_bin [0:1][0:TRAFFIC_PROBES-1];
+  logic [15:0] model_control [0:1];
+  int          model_coefficient_next [0:1];
+  int          model_coefficient_bin [0:1];
+  logic [15:0] model_coefficient_half [0:1][0:3];
+  int          model_probe_next [0:1];
+  int          model_probe_entry [0:1];
+  logic [15:0] model_probe_half [0:1][0:2];
+
+  function automatic void model_copy(input int to, input int from);
+    for (int k = 0; k < 128; k++) begin
+      model_active[to][k] = model_active[from][k];
+      model_inactive[to][k] = model_inactive[from][k];
+      model_written[to][k] = model_written[from][k];
+    end
+    for (int e = 0; e < TRAFFIC_PROBES; e++) begin
+      model_probe_re[to][e] = model_probe_re[from][e];
+      model_probe_im[to][e] = model_probe_im[from][e];
+      model_probe_on[to][e] = model_probe_on[from][e];
+      model_probe_bin[to][e] = model_probe_bin[from][e];
+    end
+    model_control[to] = model_control[from];
+    model_coefficient_next[to] = model_coefficient_next[from];
+    model_coefficient_bin[to] = model_coefficient_bin[from];
+    model_probe_next[to] = model_probe_next[from];
+    model_probe_entry[to] = model_probe_entry[from];
+    for (int i = 0; i < 4; i++)
+      model_coefficient_half[to][i] = model_coefficient_half[from][i];
+    for (int i = 0; i < 3; i++)
+      model_probe_half[to][i] = model_probe_half[from][i];
+  endfunction
+
+  // State after a core reset
+  function automatic void model_reset(input int c);
+    for (int k = 0; k < 128; k++) begin
+      model_active[c][k] = k == 0 ? {16'd8192, 16'd0, 16'd8192, 16'd0} : {16'd8192, 48'd0};
+      model_inactive[c][k] = model_active[c][k];
+      model_written[c][k] = 1'b0;
+    end
+    for (int e = 0; e < TRAFFIC_PROBES; e++) begin
+      model_probe_re[c][e] = 16'd0;
+      model_probe_im[c][e] = 16'd0;
+      model_probe_on[c][e] = 1'b0;
+      model_probe_bin[c][e] = 0;
+    end
+    model_control[c] = 16'h0440;
+    model_coefficient_next[c] = -1;
+    model_probe_next[c] = -1;
+  endfunction
+
+  // One configuration beat
+  function automatic void model_beat(input int c, input logic [31:0] beat);
+    int index;
+    index = int'(beat[27:26]);
+    case (beat[31:28])
+      4'b1000: begin
+        if (beat[27:16] == 12'h000)
+          model_control[c] = beat[15:0];
+        else if (beat[27:16] == 12'h001)
+          for (int k = 0; k < 128; k++)
+            if (model_written[c][k]) begin
+              model_active[c][k] = model_inactive[c][k];
+              model_written[c][k] = 1'b0;
+            end
+      end
+      4'b1001: begin
+        if (beat[25:23] != 3'd0)
+          model_coefficient_next[c] = -1;
+        else if (index == 0) begin
+          model_coefficient_next[c] = 1;
+          model_coefficient_bin[c] = int'(beat[22:16]);
+          model_coefficient_half[c][0] = beat[15:0];
+        end
+        else if (index == model_coefficient_next[c] && int'(beat[22:16]) == model_coefficient_bin[c]) begin
+          model_coefficient_half[c][index] = beat[15:0];
+          model_coefficient_next[c] = index + 1;
+          if (index == 3) begin
+            model_inactive[c][model_coefficient_bin[c]] = {model_coefficient_half[c][0], model_coefficient_half[c][1],
+                                                          model_coefficient_half[c][2], model_coefficient_half[c][3]};
+            model_written[c][model_coefficient_bin[c]] = 1'b1;
+            model_coefficient_next[c] = -1;
+          end
+        end
+        else
+          model_coefficient_next[c] = -1;
+      end
+      4'b1010: begin
+        if (beat[25:22] != 4'd0 || index == 3 || int'(beat[21:16]) >= TRAFFIC_PROBES)
+          model_probe_next[c] = -1;
+        else if (index == 0) begin
+          model_probe_next[c] = 1;
+          model_probe_entry[c] = int'(beat[21:16]);
+          model_probe_half[c][0] = beat[15:0];
+        end
+        else if (index == model_probe_next[c] && int'(beat[21:16]) == model_probe_entry[c]) begin
+          model_probe_half[c][index] = beat[15:0];
+          model_probe_next[c] = index + 1;
+          if (index == 2) begin
+            model_probe_re[c][model_probe_entry[c]] = model_probe_half[c][0];
+            model_probe_im[c][model_probe_entry[c]] = model_probe_half[c][1];
+            model_probe_on[c][model_probe_entry[c]] = beat[15];
+            model_probe_bin[c][model_probe_entry[c]] = int'(beat[6:0]);
+            model_probe_next[c] = -1;
+          end
+        end
+        else
+          model_probe_next[c] = -1;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // Probe tone amplitude that the model gives at bin k, in LSB at dac_data
+  function automatic real model_tone(input int c, input int k);
+    if (!model_control[c][1])
+      return 0.0;
+    for (int e = 0; e < TRAFFIC_PROBES; e++)
+      if (model_probe_on[c][e] && model_probe_bin[c][e] == k)
+        return $sqrt(real'($signed(model_probe_re[c][e])) ** 2 + real'($signed(model_probe_im[c][e])) ** 2) / 2.0;
+    return 0.0;
+  endfunction
+
+  // Input bins, views and the traffic of each point
+  bit          traffic_probe_bin [0:127];
+  real         view_re [0:1][0:127];
+  real         view_im [0:1][0:127];
+  real         view_tone [0:1][0:127];
+  logic [31:0] traffic_beat [0:TRAFFIC_BEATS-1];
+  int          traffic_base = 0;
+  real         reset_moment = 0.0;
+  real         cosine [0:255];
+
+  // H1 of every input bin and the tone of every empty bin, from 256 output
+  // samples from the given position on, with the input period starting at
+  // sample 0 of the stream
+  task automatic take_view(input int v, input int from);
+    real xr;
+    real xi;
+    real yr;
+    real yi;
+    real x;
+    real y;
+    real power;
+    int  n;
+    for (int k = 1; k < 128; k++) begin
+      xr = 0.0;
+      xi = 0.0;
+      yr = 0.0;
+      yi = 0.0;
+      for (int i = 0; i < 256; i++) begin
+        n = from + i;
+        x = real'(sample_at(0, n % 256));
+        y = real'(block_output[n / BLOCK_NEW][n % BLOCK_NEW]);
+        xr += x * cosine[(k * n) % 256];
+        xi -= x * cosine[(k * n + 192) % 256];
+        yr += y * cosine[(k * n) % 256];
+        yi -= y * cosine[(k * n + 192) % 256];
+      end
+      power = xr * xr + xi * xi;
+      if (traffic_probe_bin[k]) begin
+        view_re[v][k] = 0.0;
+        view_im[v][k] = 0.0;
+        view_tone[v][k] = $sqrt(yr * yr + yi * yi) / 128.0;
+      end
+      else begin
+        view_re[v][k] = (yr * xr + yi * xi) / power;
+        view_im[v][k] = (yi * xr - yr * xi) / power;
+        view_tone[v][k] = 0.0;
+      end
+    end
+  endtask
+
+  // Compare view v with model copy c; return the number of bins that differ
+  // and describe the first four
+  function automatic int compare_view(input int v, input int c, output string first_bin);
+    int  count;
+    real h_re;
+    real h_im;
+    real tone;
+    real off;
+    count = 0;
+    first_bin = "";
+    for (int k = 1; k < 128; k++) begin
+      if (traffic_probe_bin[k]) begin
+        tone = model_tone(c, k);
+        off = view_tone[v][k] - tone;
+        if (off > TRAFFIC_PROBE_LIMIT * (tone > 200.0 ? tone : 200.0) || -off > TRAFFIC_PROBE_LIMIT * (tone > 200.0 ? tone : 200.0)) begin
+          if (count < 4)
+            first_bin = {first_bin, count > 0 ? ", " : "",
+                         $sformatf("bin %0d has a probe tone of %0.1f LSB, expected %0.1f", k, view_tone[v][k], tone)};
+          count++;
+        end
+      end
+      else begin
+        h_re = real'($signed(model_active[c][k][63:48])) / 8192.0;
+        h_im = real'($signed(model_active[c][k][47:32])) / 8192.0;
+        if ((view_re[v][k] - h_re) ** 2 + (view_im[v][k] - h_im) ** 2 > TRAFFIC_H1_LIMIT ** 2) begin
+          if (count < 4)
+            first_bin = {first_bin, count > 0 ? ", " : "", $sformatf("bin %0d has H1 %0.4f at %0.1f degrees, expected %0.4f at %0.1f degrees", k,
+                                  $sqrt(view_re[v][k] ** 2 + view_im[v][k] ** 2),
+                                  $atan2(view_im[v][k], view_re[v][k]) * 180.0 / 3.141592653589793,
+                                  $sqrt(h_re ** 2 + h_im ** 2), $atan2(h_im, h_re) * 180.0 / 3.141592653589793)};
+          count++;
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  // Start a stream of the multitone, take both views around a COMMIT of its
+  // own, and return with the DAC at the end of the second view. The COMMIT
+  // and CONTROL are sent after the pair pass of block 2, whose first samples
+  // the first view takes, and early enough for the whole of block 3.
+  task automatic traffic_views(input string what);
+    int first;
+    int base;
+    wait_core(2 * BLOCK_CYCLES);
+    if (in_segment)
+      wait_segment_end(segment_count - 1, 3 * BLOCK_CYCLES);
+    clear_meter();
+    base = beats_accepted;
+    start_stream(0, 0, -1, -1, 1'b1, -1, first);
+    wait_stream(base, TRAFFIC_COMMIT);
+    send_beat(register_beat(1, 0));
+    send_beat(control_beat(6, 1, 2));
+    wait_position(TRAFFIC_VIEW_FIRST + 258);
+    take_view(0, TRAFFIC_VIEW_FIRST);
+    wait_position(TRAFFIC_VIEW_SECOND + 258);
+    take_view(1, TRAFFIC_VIEW_SECOND);
+    note($sformatf("%s: state taken before and after a COMMIT", what));
+  endtask
+
+  // Judge the views against the outcomes that lose 0 to lost_most of the
+  // last beats of the point's traffic, and go on from the outcome that fits,
+  // or from the nearest one
+  task automatic judge_traffic(input string what, input int count, input int sent, input int lost_most);
+    int    differ [0:1];
+    int    best;
+    int    best_count;
+    string text [0:1];
+    string best_text;
+    best = 0;
+    best_count = 1 << 30;
+    best_text = "";
+    for (int lost = 0; lost <= lost_most; lost++) begin
+      model_copy(1, 0);
+      for (int i = 0; i < sent - lost; i++)
+        model_beat(1, traffic_beat[i]);
+      for (int i = sent; i < count; i++)
+        model_beat(1, traffic_beat[i]);
+      differ[0] = compare_view(0, 1, text[0]);
+      model_beat(1, register_beat(1, 0));
+      model_beat(1, control_beat(6, 1, 2));
+      differ[1] = compare_view(1, 1, text[1]);
+      if (differ[0] + differ[1] == 0) begin
+        note($sformatf("%s: both views fit the packet rules with %0d beat%s lost", what, lost, lost == 1 ? "" : "s"));
+        model_copy(0, 1);
+        return;
+      end
+      if (differ[0] + differ[1] < best_count) begin
+        best_count = differ[0] + differ[1];
+        best = lost;
+        best_text = differ[0] > 0 ? {text[0], " before the COMMIT"} : {text[1], " after the COMMIT"};
+      end
+    end
+    fail($sformatf("%s: %0d bins hold a value that no whole beat gives (Interface, Resets against traffic), nearest with %0d beats lost: %s",
+                   what, best_count, best, best_text));
+    for (int i = 0; i < count; i++)
+      note($sformatf("%s: beat %0d %08h taken %0.1f core cycles before the reset", what, i, traffic_beat[i],
+                     i < sent ? (reset_moment - config_time[traffic_base + i]) / period : -1.0));
+    model_copy(1, 0);
+    for (int i = 0; i < sent - best; i++)
+      model_beat(1, traffic_beat[i]);
+    for (int i = sent; i < count; i++)
+      model_beat(1, traffic_beat[i]);
+    model_beat(1, register_beat(1, 0));
+    model_beat(1, control_beat(6, 1, 2));
+    model_copy(0, 1);
+  endtask
+
+  task automatic test_fhresetcycle();
+    int    config_base;
+    int    target;
+    int    sent;
+    int    lost_most;
+    int    probe_bins [0:TRAFFIC_PROBES-1];
+    int    input_bins [0:127];
+    int    inputs;
+    int    value;
+    real   phase [0:127];
+    real   wave [0:255];
+    real   peak;
+    real   reset_time;
+    real   period_start;
+    string what;
+
+    // Probe bins 10 + 7e, input tones on every other bin but 0
+    for (int i = 0; i < 256; i++)
+      cosine[i] = $cos(6.283185307179586 * real'(i) / 256.0);
+    for (int k = 0; k < 128; k++)
+      traffic_probe_bin[k] = 1'b0;
+    for (int e = 0; e < TRAFFIC_PROBES; e++) begin
+      probe_bins[e] = 10 + 7 * e;
+      traffic_probe_bin[probe_bins[e]] = 1'b1;
+    end
+    inputs = 0;
+    for (int k = 1; k < 128; k++)
+      if (!traffic_probe_bin[k]) begin
+        input_bins[inputs] = k;
+        inputs++;
+        phase[k] = 6.283185307179586 * uniform();
+      end
+    peak = 0.0;
+    for (int n = 0; n < 256; n++) begin
+      wave[n] = 0.0;
+      for (int i = 0; i < inputs; i++)
+        wave[n] += $cos(6.283185307179586 * real'((input_bins[i] * n) % 256) / 256.0 + phase[input_bins[i]]);
+      if (wave[n] > peak || -wave[n] > peak)
+        peak = wave[n] > 0.0 ? wave[n] : -wave[n];
+    end
+    sample_base[0] = 1;
+    sample_length[0] = 256;
+    for (int n = 0; n < 256; n++) begin
+      value = int'($floor(wave[n] * real'(TRAFFIC_PEAK) / peak + 0.5));
+      sample_mem[1 + n] = 16'(value);
+    end
+    note($sformatf("fhresetcycle: %0d input tones of %0.1f LSB, probe bins 10 to %0d", inputs,
+                   real'(TRAFFIC_PEAK) / peak, probe_bins[TRAFFIC_PROBES - 1]));
+
+    // Observation on and updates off, so that a foreign update_enable would
+    // move H1 in every bin
+    power_on_reset();
+    model_reset(0);
+    void'(new_plan(PLAN_FIXED, 1'b1));
+    ring_push($realtime, control_beat(4, 1, 2), -1);
+    model_beat(0, control_beat(4, 1, 2));
+    traffic_views("fhresetcycle start");
+    judge_traffic("fhresetcycle start", 0, 0, 0);
+
+    for (int point = 0; point < TRAFFIC_POINTS; point++) begin
+      // Build the traffic
+      traffic_beat[0] = {4'b1001, 2'd0, 3'd0, 7'(input_bins[3 + 7 * point]), 16'(4096 + 512 * point)};
+      for (int i = 1; i < 4; i++)
+        traffic_beat[i] = {4'b1001, 2'(i), 3'd0, 7'(input_bins[3 + 7 * point]), 16'd0};
+      traffic_beat[4] = probe_beat(0, point, 600 + 100 * point);
+      traffic_beat[5] = probe_beat(1, point, 0);
+      traffic_beat[6] = probe_beat(2, point, 16'h8000 | probe_bins[point]);
+      traffic_beat[7] = control_beat(4, 1, 2);
+      traffic_beat[8] = register_beat(1, 0);
+      traffic_beat[9] = {4'b1001, 2'd0, 3'd0, 7'(input_bins[6 + 7 * point]), 16'(12288 + 512 * point)};
+      for (int i = 10; i < 13; i++)
+        traffic_beat[i] = {4'b1001, 2'(i - 9), 3'd0, 7'(input_bins[6 + 7 * point]), 16'd0};
+
+      // Send the two groups early in successive block periods, counted from
+      // the launch of block 0 at cycle 222 of period 1, and reset the framer
+      // side after the target beat is taken
+      target = TRAFFIC_TARGET[point];
+      config_base = config_accepted;
+      traffic_base = config_base;
+      period_start = block_time[0] - real'(PASS_LAUNCH) * period;
+      while (period_start < $realtime)
+        period_start += real'(BLOCK_CYCLES) * period;
+      for (int group = 0; group < 2; group++) begin
+        wait_until(period_start + real'(group * BLOCK_CYCLES + TRAFFIC_LEAD) * period);
+        for (int i = group * TRAFFIC_SECOND; i < (group == 0 ? TRAFFIC_SECOND : TRAFFIC_BEATS); i++)
+          send_beat(traffic_beat[i]);
+        if ((target < TRAFFIC_SECOND) != (group == 0))
+          continue;
+        while (config_accepted <= config_base + target) begin
+          @(posedge clk_fh);
+          #(0.01);
+        end
+        reset_time = config_time[config_base + target] + (real'(point) + 0.1 + 0.8 * uniform()) * period;
+        reset_moment = reset_time;
+        wait_until(reset_time);
+        sent = config_accepted - config_base;
+        lost_most = 0;
+        for (int i = 0; i < sent; i++)
+          if (config_time[config_base + i] > reset_time - real'(TRAFFIC_WINDOW) * period)
+            lost_most++;
+        what = $sformatf("fhresetcycle point %0d, rst_fh_n %0.2f core cycles after beat %0d was taken", point,
+                         (reset_time - config_time[config_base + target]) / period, target);
+        pulse_resets(RESET_FH, FH_RESET_NS, 1'b0);
+      end
+      if (bad_input == "replay") begin
+        send_beat(register_beat(1, 0));
+        note($sformatf("%s: COMMIT sent again after the traffic", what));
+      end
+      while (config_accepted < config_base + TRAFFIC_BEATS + (bad_input == "replay" ? 1 : 0))
+        @(posedge clk_core);
+      wait_core(64);
+      stop_stream();
+
+      // Show the state at the ports
+      traffic_views(what);
+      judge_traffic(what, TRAFFIC_BEATS, sent, lost_most);
+    end
+  endtask
+
   // Adaptation with clk_obs offset in frequency, in sets of the length that
   // the delay-slope table allows for the offset. The run lasts until the
   // monitor delay has drifted by more than one sample, so that the window
@@ -3311,6 +3753,7 @@ module gourami_dpd_tb;
       "delayrestart": return 90000.0;
       "stalehold":    return 90000.0;
       "dacresetcycle": return 80000.0;
+      "fhresetcycle": return 120000.0;
       default:        return 50000.0;
     endcase
   endfunction
@@ -3444,6 +3887,7 @@ module gourami_dpd_tb;
         "delayrestart": test_delayrestart();
         "stalehold":    test_stalehold();
         "dacresetcycle": test_dacresetcycle();
+        "fhresetcycle": test_fhresetcycle();
         default:        fail($sformatf("unknown test %s", tests[i]));
       endcase
       note($sformatf("%s: %0d sample beats and %0d configuration beats taken, %0d DAC segments", tests[i],
