@@ -1035,8 +1035,9 @@ checks the requirement and fails on the current RTL.
        response over bins 66 to 125 by at most 1%.
      - miss: at seed 1 (OBS_DELAY 14 to 10) the COMMIT moves bins 66 to 125 by 15.2%, and
        set 3 swaps at block 7 with an implied link gain of 0.39 at 32 degrees over bins 98
-       to 125 against 0.8. At seeds 1 to 12, run alone, every run swaps at block 7. The
-       later swaps run with OBS_DELAY off the link and are reported, not judged.
+       to 125 against 0.8. Run alone at seeds 1 to 12, every run swaps at block 7, and the
+       COMMIT moves those bins by 6.3% to 21.7%. The later swaps run with OBS_DELAY off the
+       link and are reported, not judged.
    * - After a restart has stopped an update pass, a set that fails the coherence check takes
        the angle of the last set that passed and was kept, not that of the set in the stopped
        pass's half (Specification, Delay slope)
@@ -1048,7 +1049,8 @@ checks the requirement and fails on the current RTL.
        gives the implied link ``G·z``, whose angle must lie within 10 degrees and whose gain
        within 0.07 of 0.8.
      - miss: at seed 1 the swaps turn bin 37 by an implied link at -111 degrees and bin 90 at
-       90 degrees, and the tone bins diverge (``H1`` of bin 37 at 3.0 by block 27)
+       90 degrees, and the tone bins diverge (``H1`` of bin 37 at 3.0 by block 27). Run
+       alone at seeds 1 to 12, the first tone swap turns by 54 to 165 degrees.
    * - Averager and update bit-exact with ``clk_obs`` locked to ``clk_dac``, accumulator
        saturation
      - ``loop``: every DAC sample against the model at window offsets of -3 to +3 samples
