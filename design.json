@@ -100,11 +100,11 @@
     "seconds": 6,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=latency,obsdrift +seed=1",
+      "+test=latency,obsdrift,fhresetcycle +seed=1",
       "+test=resets +seed=1",
-      "+test=resets,dacreset +seed=2",
+      "+test=resets,dacreset,dacresetcycle +seed=2",
       "+test=malformed,stall,saturation,probes,burst,coefficients +seed=1",
-      "+test=obsreset +seed=1",
+      "+test=obsreset,delayrestart,stalehold +seed=1",
       "+test=ppm,obsppm +seed=1",
       "+test=loop,windowphase +seed=1",
       "+test=adapt,drift,zeroset,tonedelay,delayjump +seed=1",

@@ -932,9 +932,11 @@ with BENCH PASS or BENCH FAIL. Sign-off runs the twelve runs that the design fil
 takes one test or several separated by commas, and its seed sets the clock phases and every
 random choice. In every run the bench checks at each ``clk_fh`` and ``clk_dac`` edge that
 ``fh_ready`` is low while the core or the framer side is in reset, that ``dac_valid`` is low
-while the core or the DAC side is in reset, and that ``dac_data`` is zero while
-``dac_valid`` is low. The RTL's assertions are built into the bench, so a failed assertion
-fails the run.
+while the core or the DAC side is in reset from the fifth ``clk_dac`` edge after the
+assertion on, and that ``dac_data`` is zero while ``dac_valid`` is low. The port clears at
+the third edge after the assertion, or the fourth if the assertion meets an edge (Interface,
+DAC interface), and every sample that the DAC takes up to then is checked like any other.
+The RTL's assertions are built into the bench, so a failed assertion fails the run.
 
 Three more checks are run by make. ``make adapt-sweep`` runs the adaptation test at 24 seeds
 and prints the clock phase and output RMS ratio of each, outside CI. ``make scan-shift``
@@ -1080,6 +1082,36 @@ checks the requirement and fails on the current RTL.
        while the schedule is stopped (``G`` 0.091 off, and block 1 differs in 222 samples),
        the link left at 1.25 (``G`` 0.43 off, and the RMS ratio falls) and core resets left
        out (block 1 has gain 0.907).
+   * - A change of OBS_DELAY while the schedule is stopped discards the set that spans the
+       restart, so its pass writes and commits nothing (Interface, CONTROL write while a set
+       is collected)
+     - ``delayrestart`` (in the run with ``obsreset``): a link of gain 0.8 and 10 to 60
+       samples with OBS_DELAY at the same value, sets of two observations at step 2^-2. The
+       stream stops before the check of period 15, after set 3 has taken its first
+       observation, and OBS_DELAY moves by 1 to 7 samples while the schedule is stopped, with
+       the link unchanged. After the restart there must be no swap at block 7, where set 3
+       would swap, nor at block 11, where set 4 is discarded for the stopped pass, and swaps
+       at blocks 15, 19 and 23. A COMMIT whose swap is decided in period 5, while set 3's pass
+       runs, may make the stopped pass's words in bins 1 to 63 active, but may move the
+       response over bins 66 to 125 by at most 1%.
+     - covered at seeds 1 to 12, run alone (no swap at block 7, and the COMMIT moves bins 66
+       to 125 by at most 0.04%). The RTL of release 1.0.1 fails at every seed, with a swap at
+       block 7 and those bins moved by 6.3% to 21.7%. Nearly every set that spans a restart
+       is now discarded for its window count as well, so the run shows the outcome and not
+       which rule discarded the set. The later swaps run with OBS_DELAY off the link and are
+       reported, not judged.
+   * - After a restart has stopped an update pass, a set that fails the coherence check takes
+       the angle of the last set that passed and was kept, not that of the set in the stopped
+       pass's half (Specification, Delay slope)
+     - ``stalehold`` (in the run with ``obsreset``): a restart at the check of period 16
+       stops the pass of set 2. Set 4 (blocks 2 and 4 of the new run) sees the link two
+       samples off OBS_DELAY, the other sets at it, and from block 5 the input is two tones
+       at bins 37 and 90, so that the later sets fail the check. At each tone swap (blocks 15,
+       19, 23 and 27) the change of ``H1`` at both bins, measured over 256 output samples,
+       gives the implied link ``G·z``, whose angle must lie within 10 degrees and whose gain
+       within 0.07 of 0.8.
+     - covered at seeds 1 to 12, run alone (every tone swap within 0.6 degrees). The RTL of
+       release 1.0.1 fails at every seed, its first tone swap turned by 54 to 165 degrees.
    * - Averager and update bit-exact with ``clk_obs`` locked to ``clk_dac``, accumulator
        saturation
      - ``loop``: every DAC sample against the model at window offsets of -3 to +3 samples
@@ -1092,8 +1124,10 @@ checks the requirement and fails on the current RTL.
        edge. The closed loop of the first segment of ``loop`` must follow the model at one of
        the window offsets -3 to +3, whose outputs first differ at the swap in block 9. That
        offset plus 0.3 is the alignment error, which must lie within 0.5 samples either way.
-     - miss: the schedule at 0.5 cycles is 1.30 samples late, the other three 0.30. Other
-       phases of ``clk_dac`` and ``clk_obs`` are not run.
+     - covered at this phase (0.30 samples in each schedule). The RTL of release 1.0.1 puts
+       the schedule at 0.5 cycles 1.30 samples late. Other phases of ``clk_dac`` and
+       ``clk_obs`` are not run, and over all phases the error spans -0.75 to +0.5 samples
+       (see Observation window).
    * - Adaptation towards the inverse link gain at every clock phase
      - ``adapt`` at seeds 1, 2 and 10 (2 and 10 are among the worst of 24), and
        ``make adapt-sweep`` at seeds 1 to 24: output to input RMS ratio after 25 blocks
@@ -1229,8 +1263,39 @@ checks the requirement and fails on the current RTL.
        zero-delay simulation shows which observations the averager takes across the reset,
        but not what a clear that lands in a capture window does to a register, so the crossing
        itself is not checked here.
-     - miss: 1.175 before the reset, up to 1.71 after it and 1.374 at the end. Seeds 1 and 3
-       to 5, run alone, give 1.68 to 1.71.
+     - covered (1.179 before the reset, at most 1.231 after it). The RTL of release 1.0.1
+       reaches 1.71 after the release and 1.374 at the end.
+   * - At a ``clk_dac`` or core reset the DAC takes whole samples with ``dac_valid`` high and
+       then ``dac_valid`` low, from the edge that the interface gives (Interface, Resets
+       against traffic and DAC interface)
+     - ``dacresetcycle`` (in the run with ``resets`` at seed 2): ``rst_dac_n`` at 0.1 and 0.9
+       of each core cycle of a DAC sample and ``rst_core_n`` in the middle of each, 12
+       points. Every sample taken with ``dac_valid`` high is compared with the model's
+       tables, ``dac_valid`` must be low with ``dac_data`` zero from the fourth ``clk_dac``
+       edge after the assertion (the fifth if the assertion meets an edge), and the DAC must
+       resume on the block grid or restart at block 0.
+     - covered at the 12 points (``dac_valid`` low from the fourth edge at each). The RTL of
+       release 1.0.1 clears the port as soon as the reset is asserted, low from the first
+       edge. A zero-delay simulation shows at which edge the port clears, but not a clear
+       that lands inside the DAC's capture window, which is argued from the RTL.
+   * - A configuration beat in flight at a ``clk_fh`` reset is lost whole or taken whole,
+       registers, coefficient words and probe entries take only values written whole, and no
+       COMMIT is replayed (Interface, Resets against traffic)
+     - ``fhresetcycle`` (in the run with ``latency``): eight points, each a coefficient
+       packet, a probe packet, CONTROL and COMMIT early in one block period and a second
+       coefficient packet early in the next, one configuration beat after each sample beat,
+       with ``rst_fh_n`` asserted 0 to 7 core cycles after the port takes one of them. A new
+       stream of 111 tones then shows ``H1`` of every tone bin and the probe tone of 16 empty
+       bins, before and after a COMMIT of its own. Both views must equal what the packet
+       rules give when some of the beats taken in the last 10 core cycles before the reset
+       are lost, whole and in order. ``+bad=replay`` sends the COMMIT again after the
+       traffic, which the run must reject.
+     - covered as far as a zero-delay simulation can show. The RTL loses the beat in flight
+       when the reset comes up to 1.2 core cycles after the port took it, and the RTL of
+       release 1.0.1 passes as well, losing it up to 3.2 cycles after.
+       The simulation clears every flop at the instant of the assertion, so it cannot show
+       a clear that lands inside a capture window and loads an older or a mixed beat, which
+       is argued from the RTL. OBS_DELAY shows at no port in this run.
    * - A ``clk_obs`` reset during an observed window leaves the RTL's port-use assertions
        holding and the DAC output running
      - ``obsreset``, a run of its own: three ``rst_obs_n`` resets eight blocks
