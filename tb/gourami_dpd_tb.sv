@@ -3783,7 +3783,7 @@ module gourami_dpd_tb;
   real tone_gain [0:TONE_COUNT-1];
   real tone_angle [0:TONE_COUNT-1];
 
-  task automatic tone_response(input int start);
+  task automatic drift_tone_response(input int start);
     real cosine [0:255];
     real sine [0:255];
     real xr;
@@ -3915,7 +3915,7 @@ module gourami_dpd_tb;
     gain_block = -1;
     gain_bin = 0;
     for (int b = OBSDRIFT_NOISE + 1; b + 4 <= blocks; b += 4) begin
-      tone_response(b * BLOCK_NEW + 128);
+      drift_tone_response(b * BLOCK_NEW + 128);
       text = "";
       for (int t = 0; t < TONE_COUNT; t++) begin
         text = {text, $sformatf(" %0.3f/%0.0f", tone_gain[t], tone_angle[t])};
