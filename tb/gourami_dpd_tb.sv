@@ -2974,7 +2974,7 @@ module gourami_dpd_tb;
     wait_stream_done();
     wait_segment_end(s, 4 * BLOCK_CYCLES);
     last = segment_blocks[s] - 1;
-    check_pass_swaps("delayrestart, before the restart", last + 1, 9, -1, -1, 0.8, 0.8);
+    check_pass_swaps("delayrestart, before the restart", last + 1, 9, -1, -1, 0.8);
     for (int i = 0; i < BLOCK_NEW; i++)
       kept_output[i] = block_output[last][i];
     measure_quarters(last);
