@@ -131,8 +131,11 @@ Resets
 ------
 
 Each clock domain has its own active-low reset: ``rst_core_n``, ``rst_fh_n``, ``rst_dac_n``
-and ``rst_obs_n``. Assertion is asynchronous, and release is synchronized in the block, so
-the domain's clock must run while you release it. Hold ``rst_fh_n`` for at least 49 ns and
+and ``rst_obs_n``. Release is synchronized in the block, so the domain's clock must run
+while you release it. Assertion clears most registers at once, but the FIFO's core side at a
+framer reset and the DAC side are cleared at the second or third edge of their own clock, so
+``dac_valid`` stays high for up to three more ``clk_dac`` edges after a reset (interface, DAC
+interface). Hold ``rst_fh_n`` for at least 49 ns and
 each of the others for at least 98 ns, with every clock running. You may assert and release
 them in any order. After shift mode, assert every reset before you use the block again. The
 specification, section Resets, gives what each reset clears and what the ports show.

@@ -18,30 +18,44 @@ the framer, DAC and ADC pins.
 
 ## Status
 
-Release 1.0.1. The block is signed off from a clean checkout. Run R13 cloned commit 86fe758
-into a new folder with `build/` a link to a new, empty folder, and one
-`make signoff SIGNOFF_ARGS=--record` rebuilt every stage from synthesis to GDS and the
-hand-off views, ran the sign-off and then the project's scripts, in 3 h 21 min. Its sign-off
-ends `SIGNOFF PASS gourami_dpd: 30 passed; not applicable: frozen, levels, faults, record`.
-Record is not applicable in a run with --record, which wrote R13's figures to
-`runs/signoff.csv`; they equal R12's, so the committed file did not change. The release run,
-`signoff run signoff/gourami_dpd.toml --release` on commit fc1ff13, ends
-`SIGNOFF PASS gourami_dpd: 31 passed; not applicable: frozen, levels, faults`, with `record` comparing its
-figures with `runs/signoff.csv` (18 of 18) and the lock compared (2 of 2); its DRC notes that
-the kit's extra rules were not run for a release of over 10,000 cells. R13's placement, routing, netlist and GDS equal those
-of release 1.0 (run R12). The figures below come from R13 unless a row says otherwise. Open, outside
-sign-off, are the project's clock script (insertion of `clk_dac`, `clk_obs` and `scan_clk`,
-which stands after three attempts), hold at `scan_in[0]` in shift mode with the kit's cell
-Liberty of the hand-off views, the clock trunk's routing rule and part of the delay slope's
-review; see What is open.
+Main is ahead of the signed-off release. The signed-off release is still 1.0.1 (commit
+fc1ff13, run R13), and every layout, timing and sign-off figure below is that release's.
+Main carries a mended RTL that has not yet been laid out to sign-off:
+
+- RTL mends of seven defects of 1.0.1: the observation window is placed in the measured DAC
+  launch cycle; observations whose 256 output samples the DAC side did not all send are
+  marked bad; the reference window and a `clk_obs` reset are kept across a restart; every
+  discard reason gates the held angle; the held angle turns a set that fails the slope check
+  only while `clk_obs` shows no drift, and such a set writes nothing otherwise; the FIFO's
+  core side, the DAC side and both core copies of the far-side resets are asserted at an
+  edge of their own clock; and the DAC port clears at the third `clk_dac` edge after a
+  reset, so the DAC takes whole samples only. The interface and the specification state
+  the new rules.
+- Document fixes in the interface and the specification (latency with a drifting `clk_fh`,
+  late beats, when each CONTROL field is taken, when a coefficient word reaches the inactive
+  copy, which sets a change or a reset discards).
+- New testbench runs, each seen to fail on the RTL of 1.0.1 where a zero-delay simulation
+  can show the defect: `obsdrift`, `dacreset`, `windowphase`, `delayrestart`, `stalehold`,
+  `dacresetcycle` and `fhresetcycle`; `restartpass` now requires a set that spans a restart
+  to be discarded.
+
+On main's RTL, `signoff run signoff/gourami_dpd.toml --only design,bench,coverage,mutants`
+passes: bench 19 of 19 items (all twelve runs, 47 s in all), coverage 99.89% of lines and
+99.69% of branches, mutants 90.0% and 90.0%. The first layout of this RTL, run R14 (see
+[runs](runs/README.rst)), built the trees as before but did not converge at global route:
+the legalization after the first repair round moved cells by up to 280 um and the
+estimated setup fell from +0.096 ns to -8.6 ns, with overflow at the next route. Its
+detailed route, ECO and sign-off have not been run. Until a layout of main signs off, use
+release 1.0.1 for a chip; main's views under `views/` are still 1.0.1's.
 
 | Release | Commit | Run | Verdict of the release run | To rebuild it |
 |---|---|---|---|---|
 | 1.0 | bea7b66 (release run on 1036d20) | R12 | `SIGNOFF PASS gourami_dpd: 31 passed; not applicable: frozen, levels, faults` | check out bea7b66, then `make views` and `make signoff`; that commit's `make signoff` alone does not build the views, and a clean build of it failed `rebuilt` for that reason (the two-step form has not been run from a clean build) |
 | 1.0.1 | fc1ff13 | R13 | `SIGNOFF PASS gourami_dpd: 31 passed; not applicable: frozen, levels, faults` | check out fc1ff13, then `make signoff` |
 
-Later commits that change only documents, the run table or `signoff/pending` carry the same
-design as the release above them.
+Commits after fc1ff13 that change only documents, the run table or `signoff/pending` carry
+the design of 1.0.1. Main's RTL differs from it (see above), so `make signoff` on main builds
+a new layout, which has not signed off. The table below gives release 1.0.1's figures.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -77,14 +91,13 @@ design as the release above them.
 | Cells | first estimate 33,000; corrected plan 90,000; sign-off allows 1.5 times | 106,885 synthesized, 89,654 once the mapper's buffers are removed, 99,192 placed, 109,387 in the routed layout | sign-off and the floorplan and placement stages, R13 |
 | Outline | frozen 2,865.24 x 1,432.62 um | die 2,865.24 x 1,432.62 um (4.105 mm2), 59.4% placed | floorplan check, R13 |
 
-Mutant survivors on this RTL: `rtl/spectral.sv:142` (`step[6]` stuck at 0),
-`rtl/ingress_fifo.sv:110` and `rtl/ingress_parser.sv:122` (no reset of `read_side_up` and
-`beat_valid`) and `rtl/averager.sv:750` (`load_index < 128` stuck at 1, the load enable of
-`previous_re`). The specification (Verification, Mutants that no port shows) argues that no
-port can show them. Mutant 102 at `rtl/averager.sv:848` (the arm for a zero slope sum never
-taken in the real part of the slope phasor) survived on R7 and is now caught by the
-`delayjump` test, which changes OBS_DELAY by 8 samples during tone-only sets. That test's
-check holds at its seed only (see What is open).
+Mutant survivors of the present draw on main's RTL: `rtl/spectral.sv:142` (`step[6]` stuck at
+0), `rtl/assembler_window.sv:197` (bit 2 of the ADC phase inverted), `rtl/ingress_parser.sv:122`
+(no reset of `beat_valid`), `rtl/averager.sv:753` (`load_index < 128` stuck at 1, the load
+enable of `previous_re`) and `rtl/ingress_fifo.sv:91` (`fh_ready` stuck at 0 in the FIFO's
+look-ahead term). The specification (Verification, Mutants that no port shows) argues that no
+port can show the first four. No bench run fills the FIFO, so none reaches the fifth (see What
+is open).
 
 ## RTL freeze
 
@@ -99,7 +112,9 @@ of OBS_DELAY up to 7 samples, and the restart rules (design review, cases 19, 21
 and the update pass's two residuals formed from `pair_sum` directly, with the negation and
 the offset beside the range test, since the two saturations in series made R7's worst setup
 path (run record R8). `make residual-proof` shows the new form equal to the old one for every
-input, and rejects a copy with a wrong clamp.
+input, and rejects a copy with a wrong clamp. After release 1.0.1 the RTL took the mends
+listed under Status, each with a testbench run that fails on the RTL of 1.0.1 where a
+zero-delay simulation can show the defect.
 
 ## What is open
 
@@ -126,6 +141,18 @@ Every open item stands in `signoff/pending` with its figure. In short:
   identity phasor. The reference model has no rule for the turn at a change of OBS_DELAY.
   `delayjump` passes at its seed only: one sample more of residual delay before its change of
   OBS_DELAY (seed 8) drives the tone bins to 1.952 against the inverse link gain of 1.25.
+- Layout of main's RTL (`mended_layout`). Run R14 did not reach a routed database: its
+  global route diverged after the first repair round. Release 1.0.1 stays the signed-off
+  design until a layout of main passes sign-off.
+- Behaviour that the mends leave, each in the specification's Known weaknesses: under
+  `clk_obs` drift, tone-only and narrow-band sets write nothing, and below about 1.1 ppm
+  the drift can go unseen for 511 observations; over all clock phases the window's
+  alignment error spans -0.75 to +0.5 samples, since the core knows the launch to a core
+  cycle only (`windowphase` runs one phase, at 0.30 samples); the order in which a framer
+  reset clears the FIFO's two sides rests on the path structure, not on a constraint.
+- The FIFO's look-ahead term (mutant at `rtl/ingress_fifo.sv:91`) has no run that fills the
+  FIFO. The twelve bench runs take 47 s in all, over the 40 s that sign-off recommends for
+  gate simulation and mutants.
 
 Closed since R11: setup, from -0.120 ns at 3 endpoints to +0.095 ns (run record R12). The
 ECO's plan had chosen its resizes with the resizer, which replaces the extracted wires of
@@ -142,9 +169,7 @@ whose cause was the antenna round's legalization moving a routed diode by 11.3 u
 record R10); setup from -0.311 ns at 19 endpoints to -0.120 ns at 3, by the ECO now in the
 sign-off chain; and bench runs for restarts and core resets during an update pass and for
 `clk_obs` at 20 and 50 ppm during adaptation (`restartpass`, `obsppm20`, `obsppm50`), which
-pass. In `restartpass` the swap after a restart in the last quarter of a pass holds one
-observation from each run and is reported, not judged: at seeds 5, 8, 10 and 11 its top band
-implies a link of 0.46 to 0.49 against 1.025.
+pass.
 
 Closed since R7: the residual path's logic depth (37 cells to 17), the clock pin at 242.3 ps
 (every pin within 150 ps), `clk_core` insertion (3.175 to 2.911 ns latest) and skew (0.682 to
