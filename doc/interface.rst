@@ -634,9 +634,11 @@ FIFO full
 When the FIFO holds eight beats ``fh_ready`` is low and the framer keeps its
 beat, so no beat is lost or repeated. This cannot happen under the contract,
 because the core empties the FIFO faster than beats arrive and coefficient
-words wait in a queue of their own. A framer that breaks the contract with
-long configuration bursts can fill it, and the sample beats behind are
-delayed (see Breaking the contract).
+words wait in a queue of their own. Configuration bursts cannot fill it
+either, since the core takes a configuration beat in every ``clk_core``
+cycle. A framer that breaks the contract with sample beats at every
+``clk_fh`` edge and a fast ``clk_fh`` brings ``fh_ready`` low, and the
+schedule then restarts at its checks (see Breaking the contract).
 
 Resets against traffic
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -1018,8 +1018,10 @@ checks the requirement and fails on the current RTL.
        ``clk_fh`` edge
      - covered
    * - FIFO full with ``fh_ready`` low, and a beat more than 58 cycles late
-     - none. The core takes a beat at every ``clk_fh`` edge, so the burst above leaves
-       ``fh_ready`` high, and a trial with ``clk_fh`` 25% fast did not fill the FIFO either.
+     - none. The core takes a configuration beat in every ``clk_core`` cycle and a sample
+       beat in every second one, so configuration bursts never gain on it. Only sample beats
+       at every ``clk_fh`` edge with ``clk_fh`` fast bring ``fh_ready`` low, and that input
+       restarts the schedule at every check, so its samples reach no port.
      - not covered
    * - ``clk_fh`` and ``clk_obs`` offset in frequency without a restart
      - ``ppm``: 300 ppm and -400 ppm, one DAC segment compared with the model
@@ -1321,9 +1323,9 @@ checks the requirement and fails on the current RTL.
 Mutants that no port shows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Four mutants of the sign-off draw on the present RTL survive every run, because no input
+Five mutants of the sign-off draw on the present RTL survive every run, because no input
 that this specification allows lets them change a port. Each row gives the reasoning. The
-four were not simulated together on this RTL.
+five were not simulated together on this RTL.
 
 .. list-table::
    :header-rows: 1
@@ -1342,6 +1344,16 @@ four were not simulated together on this RTL.
        values onto themselves one to one, and every stored copy (``held_phase`` and
        ``last_phase``) is taken from the inverted value, so every comparison gives the same
        result.
+   * - ``fh_ready`` stuck at 0 in the look-ahead term of the FIFO's ``occupancy_next``
+     - The term keeps ``fh_ready`` low one beat early. The framer side counts against a read
+       pointer that reaches it through a synchronizer, two to three ``clk_fh`` cycles late,
+       so it already counts two or three beats more than the FIFO holds. Without the term
+       the FIFO holds one beat more when ``fh_ready`` falls, and a beat is lost only if a
+       ninth arrives, which needs the core to stop reading for four to five ``clk_fh``
+       cycles with the FIFO full. The parser stops only when a coefficient word finds its
+       queue full, and the queue empties faster than the parser fills it, since the store's
+       ``cfg_ready`` is low in single cycles only. This rests on reading the RTL, not on a
+       proof.
    * - ``u_ingress.u_parser.beat_valid`` never reset
      - Only a sample beat held at a core reset survives it, because the reset clears the
        second-half flag and the beat is then never done. After the release it gives its two

@@ -96,8 +96,8 @@ Mutant survivors of the present draw on main's RTL: `rtl/spectral.sv:142` (`step
 (no reset of `beat_valid`), `rtl/averager.sv:753` (`load_index < 128` stuck at 1, the load
 enable of `previous_re`) and `rtl/ingress_fifo.sv:91` (`fh_ready` stuck at 0 in the FIFO's
 look-ahead term). The specification (Verification, Mutants that no port shows) argues that no
-port can show the first four. No bench run fills the FIFO, so none reaches the fifth (see What
-is open).
+port can show them; for the fifth that rests on reading the RTL and two trial simulations with
+a fast `clk_fh`, not on a proof.
 
 ## RTL freeze
 
@@ -150,9 +150,9 @@ Every open item stands in `signoff/pending` with its figure. In short:
   alignment error spans -0.75 to +0.5 samples, since the core knows the launch to a core
   cycle only (`windowphase` runs one phase, at 0.30 samples); the order in which a framer
   reset clears the FIFO's two sides rests on the path structure, not on a constraint.
-- The FIFO's look-ahead term (mutant at `rtl/ingress_fifo.sv:91`) has no run that fills the
-  FIFO. The twelve bench runs take 47 s in all, over the 40 s that sign-off recommends for
-  gate simulation and mutants.
+- No bench run fills the FIFO, and the mutant of its look-ahead term
+  (`rtl/ingress_fifo.sv:91`) survives with an argument only. The twelve bench runs take 47 s
+  in all, over the 40 s that sign-off recommends for gate simulation and mutants.
 
 Closed since R11: setup, from -0.120 ns at 3 endpoints to +0.095 ns (run record R12). The
 ECO's plan had chosen its resizes with the resizer, which replaces the extracted wires of
