@@ -39,9 +39,11 @@ Main carries a mended RTL that has not yet been laid out to sign-off:
   `dacresetcycle` and `fhresetcycle`; `restartpass` now requires a set that spans a restart
   to be discarded.
 
-On main's RTL, `signoff run signoff/gourami_dpd.toml --only design,bench,coverage,mutants`
-passes: bench 19 of 19 items (all twelve runs, 47 s in all), coverage 99.89% of lines and
-99.69% of branches, mutants 90.0% and 90.0%. The first layout of this RTL, run R14 (see
+On main's RTL (commit 8e1adce; later commits change documents only),
+`signoff run signoff/gourami_dpd.toml --only design,bench,coverage,mutants` passes: bench 19 of
+19 items (all twelve runs, 47 s in all), coverage 99.89% of lines and 99.69% of branches,
+mutants 90.0% and 90.0% (`runs/r14/function_checks.txt`). `make adapt-sweep` passes 24 of 24
+seeds at 1.1435 to 1.1456, as before, and `make ci` passes in 20 minutes. The first layout of this RTL, run R14 (see
 [runs](runs/README.rst)), built the trees as before but did not converge at global route:
 the legalization after the first repair round moved cells by up to 280 um and the
 estimated setup fell from +0.096 ns to -8.6 ns, with overflow at the next route. Its
