@@ -45,9 +45,10 @@ On main's RTL (commit 8e1adce; later commits change documents only),
 mutants 90.0% and 90.0% (`runs/r14/function_checks.txt`). `make adapt-sweep` passes 24 of 24
 seeds at 1.1435 to 1.1456, as before, and `make ci` passes in 20 minutes. The first layout of this RTL, run R14 (see
 [runs](runs/README.rst)), built the trees as before but did not converge at global route:
-the legalization after the first repair round moved cells by up to 280 um and the
-estimated setup fell from +0.096 ns to -8.6 ns, with overflow at the next route. Its
-detailed route, ECO and sign-off have not been run. Until a layout of main signs off, use
+the legalization after the first repair round moved cells of the packed residual logic of
+the update pass, and buffers under the observation buffer, by up to 280 um, and the
+estimated setup fell from +0.096 ns to -8.6 ns, with overflow at the next route. The run
+was stopped in its second round. Its detailed route, ECO and sign-off have not been run. Until a layout of main signs off, use
 release 1.0.1 for a chip; main's views under `views/` are still 1.0.1's.
 
 | Release | Commit | Run | Verdict of the release run | To rebuild it |
