@@ -55,8 +55,8 @@ R7     3c42ef1   GDS, whole          -0.379      -1.874      +0.036  0         0
                  (R6's tree)                                                                         miss is now logic depth in the
                                                                                                      update pass
 R8     0ec82c8+  global route        -0.366 to   n/a         -0.092  0 to 15   n/a    99,192       residual rewrite; no round of
-                                     -0.576 at                to                                     the global route ends clean, and
-                                     global                   +0.058                                 repair's gain is lost again in
+                                     -0.576 at               to                                      the global route ends clean, and
+                                     global                  +0.058                                  repair's gain is lost again in
                                      route                                                           legalization and rerouting
 C3     6cb047b   global route        -0.620 at   n/a         +0.034  0         n/a    99,192       split clock buffers beside
                  (R8's placement)    global                                                          their buffer: arrivals at global
@@ -77,11 +77,11 @@ R12    b91b49d   GDS, whole          +0.095      0           +0.003  0         0
 R13    86fe758   GDS, whole          +0.095      0           +0.003  0         0      99,192       a clean build reproduces R12
                  sign-off, clean                                                                     byte for byte and signs off in
                  build                                                                               one make signoff (3 h 21 min)
-R14    3f95bab   global route        -8.636 at   n/a         -0.248  1,109     n/a    99,678       the mended RTL places and builds
-                 (round 1 of 3)      global                  at GR                                   its trees as before; legalization
-                                     route                                                           after the first repair moved cells
-                                                                                                     by up to 280 um, and the global
-                                                                                                     route did not converge
+R14    3f95bab   global route        -8.636 at   n/a         -0.248  1,109     n/a    99,678       the mended RTL; legalization
+                 (round 1 of 3)      global                  at GR                                   after the first repair moved
+                                     route                                                           packed residual logic by up to
+                                                                                                     280 um, and the global route did
+                                                                                                     not converge
 =====  ========  ==================  ==========  ==========  ======  ========  =====  ===========  =================================
 
 A commit with ``+`` means the work tree held uncommitted unit RTL on top of it, and ``-``
