@@ -240,12 +240,12 @@ The test command is `make ci`, which `.ci/run` calls. It runs
 simulation and its run on a bad input, the residual proof and its run on a wrong clamp, the flow from synthesis through detailed placement
 (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), `signoff run --early` on the placed database, and the floorplan
-check with its run on a damaged layout that must fail. It takes about 40 minutes.
+check with its run on a damaged layout that must fail. It took 20 minutes on main at 8e1adce.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views,
 runs the whole `signoff run signoff/gourami_dpd.toml`, and then the project's own scripts:
 the floorplan check, the clock script, the scan shift and four-state reset simulations and
-the views' read-back, each with its run on a bad input. It took 3 h 21 min in run R13
+the views' read-back, each with its run on a bad input. It took 3 h 21 min in run R13, on release 1.0.1
 and runs outside CI.
 
 You need these tools on the machine: `signoff` (the project's sign-off, which judges every
