@@ -245,8 +245,8 @@ check with its run on a damaged layout that must fail. It took 20 minutes on mai
 `make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views,
 runs the whole `signoff run signoff/gourami_dpd.toml`, and then the project's own scripts:
 the floorplan check, the clock script, the scan shift and four-state reset simulations and
-the views' read-back, each with its run on a bad input. It took 3 h 21 min in run R13, on release 1.0.1
-and runs outside CI.
+the views' read-back, each with its run on a bad input. It took 3 h 21 min in run R13, on
+release 1.0.1, and runs outside CI.
 
 You need these tools on the machine: `signoff` (the project's sign-off, which judges every
 check; only its SIGNOFF PASS counts as signed off), Yosys with `read_slang`, OpenROAD,
