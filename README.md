@@ -34,10 +34,11 @@ Main carries a mended RTL that has not yet been laid out to sign-off:
 - Document fixes in the interface and the specification (latency with a drifting `clk_fh`,
   late beats, when each CONTROL field is taken, when a coefficient word reaches the inactive
   copy, which sets a change or a reset discards).
-- New testbench runs, each seen to fail on the RTL of 1.0.1 where a zero-delay simulation
-  can show the defect: `obsdrift`, `dacreset`, `windowphase`, `delayrestart`, `stalehold`,
-  `dacresetcycle` and `fhresetcycle`; `restartpass` now requires a set that spans a restart
-  to be discarded.
+- New testbench runs: `obsdrift`, `dacreset`, `windowphase`, `delayrestart`, `stalehold` and
+  `dacresetcycle` fail on the RTL of 1.0.1 and pass on main; `fhresetcycle` passes on both,
+  since a zero-delay simulation cannot show a clear inside a capture window (its bad input,
+  a replayed COMMIT, fails). `restartpass` now requires a set that spans a restart to be
+  discarded.
 
 On main's RTL (commit 8e1adce; later commits change documents only),
 `signoff run signoff/gourami_dpd.toml --only design,bench,coverage,mutants` passes: bench 19 of
