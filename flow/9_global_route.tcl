@@ -37,6 +37,22 @@ proc route_all {} {
     error "route: the global route report has no total"
   }
   puts "route: global route usage $usage%, overflow $overflow"
+
+  # A few gcells at the SRAM corners can stay over capacity after ten iterations (13 at
+  # the mouths of the channel between accumulators 1 and 2 in run R15): route again with
+  # more negotiation before the overflow is taken as the round's
+  if {$overflow > 0} {
+    utl::teeFileBegin $route_log
+    global_route -verbose -allow_congestion -congestion_iterations 50 -congestion_report_file $reports_dir/9_congestion.rpt
+    utl::teeFileEnd
+    set handle [open $route_log]
+    set routing [read $handle]
+    close $handle
+    if {![regexp -line {^Total\s+\d+\s+\d+\s+([0-9.]+)%\s+(\d+) / +(\d+) / +(\d+)} $routing -> usage horizontal vertical overflow]} {
+      error "route: the global route report has no total"
+    }
+    puts "route: global route again with 50 iterations, usage $usage%, overflow $overflow"
+  }
   estimate_parasitics -global_routing
   return $overflow
 }
@@ -71,23 +87,89 @@ report_clocks "global route"
 # to 28% less on single nets, such as accumulator 1's A_DOUT[9], which sign-off read at
 # 65.69 fF against the pin's 64 (run R5).
 #
-# Setup repair sizes cells and splits loads, but does not buffer a long wire with one
-# load, and the kit's slew limit lets a weak gate drive one: on run R6 an o21ai_1, a
-# nand4_1 and a nor4_2 of the delay slope's zero test each drove 67 to 87 fF with 1.1 to
-# 1.35 ns edges at global route, and a register and an inv_1 of the slope's vectoring
-# drove 179 fF each with 1.1 ns edges at sign-off, on the worst paths (-0.496 ns at global
-# route, -0.349 ns at sign-off). A slew target of 0.8 ns, in this session only, makes
-# repair_design buffer such wires.
-set_max_transition 0.8 [current_design]
-proc repair_round {} {
-  repair_design -slew_margin 20 -cap_margin 35
-  repair_timing -setup -setup_margin 0.1 -repair_tns 100
-  repair_timing -hold -hold_margin 0.1
+# Runs R7 to R14 repaired design rules here against a slew target of 0.8 ns, to make
+# repair_design buffer long wires that weak gates drove on R6's worst paths. On R14 that
+# target inserted 3,007 buffers in 1,604 nets, put on each wire's straight path, over the
+# SRAMs too, and their legalization moved 1,767 cells by over 20 um; without it the design
+# repair inserted 492 buffers in 449 nets and moved 170 cells (run R15). The setup repair
+# buffers and sizes the weak drivers of critical wires itself, and sign-off's slew check
+# is the kit's, so the design repair now keeps the Liberty and constraint limits.
+
+# Legalize after a repair and report how far cells moved. repair_design puts the buffers
+# of a long wire on its straight path, over the SRAMs too, and the setup repair sizes up
+# cells where rows are already full; legalizing both after the setup repair moved cells by
+# up to 280 um in run R14, behind the repair's back (setup +0.096 ns before, -8.636 ns
+# after). Each repair therefore works on the positions that the previous one legalized.
+proc legalize {label} {
+  set block [ord::get_db_block]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    dict set before $inst [$inst getLocation]
+  }
+
+  # Hold the clock trees still: a clock buffer moved aside by a sized-up neighbour moves
+  # its registers' arrival, and R14's round 1 read the latest core register 0.53 ns later
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+        lappend locked $inst
+        break
+      }
+    }
+  }
+  foreach inst $locked { $inst setPlacementStatus FIRM }
   global_route -start_incremental
   detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
   connect_supplies
+  global reports_dir
+  set route_log $reports_dir/9_incremental_route.rpt
+  utl::teeFileBegin $route_log
   global_route -end_incremental -allow_congestion
+  utl::teeFileEnd
+  set handle [open $route_log]
+  set ::incremental_congested [regexp {GRT-0115} [read $handle]]
+  close $handle
   estimate_parasitics -global_routing
+  set far 0
+  set most 0.0
+  set moves {}
+  dict for {inst location} $before {
+    lassign $location x0 y0
+    lassign [$inst getLocation] x1 y1
+    set moved [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($units)}]
+    if {$moved > 20} {
+      incr far
+      lappend moves [list $moved [$inst getName] [[$inst getMaster] getName] [expr {$x0 / double($units)}] [expr {$y0 / double($units)}]]
+    }
+    if {$moved > $most} { set most $moved }
+  }
+  puts [format "route: %s, legalization moved %d cells by over 20 um, at most %.1f um, with %d clock cells held" $label $far $most [llength $locked]]
+  foreach move [lrange [lsort -real -decreasing -index 0 $moves] 0 7] {
+    puts [format "route:   moved %.1f um: %s (%s) from %.1f, %.1f" {*}$move]
+  }
+  report_checks -path_delay max -corner slow -group_path_count 6 -endpoint_path_count 1 -format end -digits 3
+  return $most
+}
+
+# A round: design repair and its legalization, then setup and hold repair, legalized,
+# repeated while the legalization costs setup
+proc repair_round {round} {
+  repair_design -slew_margin 20 -cap_margin 35
+  legalize "round $round, design repair"
+  report_slack "round $round, after the design repair"
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    repair_timing -setup -setup_margin 0.1 -repair_tns 100
+    repair_timing -hold -hold_margin 0.1
+    legalize "round $round, timing repair $pass"
+    report_slack "round $round, after timing repair $pass"
+    if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= 0 && [sta::time_sta_ui [sta::worst_slack_cmd min]] >= 0} break
+  }
 }
 
 # Repair, then route every net again from the start. The incremental route leaves the
@@ -124,11 +206,30 @@ proc keep_round {round} {
   set best_setup $setup
 }
 for {set round 1} {$round <= 3} {incr round} {
-  repair_round
+  repair_round $round
   report_slack "after repair round $round"
   set overflow [route_all]
   report_slack "after the full route of round $round"
   report_clocks "round $round"
+  report_checks -path_delay min -corner fast -group_path_count 8 -endpoint_path_count 1 -format end -digits 3
+  report_checks -path_delay max -corner slow -group_path_count 4 -endpoint_path_count 1 -format end -digits 3
+
+  # The full route moves the clock nets' wires, and hold with them: the multiplier
+  # registers, behind the deepest gated branch, read -0.059 ns after round 1's full route
+  # and -0.106 ns after a second one that followed a hold repair (run R15). Hold is
+  # therefore repaired on the full route's wires and the repair's nets are routed
+  # incrementally; the round counts only if that route reports no congestion.
+  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < -0.01} {
+    repair_timing -hold -hold_margin 0.1
+    legalize "round $round, hold repair after the full route"
+    report_slack "after the hold repair of round $round"
+    if {$::incremental_congested} {
+      puts "route: round $round, the incremental route of the hold repair left congestion"
+      set overflow -1
+    }
+    report_checks -path_delay min -corner fast -group_path_count 8 -endpoint_path_count 1 -format end -digits 3
+  }
+  write_db $flow_dir/9_global_route_round_$round.odb
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   if {$overflow == 0} { keep_round $round }
