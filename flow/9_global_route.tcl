@@ -93,7 +93,10 @@ report_clocks "global route"
 # SRAMs too, and their legalization moved 1,767 cells by over 20 um; without it the design
 # repair inserted 492 buffers in 449 nets and moved 170 cells (run R15). The setup repair
 # buffers and sizes the weak drivers of critical wires itself, and sign-off's slew check
-# is the kit's, so the design repair now keeps the Liberty and constraint limits.
+# is the kit's, so the design repair now keeps the Liberty and constraint limits. Each
+# round still ends with timing repairs: R15's routed database had 33 slew, capacitance and
+# fanout misses (slew up to 3.48 ns against 2.51, fanout up to 14 against 8), so a design
+# repair after the last timing repair is still missing here.
 
 # Legalize after a repair and report how far cells moved. repair_design puts the buffers
 # of a long wire on its straight path, over the SRAMs too, and the setup repair sizes up

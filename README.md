@@ -46,10 +46,22 @@ On main's RTL (commit 8e1adce; later commits change documents only),
 mutants 90.0% and 90.0% (`runs/r14/function_checks.txt`). `make adapt-sweep` passes 24 of 24
 seeds at 1.1435 to 1.1456, as before, and `make ci` passes in 20 minutes. The first layout of this RTL, run R14 (see
 [runs](runs/README.rst)), built the trees as before but did not converge at global route:
-the legalization after the first repair round moved cells of the packed residual logic of
-the update pass, and buffers under the observation buffer, by up to 280 um, and the
-estimated setup fell from +0.096 ns to -8.6 ns, with overflow at the next route. The run
-was stopped in its second round. Its detailed route, ECO and sign-off have not been run. Until a layout of main signs off, use
+the legalization after the first repair round moved cells by up to 280 um, and the
+estimated setup fell from +0.096 ns to -8.6 ns. Run R15, on R14's placement, found the
+causes, and main's flow carries its changes (commit 57b02eb): the global route stage now legalizes after each repair, without the session slew target that put 3,007 buffers
+over the SRAMs and into full rows, with the clock cells held, with a second route at 50
+iterations where overflow is left, and with hold repaired on the full route's wires; the
+repair stage delays the clock of three of the schedule's cycle copies (useful skew). The
+global route now keeps its third round at -0.390 ns of setup and +0.017 ns of hold without
+overflow, against the -0.493 ns that release 1.0.1 carried into its detailed route. Its
+worst path is a multiplier product, behind the multiplier branch of the clock tree, which
+crosses accumulator 0 twice and reaches 3.58 ns at global route. The detailed route of
+that database ended with no routing violations and read -0.390 ns extracted in the flow's view (release 1.0.1's
+read -0.568 ns there), and the ECO's first round took it to -0.298 ns (release 1.0.1's flow view read -0.132 ns
+after its ECO, and sign-off +0.095 ns). It also carries 33 slew, capacitance and
+fanout misses, since the global route stage no longer repairs design rules after its last
+timing repair, and sign-off would very likely fail them. The views, GDS and sign-off of
+this RTL have not been run. Until a layout of main signs off, use
 release 1.0.1 for a chip; main's views under `views/` are still 1.0.1's.
 
 | Release | Commit | Run | Verdict of the release run | To rebuild it |
@@ -145,9 +157,13 @@ Every open item stands in `signoff/pending` with its figure. In short:
   identity phasor. The reference model has no rule for the turn at a change of OBS_DELAY.
   `delayjump` passes at its seed only: one sample more of residual delay before its change of
   OBS_DELAY (seed 8) drives the tone bins to 1.952 against the inverse link gain of 1.25.
-- Layout of main's RTL (`mended_layout`). Run R14 did not reach a routed database: its
-  global route diverged after the first repair round. Release 1.0.1 stays the signed-off
-  design until a layout of main passes sign-off.
+- Layout of main's RTL (`mended_layout`). Run R14's global route diverged; run R15's flow
+  keeps a global-route round at -0.390 ns of setup and +0.017 ns of hold, with the
+  multiplier branch's clock crossing accumulator 0 twice and every full route moving hold
+  by 0.16 to 0.24 ns (run record R15). Its detailed route read -0.390 ns extracted, with 33
+  slew, capacitance and fanout misses that the stage leaves after its last timing repair.
+  No views or sign-off yet. Release 1.0.1 stays the signed-off design
+  until a layout of main passes sign-off.
 - Behaviour that the mends leave, each in the specification's Known weaknesses: under
   `clk_obs` drift, tone-only and narrow-band sets write nothing, and below about 1.1 ppm
   the drift can go unseen for 511 observations; over all clock phases the window's
