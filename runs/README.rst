@@ -82,7 +82,7 @@ R14    3f95bab   global route        -8.636 at   n/a         -0.248  1,109     n
                                      route                                                           packed residual logic by up to
                                                                                                      280 um, and the global route did
                                                                                                      not converge
-R15    57b02eb   ECO round 1         -0.298 in   -0.5        +0.038  0         n/a    99,678       legalize after each repair,
+R15    57b02eb   ECO, 2 rounds       -0.298 in   -0.4        +0.038  0         n/a    99,678       legalize after each repair,
                  (flow view only)    the flow's                                                      clock cells held, no slew
                                      view                                                            target, skew for the schedule
                                                                                                      copies; the multiplier clock
@@ -102,6 +102,6 @@ The records are ``s1_first_synthesis.rst``, ``p1_placement_without_repair.rst``,
 ``p5_control_replication.rst``, ``p6_wire_correlation.rst``, ``r5_fitted_wires.rst``, ``c2_clock_roots.rst``, ``r6_final_rtl.rst``, ``r7_slew_target.rst``, ``r8_residual_rewrite.rst``, ``c3_clock_splits.rst``, ``r9_clock_splits_routed.rst`` ``r10_held_antenna_rounds.rst``, ``r11_eco_resizes.rst``, ``r12_eco_rounds.rst``, ``r13_clean_release.rst``, ``r14_mended_rtl.rst`` and ``r15_global_route_steps.rst``. R3's
 figures are the ECO stage's own extraction, and its flow is commit 248d057 without that
 commit's accumulator floorplan and Metal4 blockage. C1's figures are on placement estimates. C2 ran on R5's RTL with the Icarus rewrites of
-21eb7d7, and only part of the sign-off ran on it. R7 took up R6's database after the tree and its repair. R8's commit had the global-route stage's clock prints added. R10's sign-off ran at dd17406; R12's flow is commit 05376e9. R14's and R15's figures are the flow's own (kit Liberty 0.1.4, global-route parasitics), and its row gives round 1 of the global route. R15's row gives variant g, the flow of 57b02eb on R14's placement, after its first ECO round (hold from the same round, overflow from its kept global-route round); its other variants are in its record. Overflow is the global
+21eb7d7, and only part of the sign-off ran on it. R7 took up R6's database after the tree and its repair. R8's commit had the global-route stage's clock prints added. R10's sign-off ran at dd17406; R12's flow is commit 05376e9. R14's and R15's figures are the flow's own (kit Liberty 0.1.4, global-route parasitics), and its row gives round 1 of the global route. R15's row gives variant g, the flow of 57b02eb on R14's placement, after its two ECO rounds (hold from the same database, overflow from its kept global-route round); its other variants are in its record. Overflow is the global
 route's after routing starts from R1 on. Report excerpts and the layout
 picture of a run are in the folder of its name.

@@ -137,8 +137,9 @@ The flow's own stages ran on g's database in its clone (``flow/9_route.tcl``,
 - The first ECO plan kept 18 resizes of 155 tried, with 6 endpoints that no resize helps,
   and planned -0.289 ns. Its routed result read -0.298 ns, TNS -0.5 ns, hold +0.038 ns.
   The second plan kept 2 resizes of 28 tried and gained nothing (-0.298 ns, 5 endpoints
-  that no resize helps); its routed round was still running when the session ended and
-  has no figure. Release 1.0.1's flow view read -0.132 ns after its ECO, and sign-off
+  that no resize helps); its routed result read -0.298 ns, TNS -0.4 ns, hold +0.038 ns,
+  with 32 slew, capacitance or fanout misses. This is the flow's final database,
+  ``10_eco_2.odb``. Release 1.0.1's flow view read -0.132 ns after its ECO, and sign-off
   +0.095 ns, so this database would miss setup at sign-off too unless sign-off reads it
   0.3 ns better than the flow, more than the 0.23 ns seen on release 1.0.1.
 - Slew, capacitance and fanout: 33 misses in the flow's view of the routed database

@@ -57,7 +57,7 @@ overflow, against the -0.493 ns that release 1.0.1 carried into its detailed rou
 worst path is a multiplier product, behind the multiplier branch of the clock tree, which
 crosses accumulator 0 twice and reaches 3.58 ns at global route. The detailed route of
 that database ended with no routing violations and read -0.390 ns extracted in the flow's view (release 1.0.1's
-read -0.568 ns there), and the ECO's first round took it to -0.298 ns (release 1.0.1's flow view read -0.132 ns
+read -0.568 ns there), and the ECO's two rounds took it to -0.298 ns (release 1.0.1's flow view read -0.132 ns
 after its ECO, and sign-off +0.095 ns). It also carries 33 slew, capacitance and
 fanout misses, since the global route stage no longer repairs design rules after its last
 timing repair, and sign-off would very likely fail them. The views, GDS and sign-off of
