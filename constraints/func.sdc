@@ -65,7 +65,7 @@ set reset_ports [get_ports {rst_core_n rst_fh_n rst_dac_n rst_obs_n}]
 # to time that path. Each port is given the clock of the side it is sampled on.
 set_input_delay 0.0 -clock clk_core [get_ports {rst_core_n rst_fh_n}]
 set_input_delay 0.0 -clock clk_dac [get_ports rst_dac_n]
-set reset_stages [get_pins {u_core_reset.u_stage*/RESET_B u_fifo_fh_reset.u_stage*/RESET_B u_obs_side_reset.u_stage*/RESET_B u_fifo_core_reset.u_stage1/D u_dac_side_reset.u_stage1/D}]
+set reset_stages [get_pins {u_core_reset.u_stage*/RESET_B u_obs_side_reset.u_stage*/RESET_B u_fifo_core_reset.u_stage1/D u_dac_side_reset.u_stage1/D}]
 set_max_delay 8.138 -ignore_clock_latency -from $reset_ports -to $reset_stages
 # Release is resynchronized in each domain, so no removal check applies at the ports.
 set_false_path -hold -from $reset_ports -to $reset_stages
@@ -119,6 +119,12 @@ set_false_path -hold -from [get_clocks clk_dac] -to [get_pins u_assembler.u_wind
 set_max_delay 8.138 -ignore_clock_latency -from [get_clocks {clk_dac clk_obs}] -to [get_pins {u_dac_core_reset.u_stage1/D u_obs_core_reset.u_stage1/D}]
 # Both copies are resynchronized in the core, so their hold window is meaningless.
 set_false_path -hold -from [get_clocks {clk_dac clk_obs}] -to [get_pins {u_dac_core_reset.u_stage1/D u_obs_core_reset.u_stage1/D}]
+
+# FIFO framer side: its reset synchronizer is cleared by the core side's clear, which
+# asserts at a clk_core edge. The assertion is asynchronous to clk_fh and the release is
+# resynchronized there, so the bound is one clk_core period and no removal check applies.
+set_max_delay 8.138 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins u_fifo_fh_reset.u_stage*/RESET_B]
+set_false_path -hold -from [get_clocks clk_core] -to [get_pins u_fifo_fh_reset.u_stage*/RESET_B]
 
 # ---------------------------------------------------------------- scheduled offsets
 # Planned early offsets of the SRAM clk_core clock pins, built by the clock tree. An early

@@ -46,7 +46,7 @@ set reset_ports [get_ports {rst_core_n rst_fh_n rst_dac_n rst_obs_n}]
 # The two synchronizers that take a raw reset at a data input need a launch for the bound
 # to time that path.
 set_input_delay 0.0 -clock scan_clk [get_ports {rst_core_n rst_fh_n rst_dac_n}]
-set reset_stages [get_pins {u_core_reset.u_stage*/RESET_B u_fifo_fh_reset.u_stage*/RESET_B u_obs_side_reset.u_stage*/RESET_B u_fifo_core_reset.u_stage1/D u_dac_side_reset.u_stage1/D}]
+set reset_stages [get_pins {u_core_reset.u_stage*/RESET_B u_obs_side_reset.u_stage*/RESET_B u_fifo_core_reset.u_stage1/D u_dac_side_reset.u_stage1/D}]
 set_max_delay 40.0 -ignore_clock_latency -from $reset_ports -to $reset_stages
 # A held reset has no removal requirement during shift.
 set_false_path -hold -from $reset_ports -to $reset_stages

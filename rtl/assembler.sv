@@ -24,7 +24,6 @@ module assembler
   output logic [1:0]  sched_age,
   output logic        obs_frame,
   output logic        obs_bad,
-  output logic [2:0]  obs_phase,
   output logic signed [9:0] obs_delay_step,
   output logic        fwd_valid,
   output logic        fwd_first,
@@ -256,7 +255,6 @@ module assembler
     .dac_running         (dac_running),
     .obs_frame           (obs_frame),
     .obs_bad             (obs_bad),
-    .obs_phase           (obs_phase),
     .obs_delay_step      (obs_delay_step),
     .window_start        (window_start),
     .window_lost         (window_lost)

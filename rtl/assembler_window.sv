@@ -17,7 +17,6 @@ module assembler_window
   input  logic       dac_running,
   output logic       obs_frame,
   output logic       obs_bad,
-  output logic [2:0] obs_phase,
   output logic signed [9:0] obs_delay_step,
   output logic [8:0] window_start,
   output logic       window_lost
@@ -41,7 +40,6 @@ module assembler_window
   logic [8:0] count_gray_core;
   logic [8:0] count_binary;
   logic [8:0] obs_count;
-  logic [2:0] count_age;
   logic [8:0] expected_count;
   logic [8:0] reference_delay;
   logic       reference_valid;
@@ -60,7 +58,6 @@ module assembler_window
   logic       window_moved;
   logic       pending;
   logic       pending_bad;
-  logic [2:0] pending_phase;
   logic signed [9:0] pending_delay_step;
 
   // Synchronize the ADC write count
@@ -77,19 +74,11 @@ module assembler_window
     assign count_binary[i] = ^count_gray_core[8:i];
   end
 
-  // Count the cycles since the synchronized count last changed, the ADC
-  // phase against the core in quarter samples
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       obs_count <= 9'd0;
-      count_age <= 3'd0;
     end else begin
       obs_count <= count_binary;
-      if (count_binary != obs_count) begin
-        count_age <= 3'd0;
-      end else if (count_age != 3'd7) begin
-        count_age <= count_age + 3'd1;
-      end
     end
   end
 
@@ -149,13 +138,11 @@ module assembler_window
       observe_taken   <= 1'b0;
       pending         <= 1'b0;
       pending_bad     <= 1'b0;
-      pending_phase   <= 3'd0;
       pending_delay_step <= 10'sd0;
       reference_valid <= 1'b0;
       reset_seen      <= 1'b0;
       obs_frame       <= 1'b0;
       obs_bad         <= 1'b0;
-      obs_phase       <= 3'd0;
       obs_delay_step  <= 10'sd0;
     end else if (!sched_run) begin
       observe_taken   <= 1'b0;
@@ -176,7 +163,6 @@ module assembler_window
         pending         <= 1'b1;
         pending_bad     <= ~obs_reset_n | ~dac_reset_n | ~running_seen | dac_missed
                          | (reference_valid & (reset_seen | window_moved));
-        pending_phase   <= count_age;
         pending_delay_step <= reference_valid ? $signed({1'b0, ctrl_obs_delay}) - $signed({1'b0, reference_delay})
                                               : 10'sd0;
         reference_valid <= 1'b1;
@@ -197,7 +183,6 @@ module assembler_window
       if (sched_cycle == LAST_CYCLE) begin
         obs_frame   <= pending;
         obs_bad     <= pending_bad;
-        obs_phase   <= pending_phase;
         obs_delay_step <= pending ? pending_delay_step : 10'sd0;
         pending     <= 1'b0;
       end else if (!obs_reset_n | (dac_down & (sched_cycle <= launch_cycle))) begin

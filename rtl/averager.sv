@@ -11,7 +11,6 @@ module averager
   input  logic [1:0]  sched_age,
   input  logic        obs_frame,
   input  logic        obs_bad,
-  input  logic [2:0]  obs_phase,
   input  logic signed [9:0] obs_delay_step,
   input  logic        ctrl_update_enable,
   input  logic [2:0]  ctrl_avg_length,
@@ -146,7 +145,7 @@ module averager
   assign pass_period  = run & pass_active;
   assign set_complete = (collect_count + 8'd1) == (8'd1 << collect_length);
 
-  // Every reason to discard the set being collected, for the pass and the held angle
+  // Every reason to discard the set being collected, for the pass and the slope's kept mark
   assign collect_discarded = collect_bad | half_stale[collect_set];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -789,18 +788,9 @@ module averager
   logic [20:0]        energy_limit;
   logic signed [23:0] scaled_x;
   logic signed [20:0] rounded_angle;
-  logic signed [20:0] held_angle;
-  logic               held_valid;
-  logic [2:0]         held_phase;
-  logic               held_current;
-  logic [2:0]         last_phase;
-  logic               phase_known;
-  logic [8:0]         steady_count;
-  logic               phase_steady;
-  logic               phase_seen;
+  logic               slope_kept;
   logic               window_turn;
   logic               delay_near;
-  logic signed [20:0] delay_angle;
 
   assign sum_adding   = slope_period & (sched_cycle >= 10'(SLOPE_SUM_FIRST)) & (sched_cycle <= 10'(SLOPE_SUM_LAST));
   assign sum_mask     = (slope_sum_re ^ {42{slope_sum_re[41]}}) | (slope_sum_im ^ {42{slope_sum_im[41]}});
@@ -810,34 +800,8 @@ module averager
   assign energy_limit = (energy_high | (|slope_energy[41:21])) ? 21'h1fffff : slope_energy[20:0];
   assign scaled_x     = 24'(cordic_x) <<< 3;
   assign rounded_angle = (cordic_angle + 21'sd8) >>> 4;
-  assign window_turn   = run & obs_frame & (sched_cycle == 10'(OBS_OUT_START)) & held_valid;
+  assign window_turn   = run & obs_frame & (sched_cycle == 10'(OBS_OUT_START)) & slope_kept;
   assign delay_near    = (obs_delay_step >= -10'sd7) & (obs_delay_step <= 10'sd7);
-  assign delay_angle   = 21'(obs_delay_step) <<< 12;
-
-  // The held angle stands only while clk_obs shows no drift: the ADC phase is the held one
-  // and has not changed since the core reset or over the last 511 observations. Under drift
-  // the residual delay of a monitor path that holds each sample steps by a whole sample
-  // wherever the ADC edges pass the DAC edges, which the phase cannot show.
-  assign phase_seen    = run & obs_frame & (sched_cycle == 10'(OBS_OUT_START));
-  assign phase_steady  = &steady_count;
-  assign held_current  = held_valid & phase_steady & (obs_phase == last_phase) & (obs_phase == held_phase);
-
-  // Count the observations since the ADC phase last changed
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      last_phase   <= 3'd0;
-      phase_known  <= 1'b0;
-      steady_count <= 9'h1ff;
-    end else if (phase_seen) begin
-      last_phase  <= obs_phase;
-      phase_known <= 1'b1;
-      if (phase_known && obs_phase != last_phase) begin
-        steady_count <= 9'd0;
-      end else if (!phase_steady) begin
-        steady_count <= steady_count + 9'd1;
-      end
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -852,12 +816,10 @@ module averager
       cordic_angle    <= 21'sd0;
       slope_phasor_re <= 17'sd32768;
       slope_phasor_im <= 17'sd0;
-      held_angle      <= 21'sd0;
-      held_valid      <= 1'b0;
-      held_phase      <= 3'd0;
+      slope_kept      <= 1'b0;
       slope_usable    <= 1'b1;
     end else if (!sched_run) begin
-      // Drop a measurement that a restart cuts, keeping the held angle
+      // Drop a measurement that a restart cuts, keeping the kept mark
       cordic_state <= CORDIC_IDLE;
     end else begin
       case (cordic_state)
@@ -884,16 +846,12 @@ module averager
           if (sum_mask == 42'd0) begin
             cordic_x     <= CORDIC_START;
             cordic_y     <= 21'sd0;
-            cordic_angle <= held_angle;
-            cordic_step  <= 4'd0;
-            slope_usable <= held_current | ~held_valid;
-            if (held_current) begin
-              cordic_state <= CORDIC_ROTATE;
-            end else begin
-              slope_phasor_re <= 17'sd32768;
-              slope_phasor_im <= 17'sd0;
-              cordic_state    <= CORDIC_IDLE;
-            end
+            cordic_angle    <= 21'sd0;
+            cordic_step     <= 4'd0;
+            slope_usable    <= ~slope_kept;
+            slope_phasor_re <= 17'sd32768;
+            slope_phasor_im <= 17'sd0;
+            cordic_state    <= CORDIC_IDLE;
           end else if (|sum_mask[41:16]) begin
             slope_sum_re <= slope_sum_re >>> 1;
             slope_sum_im <= slope_sum_im >>> 1;
@@ -913,29 +871,23 @@ module averager
         end
 
         // Turn by a sixteenth of the angle when the sum carries at least 1/8 of the energy, and
-        // hold that angle for a kept set. Otherwise turn by the held angle while clk_obs shows
-        // no drift, write nothing when it does, and turn not at all with none held.
+        // note a kept set. Otherwise write nothing once a kept set has passed, and turn not at
+        // all before that.
         CORDIC_CHECK: begin
           cordic_x    <= CORDIC_START;
           cordic_y    <= 21'sd0;
           cordic_step <= 4'd0;
           if (scaled_x < 24'(energy_limit)) begin
-            cordic_angle <= held_angle;
-            slope_usable <= held_current | ~held_valid;
-            if (held_current) begin
-              cordic_state <= CORDIC_ROTATE;
-            end else begin
-              slope_phasor_re <= 17'sd32768;
-              slope_phasor_im <= 17'sd0;
-              cordic_state    <= CORDIC_IDLE;
-            end
+            cordic_angle    <= 21'sd0;
+            slope_usable    <= ~slope_kept;
+            slope_phasor_re <= 17'sd32768;
+            slope_phasor_im <= 17'sd0;
+            cordic_state    <= CORDIC_IDLE;
           end else begin
             cordic_angle <= -rounded_angle;
             cordic_state <= CORDIC_ROTATE;
             if (!collect_discarded) begin
-              held_angle <= -rounded_angle;
-              held_valid <= 1'b1;
-              held_phase <= obs_phase;
+              slope_kept <= 1'b1;
             end
           end
         end
@@ -963,13 +915,10 @@ module averager
         end
       endcase
 
-      // Turn the held angle back by the samples that an OBS_DELAY change takes out. The slope of
-      // the period is done by now, so this never meets the check's write. Drop the angle for a
-      // change beyond the estimate's range.
-      if (window_turn && delay_near) begin
-        held_angle <= held_angle - delay_angle;
-      end else if (window_turn) begin
-        held_valid <= 1'b0;
+      // Forget the kept set at an OBS_DELAY change beyond the estimate's range. The slope of
+      // the period is done by now, so this never meets the check's write.
+      if (window_turn && !delay_near) begin
+        slope_kept <= 1'b0;
       end
     end
   end

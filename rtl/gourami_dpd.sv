@@ -69,7 +69,6 @@ module gourami_dpd
   logic [1:0]  sched_age;
   logic        obs_frame;
   logic        obs_bad;
-  logic [2:0]  obs_phase;
   logic signed [9:0] obs_delay_step;
   logic        init_done;
   logic        coefficients_ready;
@@ -155,7 +154,9 @@ module gourami_dpd
 
   // Clear each crossing structure when either side is reset. The FIFO's core side and the
   // DAC side take the assertion at an edge of their own clock, so that no register outside
-  // their reset samples a clear between edges.
+  // their reset samples a clear between edges. The FIFO's framer side is cleared by the
+  // core side's clear, so its cleared write pointer can only reach a core side that is
+  // already held clear, whatever the delays of the layout.
   reset_sync #(
     .SYNC_ASSERT (1'b1)
   ) u_fifo_core_reset (
@@ -167,7 +168,7 @@ module gourami_dpd
 
   reset_sync u_fifo_fh_reset (
     .clk         (fh_clk),
-    .rst_async_n (rst_fh_n & rst_core_n),
+    .rst_async_n (fifo_core_reset_n),
     .scan_mode   (scan_mode),
     .rst_n       (fifo_fh_reset_n)
   );
@@ -268,7 +269,6 @@ module gourami_dpd
     .sched_age           (sched_age),
     .obs_frame           (obs_frame),
     .obs_bad             (obs_bad),
-    .obs_phase           (obs_phase),
     .obs_delay_step      (obs_delay_step),
     .fwd_valid           (fwd_valid),
     .fwd_first           (fwd_first),
@@ -367,7 +367,6 @@ module gourami_dpd
     .sched_age          (sched_age),
     .obs_frame          (obs_frame),
     .obs_bad            (obs_bad),
-    .obs_phase          (obs_phase),
     .obs_delay_step     (obs_delay_step),
     .ctrl_update_enable (ctrl_update_enable),
     .ctrl_avg_length    (ctrl_avg_length),

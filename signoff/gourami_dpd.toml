@@ -63,8 +63,14 @@ reason = "monitor reset, asserted asynchronously and released through the clk_ob
 [[crossing]]
 scheme = "reset"
 from = ["rst_fh_n"]
-to = ["u_fifo_core_reset.u_stage1", "u_fifo_fh_reset.u_stage1", "u_fifo_fh_reset.u_stage2"]
-reason = "framer reset into one synchronizer on each side of the ingress FIFO. The clk_fh one asserts at once, and the clk_core one takes the reset at its first stage's data input and asserts at a clk_core edge"
+to = ["u_fifo_core_reset.u_stage1"]
+reason = "framer reset, sampled at the data input of the FIFO's clk_core reset synchronizer, so the FIFO's core side is cleared at a clk_core edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_fifo_core_reset.u_stage2"]
+to = ["u_fifo_fh_reset.u_stage1", "u_fifo_fh_reset.u_stage2"]
+reason = "the FIFO core side's clear into the clk_fh reset synchronizer of the framer side, which asserts at once and releases at clk_fh edges, so the framer side is cleared only after the core side"
 
 [[crossing]]
 scheme = "reset"
