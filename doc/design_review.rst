@@ -244,20 +244,16 @@ The layout of run R5 predates these fixes.
        them, turns bin 127 by 160 to 180 degrees. In the model this drives
        ``H1`` into saturation and ``H2`` diverges.
      - serious
-     - In part. A failing set takes the held angle of the last kept set
-       that passed, and each one-sample window move turns that angle back
-       by one sample. A change of OBS_DELAY by up to 7 samples turns it by
-       the same amount, and a larger one drops it (Delay slope). Writing
-       nothing until a valid phasor exists after reset is not done: the
-       saturating segment of the ``loop`` run has a single tone-only set
-       right after reset, and the case generator then finds no swap.
-     - Model test of tone-only and wideband sets with a window move,
-       tone bins within 3.1% against 44% with the identity fallback, and
-       an unturned angle rejected. In the RTL, ``drift`` runs the turn at
-       window moves and ``tones`` runs tone-only sets with the angle held
-       across a change of OBS_DELAY from 20 to 21. Before the OBS_DELAY
-       turn the tone band jumped by 0.1145 a swap, and now by at most
-       0.0204 against a limit of 0.05.
+     - In part. Once a set has passed, a failing set writes nothing, since
+       under ``clk_obs`` drift no angle kept from an earlier set is safe
+       for it. Before the first passing set a failing set still writes
+       with the identity phasor, and a change of OBS_DELAY by more than 7
+       samples returns to that state (Delay slope). Writing nothing until
+       a valid phasor exists after reset is not done: the saturating
+       segment of the ``loop`` run has a single tone-only set right after
+       reset, and the case generator then finds no swap.
+     - The bench runs of the verification table for tone-only sets, with
+       and without ``clk_obs`` drift.
    * - 20
      - The coherence limit of 0.076 sits at the mean ratio of an
        incoherent ``C1`` (0.072), so 45% of noise-only sets pass with a
@@ -305,8 +301,8 @@ The layout of run R5 predates these fixes.
        not specified. An unfinished pass leaves its half uncleared, and the
        stale sums enter the next estimate and ``G1``.
      - moderate
-     - A restart stops the slope measurement, keeping the held angle, and
-       the pass. A later set in the stopped pass's half is discarded, so
+     - A restart stops the slope measurement, keeping the mark of a passed
+       set, and the pass. A later set in the stopped pass's half is discarded, so
        that its pass clears the words (Schedule restart gives which). A
        core reset already clears every accumulator word in its
        initialization.

@@ -190,8 +190,9 @@ section Resets, gives each reset's minimum length, what it clears and what
 the ports show while and after it acts.
 
 No port accepts a transfer while the logic behind it is in reset.
-``fh_ready`` is low while the ``clk_fh`` side or the core is in reset and
-during the coefficient initialization that follows a core reset.
+``fh_ready`` is low while the ``clk_fh`` side or the core is in reset, from
+the third ``clk_core`` edge after the assertion at the latest, and during the
+coefficient initialization that follows a core reset.
 ``dac_valid`` falls at the ``clk_dac`` edge given under DAC interface and
 stays low while either side of the output buffer is in reset.
 After shift mode, assert every reset before you use the block again.
@@ -534,8 +535,8 @@ slides. At 20 ppm between ``clk_obs`` and ``clk_dac`` a slide comes about
 every 1.6 ms, so about 14% of the sets are lost at L = 4 and nearly all at
 L = 7. Between slides the same drift turns the phase of the link response
 by a fraction of a sample. The averager measures that phase from each set
-with broadband traffic, and carries it along the drift, to a quarter sample,
-for sets that it cannot measure (specification, Delay slope).
+with broadband traffic. A set that it cannot measure writes nothing once a
+set has been measured since the core reset (specification, Delay slope).
 
 Scan
 ----
@@ -645,10 +646,13 @@ Resets against traffic
 
 A beat in flight at a reset is lost whole or taken whole, never in part:
 
-* ``fh_ready`` falls as soon as ``rst_fh_n`` or ``rst_core_n`` is asserted.
-  A beat that the framer presents during the reset stays with the framer and
-  is transferred after ``fh_ready`` rises, including a beat presented at the
-  first edge after the release.
+* ``fh_ready`` falls when the FIFO's framer side is cleared. That follows the
+  clear of its core side at the second or third rising edge of ``clk_core``
+  after ``rst_fh_n`` or ``rst_core_n`` is asserted. A beat transferred before
+  ``fh_ready`` falls is lost with the other beats in the FIFO. A beat that the
+  framer presents after that stays with the framer and is transferred after
+  ``fh_ready`` rises, including a beat presented at the first edge after the
+  release.
 * Beats in the FIFO are lost at either reset. At a ``clk_fh`` reset the
   FIFO's core side clears at the second or third rising edge of ``clk_core``
   after the assertion, and a beat that the core has taken from the FIFO before

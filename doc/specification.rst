@@ -260,8 +260,8 @@ window moved is discarded. The slope is found in these steps:
    ``|W|/E`` is below ``1/(8K)`` (about 0.076, ``K`` = 1.6468 the CORDIC gain), for example
    a set whose power sits in isolated bins such as probe tones alone.
 6. The residual angle ``r`` is ``-rnd(φ, 4)``, one sixteenth of the lag's angle, which is
-   ``-4096*t`` for a residual delay of ``t`` samples. For a set that fails, ``r`` is the
-   held angle below, and the phasor is 1.0 while no angle is held. Sixteen rotation
+   ``-4096*t`` for a residual delay of ``t`` samples. A set that fails takes the phasor 1.0
+   and writes only as described below. Sixteen rotation
    steps turn ``(u, v)`` = (318375, 0), which is ``2^19/K``. For a residual ``>= 0`` the step
    is ``u -= v >>> i``, ``v += u >>> i`` and the residual loses ``A[i]``, and otherwise the
    opposite.
@@ -276,30 +276,27 @@ more than 16 bins for the sum to pass the check in step 5. The phasor's angle is
 0.004 degrees a bin of the slope of a noiseless set, and the update pass takes it when the
 set completes.
 
-The averager holds the residual angle of the last set that passed the check and was not
-discarded before its last observation, together with the ADC phase ``q`` of that set's last
-observation (see Observation window). A set that fails, such as a tone-only or narrow-band
-set, is turned by the held angle only while ``clk_obs`` shows no drift. That is the case
-while ``q`` of its last observation equals the held one and ``q`` has not changed since the
-core reset or over the last 511 observations. Otherwise the pass of the failing set writes
-nothing, and ``H1`` keeps what the last passing sets gave. Under drift the residual delay
-moves by up to a sample between window moves, and on a monitor path that holds each DAC
-sample it steps by a whole sample wherever the ADC edges pass the DAC edges. ``q`` cannot
-show that step, so no turn derived from it is safe. A window move discards its set and turns
-nothing.
+The averager marks each set that passes the check and is not discarded before its last
+observation. Once a set has been marked, a set that fails, such as a tone-only or
+narrow-band set, writes nothing in its pass, and ``H1`` and ``H2`` of every bin keep what
+the last passing sets gave. No angle from an earlier set is safe for it. Under ``clk_obs``
+drift the residual delay moves by up to a sample between window moves, and on a monitor
+path that holds each DAC sample it steps by a whole sample wherever the ADC edges pass the
+DAC edges, at any offset and without a sign that the core could see. Before any set has
+been marked, a failing set is turned by the identity phasor. A window move discards its set.
 
-A change of OBS_DELAY by ``d`` samples moves the window by ``d`` samples, so at cycle 616 of
-the period that carries the moved observation, after the slope of that period, the held
-angle loses ``4096*d`` for ``d`` from -7 to +7. A larger change drops it until a set passes
-the check again. The set that spans the change is discarded in either case, also when the
-change is written while the schedule is stopped. A core reset clears the held angle, and a
-schedule restart keeps it.
+A change of OBS_DELAY by ``d`` samples moves the window by ``d`` samples. A change beyond
+-7 to +7 samples, outside the estimate's range, clears the mark at cycle 616 of the period
+that carries the moved observation, after the slope of that period, so failing sets are
+turned by the identity phasor until a set passes the check again. The set that spans the
+change is discarded in either case, also when the change is written while the schedule is
+stopped. A core reset clears the mark, and a schedule restart keeps it.
 
 The update is stable only while the loop phase of the ``H2`` update, the angle of
 ``G1·z·H1``, stays well inside 90 degrees. The estimate must therefore move by less than
-half a sample from one set to the next, 2048 in ``r``, which is 89 degrees at bin 127. Each
-estimate is compared with the held angle while that angle may turn a failing set. The model
-counts every estimate that breaks this rule, and its tests require none.
+half a sample from one set to the next, 2048 in ``r``, which is 89 degrees at bin 127. The
+model compares each estimate with the one before it and counts every estimate that breaks
+this rule, and its tests require none.
 
 The residual delay drifts by ``224 * 2^(L+1) * δ`` samples over a set when ``clk_obs`` is off
 by ``δ`` against ``clk_core``. The design supports a drift of at most 0.1 sample a set. At
@@ -552,19 +549,18 @@ and the observation frame reads it at edge 589. ``D`` is at most 89, which leave
 cycles, nearly two ADC samples, between the write and the read, and 89 is the largest
 OBS_DELAY that the parser accepts.
 
-A ``clk_obs`` reset clears the write count, and after the release the writes start again
-at address 0. A window that was placed from the count before the reset, or while the core
+A ``clk_obs`` reset clears the write count, and after the release the writes start again at
+address 0. A window that was placed from the count before the reset, or while the core
 still sees the reset, no longer lies behind the writes, and its read would meet them on one
-word. A window is in flight from its placement at cycle 224 of period ``n+1`` to the end of
-its accumulation at cycle 880 of period ``n+2``. The assembler therefore marks the window in
-flight as lost in every cycle that the core sees the reset, and a window placed in such a
-cycle is lost as well. The mark is cleared only when the next window is placed after the
-release. The observation buffer is not read for a lost window, and its frame carries zeros
-from the first sample not yet read.
-The lost observation is marked bad, and so is the next one, whose count cannot be compared
-with the window placed before the reset. The next observation is discarded only if a window
-was placed before the reset since the last core reset, in this run of the schedule or an
-earlier one. The sets that hold the bad
+word. A window is in flight from its placement in the launch cycle of period ``n+1`` to the
+end of its accumulation at cycle 880 of period ``n+2``. The assembler therefore marks the
+window in flight as lost in every cycle that the core sees the reset, and a window placed
+in such a cycle is lost as well. The mark is cleared only when the next window is placed
+after the release. The observation buffer is not read for a lost window, and its frame
+carries zeros from the first sample not yet read. The lost observation is marked bad, and
+so is the next one, whose count cannot be compared with the window placed before the reset.
+The next observation is discarded only if a window was placed before the reset since the
+last core reset, in this run of the schedule or an earlier one. The sets that hold the bad
 observations are discarded, so a reset in the middle of a set costs that set alone.
 
 Clocks, resets and modes
@@ -614,6 +610,12 @@ Synchronizer           Clock         What it clears at an edge
                                      assembler uses as a level in its logic.
 =====================  ============  ==========================================================
 
+The FIFO's framer-side synchronizer, ``u_fifo_fh_reset``, takes the output of
+``u_fifo_core_reset`` instead of the reset ports. It clears the framer side through the clear
+pins only once the core side is clear, so the cleared write pointer can only reach a core
+side that is held clear, whatever the delays of the layout. It releases the framer side two
+``clk_fh`` edges after the core side's release.
+
 ==============  ==============  ====================================  ==========================================
 Reset           Minimum length  What it clears                        What the other domains and the ports see
 ==============  ==============  ====================================  ==========================================
@@ -627,11 +629,13 @@ Reset           Minimum length  What it clears                        What the o
                                 every coefficient word are set to
                                 the identity in the 256 cycles after
                                 the release.
-``rst_fh_n``    49 ns, three    The ``clk_fh`` side and the ingress   ``fh_ready`` is low until at most six
-                ``clk_fh``      FIFO, whose beats are lost.           ``clk_fh`` cycles after the release. The
-                cycles          Registers, coefficients, probe        core keeps running. No signal from this
-                                entries and partial packets are       reset reaches the schedule, so it restarts
-                                kept.                                 only if lost or delayed beats change the
+``rst_fh_n``    49 ns, three    The ``clk_fh`` side and the ingress   ``fh_ready`` falls at the FIFO's clear,
+                ``clk_fh``      FIFO, whose beats are lost.           within three ``clk_core`` cycles of the
+                cycles          Registers, coefficients, probe        assertion, and is low until at most seven
+                                entries and partial packets are       ``clk_fh`` cycles after the release. The
+                                kept.                                 core keeps running. No signal from this
+                                                                      reset reaches the schedule, so it restarts
+                                                                      only if lost or delayed beats change the
                                                                       sample count at the next check.
 ``rst_dac_n``   98 ns, three    The DAC side of the output buffer.    ``dac_valid`` is low from the fourth or
                 ``clk_dac``                                           fifth ``clk_dac`` edge after the assertion
@@ -674,7 +678,7 @@ A failed check at cycle 2 (see Anchoring and slips) restarts the schedule.
   in the inactive copy until the next swap. The next set that completes in the stopped
   pass's address half is discarded, so that its own pass reads and clears the words that
   the stopped pass left.
-* A slope measurement in progress stops, and the held angle is kept.
+* A slope measurement in progress stops, and the mark of a passed set is kept.
 * Registers, probe entries, coefficients and partial packets are kept.
 * The schedule anchors on the first sample of the next beat, and block numbering and the
   probe rotation start again at block 0.
@@ -1399,29 +1403,17 @@ Known weaknesses
   stays well under 90 degrees. The delay slope (see Averager, Delay slope) removes the
   fractional monitor delay from each set whose ``C1`` is coherent across bins, and the
   adaptation converges at all 24 clock phases of the sweep. A set that fails the coherence
-  check takes the held angle, but until a set passes after a core reset the pass still
-  writes with the identity phasor, so tone-only sets right after a reset can turn the high
+  check writes nothing once a set has passed, but until a set passes after a core reset the
+  pass still writes with the identity phasor, so tone-only sets right after a reset can turn the high
   bins away from the inverse link. The coherence limit also passes many noise-only sets with
   a random phasor, and with a dispersive link the estimate follows the position of the
   traffic in the band (design review, cases 19, 20 and 22).
 * A ``clk_obs`` reset restarts the write count at 0 and can cost two observations (see
   Observation window). A reset during the last observation of a set can therefore discard
   that set and the next.
-* After a window move, a tone-only set changes the coefficients of the tone bins by more than
-  an ordinary update does (``tones`` run), as case 19 of the design review describes.
-* Under ``clk_obs`` drift, tone-only and narrow-band sets write nothing, so ``H1`` of their
-  bins stays where the last passing sets left it, and a change of the link during such a
-  stretch is not followed. Drift is seen through the ADC phase, a quarter sample at a time.
-  Below about 1.1 ppm the phase can stay put for 511 observations, and on a monitor path
-  that holds each DAC sample the held angle can then be a whole sample off until the phase
-  moves (up to about 1,100 blocks at 1 ppm). A ``clk_obs`` reset or a restart that moves the
-  phase counts as drift as well.
-* At a ``clk_fh`` reset alone, the FIFO's write pointer is cleared at once on the ``clk_fh``
-  side and the core side two or three ``clk_core`` edges later. The core must not see the
-  cleared pointer through its synchronizer before its own side is cleared. That holds
-  because the pointer's path from ``rst_fh_n`` passes the ``clk_fh`` reset synchronizer's
-  clear arc and the pointer registers after the gate that feeds the core side's
-  synchronizer, but no timing constraint enforces the order.
+* Once a set has passed the coherence check, tone-only and narrow-band sets write nothing,
+  so ``H1`` and ``H2`` of their bins stay where the last passing sets left them, and a
+  change of the link during such a stretch is not followed.
 * A restart nearly always costs the set being collected, even one that holds no observation
   from before the restart, because its first window after the restart is compared with the
   last window before it and the new anchor seldom lies a whole number of block pairs later.

@@ -325,6 +325,118 @@ puts "cts: [split_wide_clock_nets 8] more clock nets split to the fanout limit"
 detailed_placement
 estimate_parasitics -placement
 
+# ---------------------------------------------------------------- SRAM crossings
+# A clock net with loads on both sides of an SRAM crosses it, and a branch can cross it
+# twice: the multiplier gate's branch ran from under accumulator 0 to a split buffer above
+# it and back to a leaf under it, and its registers were the latest of clk_core after
+# every full route (run R15). Such a net gets a copy of its buffer for the far side, and
+# each buffer moves to the middle of its own loads. The spines cross on purpose.
+proc macro_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
+proc crossed_macro {loads boxes} {
+  foreach box $boxes {
+    lassign $box name x0 y0 x1 y1
+    foreach axis {vertical horizontal} {
+      set near {}
+      set far {}
+      foreach load $loads {
+        lassign $load iterm x y
+        if {$axis eq "vertical"} {
+          if {$x < $x0 || $x > $x1} continue
+          if {$y < $y0} { lappend near $load } elseif {$y > $y1} { lappend far $load }
+        } else {
+          if {$y < $y0 || $y > $y1} continue
+          if {$x < $x0} { lappend near $load } elseif {$x > $x1} { lappend far $load }
+        }
+      }
+      if {[llength $near] && [llength $far]} {
+        set middle [expr {$axis eq "vertical" ? ($y0 + $y1) / 2 : ($x0 + $x1) / 2}]
+        return [list $name $axis $middle]
+      }
+    }
+  }
+  return {}
+}
+
+proc centre_on_loads {buffer} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if {$count} { $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}] }
+}
+
+proc split_sram_crossings {} {
+  global clock_splits
+  set block [ord::get_db_block]
+  set boxes [macro_boxes]
+  set split 0
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set again 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]] || [regexp {^clock_spine} [$inst getName]]} continue
+      set loads {}
+      set spine 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[regexp {^clock_spine} [[$iterm getInst] getName]]} { set spine 1 }
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $iterm $x $y]
+      }
+      if {$spine || [llength $loads] < 2} continue
+      set crossing [crossed_macro $loads $boxes]
+      if {![llength $crossing]} continue
+      lassign $crossing macro axis middle
+      lassign [$inst getLocation] driver_x driver_y
+      set index [expr {$axis eq "vertical" ? 2 : 1}]
+      set driver_high [expr {($axis eq "vertical" ? $driver_y : $driver_x) > $middle}]
+      set name clock_split_[incr clock_splits]
+      while {[$block findInst $name] ne "NULL"} { set name clock_split_[incr clock_splits] }
+      set copy [odb::dbInst_create $block [$inst getMaster] $name]
+      [$copy findITerm A] connect [[$inst findITerm A] getNet]
+      set copy_net [odb::dbNet_create $block ${name}_net]
+      $copy_net setSigType CLOCK
+      [$copy findITerm X] connect $copy_net
+      foreach load $loads {
+        if {([lindex $load $index] > $middle) == $driver_high} continue
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      $copy setPlacementStatus PLACED
+      centre_on_loads $inst
+      centre_on_loads $copy
+      puts "cts: [$net getName] crossed $macro, split with $name"
+      incr split
+      set again 1
+    }
+    if {!$again} break
+  }
+  return $split
+}
+puts "cts: [split_sram_crossings] clock nets split at an SRAM"
+puts "cts: [split_wide_clock_nets 8] more clock nets split to the fanout limit"
+detailed_placement
+estimate_parasitics -placement
+
 # ---------------------------------------------------------------- balance
 # The tree builder balances gated against free branches coarsely, and the small trees
 # come out short. Every core branch is padded up to the latest branch, and the branches of
