@@ -329,8 +329,11 @@ estimate_parasitics -placement
 # A clock net with loads on both sides of an SRAM crosses it, and a branch can cross it
 # twice: the multiplier gate's branch ran from under accumulator 0 to a split buffer above
 # it and back to a leaf under it, and its registers were the latest of clk_core after
-# every full route (run R15). Such a net gets a copy of its buffer for the far side, and
-# each buffer moves to the middle of its own loads. The spines cross on purpose.
+# every full route (run R15). Such a net above the leaves gets a copy of its buffer for
+# the far side, at the middle of the far loads and fed from the buffer's own input, so
+# the branch crosses once. Nets higher up are left alone: moving or copying their buffers
+# lengthens the gates' and muxes' own nets, and a trial that did so put the multiplier
+# gate's branch at 4.1 ns.
 proc macro_boxes {} {
   set boxes {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -366,6 +369,18 @@ proc crossed_macro {loads boxes} {
   return {}
 }
 
+proc is_leaf_load {iterm} {
+  set inst [$iterm getInst]
+  if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} { return 1 }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} continue
+    if {[regexp {^sg13g2_(buf|dlygate)} [[[$load getInst] getMaster] getName]]} { return 0 }
+  }
+  return 1
+}
+
 proc centre_on_loads {buffer} {
   set sum_x 0
   set sum_y 0
@@ -393,15 +408,17 @@ proc split_sram_crossings {} {
       if {$driver eq "NULL"} continue
       set inst [$driver getInst]
       if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]] || [regexp {^clock_spine} [$inst getName]]} continue
+      set feed [[[$inst findITerm A] getNet] getFirstOutput]
+      if {$feed eq "NULL" || ![regexp {^sg13g2_buf_} [[[$feed getInst] getMaster] getName]]} continue
       set loads {}
-      set spine 0
+      set upper 0
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
-        if {[regexp {^clock_spine} [[$iterm getInst] getName]]} { set spine 1 }
+        if {[regexp {^clock_spine} [[$iterm getInst] getName]] || ![is_leaf_load $iterm]} { set upper 1 }
         lassign [[$iterm getInst] getLocation] x y
         lappend loads [list $iterm $x $y]
       }
-      if {$spine || [llength $loads] < 2} continue
+      if {$upper || [llength $loads] < 2} continue
       set crossing [crossed_macro $loads $boxes]
       if {![llength $crossing]} continue
       lassign $crossing macro axis middle
@@ -422,7 +439,6 @@ proc split_sram_crossings {} {
         $iterm connect $copy_net
       }
       $copy setPlacementStatus PLACED
-      centre_on_loads $inst
       centre_on_loads $copy
       puts "cts: [$net getName] crossed $macro, split with $name"
       incr split

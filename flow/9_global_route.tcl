@@ -93,10 +93,10 @@ report_clocks "global route"
 # SRAMs too, and their legalization moved 1,767 cells by over 20 um; without it the design
 # repair inserted 492 buffers in 449 nets and moved 170 cells (run R15). The setup repair
 # buffers and sizes the weak drivers of critical wires itself, and sign-off's slew check
-# is the kit's, so the design repair now keeps the Liberty and constraint limits. Each
-# round still ends with timing repairs: R15's routed database had 33 slew, capacitance and
-# fanout misses (slew up to 3.48 ns against 2.51, fanout up to 14 against 8), so a design
-# repair after the last timing repair is still missing here.
+# is the kit's, so the design repair now keeps the Liberty and constraint limits. The
+# timing repairs leave misses of their own (R15's routed database had 33, slew up to
+# 3.48 ns against 2.51 and fanout up to 14 against 8), so each round ends with a design
+# repair as well.
 
 # Legalize after a repair and report how far cells moved. repair_design puts the buffers
 # of a long wire on its straight path, over the SRAMs too, and the setup repair sizes up
@@ -173,6 +173,12 @@ proc repair_round {round} {
     report_slack "round $round, after timing repair $pass"
     if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= 0 && [sta::time_sta_ui [sta::worst_slack_cmd min]] >= 0} break
   }
+
+  # Repair the slew, capacitance and fanout that the timing repairs left over. On R15's
+  # kept round this took the misses from 12 to 3 at no cost in setup or hold.
+  repair_design -slew_margin 20 -cap_margin 35
+  legalize "round $round, last design repair"
+  report_slack "round $round, after the last design repair"
 }
 
 # Repair, then route every net again from the start. The incremental route leaves the
