@@ -11,9 +11,8 @@ PROBE_COUNT = 16
 IDENTITY = 8192
 
 # Halving stages and separation sums that reached +32768 before their
-# saturation, and delay estimates that broke the stability rule, counted
-# for the tests
-range_events = {"halving": 0, "separation": 0, "delay_step": 0}
+# saturation, counted for the tests
+range_events = {"halving": 0, "separation": 0}
 
 
 # Number formats
@@ -350,8 +349,7 @@ CORDIC_START = 318375
 HALF_TURN = 1 << 19
 CORDIC_ANGLE = [round(math.atan(2.0 ** -i) * HALF_TURN / math.pi) for i in range(CORDIC_STEPS)]
 ENERGY_LIMIT = (1 << 21) - 1
-SAMPLE_TURN = HALF_TURN // 128
-PHASE_STEADY = 511
+DELAY_NEAR = 7
 
 
 def magnitude_bits(v):
@@ -432,52 +430,21 @@ def angle_phasor(residual):
     return rnd(u, 4), rnd(v, 4)
 
 
-def delay_phasor(c1_words, held=None):
+def delay_phasor(c1_words):
     """Return the unit phasor exp(-j*2*pi*t/256) of the set's delay slope.
 
-    The result is (vr, vi) with 32768 as 1.0. When the estimate fails its
-    coherence test, the phasor of the held angle is given instead, and the
-    identity while nothing is held.
+    The result is (vr, vi) with 32768 as 1.0, and the identity when the
+    estimate fails its coherence test.
     """
     residual = delay_angle(c1_words)
-    if residual is None:
-        residual = held
     if residual is None:
         return PHASOR_ONE, 0
     return angle_phasor(residual)
 
 
-class PhaseWatch:
-    """Count the observations since the ADC phase last changed.
-
-    The count saturates at PHASE_STEADY and starts there after a core reset.
-    The first observation only sets the reference phase.
-    """
-
-    def __init__(self):
-        self.last = None
-        self.count = PHASE_STEADY
-
-    def steady(self):
-        return self.count == PHASE_STEADY
-
-    def observe(self, phase):
-        if self.last is not None and phase != self.last:
-            self.count = 0
-        elif self.count < PHASE_STEADY:
-            self.count += 1
-        self.last = phase
-
-
-def held_current(held, held_phase, phase, watch):
-    # Use the held angle only while clk_obs shows no drift, counting the set's last observation
-    return held is not None and watch.steady() and phase == watch.last and phase == held_phase
-
-
-def delay_step_check(residual, held):
-    # Count an estimate that moved by half a sample or more since the last one
-    if held is not None and abs(residual - held) >= SAMPLE_TURN // 2:
-        range_events["delay_step"] += 1
+def failing_set_writes(kept):
+    # Write a failing set, turned by the identity, only before a kept set has passed
+    return not kept
 
 
 def rotator_step(z, phasor):
@@ -647,18 +614,16 @@ def run_closed_loop(samples, config, observe):
 
     config["window_moves"] maps an observed block to the move of its window
     against the schedule, +1 for a write count one ahead (clk_obs fast). A
-    move discards its set and turns nothing. config["window_phases"] gives
-    the ADC phase (0 to 7, core cycles since the synchronized write count
-    last changed) at the window placement from an observed block on (0
-    before the first entry).
+    move discards its set and turns nothing. config["delay_changes"] maps an
+    observed block to a change of OBS_DELAY in samples that first moves that
+    block's window. The change discards its set, and one beyond DELAY_NEAR
+    either way clears the kept mark after the check of that period.
 
-    The angle of the last set that passes the check and is not discarded is
-    held with the phase of that set's last observation. A set that fails the
-    check is turned by the held angle only while the phase of its last
-    observation equals the held one and the phase has not changed since the
-    reset or over the last PHASE_STEADY observations before that one.
-    Otherwise its pass writes nothing and does not commit. With no angle
-    held, a failing set is turned by the identity.
+    A set that passes the check is turned by its own estimate, and one that
+    passes and is not discarded before its last observation sets the kept
+    mark. While the mark is set, a set that fails the check writes nothing
+    and does not commit. Without it (from the start, or after a change of
+    OBS_DELAY beyond DELAY_NEAR) a failing set is turned by the identity.
     """
     chain = Chain(samples, config)
     observe_enable = config.get("observe_enable", True)
@@ -672,11 +637,9 @@ def run_closed_loop(samples, config, observe):
     pass_period = 0
     pass_rotation = None
     pass_write = False
-    held = None
-    held_phase = 0
-    watch = PhaseWatch()
+    kept = False
     moves = config.get("window_moves", {})
-    phases = sorted(config.get("window_phases", {}).items())
+    delay_changes = config.get("delay_changes", {})
     discarded = False
     history = []
 
@@ -709,27 +672,21 @@ def run_closed_loop(samples, config, observe):
         if observe_enable and observed >= 0 and observed % 2 == 0:
             adc = observe(observed, chain)
             o_positions = fft_engine(*observation_frame(adc), "observe")
-            phase = 0
-            for block, value in phases:
-                if block <= observed:
-                    phase = value
             if observed_in_set + 1 == 1 << length:
                 residual = delay_angle(sets[filling][0])
-                current = held_current(held, held_phase, phase, watch)
-                slope_usable = residual is not None or current or held is None
-                phasor = delay_phasor(sets[filling][0], held if current else None)
+                slope_usable = residual is not None or failing_set_writes(kept)
+                phasor = delay_phasor(sets[filling][0])
                 if residual is not None and not discarded:
-                    delay_step_check(residual, held if current else None)
-                    held = residual
-                    held_phase = phase
+                    kept = True
             averager_accumulate(sets[filling], o_positions, chain.banks[observed])
 
-            # Count the phase after the check, which runs before the last observation arrives
-            watch.observe(phase)
-
-            # A window move discards the set
-            if moves.get(observed, 0) != 0:
+            # Discard the set at a window move or an OBS_DELAY change
+            if moves.get(observed, 0) != 0 or delay_changes.get(observed, 0) != 0:
                 discarded = True
+
+            # Forget the kept set after a change beyond the estimate's range
+            if abs(delay_changes.get(observed, 0)) > DELAY_NEAR:
+                kept = False
 
             observed_in_set += 1
             if observed_in_set == 1 << length:

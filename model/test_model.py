@@ -652,146 +652,96 @@ def test_closed_loop_window_offsets():
         assert np.max(np.abs(errors)) < gain_bar and np.max(np.abs(phases)) < phase_bar, label
 
 
-def test_held_phasor():
-    k = np.arange(128)
-    amplitude = 2.0 ** rng.uniform(8, 22, 128)
-    values = amplitude * np.exp(2j * np.pi * 0.9 * k / 256)
-    residual = gm.delay_angle(c1_words(values))
-    lone = np.zeros(128, dtype=complex)
-    lone[40] = 3e6
-
-    # Hold the last valid angle through a set that fails the check
-    assert gm.delay_angle(c1_words(lone)) is None
-    assert gm.delay_phasor(c1_words(lone), residual) == gm.delay_phasor(c1_words(values))
-    assert gm.delay_phasor(c1_words(lone)) == (32768, 0)
-
-    # Turn it by one sample either way
-    for move in (1, -1):
-        phasor = gm.angle_phasor(residual + move * gm.SAMPLE_TURN)
-        error = phasor_slope(phasor) + 360 * (0.9 - move) / 256
-        report(f"held_phasor_slope_error_deg_per_bin_after_move_{move:+d}", round(float(error), 5))
-        assert abs(error) < 0.004
-
-    # Start steady, take the first phase as the reference, and settle 511 observations after a change
-    watch = gm.PhaseWatch()
-    assert watch.steady()
-    watch.observe(5)
-    watch_steady_after_first(watch)
-    watch.observe(6)
-    for _ in range(gm.PHASE_STEADY - 1):
-        assert not watch.steady()
-        watch.observe(6)
-    assert not watch.steady()
-    watch.observe(6)
-    assert watch.steady()
-    assert gm.held_current(residual, 6, 6, watch) and not gm.held_current(residual, 5, 6, watch)
-    assert not gm.held_current(None, 6, 6, watch)
-
-    # Reject a watch that counts the first phase after reset as a change
-    eager = gm.PhaseWatch()
-    eager.last = 0
-    eager.observe(5)
-    expect_rejection("first phase counted as a change", lambda: watch_steady_after_first(eager))
+# Sets of four observations: tones alone in sets 0 and 1, wideband in sets 2
+# to 11, then two tone-only sets for each wideband one. In set 15 OBS_DELAY
+# moves by 8 samples with the link, which clears the kept mark, and in set 18
+# the write count steps one ahead, which moves the residual delay from -0.1
+# to 0.9 samples. Tone-only sets write, turned by the identity, only while no
+# kept set has passed since the start or since the change of OBS_DELAY.
+KEPT_TONES = (90, 97, 104)
+KEPT_DELAY_BLOCK = 8 * 15 + 2
+KEPT_MOVE_BLOCK = 8 * 18 + 2
+KEPT_WRITTEN_SETS = (0, 1, 2, 11, 14, 16, 17, 20, 23)
+KEPT_SKIPPED_SETS = (12, 13, 15, 18, 19, 21, 22)
 
 
-def watch_steady_after_first(watch):
-    assert watch.steady(), f"the first phase left {watch.count} observations counted"
-
-
-# Sets of four observations: wideband until set 12, then two tone-only sets
-# for each wideband one. In set 15 the write count steps one ahead, which
-# moves the residual delay from -0.1 to 0.9 samples and the ADC phase from 4
-# to 0. Sets 12 and 13 are turned by the angle held at phase 4. Sets 16 and 18
-# come within 511 observations of the phase change, so they must write nothing.
-HELD_TONES = (90, 97, 104)
-HELD_MOVE_BLOCK = 8 * 15 + 2
-HELD_TURNED_SETS = (12, 13)
-HELD_SKIPPED_SETS = (15, 16, 18)
-
-
-def held_set_kind(block):
+def kept_set_kind(block):
     s = block // 8
+    if s < 2:
+        return "tones"
     return "wide" if s < 12 or (s - 12) % 3 == 2 else "tones"
 
 
-def held_commit_block(s):
+def kept_commit_block(s):
     # Set s completes in period 8s + 8 and swaps in five periods later
     return 8 * s + 13
 
 
-def held_run():
-    blocks = 8 * 20
+def kept_run():
+    blocks = 8 * 25
     wide = band_stream(blocks * 224, 1500, *BAND)
     t = np.arange(blocks * 224)
-    tones = sum(np.cos(2 * np.pi * k * t / 256 + k) for k in HELD_TONES) * 1500 / np.sqrt(1.5)
-    samples = np.array([wide[i] if held_set_kind(i // 224) == "wide" else round(tones[i])
+    tones = sum(np.cos(2 * np.pi * k * t / 256 + k) for k in KEPT_TONES) * 1500 / np.sqrt(1.5)
+    samples = np.array([wide[i] if kept_set_kind(i // 224) == "wide" else round(tones[i])
                         for i in range(blocks * 224)], dtype=np.int64)
     early, late = observe_shifted(0.1), observe_shifted(-0.9)
 
     def observe(n, chain):
-        return late(n, chain) if n >= HELD_MOVE_BLOCK else early(n, chain)
-    config = {"blocks": blocks, "avg_length": 2, "step": 2, "window_moves": {HELD_MOVE_BLOCK: 1},
-              "window_phases": {0: 4, HELD_MOVE_BLOCK: 0}}
-    before = gm.range_events["delay_step"]
+        return late(n, chain) if n >= KEPT_MOVE_BLOCK else early(n, chain)
+    config = {"blocks": blocks, "avg_length": 2, "step": 2, "window_moves": {KEPT_MOVE_BLOCK: 1},
+              "delay_changes": {KEPT_DELAY_BLOCK: 8}}
     _, history, _ = gm.run_closed_loop(samples, config, observe)
-    steps = gm.range_events["delay_step"] - before
-    gm.range_events["delay_step"] = before
 
     # Take the worst tone bin after each commit of the tone-only part
     worst = 0.0
     for block, words in history:
         if block < 8 * 12:
             continue
-        response = shifted_response(-0.9 if block > HELD_MOVE_BLOCK else 0.1)
-        for k in HELD_TONES:
+        response = shifted_response(-0.9 if block > KEPT_MOVE_BLOCK else 0.1)
+        for k in KEPT_TONES:
             h1r, h1i, _, _ = gm.unpack_coefficients(words[k])
             worst = max(worst, abs((h1r + 1j * h1i) / 8192 * response(k) - 1))
-    return worst, {block for block, _ in history}, steps
+    return worst, {block for block, _ in history}
 
 
-def held_tones_within_bar(worst):
+def tone_bins_within_bar(worst):
     assert worst < 0.1, f"tone bins off by {worst:.3f} after a tone-only set"
 
 
-def test_held_phasor_closed_loop():
-    worst, commits, steps = held_run()
-    report("held_phasor_tone_bin_error_max", round(worst, 4))
-    report("held_phasor_delay_steps", steps)
-    held_tones_within_bar(worst)
-    assert steps == 0, f"the delay estimate moved by half a sample {steps} times"
+def test_kept_mark_closed_loop():
+    worst, commits = kept_run()
+    report("kept_mark_tone_bin_error_max", round(worst, 4))
+    tone_bins_within_bar(worst)
 
-    # Check that the steady phase lets tone-only sets write and the changed phase stops them
-    turned = [s for s in HELD_TURNED_SETS if held_commit_block(s) in commits]
-    skipped = [s for s in HELD_SKIPPED_SETS if held_commit_block(s) not in commits]
-    report("held_phasor_tone_sets_written_at_steady_phase", turned)
-    report("held_phasor_tone_sets_skipped_after_phase_change", skipped)
-    assert turned == list(HELD_TURNED_SETS), f"tone-only sets {turned} wrote, not all of {HELD_TURNED_SETS}"
-    assert skipped == list(HELD_SKIPPED_SETS), f"sets {skipped} wrote nothing, not all of {HELD_SKIPPED_SETS}"
+    # Check which sets write
+    written = [s for s in KEPT_WRITTEN_SETS if kept_commit_block(s) in commits]
+    skipped = [s for s in KEPT_SKIPPED_SETS if kept_commit_block(s) not in commits]
+    report("kept_mark_sets_written", written)
+    report("kept_mark_sets_skipped", skipped)
+    assert written == list(KEPT_WRITTEN_SETS), f"sets {written} wrote, not all of {KEPT_WRITTEN_SETS}"
+    assert skipped == list(KEPT_SKIPPED_SETS), f"sets {skipped} wrote nothing, not all of {KEPT_SKIPPED_SETS}"
 
-    # Reject a held angle that turns a failing set whatever the ADC phase
-    original = gm.held_current
-    gm.held_current = lambda held, held_phase, phase, watch: held is not None
+    # Reject tone-only sets that write, turned by the identity, after a kept set
+    original = gm.failing_set_writes
+    gm.failing_set_writes = lambda kept: True
     try:
-        worst, _, _ = held_run()
+        worst, _ = kept_run()
     finally:
-        gm.held_current = original
-    report("held_phasor_tone_bin_error_max_phase_ignored", round(worst, 4))
-    expect_rejection("held angle used across a phase change", lambda: held_tones_within_bar(worst))
+        gm.failing_set_writes = original
+    report("kept_mark_tone_bin_error_max_failing_sets_written", round(worst, 4))
+    expect_rejection("failing sets written after a kept set", lambda: tone_bins_within_bar(worst))
 
+    # Reject a mark that the change of OBS_DELAY leaves set
+    original = gm.DELAY_NEAR
+    gm.DELAY_NEAR = 8
+    try:
+        _, commits = kept_run()
+    finally:
+        gm.DELAY_NEAR = original
 
-def test_delay_step_rule():
-    # An estimate half a sample away from the held one breaks the stability rule
-    before = gm.range_events["delay_step"]
-    gm.delay_step_check(gm.SAMPLE_TURN // 2 - 1, 0)
-    assert gm.range_events["delay_step"] == before
-
-    def jump():
-        gm.delay_step_check(gm.SAMPLE_TURN // 2, 0)
-        try:
-            assert gm.range_events["delay_step"] == before, "delay estimate moved by half a sample"
-        finally:
-            gm.range_events["delay_step"] = before
-    expect_rejection("estimate half a sample off", jump)
+    def set_16_writes():
+        assert kept_commit_block(16) in commits, "set 16 wrote nothing after the change of OBS_DELAY"
+    expect_rejection("kept mark left after a change of OBS_DELAY by 8", set_16_writes)
 
 
 def test_weak_bin_estimate():
@@ -841,9 +791,7 @@ def main():
         ("delay phasor", test_delay_phasor),
         ("rotator drift over the bins", test_rotator_drift),
         ("closed loop, window off by whole and fractional samples", test_closed_loop_window_offsets),
-        ("held delay phasor, its turn at a window move, and the phase watch", test_held_phasor),
-        ("closed loop, tone-only sets before and after an ADC phase change", test_held_phasor_closed_loop),
-        ("stability rule of the delay estimate", test_delay_step_rule),
+        ("closed loop, tone-only sets with and without a kept set", test_kept_mark_closed_loop),
     ]
     for name, function in tests:
         check(name, function)
