@@ -104,7 +104,7 @@
       "+test=resets +seed=1",
       "+test=resets,dacreset,dacresetcycle +seed=2",
       "+test=malformed,stall,saturation,probes,burst,coefficients +seed=1",
-      "+test=obsreset,delayrestart,stalehold +seed=1",
+      "+test=obsreset,delayrestart,stalehold,slowdrift +seed=1",
       "+test=ppm,obsppm +seed=1",
       "+test=loop,windowphase +seed=1",
       "+test=adapt,drift,zeroset,tonedelay,delayjump +seed=1",

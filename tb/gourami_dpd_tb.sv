@@ -6,12 +6,12 @@ module gourami_dpd_tb;
   // Sizes
   localparam int BLOCK_NEW = 224;
   localparam int BLOCK_CYCLES = 896;
-  localparam int SAMPLE_WORDS = 32768;
+  localparam int SAMPLE_WORDS = 98304;
   localparam int EXPECTED_WORDS = 131072;
   localparam int CONFIG_WORDS = 8192;
   localparam int MAX_BEATS = 16384;
   localparam int MAX_SEGMENTS = 256;
-  localparam int MAX_BLOCKS = 320;
+  localparam int MAX_BLOCKS = 368;
   localparam int MAX_PLANS = 16;
   localparam int MAX_CANDIDATES = 64;
   localparam int RING = 64;
@@ -283,6 +283,24 @@ module gourami_dpd_tb;
   real         ready_exempt_until = 0.0;
   int          first_access_count = 0;
 
+  // Core edges since rst_fh_n or rst_core_n was asserted. The FIFO's framer
+  // side is cleared by its core side's clear, which takes the assertion at the
+  // second or third clk_core edge, so fh_ready may stay high until then and a
+  // beat taken meanwhile is lost with the FIFO's contents.
+  localparam int FH_CLEAR_EDGES = 3;
+  int  fh_clear_limit = FH_CLEAR_EDGES;
+  real fh_clear_start = 0.0;
+  int  fh_clear_edges = 0;
+
+  always @(negedge (rst_core_n & rst_fh_n)) begin
+    fh_clear_start = $realtime;
+    fh_clear_edges = 0;
+  end
+
+  always @(posedge clk_core)
+    if (!(rst_core_n & rst_fh_n) && $realtime > fh_clear_start && fh_clear_edges < fh_clear_limit)
+      fh_clear_edges++;
+
   task automatic ring_push(input real nominal, input logic [31:0] data, input int id);
     ring_nominal[ring_tail % RING] = nominal;
     ring_data[ring_tail % RING] = data;
@@ -302,6 +320,7 @@ module gourami_dpd_tb;
     bit  pre_valid;
     bit  pre_ready;
     bit  in_reset;
+    bit  in_clear;
     int  k;
     wait (clocks_go);
     k = 0;
@@ -312,13 +331,15 @@ module gourami_dpd_tb;
       pre_valid = fh_valid;
       pre_ready = fh_ready;
       in_reset = !rst_core_n || !rst_fh_n;
+      in_clear = in_reset && fh_clear_edges >= fh_clear_limit;
       #(edge_time - $realtime);
       clk_fh = 1'b1;
 
       // Check the handshake at the port
       if (checking) begin
-        if (in_reset && pre_ready)
-          fail("fh_ready high while the clk_fh or clk_core side is in reset");
+        if (in_clear && pre_ready)
+          fail($sformatf("fh_ready high %0d clk_core edges after rst_fh_n or rst_core_n was asserted",
+                         fh_clear_limit));
         if (pre_valid && !pre_ready && !in_reset && edge_time > ready_exempt_until)
           fail("fh_ready low in normal operation");
         if (force_time > 0.0 && force_time < edge_time && force_time >= edge_time - fh_period) begin
@@ -505,10 +526,13 @@ module gourami_dpd_tb;
 
   // Monitor link: the ADC edge at time t samples the DAC sample launched at
   // the last clk_dac edge at or before t - link_delay sample periods, scaled
-  // by link_gain / 16384 and rounded down
+  // by link_gain / 16384 and rounded down. A link_fraction of a sample is
+  // added to the delay. It blends two samples, or with link_hold set only
+  // moves the edge at which the held sample changes.
   int  dac_history [0:1023];
   int  dac_edges = 0;
   int  link_mode = 0;
+  bit  link_hold = 1'b0;
   int  link_gain = 13107;
   int  link_delay = 20;
   real link_fraction = 0.0;
@@ -523,7 +547,7 @@ module gourami_dpd_tb;
     n = int'($floor((target - dac_start) / dac_period + 1.0e-6));
     if (n < 0 || n >= dac_edges - 1)
       return 14'h0;
-    if (link_fraction > 0.0 && n > 0)
+    if (link_fraction > 0.0 && n > 0 && !link_hold)
       value = int'($floor(real'(link_gain) * ((1.0 - link_fraction) * real'(dac_history[n % 1024])
                                              + link_fraction * real'(dac_history[(n - 1) % 1024])) / 16384.0));
     else
@@ -2196,9 +2220,9 @@ module gourami_dpd_tb;
 
   // A set whose slope sum is zero: the input is silent for two sets while
   // clk_obs moves by half a sample against clk_dac, which turns the window's
-  // residual delay by one sample. The silent sets must fall back to the
-  // identity phasor and the next sets measure the new delay, so the output
-  // stays a scalar gain on the input.
+  // residual delay by one sample. The broadband sets before them have set
+  // the kept mark, so the silent sets write nothing, and the next sets
+  // measure the new delay. The output must stay a scalar gain on the input.
   localparam int ZERO_BLOCKS = 56;
   localparam int ZERO_FROM = 14;
   localparam int ZERO_TO = 24;
@@ -2352,14 +2376,13 @@ module gourami_dpd_tb;
       fail($sformatf("gain %0.4f at the end did not move towards the inverse link", block_gain(TONE_BLOCKS - 1)));
   endtask
 
-  // Tone-only sets, which write, after wideband sets at a residual delay of
-  // four samples (link 24 samples, OBS_DELAY 20). Probe tones in bins 62 to
-  // 66 turn by at most 11 degrees at that delay, so with the identity
-  // phasor their bins converge like the others. They get three updates more
-  // than the band below, each under 1.5% at these gains, so in every
-  // wideband block the tone band stays level with the band below within 5%.
+  // Tone-only sets after wideband sets at a residual delay of four samples
+  // (link 24 samples, OBS_DELAY 20). The wideband sets set the kept mark, so
+  // the tone-only sets write nothing, and in every wideband block the tone
+  // band stays level with the band below within 1%. Three tone-only sets
+  // that wrote would each move the tone bins by up to 1.5% at these gains.
   localparam int TONE_DELAY_BLOCKS = 40;
-  localparam real TONE_DELAY_LEVEL = 0.05;
+  localparam real TONE_DELAY_LEVEL = 0.01;
 
   task automatic test_tonedelay();
     int  first;
@@ -2415,10 +2438,10 @@ module gourami_dpd_tb;
   endtask
 
   // A change of OBS_DELAY by eight samples during tone-only sets. Wideband
-  // sets through a link of 24 samples against an OBS_DELAY of 20 leave a
-  // held angle of four samples, and the change to 28 drops it. Every later
-  // tone-only set has a slope sum of zero and must take the identity phasor,
-  // which at the new residual of four samples the other way leaves probe
+  // sets through a link of 24 samples against an OBS_DELAY of 20 set the
+  // kept mark, and the change to 28 clears it. Every later tone-only set
+  // has a slope sum of zero and must take the identity phasor, which at the
+  // new residual of four samples the other way leaves probe
   // tones in bins 61 to 67 turned by at most 20 degrees. Below 25 degrees an
   // update of 2^-2 carries the tone bins to the inverse link gain and past it
   // by less than 2%. In each wideband block after the tones the tone band
@@ -3052,7 +3075,7 @@ module gourami_dpd_tb;
                    $sqrt(adapt_output[DELAY_BLOCKS - 1] / adapt_input[DELAY_BLOCKS - 1]), DELAY_BLOCKS - 1));
   endtask
 
-  // The held angle after a restart has stopped an update pass. The stream
+  // The kept mark after a restart has stopped an update pass. The stream
   // stops one beat short of the check at cycle 2 of period 16, in the last
   // period of the pass of set 2, after set 3 has taken block 12. Set 3 then
   // takes block 0 of the new run, and set 4 blocks 2 and 4. Set 4 lies in
@@ -3063,19 +3086,17 @@ module gourami_dpd_tb;
   // at OBS_DELAY and set 4 two samples off it. Set 4's sums start from
   // what the stopped pass left in bins 96 to 127, and it passes the check
   // as well. From block 5 the input is two tones, so the later sets fail the
-  // check and take the held angle. Each of their swaps turns H1 of the tone
-  // bins by the implied link, G z, whose angle is the difference between the
-  // link's delay and the held angle: none for set 2's angle. Set 4 sees the
-  // link two samples off, and its estimate, which the stale sums pull
-  // towards the link, turns the tone bins by tens of degrees.
+  // check. The restart keeps the mark of set 2, so their passes write
+  // nothing and H1 of the tone bins must stay put at every tone swap. A
+  // mark lost at the restart lets the identity turn those sets, which moves
+  // H1 of the tone bins towards the inverse link by several percent a swap.
   localparam int STALE_CUT = 16;
   localparam int STALE_BLOCKS = 31;
   localparam int STALE_TONES = 5;
   localparam int STALE_FIRST_SWAP = 15;
   localparam int STALE_AMPLITUDE = 2000;
   localparam int STALE_BINS [2] = '{37, 90};
-  localparam real STALE_TURN = 10.0;
-  localparam real STALE_GAIN = 0.07;
+  localparam real STALE_CHANGE = 0.001;
 
   // Response at bin k of the 256 output samples that end with block b, over
   // the input of vector 0 in the same samples
@@ -3118,10 +3139,6 @@ module gourami_dpd_tb;
     real h_im;
     real next_re;
     real next_im;
-    real g_re;
-    real g_im;
-    real turn;
-    real gain;
     real change;
     load_cases("drift", 1'b0);
     link_mode = 1;
@@ -3173,29 +3190,20 @@ module gourami_dpd_tb;
     if (segment_count != s + 2)
       fail($sformatf("stalehold: %0d DAC segments after the restart, expected one", segment_count - s - 1));
 
-    // Each tone swap's implied link at both tone bins
+    // H1 of both tone bins across each tone swap
     for (swap = STALE_FIRST_SWAP; swap + 1 < STALE_BLOCKS; swap += 4) begin
       for (int t = 0; t < 2; t++) begin
         bin = STALE_BINS[t];
         tone_response(swap - 1, bin, h_re, h_im);
         tone_response(swap + 1, bin, next_re, next_im);
-        implied_link(h_re, h_im, next_re, next_im, g_re, g_im);
-        turn = $atan2(g_im, g_re) * 180.0 / 3.141592653589793;
-        gain = $sqrt(g_re ** 2 + g_im ** 2);
         change = $sqrt(((next_re - h_re) ** 2 + (next_im - h_im) ** 2) / (h_re ** 2 + h_im ** 2));
-        note($sformatf("stalehold: swap at block %0d, bin %0d: H1 %0.4f at %0.2f degrees to %0.4f at %0.2f degrees, implied link %0.3f at %0.1f degrees",
+        note($sformatf("stalehold: swap at block %0d, bin %0d: H1 %0.4f at %0.2f degrees to %0.4f at %0.2f degrees, change %0.4f%%",
                        swap, bin, $sqrt(h_re ** 2 + h_im ** 2), $atan2(h_im, h_re) * 180.0 / 3.141592653589793,
                        $sqrt(next_re ** 2 + next_im ** 2), $atan2(next_im, next_re) * 180.0 / 3.141592653589793,
-                       gain, turn));
-        if (!(change > 0.001))
-          fail($sformatf("stalehold: the swap at block %0d leaves H1 at bin %0d unchanged (%0.4f%%)", swap, bin,
-                         100.0 * change));
-        else if (!(turn <= STALE_TURN && turn >= -STALE_TURN))
-          fail($sformatf("stalehold: the swap at block %0d turns bin %0d by an implied link at %0.1f degrees, limit %0.0f, which a held angle %0.2f samples from that of the last set that passed the check and was kept gives (Specification, Delay slope)",
-                         swap, bin, turn, STALE_TURN, turn / 360.0 * 256.0 / real'(bin)));
-        else if (!(gain <= 0.8 + STALE_GAIN && gain >= 0.8 - STALE_GAIN))
-          fail($sformatf("stalehold: the swap at block %0d at bin %0d implies a link gain %0.3f, expected 0.8 within %0.2f",
-                         swap, bin, gain, STALE_GAIN));
+                       100.0 * change));
+        if (!(change < STALE_CHANGE))
+          fail($sformatf("stalehold: the swap at block %0d changes H1 at bin %0d by %0.3f%%, limit %0.1f%%, though a set that fails the check writes nothing while the mark of a kept set stands (Specification, Delay slope)",
+                         swap, bin, 100.0 * change, 100.0 * STALE_CHANGE));
       end
     end
   endtask
@@ -3521,10 +3529,11 @@ module gourami_dpd_tb;
     note($sformatf("%s: state taken before and after a COMMIT", what));
   endtask
 
-  // Judge the views against the outcomes that lose 0 to lost_most of the
-  // last beats of the point's traffic, and go on from the outcome that fits,
-  // or from the nearest one
-  task automatic judge_traffic(input string what, input int count, input int sent, input int lost_most);
+  // Judge the views against the outcomes that lose lost_least to lost_most of
+  // the last beats of the point's traffic, and go on from the outcome that
+  // fits, or from the nearest one
+  task automatic judge_traffic(input string what, input int count, input int sent, input int lost_least,
+                               input int lost_most);
     int    differ [0:1];
     int    best;
     int    best_count;
@@ -3533,7 +3542,7 @@ module gourami_dpd_tb;
     best = 0;
     best_count = 1 << 30;
     best_text = "";
-    for (int lost = 0; lost <= lost_most; lost++) begin
+    for (int lost = lost_least; lost <= lost_most; lost++) begin
       model_copy(1, 0);
       for (int i = 0; i < sent - lost; i++)
         model_beat(1, traffic_beat[i]);
@@ -3573,6 +3582,7 @@ module gourami_dpd_tb;
     int    config_base;
     int    target;
     int    sent;
+    int    lost_least;
     int    lost_most;
     int    probe_bins [0:TRAFFIC_PROBES-1];
     int    input_bins [0:127];
@@ -3626,7 +3636,7 @@ module gourami_dpd_tb;
     ring_push($realtime, control_beat(4, 1, 2), -1);
     model_beat(0, control_beat(4, 1, 2));
     traffic_views("fhresetcycle start");
-    judge_traffic("fhresetcycle start", 0, 0, 0);
+    judge_traffic("fhresetcycle start", 0, 0, 0, 0);
 
     for (int point = 0; point < TRAFFIC_POINTS; point++) begin
       // Build the traffic
@@ -3646,6 +3656,7 @@ module gourami_dpd_tb;
       // the launch of block 0 at cycle 222 of period 1, and reset the framer
       // side after the target beat is taken
       target = TRAFFIC_TARGET[point];
+      lost_least = 0;
       config_base = config_accepted;
       traffic_base = config_base;
       period_start = block_time[0] - real'(PASS_LAUNCH) * period;
@@ -3672,6 +3683,13 @@ module gourami_dpd_tb;
         what = $sformatf("fhresetcycle point %0d, rst_fh_n %0.2f core cycles after beat %0d was taken", point,
                          (reset_time - config_time[config_base + target]) / period, target);
         pulse_resets(RESET_FH, FH_RESET_NS, 1'b0);
+
+        // Count the beats taken before fh_ready fell, which the FIFO's clear loses
+        lost_least = config_accepted - config_base - sent;
+        sent += lost_least;
+        lost_most += lost_least;
+        if (lost_least > 0)
+          note($sformatf("%s: %0d beat%s taken after the assertion", what, lost_least, lost_least == 1 ? "" : "s"));
       end
       if (bad_input == "replay") begin
         send_beat(register_beat(1, 0));
@@ -3684,7 +3702,7 @@ module gourami_dpd_tb;
 
       // Show the state at the ports
       traffic_views(what);
-      judge_traffic(what, TRAFFIC_BEATS, sent, lost_most);
+      judge_traffic(what, TRAFFIC_BEATS, sent, lost_least, lost_most);
     end
   endtask
 
@@ -3952,6 +3970,156 @@ module gourami_dpd_tb;
       obsdrift_round(OBSDRIFT_PPM[r]);
   endtask
 
+  // Tone-only sets with clk_obs less than 1 ppm off. The link holds each DAC
+  // sample over a delay whose fraction puts the clk_dac edges, seen at the
+  // ADC, half a clk_core cycle from the clk_core edges. clk_obs starts at a
+  // phase that brings an ADC edge across such an edge SLOWDRIFT_CROSSING_NS
+  // later, about 20 blocks into the tones, where the link's delay steps by a
+  // whole sample while the ADC phase against clk_core stays put for over a
+  // thousand blocks either side. Every tone-only set fails the slope check
+  // after the broadband sets have set the kept mark, so it must write
+  // nothing: H1 of the tone bins stays where the last broadband set left it
+  // to the end, and the loop stays converged. A set turned by an angle from
+  // before the step turns the tone bins by about a sample's worth.
+  localparam int SLOWDRIFT_NOISE = 40;
+  localparam int SLOWDRIFT_TONES = 320;
+  localparam int SLOWDRIFT_SPARE = 6;
+  localparam int SLOWDRIFT_ROUNDS = 2;
+  localparam real SLOWDRIFT_PPM [SLOWDRIFT_ROUNDS] = '{-0.46, 0.69};
+  localparam real SLOWDRIFT_CROSSING_NS = 460000.0;
+  localparam real SLOWDRIFT_RMS = 1.5;
+  localparam real SLOWDRIFT_GAIN = 0.02;
+  localparam real SLOWDRIFT_TURN = 2.0;
+
+  task automatic slowdrift_round(input real ppm);
+    int    first;
+    int    s;
+    int    blocks;
+    int    reference;
+    int    worst_block;
+    int    gain_block;
+    int    gain_bin;
+    int    obs_delay;
+    real   edge_shift;
+    real   worst;
+    real   deviation;
+    real   turn;
+    real   worst_deviation;
+    real   worst_turn;
+    real   crossing;
+    real   reference_gain [0:TONE_COUNT-1];
+    real   reference_angle [0:TONE_COUNT-1];
+    string what;
+    string text;
+    what = $sformatf("slowdrift at %s%0.2f ppm", ppm > 0.0 ? "+" : "", ppm);
+    note($sformatf("step: %s", what));
+    s = segment_count;
+    blocks = SLOWDRIFT_NOISE + SLOWDRIFT_TONES;
+    reference = SLOWDRIFT_NOISE + 5;
+
+    // Place the delayed clk_dac edges half a clk_core cycle from clk_core
+    edge_shift = 0.5 - (dac_start - core_start) / period;
+    edge_shift -= $floor(edge_shift);
+    link_delay = random_range(10, 29);
+    link_fraction = (edge_shift + real'(random_range(0, 3))) / 4.0;
+    obs_delay = int'($floor(real'(link_delay) + link_fraction + 0.5));
+
+    // Start clk_obs at the phase that meets such an edge at the crossing
+    crossing = SLOWDRIFT_CROSSING_NS / dac_period;
+    obs_set_phase = link_fraction + crossing * ppm * 1.0e-6;
+    obs_set_phase -= $floor(obs_set_phase);
+    note($sformatf("%s: link %0.3f samples, OBS_DELAY %0d, clk_obs phase %0.4f, ADC edge across a DAC edge %0.0f samples on",
+                   what, real'(link_delay) + link_fraction, obs_delay, obs_set_phase, crossing));
+    wait_core(16);
+    obs_new_period = dac_period / (1.0 + ppm * 1.0e-6);
+    wait_core(16);
+    if (s == 0)
+      power_on_reset();
+    else begin
+      pulse_resets(RESET_ALL, min_length(RESET_ALL), 1'b0);
+      wait_core(300);
+    end
+    clear_meter();
+    void'(new_plan(PLAN_FIXED, 1'b0));
+    start_stream(0, 0, sample_length[0] / 2, -1, 1'b0, -1, first);
+    send_beat(register_beat(2, obs_delay));
+    send_beat(control_beat(5, 1, 2));
+    for (int b = 32; b <= blocks; b += 32) begin
+      wait_blocks(s, b, (b + 6) * BLOCK_CYCLES, what);
+      note($sformatf("%s: block %0d, output to input RMS %0.4f", what, b - 1,
+                     $sqrt(adapt_output[b - 1] / adapt_input[b - 1])));
+    end
+    wait_blocks(s, blocks, 36 * BLOCK_CYCLES, what);
+    stop_stream();
+    wait_segment_end(s, 4 * BLOCK_CYCLES);
+    if (segment_count != s + 1)
+      fail($sformatf("%s: the DAC output restarted under the clk_obs offset", what));
+
+    // Check the loop in every block
+    worst_rms(1, blocks, worst, worst_block);
+    note($sformatf("%s: output to input RMS %0.4f in block %0d, the last broadband block, %0.4f in block %0d, largest %0.4f in block %0d",
+                   what, $sqrt(adapt_output[SLOWDRIFT_NOISE - 1] / adapt_input[SLOWDRIFT_NOISE - 1]),
+                   SLOWDRIFT_NOISE - 1, $sqrt(adapt_output[blocks - 1] / adapt_input[blocks - 1]), blocks - 1,
+                   worst, worst_block));
+    if (!(worst <= SLOWDRIFT_RMS))
+      fail($sformatf("%s: output to input RMS %0.3f in block %0d, limit %0.1f, so the loop left convergence",
+                     what, worst, worst_block, SLOWDRIFT_RMS));
+
+    // Take H1 of the tone bins after the last broadband set's swap
+    drift_tone_response(reference * BLOCK_NEW + 128);
+    text = "";
+    for (int t = 0; t < TONE_COUNT; t++) begin
+      reference_gain[t] = tone_gain[t];
+      reference_angle[t] = tone_angle[t];
+      text = {text, $sformatf(" %0.3f/%0.1f", tone_gain[t], tone_angle[t])};
+    end
+    note($sformatf("%s: blocks %0d to %0d, H1 of bins %0d to %0d (gain/degrees):%s", what, reference, reference + 3,
+                   TONE_FIRST, TONE_FIRST + TONE_COUNT - 1, text));
+
+    // Compare every later swap interval with it
+    worst_deviation = 0.0;
+    worst_turn = 0.0;
+    gain_block = -1;
+    gain_bin = 0;
+    for (int b = reference + 4; b + 4 <= blocks; b += 4) begin
+      drift_tone_response(b * BLOCK_NEW + 128);
+      text = "";
+      for (int t = 0; t < TONE_COUNT; t++) begin
+        deviation = tone_gain[t] / reference_gain[t] - 1.0;
+        deviation = deviation < 0.0 ? -deviation : deviation;
+        turn = tone_angle[t] - reference_angle[t];
+        turn = turn - 360.0 * $floor(turn / 360.0 + 0.5);
+        text = {text, $sformatf(" %0.3f/%0.1f", tone_gain[t], tone_angle[t])};
+        if ((deviation > SLOWDRIFT_GAIN || turn > SLOWDRIFT_TURN || turn < -SLOWDRIFT_TURN
+             || deviation != deviation) && gain_block < 0) begin
+          gain_block = b;
+          gain_bin = t;
+          fail($sformatf("%s: H1 of bin %0d is %0.3f at %0.1f degrees in blocks %0d to %0d, against %0.3f at %0.1f degrees after the broadband sets, limit %0.0f%% and %0.0f degrees, so a tone-only set wrote after the kept mark was set",
+                         what, TONE_FIRST + t, tone_gain[t], tone_angle[t], b, b + 3, reference_gain[t],
+                         reference_angle[t], 100.0 * SLOWDRIFT_GAIN, SLOWDRIFT_TURN));
+        end
+        if (deviation > worst_deviation)
+          worst_deviation = deviation;
+        if (turn > worst_turn || -turn > worst_turn)
+          worst_turn = turn > 0.0 ? turn : -turn;
+      end
+      if ((b - reference) % 32 == 0 || b + 8 > blocks)
+        note($sformatf("%s: blocks %0d to %0d, H1 of bins %0d to %0d (gain/degrees):%s", what, b, b + 3,
+                       TONE_FIRST, TONE_FIRST + TONE_COUNT - 1, text));
+    end
+    note($sformatf("%s: H1 of the tone bins at most %0.2f%% in gain and %0.2f degrees in phase from where the broadband sets left it",
+                   what, 100.0 * worst_deviation, worst_turn));
+  endtask
+
+  task automatic test_slowdrift();
+    link_mode = 1;
+    link_hold = 1'b1;
+    link_gain = 13107;
+    make_stimulus(SLOWDRIFT_NOISE, SLOWDRIFT_TONES + SLOWDRIFT_SPARE);
+    for (int r = 0; r < SLOWDRIFT_ROUNDS; r++)
+      slowdrift_round(SLOWDRIFT_PPM[r]);
+  endtask
+
   // A clk_dac reset of six block periods during adaptation on broadband
   // input. The blocks that the DAC did not send must not be learned from,
   // so the loop stays converged after the release.
@@ -4137,6 +4305,7 @@ module gourami_dpd_tb;
       "obsppm20":     return 480000.0;
       "obsppm50":     return 240000.0;
       "obsdrift":     return 500000.0;
+      "slowdrift":    return 1400000.0;
       "dacreset":     return 160000.0;
       "windowphase":  return 120000.0;
       "delayrestart": return 90000.0;
@@ -4183,6 +4352,7 @@ module gourami_dpd_tb;
     link_gain = 13107;
     link_delay = 20;
     link_fraction = 0.0;
+    link_hold = 1'b0;
     mute_from = -1;
     mute_to = -1;
     meter_on_grid = 1'b0;
@@ -4215,6 +4385,10 @@ module gourami_dpd_tb;
     if (!$value$plusargs("period_ns=%f", period))
       period = 8.138;
     void'($value$plusargs("bad=%s", bad_input));
+
+    // Demand fh_ready low from the first clk_core edge after a framer or core reset
+    if (bad_input == "fhclear")
+      fh_clear_limit = 1;
     random_state = seed * 32'h9E37_79B9 + 32'h7F4A_7C15;
     if (random_state == 0)
       random_state = 1;
@@ -4276,6 +4450,7 @@ module gourami_dpd_tb;
         "obsppm20":     test_obsset("obsppm20", 20.0, 3);
         "obsppm50":     test_obsset("obsppm50", 50.0, 2);
         "obsdrift":     test_obsdrift();
+        "slowdrift":    test_slowdrift();
         "dacreset":     test_dacreset();
         "windowphase":  test_windowphase();
         "delayrestart": test_delayrestart();
