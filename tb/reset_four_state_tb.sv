@@ -197,10 +197,13 @@ module reset_four_state_tb;
   end
 
   // Unknown outputs. The DAC port clears at the third clk_dac edge after the
-  // assertion, so it is checked from just after that edge.
+  // assertion, and fh_ready with the FIFO's core side by the third clk_core
+  // edge, so each is checked from just after that edge.
   localparam int DAC_CLEAR_EDGES = 3;
+  localparam int FH_CLEAR_EDGES = 3;
 
   bit    checking = 1'b0;
+  bit    fh_checking = 1'b0;
   bit    dac_checking = 1'b0;
   int    errors = 0;
   string first_error = "";
@@ -216,7 +219,7 @@ module reset_four_state_tb;
   endtask
 
   task automatic check_outputs();
-    if ($isunknown(fh_ready)) begin
+    if (fh_checking && $isunknown(fh_ready)) begin
       fail($sformatf("fh_ready is %b", fh_ready));
     end
     if (dac_checking && $isunknown(dac_valid)) begin
@@ -258,7 +261,7 @@ module reset_four_state_tb;
   end
 
   always @(posedge clk_fh) begin
-    if (checking) begin
+    if (fh_checking) begin
       fh_edges++;
       if ($isunknown(fh_ready)) begin
         fh_ready_unknown++;
@@ -319,12 +322,20 @@ module reset_four_state_tb;
       release_time = OBS_RESET_NS;
     end
 
-    // Check from just after the assertion, which takes effect at once but for the DAC port
+    // Check from just after the assertion, which takes effect at once but for the DAC port and fh_ready
     #1.0;
-    $display("%12.3f ns  resets asserted, checking fh_ready and scan_out from now on", $realtime);
+    $display("%12.3f ns  resets asserted, checking scan_out from now on", $realtime);
     checking = 1'b1;
     check_outputs();
     fork
+      begin
+        repeat (FH_CLEAR_EDGES) @(posedge clk_core);
+        #1.0;
+        $display("%12.3f ns  clk_core edge %0d after the assertion passed, checking fh_ready from now on",
+                 $realtime, FH_CLEAR_EDGES);
+        fh_checking = 1'b1;
+        check_outputs();
+      end
       begin
         repeat (DAC_CLEAR_EDGES) @(posedge clk_dac);
         #1.0;
@@ -367,6 +378,7 @@ module reset_four_state_tb;
                cycles_after_release(dac_valid_rise));
     end
     checking = 1'b0;
+    fh_checking = 1'b0;
     dac_checking = 1'b0;
 
     // Sum up
@@ -375,8 +387,8 @@ module reset_four_state_tb;
     $display("%12.3f ns  dac_data %0d with dac_valid high and %0d with it low, scan_out %0d of %0d clk_core edges",
              $realtime, dac_data_unknown_valid, dac_data_unknown_idle, scan_out_unknown, core_cycles);
     if (errors == 0) begin
-      $display("result: PASS no unknown output in %0d clk_core cycles from 1 ns after reset assertion (DAC port from clk_dac edge %0d), %0d DAC samples",
-               core_cycles, DAC_CLEAR_EDGES, dac_samples);
+      $display("result: PASS no unknown output in %0d clk_core cycles from 1 ns after reset assertion (fh_ready from clk_core edge %0d, DAC port from clk_dac edge %0d), %0d DAC samples",
+               core_cycles, FH_CLEAR_EDGES, DAC_CLEAR_EDGES, dac_samples);
     end else begin
       $display("result: FAIL %s (%0d errors)", first_error, errors);
     end
