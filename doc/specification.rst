@@ -1102,18 +1102,16 @@ checks the requirement and fails on the current RTL.
        is now discarded for its window count as well, so the run shows the outcome and not
        which rule discarded the set. The later swaps run with OBS_DELAY off the link and are
        reported, not judged.
-   * - After a restart has stopped an update pass, a set that fails the coherence check takes
-       the angle of the last set that passed and was kept, not that of the set in the stopped
-       pass's half (Specification, Delay slope)
+   * - A restart that stops an update pass keeps the mark of the last set that passed the
+       coherence check and was kept, so a set that fails the check after the restart writes
+       nothing (Specification, Delay slope)
      - ``stalehold`` (in the run with ``obsreset``): a restart at the check of period 16
        stops the pass of set 2. Set 4 (blocks 2 and 4 of the new run) sees the link two
        samples off OBS_DELAY, the other sets at it, and from block 5 the input is two tones
        at bins 37 and 90, so that the later sets fail the check. At each tone swap (blocks 15,
-       19, 23 and 27) the change of ``H1`` at both bins, measured over 256 output samples,
-       gives the implied link ``G·z``, whose angle must lie within 10 degrees and whose gain
-       within 0.07 of 0.8.
-     - covered at seeds 1 to 12, run alone (every tone swap within 0.6 degrees). The RTL of
-       release 1.0.1 fails at every seed, its first tone swap turned by 54 to 165 degrees.
+       19, 23 and 27) ``H1`` at both bins, measured over 256 output samples, must change by
+       less than 0.1%.
+     - covered at seed 1 (0.027% at most). Other seeds are not run on the present RTL.
    * - Averager and update bit-exact with ``clk_obs`` locked to ``clk_dac``, accumulator
        saturation
      - ``loop``: every DAC sample against the model at window offsets of -3 to +3 samples
@@ -1136,12 +1134,17 @@ checks the requirement and fails on the current RTL.
        between 1.05 times its first value and 1.5
      - covered. With the delay slope every seed passes, at ratios of 1.1435 to 1.1456
        (table below); before it seeds 2, 7, 8, 10, 11, 22 and 23 ended at 2.614 to 2.637
-   * - A set that fails the coherence check takes the held angle of the last kept set, turned
-       back by one sample at each window move
-     - model test of tone-only and wideband sets at a delay of 0.9 samples with a window
-       move, rejecting a held angle left unturned. ``drift`` turns the held angle in the RTL.
-     - covered in the model. ``tonedelay`` has failing sets with an angle held, but no
-       window move among them.
+   * - A set that fails the coherence check writes nothing once a set has passed and was
+       kept, and is turned by the identity before that and after a change of OBS_DELAY by
+       more than 7 samples
+     - model test of tone-only and wideband sets of four observations, with a change of
+       OBS_DELAY by 8 samples and then a window move that takes the residual delay from -0.1
+       to 0.9 samples. Exactly the tone-only sets before the first kept set and the one
+       after the change of OBS_DELAY must write, and the tone bins must stay within 10% of
+       the inverse link. The test rejects tone-only sets written after a kept set (tone bins
+       1.76 off) and a mark that the change of OBS_DELAY leaves set.
+     - covered in the model (tone bins 6.9% off at most). ``tonedelay``, ``stalehold``,
+       ``delayjump`` and ``slowdrift`` show the rule in the RTL.
    * - Observation window stepping while the monitor delay drifts through one sample
      - ``drift``: ``clk_obs`` 139.5 ppm fast between blocks 24 and 56. Exactly one set in
        that span is discarded, swaps come only at blocks 4k + 9, and in every block at most
@@ -1149,22 +1152,22 @@ checks the requirement and fails on the current RTL.
        at most 0.05 from block to block
      - covered. Before the delay slope the gain stepped by up to 0.064 from block 49 and
        the residual reached 2.8%
-   * - A set whose slope sum is zero takes the identity phasor, and the set after it measures
-       the delay afresh
+   * - A set whose slope sum is zero writes nothing after kept sets, and the set after it
+       measures the delay afresh
      - ``zeroset`` (in the run with ``adapt``): the input is silent in blocks 14
        to 23 while ``clk_obs`` moves by half a sample, which turns the residual delay by one
        sample. Every block with input stays a scalar gain within 1%, with the gain moving by at
        most 0.05 from block to block and towards 1.25.
      - covered
-   * - A tone-only set whose slope sum is zero, after sets at a residual delay of four samples,
-       takes the held angle of those sets
+   * - A tone-only set whose slope sum is zero, after kept sets at a residual delay of four
+       samples, writes nothing
      - ``tonedelay`` (in the run with ``adapt``): a link of 24 samples against an OBS_DELAY of
        20, and five probe tones in bins 62 to 66 alone in blocks 14 to 27. In each wideband
-       block the response in the tone band must lie within 5% of the band below it, which
-       allows the three extra updates that the tone bins receive.
-     - covered (3.0% at most)
+       block the response in the tone band must lie within 1% of the band below it. Three
+       tone-only sets that wrote would move it by up to 1.5% each.
+     - covered (0.14% at most)
    * - A tone-only set whose slope sum is zero takes the identity phasor after a change of
-       OBS_DELAY by more than 7 samples has dropped the held angle
+       OBS_DELAY by more than 7 samples has cleared the mark of the kept sets
      - ``delayjump`` (in the run with ``adapt``): a link of 24 samples, OBS_DELAY moved from 20
        to 28 in block 17, and seven probe tones in bins 61 to 67 alone in blocks 14 to 43 at
        step 2^-2. In each wideband block after the tones the response in the tone band must
@@ -1181,8 +1184,8 @@ checks the requirement and fails on the current RTL.
        the tone band, against the band below it, must turn by at most 15 degrees and change by
        at most 0.05 a swap. An update of 2^-4 at a loop phase below 60 degrees stays within
        that step.
-     - miss: the swap at block 53, after the tone-only sets that follow the window move,
-       changes the tone band by 0.113. The turn stays within 1.3 degrees.
+     - covered (turn 1.5 degrees and step 0.0072 a swap at most), since the tone-only sets
+       write nothing
    * - ``clk_obs`` 20 and 50 ppm fast during adaptation (case 21 of the design review, Review
        of the delay-slope change)
      - ``obsppm`` (in the run with ``ppm``): 128 blocks at 20 ppm, then 128 at 50 ppm, in sets
@@ -1221,6 +1224,23 @@ checks the requirement and fails on the current RTL.
      - covered at these four offsets at seeds 1 to 3 (RMS ratio at most 1.214, ``H1`` of the
        tone bins within 13.0% and 2.8 degrees). The other offsets from 40 to 100 ppm are not
        run, and ``tones`` covers tone-only sets at the nominal ``clk_obs``.
+   * - Tone-only sets with ``clk_obs`` less than 1 ppm off write nothing once a kept set has
+       passed, also where the link's delay steps by a whole sample while the ADC phase against
+       ``clk_core`` stays put (see Delay slope)
+     - ``slowdrift`` (in the run with ``obsreset``): a link of gain 0.8 that holds each DAC
+       sample, 10 to 30 samples long with a fraction that puts the ``clk_dac`` edges, seen at
+       the ADC, half a ``clk_core`` cycle from the ``clk_core`` edges, OBS_DELAY at that delay
+       rounded, ``L`` = 1 at step 2^-2, and ``clk_obs`` 0.46 ppm slow and 0.69 ppm fast, each
+       from reset. The input is 40 blocks of uniform samples within 3,000 and then 320 blocks
+       of the nine tones of ``obsdrift``. ``clk_obs`` starts at a phase that brings an ADC
+       edge across a delayed ``clk_dac`` edge 460 µs later, about 20 blocks into the tones.
+       The output to input RMS ratio of every block must stay within 1.5. ``H1`` of each tone
+       bin, read as in ``obsdrift`` in every swap interval from block 49 on, must stay within
+       2% in gain and 2 degrees in phase of its value in blocks 45 to 48.
+     - covered at seed 1 (RMS ratio at most 1.2085, ``H1`` within 0.15% and 0.04 degrees).
+       The RTL that turned failing sets by a held angle fails at both offsets, with the RMS
+       ratio at 5.23 in block 88 and the tone bins turned by 147 and 150 degrees at the end.
+       The run adds about 7 s to the bench.
    * - A ``clk_obs`` reset discards the set that holds the cut observation, and no other
      - ``drift``: resets in the middle of the windows of blocks 4, 8, 12 and 16, each in
        another core cycle of an ADC sample
@@ -1290,11 +1310,12 @@ checks the requirement and fails on the current RTL.
        stream of 111 tones then shows ``H1`` of every tone bin and the probe tone of 16 empty
        bins, before and after a COMMIT of its own. Both views must equal what the packet
        rules give when some of the beats taken in the last 10 core cycles before the reset
-       are lost, whole and in order. ``+bad=replay`` sends the COMMIT again after the
-       traffic, which the run must reject.
+       are lost, whole and in order, and every beat taken after the assertion is lost.
+       ``+bad=replay`` sends the COMMIT again after the traffic, which the run must reject.
      - covered as far as a zero-delay simulation can show. The RTL loses the beat in flight
-       when the reset comes up to 1.2 core cycles after the port took it, and the RTL of
-       release 1.0.1 passes as well, losing it up to 3.2 cycles after.
+       when the reset comes up to 2.2 core cycles after the port took it (points 0 to 2 at
+       seed 1), and at point 6 the port takes one more beat after the assertion, which is
+       lost. The RTL of release 1.0.1 passes as well, losing the beat up to 3.2 cycles after.
        The simulation clears every flop at the instant of the assertion, so it cannot show
        a clear that lands inside a capture window and loads an older or a mixed beat, which
        is argued from the RTL. OBS_DELAY shows at no port in this run.
@@ -1305,16 +1326,24 @@ checks the requirement and fails on the current RTL.
      - covered. The bench list runs seed 1, and seeds 1 to 20 pass outside it. Before the
        lost-window mark, the second reset brought the capture write and the window read onto
        one word at 5 of 6 seeds, and the collision assertion of the two-port wrapper fired.
-   * - No port accepts a transfer while the logic behind it is in reset
-     - every run, at every ``clk_fh`` and ``clk_dac`` edge
-     - covered
+   * - No port accepts a transfer while the logic behind it is in reset. ``fh_ready`` falls
+       when the FIFO's core side is cleared, at the second or third ``clk_core`` edge after
+       ``rst_fh_n`` or ``rst_core_n`` is asserted, and a beat taken before that is lost with
+       the FIFO's contents
+     - every run, at every ``clk_fh`` and ``clk_dac`` edge. ``fh_ready`` must be low at every
+       ``clk_fh`` edge from the third ``clk_core`` edge after the assertion on.
+       ``+bad=fhclear`` demands it from the first edge, which ``resets`` must reject.
+     - covered (``+bad=fhclear`` fails 15 times in ``resets`` at seed 1). That a beat taken
+       after the assertion is lost is checked by ``fhresetcycle`` alone.
    * - SRAM port use: one access per port and cycle, no two requests to a single-port
        memory, no write collision in a two-port memory, at most two ping-pong accesses a
        cycle and the pair pass complete by cycle 616
      - RTL assertions in every run and in the four-state simulation
      - covered for the traffic of the runs
    * - No control output unknown after reset, in four-state simulation
-     - ``make reset-four-state``, rejecting an unknown FIFO pointer in its ``-bad`` target
+     - ``make reset-four-state``: ``scan_out`` from 1 ns after the assertion, ``fh_ready``
+       from the third ``clk_core`` edge and the DAC port from the third ``clk_dac`` edge,
+       rejecting an unknown FIFO pointer in its ``-bad`` target
      - covered
    * - Every scan chain shifts from ``scan_in`` to ``scan_out``
      - ``make scan-shift`` on the final netlist, rejecting a broken link in its ``-bad`` target
