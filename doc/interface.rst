@@ -176,9 +176,10 @@ stay locked to ``clk_core``, because the output buffer takes exactly 224
 samples per 896 ``clk_core`` cycles and has no rate adaptation.
 
 Each domain has its own active-low reset. Assertion takes effect at once,
-except for the DAC side of the output buffer and the core side of the ingress
-FIFO. These two take the assertion at the second or third rising edge of their
-own clock, so that the DAC and the core never sample a clear between edges.
+except for the DAC side of the output buffer and the ingress FIFO. The DAC
+side and the FIFO's core side take the assertion at the second or third rising
+edge of their own clock, so that the DAC and the core never sample a clear
+between edges, and the FIFO's framer side is cleared just after its core side.
 Release takes effect on the second or third rising edge of the domain's own
 clock, so that clock must run while the reset is asserted and released. A
 structure that crosses two domains (the ingress FIFO, the output buffer and

@@ -293,10 +293,9 @@ change is discarded in either case, also when the change is written while the sc
 stopped. A core reset clears the mark, and a schedule restart keeps it.
 
 The update is stable only while the loop phase of the ``H2`` update, the angle of
-``G1·z·H1``, stays well inside 90 degrees. The estimate must therefore move by less than
-half a sample from one set to the next, 2048 in ``r``, which is 89 degrees at bin 127. The
-model compares each estimate with the one before it and counts every estimate that breaks
-this rule, and its tests require none.
+``G1·z·H1``, stays well inside 90 degrees. Every set that writes is turned by its own
+estimate, which takes out the residual delay of that set alone, so no estimate has to stay
+near the one before it.
 
 The residual delay drifts by ``224 * 2^(L+1) * δ`` samples over a set when ``clk_obs`` is off
 by ``δ`` against ``clk_core``. The design supports a drift of at most 0.1 sample a set. At
@@ -1356,9 +1355,9 @@ checks the requirement and fails on the current RTL.
 Mutants that no port shows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Five mutants of the sign-off draw on the present RTL survive every run, because no input
+Four mutants of the sign-off draw on the present RTL survive every run, because no input
 that this specification allows lets them change a port. Each row gives the reasoning. The
-five were not simulated together on this RTL.
+four were not simulated together on this RTL.
 
 .. list-table::
    :header-rows: 1
@@ -1371,12 +1370,6 @@ five were not simulated together on this RTL.
        pass ends by step 591, and the counter starts again at the next pass start (cycle 279
        of each period while the schedule runs) or stops with the schedule. It never wraps into
        a window, so the extra steps make no access.
-   * - ``u_assembler.u_window.pending_phase[2]`` inverted where it passes to ``obs_phase``
-     - The ADC phase is used only in comparisons for equality: with the held phase, with the
-       phase of the observation before, and for a change. Inverting one bit maps the eight
-       values onto themselves one to one, and every stored copy (``held_phase`` and
-       ``last_phase``) is taken from the inverted value, so every comparison gives the same
-       result.
    * - ``fh_ready`` stuck at 0 in the look-ahead term of the FIFO's ``occupancy_next``
      - The term keeps ``fh_ready`` low one beat early. The framer side counts against a read
        pointer that reaches it through a synchronizer, two to three ``clk_fh`` cycles late,
@@ -1397,21 +1390,6 @@ five were not simulated together on this RTL.
      - The register then also loads outside the second sweep. Index 0 of the sweep clears it
        before the first slope product, and the extra load after index 127 comes after the
        multipliers have taken their last operands, whose products are summed up to cycle 518.
-
-A fifth mutant of the draw (mutant 102, ``averager.sv`` line 848) loses the arm for a zero
-slope sum (``sum_mask == 0``) in the real part of the phasor alone. A set whose slope sum is
-zero and that finds no held angle then keeps the real part of the set before it, with a zero
-imaginary part. While an angle is held, such a set turns by it and the mutant changes
-nothing. On the RTL before the turn of the held angle at a change of OBS_DELAY,
-``tonedelay`` caught it, with its tone band at 7.1% above the band below against a limit of
-5%. On the present RTL its tone-only sets take the held angle, and the mutant survived every
-run in the sign-off draws of runs R6 and R7.
-
-``delayjump`` now catches it. Its change of OBS_DELAY by 8 samples drops the held angle
-during tone-only sets. The set before the change leaves a phasor with a real part of 32601,
-so the mutant's phasor after it is (32601, 0), and the bin phasor of the tone bins shrinks to
-about 0.72. The update then drives the tone bins towards about 1.7 instead of 1.25. The run
-fails with the tone band at 1.487 in block 49, where the present RTL gives 1.198.
 
 Known weaknesses
 ----------------
