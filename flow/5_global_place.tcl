@@ -19,8 +19,13 @@ unset_case_analysis [get_ports {scan_mode scan_en}]
 # Buffer every switching port, so that the port's load and drive are the buffer's
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 
-# Place for timing and routability, around the pins and macros of the floorplan
-global_placement -skip_io -timing_driven -routability_driven -density 0.65
+# Place for timing and routability, around the pins and macros of the floorplan. A site
+# of padding on each side of every cell leaves room beside the timing-driven clusters:
+# without it the rows above the output buffer stood at 81% after the repairs, and the
+# legalization after the global route's first setup repair moved 664 cells by over 20 um
+# and took setup from -0.944 to -6.093 ns (run R16). The legalizer packs the cells again
+# without padding, so the room stays where the placement spread it.
+global_placement -skip_io -timing_driven -routability_driven -density 0.65 -pad_left 1 -pad_right 1
 
 # Stitch the scan chains by location
 source flow/scan_chains.tcl
