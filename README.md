@@ -25,26 +25,30 @@ Main carries a mended RTL that has not yet been laid out to sign-off:
 - RTL mends of seven defects of 1.0.1: the observation window is placed in the measured DAC
   launch cycle; observations whose 256 output samples the DAC side did not all send are
   marked bad; the reference window and a `clk_obs` reset are kept across a restart; every
-  discard reason gates the held angle; the held angle turns a set that fails the slope check
-  only while `clk_obs` shows no drift, and such a set writes nothing otherwise; the FIFO's
-  core side, the DAC side and both core copies of the far-side resets are asserted at an
-  edge of their own clock; and the DAC port clears at the third `clk_dac` edge after a
-  reset, so the DAC takes whole samples only. The interface and the specification state
-  the new rules.
+  discard reason gates the mark of a passed set; once a set has passed the slope check, a
+  set that fails it writes nothing, at any `clk_obs` offset; the FIFO's core side, the DAC
+  side and both core copies of the far-side resets are asserted at an edge of their own
+  clock, and the FIFO's framer side is cleared by its core side's clear, so the core never
+  sees the framer side's cleared pointer first; and the DAC port clears at the third
+  `clk_dac` edge after a reset, so the DAC takes whole samples only. The interface and the
+  specification state the new rules.
 - Document fixes in the interface and the specification (latency with a drifting `clk_fh`,
   late beats, when each CONTROL field is taken, when a coefficient word reaches the inactive
   copy, which sets a change or a reset discards).
 - New testbench runs: `obsdrift`, `dacreset`, `windowphase`, `delayrestart`, `stalehold` and
-  `dacresetcycle` fail on the RTL of 1.0.1 and pass on main; `fhresetcycle` passes on both,
+  `dacresetcycle` fail on the RTL of 1.0.1 and pass on main; `slowdrift` (`clk_obs` 0.46 and
+  0.69 ppm off, tone-only sets after broadband ones) fails on the held-angle RTL of bdeb890
+  with the RMS ratio at 5.23 and passes on main at 1.21; `fhresetcycle` passes on both,
   since a zero-delay simulation cannot show a clear inside a capture window (its bad input,
   a replayed COMMIT, fails). `restartpass` now requires a set that spans a restart to be
   discarded.
 
-On main's RTL (commit 8e1adce; later commits change documents only),
-`signoff run signoff/gourami_dpd.toml --only design,bench,coverage,mutants` passes: bench 19 of
-19 items (all twelve runs, 47 s in all), coverage 99.89% of lines and 99.69% of branches,
-mutants 90.0% and 90.0% (`runs/r14/function_checks.txt`). `make adapt-sweep` passes 24 of 24
-seeds at 1.1435 to 1.1456, as before, and `make ci` passes in 20 minutes. The first layout of this RTL, run R14 (see
+On main's RTL and bench (commit 59acca0), `signoff run signoff/gourami_dpd.toml --only
+lock,design,bench,coverage,mutants` passes: bench 19 of 19 items (all twelve runs, 45 s in
+all), coverage 100% of lines and 99.84% of branches, mutants 93.3% and 90.0% with the four
+survivors listed below (`runs/r16/function_checks.txt`). `make adapt-sweep` passes 24 of 24
+seeds at 1.1435 to 1.1456, as before, `make reset-four-state` and `make residual-proof`
+pass and reject their bad inputs, and `make ci` passes in 25 minutes from a clean clone. The first layout of this RTL, run R14 (see
 [runs](runs/README.rst)), built the trees as before but did not converge at global route:
 the legalization after the first repair round moved cells by up to 280 um, and the
 estimated setup fell from +0.096 ns to -8.6 ns. Run R15, on R14's placement, found the
@@ -108,12 +112,11 @@ a new layout, which has not signed off. The table below gives release 1.0.1's fi
 | Outline | frozen 2,865.24 x 1,432.62 um | die 2,865.24 x 1,432.62 um (4.105 mm2), 59.4% placed | floorplan check, R13 |
 
 Mutant survivors of the present draw on main's RTL: `rtl/spectral.sv:142` (`step[6]` stuck at
-0), `rtl/assembler_window.sv:197` (bit 2 of the ADC phase inverted), `rtl/ingress_parser.sv:122`
-(no reset of `beat_valid`), `rtl/averager.sv:753` (`load_index < 128` stuck at 1, the load
-enable of `previous_re`) and `rtl/ingress_fifo.sv:91` (`fh_ready` stuck at 0 in the FIFO's
-look-ahead term). The specification (Verification, Mutants that no port shows) argues that no
-port can show them; for the fifth that rests on reading the RTL and two trial simulations with
-a fast `clk_fh`, not on a proof.
+0), `rtl/ingress_parser.sv:122` (no reset of `beat_valid`), `rtl/averager.sv:752`
+(`load_index < 128` stuck at 1, the load enable of `previous_re`) and `rtl/ingress_fifo.sv:91`
+(`fh_ready` stuck at 0 in the FIFO's look-ahead term). The specification (Verification,
+Mutants that no port shows) argues that no port can show them; for the FIFO's term that
+rests on reading the RTL and two trial simulations with a fast `clk_fh`, not on a proof.
 
 ## RTL freeze
 
@@ -123,8 +126,8 @@ reason: the delay slope, which makes the adaptation converge at every clock phas
 review, case 16); copies of three control registers that fanned out across the die on R4's
 worst setup paths (run record P5); the observation reset fix, which stops a window placed
 before a `rst_obs_n` reset from being read after it (bench run `obsreset`); and the delay
-slope review's fixes: a held angle for failing sets, turned at window moves and at changes
-of OBS_DELAY up to 7 samples, and the restart rules (design review, cases 19, 21, 23 and 24);
+slope review's fixes: the rule for sets that fail the slope check, and the restart rules
+(design review, cases 19, 21, 23 and 24);
 and the update pass's two residuals formed from `pair_sum` directly, with the negation and
 the offset beside the range test, since the two saturations in series made R7's worst setup
 path (run record R8). `make residual-proof` shows the new form equal to the old one for every
@@ -164,15 +167,14 @@ Every open item stands in `signoff/pending` with its figure. In short:
   slew, capacitance and fanout misses that the stage leaves after its last timing repair.
   No views or sign-off yet. Release 1.0.1 stays the signed-off design
   until a layout of main passes sign-off.
-- Behaviour that the mends leave, each in the specification's Known weaknesses: under
-  `clk_obs` drift, tone-only and narrow-band sets write nothing, and below about 1.1 ppm
-  the drift can go unseen for 511 observations; over all clock phases the window's
+- Behaviour that the mends leave, each in the specification's Known weaknesses: once a set
+  has passed the slope check, tone-only and narrow-band sets write nothing, so a change of
+  the link during such a stretch is not followed; over all clock phases the window's
   alignment error spans -0.75 to +0.5 samples, since the core knows the launch to a core
-  cycle only (`windowphase` runs one phase, at 0.30 samples); the order in which a framer
-  reset clears the FIFO's two sides rests on the path structure, not on a constraint.
+  cycle only (`windowphase` runs one phase, at 0.30 samples).
 - No bench run fills the FIFO, and the mutant of its look-ahead term
-  (`rtl/ingress_fifo.sv:91`) survives with an argument only. The twelve bench runs take 47 s
-  in all, over the 40 s that sign-off recommends for gate simulation and mutants.
+  (`rtl/ingress_fifo.sv:91`) survives with an argument only. The twelve bench runs take 43
+  to 54 s in all, over the 40 s that sign-off recommends for gate simulation and mutants.
 
 Closed since R11: setup, from -0.120 ns at 3 endpoints to +0.095 ns (run record R12). The
 ECO's plan had chosen its resizes with the resizer, which replaces the extracted wires of
