@@ -51,7 +51,7 @@ reason = "Gray-coded FIFO pointers and ADC write count, and single levels that c
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_output_stage.running_reg"]
+from = ["u_output_stage.dac_running_reg"]
 reason = "DAC-side running level, which rises once per start of the DAC side, into a two-stage synchronizer. The core times the block launch from its arrival, and a metastable first stage moves that by one core cycle, a quarter sample of window placement."
 
 [[crossing]]
