@@ -1338,6 +1338,18 @@ checks the requirement and fails on the current RTL.
        ``+bad=fhclear`` demands it from the first edge, which ``resets`` must reject.
      - covered (``+bad=fhclear`` fails 15 times in ``resets`` at seed 1). That a beat taken
        after the assertion is lost is checked by ``fhresetcycle`` alone.
+   * - At a ``clk_fh`` or core reset the FIFO's core side is clear before the framer side's
+       cleared write pointer can reach it (Resets), so no beat is taken twice
+     - By construction: ``u_fifo_fh_reset`` takes the output of ``u_fifo_core_reset`` as its
+       asynchronous input, so the framer side's clear follows the core side's. Sign-off's
+       crossings check finds that net reaching the framer side's reset synchronizer alone,
+       and its timing bounds the path from ``u_fifo_core_reset.u_stage2`` to the
+       synchronizer's clear pins by one ``clk_core`` period.
+     - covered on run R16's layout: the crossings check passes, with the core side's clear
+       reaching the two stages of ``u_fifo_fh_reset`` and nothing else. In the flow's view
+       the path takes 0.737 ns against the bound of 8.138 ns (7.042 ns of slack). The
+       order itself needs no figure, since the framer side's clear cannot start before
+       the core side's.
    * - SRAM port use: one access per port and cycle, no two requests to a single-port
        memory, no write collision in a two-port memory, at most two ping-pong accesses a
        cycle and the pair pass complete by cycle 616

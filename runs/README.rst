@@ -89,6 +89,12 @@ R15    57b02eb   ECO, 2 rounds       -0.298 in   -0.4        +0.038  0         n
                                                                                                      crosses accumulator 0 twice;
                                                                                                      33 slew, capacitance and
                                                                                                      fanout misses left
+R16    721aba5   ECO, 2 rounds;      -0.273 in   -2.7        +0.034  0         n/a    99,604       padded global placement; the
+                 partial sign-off    the flow's                                                    first attempt without it
+                                     view;                                                         diverged. Sign-off passes slack
+                                     sign-off's                                                    and crossings, fails one slew
+                                     slack                                                         (3.362 ns at multiplier 4)
+                                     passes
 =====  ========  ==================  ==========  ==========  ======  ========  =====  ===========  =================================
 
 A commit with ``+`` means the work tree held uncommitted unit RTL on top of it, and ``-``
@@ -99,9 +105,9 @@ The records are ``s1_first_synthesis.rst``, ``p1_placement_without_repair.rst``,
 ``p2_placement_with_repair.rst``, ``p3_operand_timing.rst``,
 ``p4_scan_chains_and_channel.rst``, ``c1_clock_trees.rst``, ``r1_first_route.rst``,
 ``r2_second_route.rst``, ``r3_third_route.rst``, ``r4_accumulator_channels.rst``,
-``p5_control_replication.rst``, ``p6_wire_correlation.rst``, ``r5_fitted_wires.rst``, ``c2_clock_roots.rst``, ``r6_final_rtl.rst``, ``r7_slew_target.rst``, ``r8_residual_rewrite.rst``, ``c3_clock_splits.rst``, ``r9_clock_splits_routed.rst`` ``r10_held_antenna_rounds.rst``, ``r11_eco_resizes.rst``, ``r12_eco_rounds.rst``, ``r13_clean_release.rst``, ``r14_mended_rtl.rst`` and ``r15_global_route_steps.rst``. R3's
+``p5_control_replication.rst``, ``p6_wire_correlation.rst``, ``r5_fitted_wires.rst``, ``c2_clock_roots.rst``, ``r6_final_rtl.rst``, ``r7_slew_target.rst``, ``r8_residual_rewrite.rst``, ``c3_clock_splits.rst``, ``r9_clock_splits_routed.rst`` ``r10_held_antenna_rounds.rst``, ``r11_eco_resizes.rst``, ``r12_eco_rounds.rst``, ``r13_clean_release.rst``, ``r14_mended_rtl.rst``, ``r15_global_route_steps.rst`` and ``r16_padded_placement.rst``. R3's
 figures are the ECO stage's own extraction, and its flow is commit 248d057 without that
 commit's accumulator floorplan and Metal4 blockage. C1's figures are on placement estimates. C2 ran on R5's RTL with the Icarus rewrites of
-21eb7d7, and only part of the sign-off ran on it. R7 took up R6's database after the tree and its repair. R8's commit had the global-route stage's clock prints added. R10's sign-off ran at dd17406; R12's flow is commit 05376e9. R14's and R15's figures are the flow's own (kit Liberty 0.1.4, global-route parasitics), and its row gives round 1 of the global route. R15's row gives variant g, the flow of 57b02eb on R14's placement, after its two ECO rounds (hold from the same database, overflow from its kept global-route round); its other variants are in its record. Overflow is the global
+21eb7d7, and only part of the sign-off ran on it. R7 took up R6's database after the tree and its repair. R8's commit had the global-route stage's clock prints added. R10's sign-off ran at dd17406; R12's flow is commit 05376e9. R14's and R15's figures are the flow's own (kit Liberty 0.1.4, global-route parasitics), and its row gives round 1 of the global route. R15's row gives variant g, the flow of 57b02eb on R14's placement, after its two ECO rounds (hold from the same database, overflow from its kept global-route round); its other variants are in its record. R16's row gives the flow's view after its second ECO round, with the main figures of a partial sign-off on that database. Overflow is the global
 route's after routing starts from R1 on. Report excerpts and the layout
 picture of a run are in the folder of its name.

@@ -48,25 +48,24 @@ lock,design,bench,coverage,mutants` passes: bench 19 of 19 items (all twelve run
 all), coverage 100% of lines and 99.84% of branches, mutants 93.3% and 90.0% with the four
 survivors listed below (`runs/r16/function_checks.txt`). `make adapt-sweep` passes 24 of 24
 seeds at 1.1435 to 1.1456, as before, `make reset-four-state` and `make residual-proof`
-pass and reject their bad inputs, and `make ci` passes in 25 minutes from a clean clone. The first layout of this RTL, run R14 (see
-[runs](runs/README.rst)), built the trees as before but did not converge at global route:
-the legalization after the first repair round moved cells by up to 280 um, and the
-estimated setup fell from +0.096 ns to -8.6 ns. Run R15, on R14's placement, found the
-causes, and main's flow carries its changes (commit 57b02eb): the global route stage now legalizes after each repair, without the session slew target that put 3,007 buffers
-over the SRAMs and into full rows, with the clock cells held, with a second route at 50
-iterations where overflow is left, and with hold repaired on the full route's wires; the
-repair stage delays the clock of three of the schedule's cycle copies (useful skew). The
-global route now keeps its third round at -0.390 ns of setup and +0.017 ns of hold without
-overflow, against the -0.493 ns that release 1.0.1 carried into its detailed route. Its
-worst path is a multiplier product, behind the multiplier branch of the clock tree, which
-crosses accumulator 0 twice and reaches 3.58 ns at global route. The detailed route of
-that database ended with no routing violations and read -0.390 ns extracted in the flow's view (release 1.0.1's
-read -0.568 ns there), and the ECO's two rounds took it to -0.298 ns (release 1.0.1's flow view read -0.132 ns
-after its ECO, and sign-off +0.095 ns). It also carries 33 slew, capacitance and
-fanout misses, since the global route stage no longer repairs design rules after its last
-timing repair, and sign-off would very likely fail them. The views, GDS and sign-off of
-this RTL have not been run. Until a layout of main signs off, use
-release 1.0.1 for a chip; main's views under `views/` are still 1.0.1's.
+pass and reject their bad inputs, and `make ci` passes in 25 minutes from a clean clone. Runs R14 and R15 laid out the earlier mends and did not reach sign-off (see
+[runs](runs/README.rst)). Run R16 lays out the present RTL with main's flow, which adds to
+R15's a split by side of each clock net above the leaves that crosses an SRAM, a design
+repair at the end of each global-route round, and one site of padding on each side of every
+cell in the global placement: without the padding the repairs filled the rows above the
+output buffer to 81% and the global route's legalizations took setup from -0.944 to
+-14.6 ns. With it the global route keeps round 1 at -0.507 ns of setup without overflow,
+the detailed route ends without violations, and after the ECO's two rounds the flow's view
+reads -0.273 ns of setup (TNS -2.7 ns), +0.034 ns of hold and 15 slew, capacitance or
+fanout misses. A partial sign-off on that database passes slack (39 of 39 items, +0.016 ns
+of setup and +0.060 ns of hold at worst in sign-off's view, which reads the flow platform's
+Liberty), corners, parasitics, clocks (16 of 16) and crossings, and
+fails electrical on one net: slew 3.362 ns against 2.507 ns at the `b_q[8]` operand of
+multiplier 4. The clock script fails `clk_core` insertion (3.537 ns latest against 3.0)
+and skew (1.003 ns against 0.6). Views, GDS, DRC, LVS and a whole sign-off run have not
+been run on this RTL, so main is not signed off: until a layout of main signs off, use
+release 1.0.1 for a chip; main's views under `views/` are still 1.0.1's. The layout
+figures of R16 come from the build of commit 721aba5's flow, whose stages equal main's.
 
 | Release | Commit | Run | Verdict of the release run | To rebuild it |
 |---|---|---|---|---|
@@ -160,13 +159,12 @@ Every open item stands in `signoff/pending` with its figure. In short:
   identity phasor. The reference model has no rule for the turn at a change of OBS_DELAY.
   `delayjump` passes at its seed only: one sample more of residual delay before its change of
   OBS_DELAY (seed 8) drives the tone bins to 1.952 against the inverse link gain of 1.25.
-- Layout of main's RTL (`mended_layout`). Run R14's global route diverged; run R15's flow
-  keeps a global-route round at -0.390 ns of setup and +0.017 ns of hold, with the
-  multiplier branch's clock crossing accumulator 0 twice and every full route moving hold
-  by 0.16 to 0.24 ns (run record R15). Its detailed route read -0.390 ns extracted, with 33
-  slew, capacitance and fanout misses that the stage leaves after its last timing repair.
-  No views or sign-off yet. Release 1.0.1 stays the signed-off design
-  until a layout of main passes sign-off.
+- Layout of main's RTL (`mended_layout`). Run R16 routes it and a partial sign-off passes
+  slack (+0.016 ns), corners, parasitics, clocks and crossings; electrical fails on one slew (multiplier 4's
+  `b_q[8]`, 3.362 ns against 2.507), the clock script fails `clk_core` insertion and skew,
+  and the global route's rounds after the first diverge (run record R16). No views, GDS,
+  DRC, LVS or whole sign-off run yet. Release 1.0.1 stays the signed-off design until a
+  layout of main passes sign-off.
 - Behaviour that the mends leave, each in the specification's Known weaknesses: once a set
   has passed the slope check, tone-only and narrow-band sets write nothing, so a change of
   the link during such a stretch is not followed; over all clock phases the window's
