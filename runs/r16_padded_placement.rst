@@ -118,9 +118,13 @@ The project's own scripts on the same database: ``make scan-shift`` passes (8 ch
 1,279 flops, 1,343 bits flushed) and ``make scan-shift-bad`` rejects its broken chain;
 ``make clocks`` fails in the functional mode at the slow corner: ``clk_core`` reaches its
 registers at up to 3.537 ns against 3.0 ns, with 1.003 ns of skew against 0.6 ns,
-``clk_fh`` at 2.938 ns and ``clk_obs`` at 2.766 ns against 2.7 ns; the SRAM offsets (14 of
-14) and the hold buffers (2.43%) pass (``r16/clock_script.txt``). The skew counts the
-schedule copies that the repair stage delays on purpose.
+``clk_fh`` at 2.938 ns and ``clk_obs`` at 2.766 ns against 2.7 ns, and in shift mode
+``scan_clk`` reaches its registers at up to 3.695 ns against 2.7 ns with 1.004 ns of skew
+against 0.5 ns; the fast corner passes in both modes, and the SRAM offsets (14 of 14) and
+the hold buffers (2.43%) pass. ``make clocks-bad`` rejects the placed layout
+(``r16/clock_script.txt``). The skew counts the schedule copies that the repair stage
+delays on purpose. Sign-off's own clocks check, which judges the tree's edges and the
+arrival at the ports, passes.
 
 What is open
 ------------
