@@ -130,8 +130,11 @@ What is open
 ------------
 
 - The slew miss at multiplier 4's ``b_q[8]`` (3.362 ns against 2.507 ns), the last item
-  that the partial sign-off fails, needs a resize of its driver in the ECO stage; then
-  ``make views`` and a whole sign-off run. The flow view still reads -0.273 ns; sign-off
+  that the partial sign-off fails. Its driver ``_131208_`` is an ``sg13g2_a22oi_1``, which
+  has no larger size in the kit, so the ECO plan, which only resizes, cannot mend it: a
+  trial pass that upsized the driver of each such net found no larger master. The net
+  needs a buffer after the gate, placed in the global route's last design repair or in
+  the ECO. Then ``make views`` and a whole sign-off run. The flow view still reads -0.273 ns; sign-off
   reads the cells with the earlier Liberty and passes slack.
 - The clock script's ``clk_core`` insertion and skew: the multiplier registers' branch is
   the latest (3.59 to 3.67 ns at the global route), and the trees of the padded placement
