@@ -257,7 +257,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs
 simulation and its run on a bad input, the residual proof and its run on a wrong clamp, the flow from synthesis through detailed placement
 (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), `signoff run --early` on the placed database, and the floorplan
-check with its run on a damaged layout that must fail. It took 20 minutes on main at 8e1adce.
+check with its run on a damaged layout that must fail. It took 25 minutes from a clean clone
+of main at 721aba5.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views,
 runs the whole `signoff run signoff/gourami_dpd.toml`, and then the project's own scripts:
@@ -290,6 +291,7 @@ Outputs go to `build/`.
 | `make adapt-extra`, `make adapt-extra-bad` | restarts, core resets and `clk_obs` offsets during adaptation at seeds 1 and 2, outside CI, and runs with bad inputs that every check must reject |
 | `make correlate` | the flow's global-route wires against sign-off's extraction on the worst nets, with a fit per layer |
 | `make global-route` | the global route with its repair, `build/flow/9_global_route.odb` |
+| `openroad -exit scripts/fifo_reset_paths.tcl` | a report of the two paths of the FIFO's reset order on `build/flow/10_eco_2.odb`, the core side's clear to the framer side's synchronizer and `rst_fh_n` to the core side's; a report without a limit, not a check |
 
 ## Documents
 
