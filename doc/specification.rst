@@ -1250,7 +1250,8 @@ checks the requirement and fails on the current RTL.
      - covered
    * - Each reset alone in mid-traffic, with what the ports show
      - ``resets``: ``rst_core_n`` restarts the output at block 0 and ``fh_ready`` rises within
-       270 cycles; ``rst_fh_n`` gives ``fh_ready`` within six ``clk_fh`` cycles; ``rst_dac_n``
+       270 cycles; ``rst_fh_n`` gives ``fh_ready`` within six ``clk_fh`` cycles at the
+       bench's clock phases (Resets allows seven over all phases); ``rst_dac_n``
        resumes on the block grid at the same phase within 1,000 cycles; ``rst_obs_n`` leaves
        the DAC output running
      - covered
