@@ -88,6 +88,82 @@ foreach line [split [read $handle] \n] {
 close $handle
 puts "eco: $resized resizes applied"
 
+# Buffer each net over the slew or capacitance limit at the slow corner, read on the
+# extracted wires with the resizes applied. Such a net is not on a failing path, so the
+# plan's resizes do not reach it, and its driver may have no larger size: on run R16 an
+# sg13g2_a22oi_1 drove a 590 um wire to one register with a 3.36 ns edge, against the
+# cells' limit of 2.507 ns. The session aims at 2.2 ns, short of that limit. A buffer takes
+# every load of the net and is placed on its driver, then legalized with every other cell
+# held, so that the buffer drives the long wire.
+set drv_slew_target 2.2
+set drv_buffer sg13g2_buf_4
+set_max_transition $drv_slew_target [current_design]
+with_output_to_variable drv_report { report_check_types -max_slew -max_capacitance -violators -corner slow }
+set drv_nets {}
+foreach line [split $drv_report \n] {
+  if {![string match *VIOLATED* $line]} continue
+  if {![regexp {^\s*(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)\s*$} $line -> pin_name]} {
+    error "eco: unparsed line of the design-rule report: $line"
+  }
+  set pin [get_pins $pin_name]
+  set net [get_nets -of_objects $pin]
+  set net_name [get_full_name $net]
+  set db_net [sta::sta_to_db_net $net]
+  if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} {
+    error "eco: design-rule miss at $pin_name on net $net_name, which this step does not buffer"
+  }
+  dict set drv_nets $net_name $db_net
+}
+set drv_buffers {}
+dict for {net_name db_net} $drv_nets {
+  set driver ""
+  set loads {}
+  foreach iterm [$db_net getITerms] {
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $pin_name }
+  }
+  if {$driver eq "" || [llength [$db_net getBTerms]] || ![llength $loads]} {
+    error "eco: net $net_name has no cell driver or no cell load, which this step does not buffer"
+  }
+  lassign [[$driver getInst] getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  # One name at a time: get_pins takes a list of escaped names as one pattern
+  set objects {}
+  foreach load $loads { lappend objects {*}[get_pins $load] }
+  if {[llength $objects] != [llength $loads]} { error "eco: the loads of net $net_name do not all match" }
+  set buffer [insert_buffer -buffer_cell $drv_buffer -load_pins $objects \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_drv -net_name eco_drv_net]
+  if {$buffer eq "NULL"} { error "eco: no buffer was inserted on net $net_name" }
+  # The resizer appends a number to the name given
+  set name [get_full_name $buffer]
+  lappend drv_buffers $name
+  puts "eco: $name ($drv_buffer) placed on [[$driver getInst] getName], driving the [llength $loads] loads of $net_name"
+}
+# Both corners' cell Liberty limit every pin to 2.5074 ns, so this restores the limit
+# that the reports below count against
+set_max_transition 2.5074 [current_design]
+if {[llength $drv_buffers]} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $drv_buffers} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  set targets {}
+  foreach name $drv_buffers { dict set targets $name [[$block findInst $name] getLocation] }
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  dict for {name target} $targets {
+    set now [[$block findInst $name] getLocation]
+    set distance [expr {abs([lindex $now 0] - [lindex $target 0]) + abs([lindex $now 1] - [lindex $target 1])}]
+    puts [format "eco: %s legalized %.2f um from its driver" $name [expr {double($distance) / [$block getDbUnitsPerMicron]}]]
+    if {$distance > 20 * [$block getDbUnitsPerMicron]} { error "eco: the detailed placer moved $name more than 20 um from its driver" }
+  }
+}
+puts "eco: [llength $drv_buffers] design-rule buffers inserted"
+
 # Check that every cell faces its row's rails, which check_placement does not: R0 and MY
 # share a row's rails, MX and R180 the flipped row's
 set row_flips {}
