@@ -58,6 +58,10 @@ that is the largest difference of the table, and it can reach the limit. Clock-t
 latest, so hold at the outputs also reads better than flat timing. Where your margin at a
 port is less than these differences, time the chip flat with the netlist and the SPEF.
 
+The three views over the limit are so at the reset inputs ``rst_core_n``, ``rst_fh_n`` and
+``rst_dac_n`` alone, whose arcs do not express the block's bound on them (Resets in the
+views). Every other port is within its limit.
+
 Placement and pins
 ------------------
 
@@ -219,16 +223,41 @@ What this means for your timing of the block's ports:
 
 - Revision 0.1.4 is the more pessimistic of the two on this block at both corners: its cells
   are slower at the slow corner and give less hold at the fast one. The clock arrivals
-  differ by 3 ps at most, so the latencies in the SDC views hold for both revisions.
+  differ by 3.2 ps at most, so the latencies in the SDC views hold for both revisions.
 - A chip timed with revision 0.1.4 reads the views consistently with its own cells. A chip
   timed with revision 0.1.3 reads the views' port arcs pessimistic by up to the changes in
-  the table, except for a few scan ports in shift mode, where 0.1.3 reads up to 15 ps less
+  the table, except for a few scan ports in shift mode, where 0.1.3 reads up to 20 ps less
   slack than the views.
-- ``scan_in[0]`` in shift mode at the fast corner has a hold slack of -0.049 ns against the
-  shift constraints' input budget in revision 0.1.4, the revision of the views, and +0.003
-  ns in revision 0.1.3, sign-off's figure. A chip timed with the views must deliver
-  ``scan_in[0]`` at least 0.05 ns later than that budget's minimum, for example through a
-  delay cell ahead of the pin, or it will see that hold miss. The block's own fix is open.
+- Inside the block, revision 0.1.4 reads a worst setup of -0.286 ns in functional mode at the
+  slow corner, on the spectral unit's ``first_pass`` to ``scaled_sum_e3[29]``, where
+  sign-off's revision 0.1.3 reads +0.003 ns on the same path. A chip that times the block
+  flat, with the netlist and the SPEF, in revision 0.1.4 sees that miss; the Liberty views
+  hold no internal path and do not show it. The block's fix is open.
+- Hold passes in both revisions at every port; the scan inputs in shift mode at the fast
+  corner are the closest, ``scan_in[1]`` at +0.051 ns in revision 0.1.4.
+
+Resets in the views
+-------------------
+
+The block bounds each reset input from its port to its reset synchronizer by
+``set_max_delay 8.138 -ignore_clock_latency`` in functional mode, one ``clk_core`` period
+without the clock latencies, and gives ``rst_core_n``, ``rst_fh_n`` and ``rst_dac_n`` a
+launch clock of zero input delay (``clk_core``, and ``clk_dac`` for ``rst_dac_n``) so that
+the bound times the two synchronizers that sample a raw reset at a data input. ``rst_obs_n``
+has the bound and no launch clock. Release is synchronized in each domain, so no hold or
+removal check applies at the ports.
+
+The Liberty views cannot carry that bound. ``write_timing_model`` turns each of the three
+into a setup arc against the port's clock, which counts the capture clock's latency inside
+the block and, for ``rst_dac_n``, the ``clk_dac`` period: at the slow corner the functional
+view reads 8.378, 9.372 and 32.853 ns of slack at ``rst_core_n``, ``rst_fh_n`` and
+``rst_dac_n``, where flat timing of the bound reads 6.652, 6.981 and 6.758 ns. So do not
+time the resets with the views' arcs. Bound each reset net at the chip from its source to
+the block's pin by one ``clk_core`` period less the block's share: at the slow corner the
+path from the pin to the synchronizer takes 1.486 ns for ``rst_core_n``, 1.157 ns for
+``rst_fh_n`` and 1.380 ns for ``rst_dac_n``, so the chip's part must stay under 6.65 ns,
+6.98 ns and 6.75 ns. The SDC view ``gourami_dpd_func.sdc`` holds the block's own bound, for
+flat timing.
 
 Latency and the DAC phase
 -------------------------
@@ -247,19 +276,25 @@ measured latency is in the sign-off table above.
 What is not met
 ---------------
 
-Sign-off passes on the routed database of the figures above (run R13, ``SIGNOFF PASS``).
+Sign-off passes on the routed database of the figures above (run R17, ``SIGNOFF PASS``).
 The table of failed sign-off items, generated from that run's report, is therefore empty:
 
 .. include:: integration_figures.inc
    :start-after: .. begin misses
    :end-before: .. end misses
 
-What is not met lies outside sign-off: the block's own clock report fails its insertion limit of 2.7 ns on
-``clk_dac`` (2.718 ns latest), ``clk_obs`` (2.730 ns) and ``scan_clk`` (3.064 ns), as the
-clock table shows. ``clk_core`` meets its 3.0 ns and 0.6 ns, and every skew is within its
-limit. The read-back differences above are within 2% of each port's clock period. With the
-kit's cell Liberty of the views, hold at ``scan_in[0]`` in shift mode at the fast corner
-misses by 0.049 ns, where sign-off's earlier revision reads +0.003 ns (Liberty revisions).
+What is not met lies outside sign-off. The block's own clock report fails its insertion
+limits: ``clk_core`` reaches its registers at up to 3.537 ns against 3.0 ns, with 1.003 ns of
+skew against 0.6 ns, ``clk_fh`` at 2.938 ns and ``clk_obs`` at 2.766 ns against 2.7 ns, and
+``scan_clk`` at up to 3.695 ns with 1.004 ns of skew in shift mode, as the clock table
+shows; the latest ``clk_core`` registers are 80 of the averager's capture registers behind
+one clock gate whose output wire runs round an accumulator, and the next are three copies
+of the schedule's cycle count, whose clock is delayed on purpose to meet setup. The SDC
+views give the latencies as built, so a chip balancing its own clocks against the block
+should use them and not the targets. The views' read-back is over its limit at the three
+reset inputs (Resets in the views) and within it at every other port. With the kit's cell
+Liberty of the views the block's own worst setup is -0.286 ns, where sign-off's earlier
+revision reads +0.003 ns (Liberty revisions).
 
 Refreshing the views and this guide
 -----------------------------------
@@ -268,8 +303,8 @@ From a new routed database, run::
 
     make views views-check
     make views-commit
-    make integration-notes VIEWS_RUN=R13 SIGNOFF_REPORT=build/signoff/gourami_dpd/report.json
-    make liberty-revisions VIEWS_RUN=R13
+    make integration-notes VIEWS_RUN=R17 SIGNOFF_REPORT=build/signoff/gourami_dpd/report.json
+    make liberty-revisions VIEWS_RUN=R17
 
 ``views-commit`` copies the LEF, Liberty, SDC and pin order into ``views/``, and
 ``integration-notes`` rewrites ``doc/integration_figures.inc``, which holds every figure of

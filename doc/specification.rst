@@ -1346,9 +1346,11 @@ checks the requirement and fails on the current RTL.
        crossings check finds that net reaching the framer side's reset synchronizer alone,
        and its timing bounds the path from ``u_fifo_core_reset.u_stage2`` to the
        synchronizer's clear pins by one ``clk_core`` period.
-     - covered on run R16's layout: the crossings check passes, with the core side's clear
-       reaching the two stages of ``u_fifo_fh_reset`` and nothing else. In the flow's view
-       the path takes 0.737 ns against the bound of 8.138 ns (7.042 ns of slack). The
+     - covered on run R17's layout, release 1.0.2: the whole sign-off's crossings check
+       passes, with the core side's clear reaching the two stages of ``u_fifo_fh_reset``
+       and nothing else, and its slack check times the bound. In the flow's view of run
+       R16's layout the path takes 0.737 ns against the bound of 8.138 ns (7.042 ns of
+       slack). The
        order itself needs no figure, since the framer side's clear cannot start before
        the core side's.
    * - SRAM port use: one access per port and cycle, no two requests to a single-port

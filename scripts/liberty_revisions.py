@@ -40,7 +40,8 @@ def load(figures, run):
         fields = line.rstrip("\n").split("\t")
         try:
             if fields[0] == "port":
-                ports[fields[1]] = (float(fields[-2]), float(fields[-1]))
+                # "none": the port has no path of that kind, such as a reset input's hold
+                ports[fields[1]] = tuple(None if f == "none" else float(f) for f in fields[-2:])
             elif fields[0] == "worst":
                 worst[fields[1]] = (float(fields[2]), fields[3], fields[4])
         except (IndexError, ValueError):
@@ -61,6 +62,7 @@ def main():
     args = parser.parse_args()
 
     rows = []
+    missing = {}
     for run in RUNS:
         mode, corner = run.split("_")
         kit_rev, other_rev = revision(args.kit_lib_dir, corner), revision(args.other_lib_dir, corner)
@@ -68,10 +70,21 @@ def main():
         other_ports, other_worst = load(args.other_figures, run)
         if set(kit_ports) != set(other_ports):
             sys.exit(f"liberty_revisions: {run} lists different ports in the two folders")
-        setup_change = [other_ports[p][0] - kit_ports[p][0] for p in kit_ports]
-        hold_change = [other_ports[p][1] - kit_ports[p][1] for p in kit_ports]
-        worst_setup = min(kit_ports, key=lambda p: kit_ports[p][0])
-        worst_hold = min(kit_ports, key=lambda p: kit_ports[p][1])
+        for p in kit_ports:
+            for i in (0, 1):
+                if (kit_ports[p][i] is None) != (other_ports[p][i] is None):
+                    sys.exit(f"liberty_revisions: {run}: {p} has a path in one revision only")
+        setup_ports = [p for p in kit_ports if kit_ports[p][0] is not None]
+        hold_ports = [p for p in kit_ports if kit_ports[p][1] is not None]
+        if not setup_ports or not hold_ports:
+            sys.exit(f"liberty_revisions: {run} has no port with a setup or a hold path")
+        for kind, timed in (("setup", setup_ports), ("hold", hold_ports)):
+            untimed = sorted(set(kit_ports) - set(timed))
+            if untimed:
+                missing.setdefault((kind, tuple(untimed)), []).append(f"{mode} {corner}")
+        setup_change = [other_ports[p][0] - kit_ports[p][0] for p in setup_ports]
+        hold_change = [other_ports[p][1] - kit_ports[p][1] for p in hold_ports]
+        worst_hold = min(hold_ports, key=lambda p: kit_ports[p][1])
         rows.append([
             f"{mode}, {corner}",
             f"{kit_rev} / {other_rev}",
@@ -99,7 +112,13 @@ def main():
         rule,
     ]
     lines += ["  ".join(str(c).ljust(w) for c, w in zip(r, widths)).rstrip() for r in rows]
-    lines += [rule, "", ".. end revisions", ""]
+    lines += [rule, ""]
+    for (kind, names), runs in missing.items():
+        listed = ", ".join(f"``{n}``" for n in names)
+        lines.append(f"Without a {kind} path, and so left out of the {kind} columns ({'; '.join(runs)}): {listed}.")
+        lines.append("")
+        print(f"liberty_revisions: no {kind} path ({', '.join(runs)}): {', '.join(names)}")
+    lines += [".. end revisions", ""]
     Path(args.output).write_text("\n".join(lines))
     print(f"liberty_revisions: wrote {args.output}")
 

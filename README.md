@@ -8,19 +8,22 @@ IHP SG13G2 at 122.88 MHz, with ten SRAM macros, five clocks, and functional and 
 modes. Since the block has no hardened partitions, its sign-off timing is already flat
 timing of the whole block.
 
-![Routed layout](runs/r13/routed.png)
+![Routed layout](runs/r17/routed.png)
 
-The picture shows the routed design of run R13, the clean build of release 1.0.1 (see
-[runs](runs/README.rst)): the FFT delay lines in the north-west, the spectrum ping-pong and
-coefficient memory on the north edge, the three accumulators on the east edge, each above a
-channel of its own, and the input, output and observation buffers on the south edge beside
-the framer, DAC and ADC pins.
+The picture shows the routed design of run R17, release 1.0.2 (see [runs](runs/README.rst)):
+the FFT delay lines in the north-west, the spectrum ping-pong and coefficient memory on the
+north edge, the three accumulators on the east edge, each above a channel of its own, and
+the input, output and observation buffers on the south edge beside the framer, DAC and ADC
+pins.
 
 ## Status
 
-Main is ahead of the signed-off release. The signed-off release is still 1.0.1 (commit
-fc1ff13, run R13), and every layout, timing and sign-off figure below is that release's.
-Main carries a mended RTL that has not yet been laid out to sign-off:
+Release 1.0.2 (commit 08ec8a9, run R17) is signed off: `signoff run
+signoff/gourami_dpd.toml --record` on it ends `SIGNOFF PASS gourami_dpd: 30 passed; not
+applicable: frozen, levels, faults, record`. Every layout, timing and sign-off figure below
+is that run's unless it names another. Two of the project's own scripts fail: the clock
+script's insertion and skew limits, and the views' read-back on the three reset inputs
+(What is open). Against release 1.0.1 it carries:
 
 - RTL mends of seven defects of 1.0.1: the observation window is placed in the measured DAC
   launch cycle; observations whose 256 output samples the DAC side did not all send are
@@ -36,81 +39,71 @@ Main carries a mended RTL that has not yet been laid out to sign-off:
   late beats, when each CONTROL field is taken, when a coefficient word reaches the inactive
   copy, which sets a change or a reset discards).
 - New testbench runs: `obsdrift`, `dacreset`, `windowphase`, `delayrestart`, `stalehold` and
-  `dacresetcycle` fail on the RTL of 1.0.1 and pass on main; `slowdrift` (`clk_obs` 0.46 and
+  `dacresetcycle` fail on the RTL of 1.0.1 and pass on 1.0.2; `slowdrift` (`clk_obs` 0.46 and
   0.69 ppm off, tone-only sets after broadband ones) fails on the held-angle RTL of bdeb890
-  with the RMS ratio at 5.23 and passes on main at 1.21; `fhresetcycle` passes on both,
+  with the RMS ratio at 5.23 and passes on 1.0.2 at 1.21; `fhresetcycle` passes on both,
   since a zero-delay simulation cannot show a clear inside a capture window (its bad input,
   a replayed COMMIT, fails). `restartpass` now requires a set that spans a restart to be
   discarded.
+- A new layout. Run R16 placed and routed the mended RTL with the flow of commit 721aba5,
+  whose stages up to the route equal 1.0.2's: each clock net above the leaves that crosses an
+  SRAM is split by side, each global-route round ends with a design repair, and the global
+  placement pads every cell by one site on each side (without the padding the global route
+  diverged, run record R16). Run R17 ran the ECO again on R16's route with a new step that
+  buffers every net over 2.2 ns of slew or over its capacitance limit at its driver: R16's
+  one sign-off miss, a 3.362 ns edge at multiplier 4's `b_q[8]` behind an `sg13g2_a22oi_1`
+  that has no larger size, is mended by one of its four `sg13g2_buf_4` (run record R17).
 
-On main's RTL and bench (commit 59acca0), `signoff run signoff/gourami_dpd.toml --only
-lock,design,bench,coverage,mutants` passes: bench 19 of 19 items (all twelve runs, 45 s in
-all), coverage 100% of lines and 99.84% of branches, mutants 93.3% and 90.0% with the four
-survivors listed below (`runs/r16/function_checks.txt`). `make adapt-sweep` passes 24 of 24
-seeds at 1.1435 to 1.1456, as before, `make reset-four-state` and `make residual-proof`
-pass and reject their bad inputs, and `make ci` passes in 25 minutes from a clean clone. Runs R14 and R15 laid out the earlier mends and did not reach sign-off (see
-[runs](runs/README.rst)). Run R16 lays out the present RTL with main's flow, which adds to
-R15's a split by side of each clock net above the leaves that crosses an SRAM, a design
-repair at the end of each global-route round, and one site of padding on each side of every
-cell in the global placement: without the padding the repairs filled the rows above the
-output buffer to 81% and the global route's legalizations took setup from -0.944 to
--14.6 ns. With it the global route keeps round 1 at -0.507 ns of setup without overflow,
-the detailed route ends without violations, and after the ECO's two rounds the flow's view
-reads -0.273 ns of setup (TNS -2.7 ns), +0.034 ns of hold and 15 slew, capacitance or
-fanout misses. A partial sign-off on that database passes slack (39 of 39 items, +0.016 ns
-of setup and +0.060 ns of hold at worst in sign-off's view, which reads the flow platform's
-Liberty), corners, parasitics, clocks (16 of 16) and crossings, and
-fails electrical on one net: slew 3.362 ns against 2.507 ns at the `b_q[8]` operand of
-multiplier 4. The clock script fails `clk_core` insertion (3.537 ns latest against 3.0)
-and skew (1.003 ns against 0.6). Views, GDS, DRC, LVS and a whole sign-off run have not
-been run on this RTL, so main is not signed off: until a layout of main signs off, use
-release 1.0.1 for a chip; main's views under `views/` are still 1.0.1's. The layout
-figures of R16 come from the build of commit 721aba5's flow, whose stages equal main's.
+The layout figures are R17's: R16's build up to the route (flow of 721aba5), then `make
+eco`, `make views` and `make signoff SIGNOFF_ARGS=--record` at 08ec8a9. No clean build of
+1.0.2 has been run to the end: a clean clone of 08ec8a9 gave `1_synth.v` and `6_place.def`
+byte for byte equal to R16's (the later stages are in the run record).
 
 | Release | Commit | Run | Verdict of the release run | To rebuild it |
 |---|---|---|---|---|
 | 1.0 | bea7b66 (release run on 1036d20) | R12 | `SIGNOFF PASS gourami_dpd: 31 passed; not applicable: frozen, levels, faults` | check out bea7b66, then `make views` and `make signoff`; that commit's `make signoff` alone does not build the views, and a clean build of it failed `rebuilt` for that reason (the two-step form has not been run from a clean build) |
 | 1.0.1 | fc1ff13 | R13 | `SIGNOFF PASS gourami_dpd: 31 passed; not applicable: frozen, levels, faults` | check out fc1ff13, then `make signoff` |
+| 1.0.2 | 08ec8a9 | R17 | `SIGNOFF PASS gourami_dpd: 30 passed; not applicable: frozen, levels, faults, record` | check out 08ec8a9, then `make signoff`; R17 itself reused R16's build up to the route, and a clean build has reproduced it only as far as the record says |
 
-Commits after fc1ff13 that change only documents, the run table or `signoff/pending` carry
-the design of 1.0.1. Main's RTL differs from it (see above), so `make signoff` on main builds
-a new layout, which has not signed off. The table below gives release 1.0.1's figures.
+Commits after 08ec8a9 that change only documents, the run table, `signoff/pending` or the
+generator of the Liberty revision table carry the design of 1.0.2. The table below gives
+release 1.0.2's figures; those of 1.0.1 are in run record R13.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | 896 core cycles per 224 samples | 896 | bench, run workload, R13 |
-| Framer-to-DAC latency | at most 2,048 core cycles | 1,823 | bench, run latency, R13 |
-| Latency spread over beats and resets | with a phase-stable `clk_fh`, at most 4 core cycles; with a `clk_fh` that drifts against `clk_core`, up to one `clk_fh` period between the beats of a run and every beat within 1,817 to 1,826 core cycles | 3 with a phase-stable `clk_fh`; no run judges the drifting case | bench, run latency, R13 |
-| Bench runs | every run passes | 19 of 19 | sign-off bench check, R13 |
-| Adaptation at every clock phase | RMS ratio at most 1.5 | 24 of 24 seeds, 1.1435 to 1.1456 | `make adapt-sweep` at 86fe758, R13's commit |
-| Coverage, lines and branches | 90% | 99.61% and 99.52% | sign-off coverage check, R13 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 90.0%, 4 survivors listed below | sign-off mutants check, R13 |
-| Equivalence of the final netlist | proved | pass | sign-off, R13 |
-| Gate simulation, synthesized and final netlists | every run | 24 of 24 | sign-off, R13 |
-| Setup slack, every mode and corner | at least 0 | +0.095 ns, func at the slow corner, `phase[0]` to `gain_re[1]` of the update pass | sign-off, R13 |
-| Hold slack, every mode and corner | at least 0 | +0.003 ns, shift mode at the fast corner (`scan_in[0]`); +0.062 ns in func | sign-off, R13 |
-| Clock insertion, slow corner | 3.0 ns `clk_core`, 2.7 ns others and `scan_clk` | `clk_core` 2.611 ns mean, 2.911 ns latest; `clk_fh` 2.595, `clk_dac` 2.718, `clk_obs` 2.730 ns latest; `scan_clk` 2.760 ns mean, 3.064 ns latest | clock script, R13 |
-| Clock skew | 0.6 ns `clk_core`, 0.5 ns others | 0.490 ns `clk_core`, 0.14 to 0.20 ns others, 0.490 ns `scan_clk` in shift | clock script, R13 |
-| SRAM offsets | within 150 ps of plan, at most 1.5 ns | 14 of 14 within | clock script, R13 |
-| Hold buffers | under 8% of cell area | 2.54% | clock script, R13 |
-| Clock-pin slew at typical | at most 150 ps | every pin within | sign-off, R13 |
-| Slew, capacitance, fanout | Liberty and SDC limits | no miss | sign-off, R13 |
-| Parasitics of every net | complete | complete at all three corners | sign-off, R13 |
-| Constraints: sdc, constrained, exceptions | pass | 24 of 24, 19 of 19, 3 of 3 | sign-off, R13 |
-| Static IR drop | 3% per rail | 0.11% on VDD, 0.24% on VSS | sign-off, R13 |
-| Power on the workload | none | 136.59 mW (typical corner) | sign-off, R13 |
-| Routing markers, shorts and opens | none | none | sign-off, R13 |
-| Antenna | none | pass | sign-off, R13 |
-| DRC | no marker | none (density not checked by sign-off) | sign-off, R13 |
-| LVS | clean | clean (the SRAMs are black boxes) | sign-off, R13 |
-| Hand-off views read back | within 2% of the period | 4 of 4 views pass | `make views-check`, R13 |
-| Scan shift simulation | every chain | 8 of 8 chains, 1,274 to 1,281 flops | `make scan-shift`, R13 |
-| Four-state reset simulation | no control output unknown | pass, 5,412 core cycles | `make reset-four-state`, R13 |
-| Residual rewrite | equal to the former form | proved for every input | `make residual-proof` at 86fe758 |
-| Cells | first estimate 33,000; corrected plan 90,000; sign-off allows 1.5 times | 106,885 synthesized, 89,654 once the mapper's buffers are removed, 99,192 placed, 109,387 in the routed layout | sign-off and the floorplan and placement stages, R13 |
-| Outline | frozen 2,865.24 x 1,432.62 um | die 2,865.24 x 1,432.62 um (4.105 mm2), 59.4% placed | floorplan check, R13 |
+| Throughput | 896 core cycles per 224 samples | 896 | bench, run workload, R17 |
+| Framer-to-DAC latency | at most 2,048 core cycles | 1,823 | bench, run latency, R17 |
+| Latency spread over beats and resets | with a phase-stable `clk_fh`, at most 4 core cycles; with a `clk_fh` that drifts against `clk_core`, up to one `clk_fh` period between the beats of a run and every beat within 1,817 to 1,826 core cycles | 3 with a phase-stable `clk_fh`; no run judges the drifting case | bench, run latency, R17 |
+| Bench runs | every run passes | 19 of 19 (twelve runs, 55 s in all) | sign-off bench check, R17 |
+| Adaptation at every clock phase | RMS ratio at most 1.5 | 24 of 24 seeds, 1.1435 to 1.1456 | `make adapt-sweep` at 59acca0, whose RTL is 1.0.2's |
+| Coverage, lines and branches | 90% | 100% and 99.84% (630 of 631 branches; not `rtl/averager.sv:867`) | sign-off coverage check, R17 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 90.0%, 4 survivors listed below | sign-off mutants check, R17 |
+| Equivalence of the final netlist | proved | pass; against the RTL, 9 of 33,285 compare points rest on 20,000 random cycles rather than a proof (sign-off's note) | sign-off equiv and rtl checks, R17 |
+| Gate simulation, synthesized and final netlists | every run | 24 of 24 | sign-off, R17 |
+| Setup slack, every mode and corner | at least 0 | +0.003 ns, func at the slow corner, `first_pass` to `scaled_sum_e3[29]` of the spectral unit | sign-off, R17 |
+| Hold slack, every mode and corner | at least 0 | +0.061 ns at the fast corner in both modes (`increment_y_re[0]` to `increment_y_re[9]`'s scan input) | sign-off, R17 |
+| Clock insertion, slow corner | 3.0 ns `clk_core`, 2.7 ns others and `scan_clk` | `clk_core` 2.743 ns mean, 3.537 ns latest; `clk_fh` 2.938, `clk_dac` 2.623, `clk_obs` 2.766 ns latest; `scan_clk` 2.899 ns mean, 3.695 ns latest | clock script, R17 (fails) |
+| Clock skew | 0.6 ns `clk_core`, 0.5 ns others | 1.003 ns `clk_core`, 0.08 to 0.28 ns others, 1.004 ns `scan_clk` in shift | clock script, R17 (fails) |
+| SRAM offsets | within 150 ps of plan, at most 1.5 ns | 14 of 14 within | clock script, R17 |
+| Hold buffers | under 8% of cell area | 2.43% | clock script, R17 |
+| Clock-pin slew at typical | at most 150 ps | 84.2 ps at worst | sign-off, R17 |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss | sign-off, R17 |
+| Parasitics of every net | complete | complete at all three corners | sign-off, R17 |
+| Constraints: sdc, constrained, exceptions | pass | 24 of 24, 19 of 19, 3 of 3 (34 exceptions) | sign-off, R17 |
+| Static IR drop | 3% per rail | 0.15% on VDD, 0.09% on VSS | sign-off, R17 |
+| Power on the workload | none | 141.30 mW (typical corner) | sign-off, R17 |
+| Routing markers, shorts and opens | none | none | sign-off, R17 |
+| Antenna | none | pass | sign-off, R17 |
+| DRC | no marker | none, 862 rules (density not checked by sign-off) | sign-off, R17 |
+| LVS | clean | clean (the SRAMs are black boxes) | sign-off, R17 |
+| Hand-off views read back | within 2% of the period | fails on the three reset inputs in three of the four views; every other port within (largest +0.314 ns at `fh_valid` against 0.326 ns) | `make views-check`, R17 |
+| Scan shift simulation | every chain | 8 of 8 chains of 1,279 flops | `make scan-shift`, R17 |
+| Four-state reset simulation | no control output unknown | pass, 5,412 core cycles | `make reset-four-state`, R17 |
+| Residual rewrite | equal to the former form | proved for every input | `make residual-proof` at 59acca0 |
+| Cells | first estimate 33,000; corrected plan 90,000; sign-off allows 1.5 times | 107,013 synthesized, 89,914 without buffers and ties, 99,604 placed, 108,720 in the routed layout | sign-off and the placement stage, R16 and R17 |
+| Outline | frozen 2,865.24 x 1,432.62 um | die 2,865.24 x 1,432.62 um (4.105 mm2), 59.45% placed | floorplan check, R17 |
 
-Mutant survivors of the present draw on main's RTL: `rtl/spectral.sv:142` (`step[6]` stuck at
+Mutant survivors of the present draw on the RTL of 1.0.2: `rtl/spectral.sv:142` (`step[6]` stuck at
 0), `rtl/ingress_parser.sv:122` (no reset of `beat_valid`), `rtl/averager.sv:752`
 (`load_index < 128` stuck at 1, the load enable of `previous_re`) and `rtl/ingress_fifo.sv:91`
 (`fh_ready` stuck at 0 in the FIFO's look-ahead term). The specification (Verification,
@@ -138,41 +131,56 @@ zero-delay simulation can show the defect.
 
 Every open item stands in `signoff/pending` with its figure. In short:
 
-- Clock trees. `clk_core` now meets its limits (2.911 ns latest, 0.490 ns skew), after the
-  fanout split stopped hanging long wires on the nets above it (run record C3). `clk_dac`
-  and `clk_obs` end 18 and 30 ps over 2.7 ns, since they are padded to the `clk_core` mean
-  and spread by 0.17 to 0.20 ns themselves. `scan_clk` reaches the core registers 0.15 ns
-  after `clk_core` and ends at 3.064 ns against 2.7, which the present tree cannot meet by
-  padding. The clock trunk stays at default width on all signal layers
-  (`clock_trunk_rule`). These misses stand after three attempts at their causes (run
-  records C1, C2 and C3).
-- Hold in the kit's cell Liberty. The flow and the hand-off views time the cells with the
-  kit's Liberty, revision 0.1.4, and sign-off with the flow platform's earlier revision
-  0.1.3. In revision 0.1.4, hold at `scan_in[0]` in shift mode at the fast corner is
-  -0.049 ns against the shift constraints' input budget, where sign-off reads +0.003 ns
-  (`kit_revision_hold`; `make liberty-revisions` compares the two revisions port by port,
-  and the integration guide, section Liberty revisions, says what a chip must allow for).
-  The flow repairs shift-mode hold only after the tree, on estimated wires, and its later
-  stages time the functional mode.
+- Clock trees (`clock_script`). In R17 `clk_core` reaches its registers at up to 3.537 ns
+  against 3.0 ns, with 1.003 ns of skew against 0.6 ns, and `scan_clk` in shift mode at up to
+  3.695 ns with 1.004 ns of skew; `clk_fh` (2.938 ns) and `clk_obs` (2.766 ns) end over
+  2.7 ns, since they are padded to the `clk_core` mean of 2.743 ns. The latest registers are
+  the averager's 80 capture registers behind one clock gate, whose output wire runs round
+  accumulator 2 from the channel above it to its first buffer below it: 0.189 pF on an
+  `sg13g2_slgcp_1`, a 1.188 ns edge, and 0.953 ns in the gate alone
+  (`runs/r17/clock_latest_branch.txt`). Next come schedule copies 0, 2 and 3 at up to
+  3.213 ns, whose clock the repair stage delays on purpose to meet setup: they break the
+  design review's rule that no group of flops is clocked apart (case 11), so they count in
+  the skew. R13 met `clk_core`'s limits (2.911 ns, 0.490 ns) and missed the small trees by 18
+  to 30 ps and `scan_clk` by 0.36 ns. The clock trunk stays at default width on all signal
+  layers (`clock_trunk_rule`).
+- The views' read-back (`views_readback`). `make views-check` fails in three of its four
+  views on `rst_core_n`, `rst_fh_n` and `rst_dac_n` only: the block bounds each by
+  `set_max_delay 8.138 -ignore_clock_latency` from the port to its synchronizer (flat slack
+  6.65 to 6.98 ns at the slow corner), while the Liberty view carries a setup arc against
+  the port's clock, which reads 1.7 to 2.4 ns more slack for `rst_core_n` and `rst_fh_n` and
+  26.1 ns more for `rst_dac_n`, timed against the `clk_dac` period. The ports took their
+  launch clocks after release 1.0.1, so R13's read-back did not meet them. A chip must bound
+  the resets itself (integration guide, section Resets in the views); every other port
+  reads back within 2% of its period.
+- Setup in the kit's cell Liberty (`kit_revision_setup`). The flow and the hand-off views
+  time the cells with the kit's Liberty, revision 0.1.4, and sign-off with the flow
+  platform's earlier revision 0.1.3. In revision 0.1.4 the block's worst setup is -0.286 ns
+  (the spectral unit's `first_pass` to `scaled_sum_e3[29]`), where sign-off reads +0.003 ns
+  on the same path; a chip that times the block flat with revision 0.1.4 sees that miss
+  (`make liberty-revisions`; the integration guide, section Liberty revisions). Hold now
+  passes in both revisions: R13's -0.049 ns at `scan_in[0]` in revision 0.1.4 reads
+  +0.051 ns at `scan_in[1]`, the worst scan input, in R17.
 - The delay slope converges at all 24 clock phases. Of its review, cases 20 and 22 are open
   and case 19 in part: until a set passes after a core reset the pass still writes with the
   identity phasor. The reference model has no rule for the turn at a change of OBS_DELAY.
   `delayjump` passes at its seed only: one sample more of residual delay before its change of
   OBS_DELAY (seed 8) drives the tone bins to 1.952 against the inverse link gain of 1.25.
-- Layout of main's RTL (`mended_layout`). Run R16 routes it and a partial sign-off passes
-  slack (+0.016 ns), corners, parasitics, clocks and crossings; electrical fails on one slew (multiplier 4's
-  `b_q[8]`, 3.362 ns against 2.507), the clock script fails `clk_core` insertion and skew,
-  and the global route's rounds after the first diverge (run record R16). No views, GDS,
-  DRC, LVS or whole sign-off run yet. Release 1.0.1 stays the signed-off design until a
-  layout of main passes sign-off.
 - Behaviour that the mends leave, each in the specification's Known weaknesses: once a set
   has passed the slope check, tone-only and narrow-band sets write nothing, so a change of
   the link during such a stretch is not followed; over all clock phases the window's
   alignment error spans -0.75 to +0.5 samples, since the core knows the launch to a core
   cycle only (`windowphase` runs one phase, at 0.30 samples).
 - No bench run fills the FIFO, and the mutant of its look-ahead term
-  (`rtl/ingress_fifo.sv:91`) survives with an argument only. The twelve bench runs take 43
-  to 54 s in all, over the 40 s that sign-off recommends for gate simulation and mutants.
+  (`rtl/ingress_fifo.sv:91`) survives with an argument only. The twelve bench runs take 55 s
+  in all, over the 40 s that sign-off recommends for gate simulation and mutants.
+- The global route's rounds after the first diverge (R16: -0.507 ns after round 1, -1.49 and
+  -1.90 ns after rounds 2 and 3), and the stage keeps round 1 after 92 minutes. Setup at
+  sign-off is +0.003 ns, with no margin left for a change of the layout.
+
+Closed since R16: the slew miss at multiplier 4's `b_q[8]` (3.362 ns against 2.507 ns), by
+the ECO's design-rule buffers (run record R17), and with it the layout of the RTL mends
+(`mended_layout`), which now signs off.
 
 Closed since R11: setup, from -0.120 ns at 3 endpoints to +0.095 ns (run record R12). The
 ECO's plan had chosen its resizes with the resizer, which replaces the extracted wires of
@@ -199,6 +207,28 @@ parasitics, accumulator 1's `A_DOUT[9]` capacitance, slew, the SRAM offsets (12 
 the clock insertion means (3.38 to 3.41 ns down to 2.50 to 2.61 ns), the `obsreset` bench run
 and the mutant in the turn of the held angle. Setup, which passed in R5 at +0.109 ns, misses on
 the RTL of the delay-slope review's fixes.
+
+## Release notes, 1.0.2
+
+Release 1.0.2 is commit 08ec8a9, signed off on run R17 (`SIGNOFF PASS`, `signoff run
+signoff/gourami_dpd.toml --record`). Changed since 1.0.1:
+
+- The RTL mends, documents and bench runs listed under Status. The ports and their places
+  are those of 1.0.1 (the committed pin order differs only in its header); the interface
+  states the new rules for the observation window, restarts and resets.
+- A new layout (runs R16 and R17): the clock nets that cross an SRAM are split by side, each
+  global-route round ends with a design repair, the global placement pads each cell by one
+  site on each side, and each ECO round buffers the nets over 2.2 ns of slew or over their
+  capacitance limit at the slow corner.
+- New hand-off views from R17's database. Setup at sign-off is +0.003 ns (1.0.1: +0.095 ns)
+  and hold +0.061 ns (1.0.1: +0.003 ns); power on the workload 141.30 mW (1.0.1:
+  136.59 mW); 108,720 cells in the routed layout (1.0.1: 109,387).
+- The clock script fails more than in 1.0.1: `clk_core` now misses its insertion and skew
+  limits, and the views' read-back fails on the reset inputs (What is open). With the kit's cell Liberty the block's setup reads -0.286 ns, and
+  hold at the scan inputs passes in both Liberty revisions.
+- `scripts/liberty_revisions.py` leaves out of a column the ports with no path of that kind
+  (the three reset inputs have no hold path since their mends) and lists them under its
+  table; it had stopped on them.
 
 ## Release notes, 1.0.1
 
@@ -263,8 +293,10 @@ of main at 721aba5.
 `make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views,
 runs the whole `signoff run signoff/gourami_dpd.toml`, and then the project's own scripts:
 the floorplan check, the clock script, the scan shift and four-state reset simulations and
-the views' read-back, each with its run on a bad input. It took 3 h 21 min in run R13, on
-release 1.0.1, and runs outside CI.
+the views' read-back, each with its run on a bad input. It took 3 h 21 min from a clean
+build in run R13, on release 1.0.1, and runs outside CI. In run R17, which reused run R16's
+stages up to the route, `make eco` took 36 minutes, `make views` 13, and `make signoff` 1 h
+43 min (the sign-off command 91 minutes, DRC running for 74 of them, then 11 minutes of scripts).
 
 You need these tools on the machine: `signoff` (the project's sign-off, which judges every
 check; only its SIGNOFF PASS counts as signed off), Yosys with `read_slang`, OpenROAD,
@@ -285,8 +317,8 @@ Outputs go to `build/`.
 | `make early` | `signoff run --early` on the placed database |
 | `make views`, `make views-commit` | hand-off views in `build/views` (GDS, netlist, abstract LEF with antenna areas, Liberty of both modes at the slow and fast corners, one session each, SPEF at maximum and minimum RC, SDC of both modes with the built trees, pin order), and the copy of the committed ones into `views/` |
 | `make views-check`, `make views-check-bad` | each Liberty view read back at a top level against flat timing of the routed block, and a run with a view of the wrong corner that must fail |
-| `make integration-notes VIEWS_RUN=R13 SIGNOFF_REPORT=...` | the generated figures of the integration guide |
-| `make liberty-revisions VIEWS_RUN=R13` | the routed block timed with the flow platform's cell Liberty beside the kit's, port by port, for the integration guide |
+| `make integration-notes VIEWS_RUN=R17 SIGNOFF_REPORT=...` | the generated figures of the integration guide |
+| `make liberty-revisions VIEWS_RUN=R17` | the routed block timed with the flow platform's cell Liberty beside the kit's, port by port, for the integration guide |
 | `make adapt-sweep` | the adaptation run at 24 clock-phase seeds, outside CI |
 | `make adapt-extra`, `make adapt-extra-bad` | restarts, core resets and `clk_obs` offsets during adaptation at seeds 1 and 2, outside CI, and runs with bad inputs that every check must reject |
 | `make correlate` | the flow's global-route wires against sign-off's extraction on the worst nets, with a fit per layer |
