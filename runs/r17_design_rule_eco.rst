@@ -120,6 +120,19 @@ branch was estimated at 2.417 ns in the tree stage and padded to the tree's targ
 The next latest registers are schedule copies 0, 2 and 3 at up to 3.213 ns, which the
 repair stage delays on purpose; the design review's case 11 counts them in the skew.
 
+Clean build
+-----------
+
+A clean clone of 08ec8a9 with an empty build folder ran ``make eco`` (2 h 45 min) and then
+``make views`` (9 minutes) while the sign-off above ran (``r17/clean_build.txt``).
+``1_synth.v``, ``6_place.def``, ``9_route.def``, both ECO plans, ``10_eco_1.def``,
+``10_eco_2.def`` and ``final.v`` are equal byte for byte to those of R16's and R17's build,
+the extractions differ only in their date line, the GDS files only in their header's date
+(KLayout's ``LayoutDiff`` finds the layouts equal), and the eight views built there equal
+the committed ones. The global route took 80.1 minutes and the detailed route 27.3, against
+92 and 37 in R16's build. The sign-off command
+was not run on that build.
+
 What is open
 ------------
 
@@ -129,6 +142,3 @@ What is open
 - The views' read-back at the reset inputs.
 - Setup in the kit's Liberty (-0.286 ns) and at sign-off (+0.003 ns): no margin is left for
   a change of the layout.
-- A clean build of 08ec8a9 to the end: a clean clone gave ``1_synth.v`` and
-  ``6_place.def`` equal to R16's byte for byte; the later stages were not compared in this
-  record.

@@ -55,15 +55,17 @@ script's insertion and skew limits, and the views' read-back on the three reset 
   that has no larger size, is mended by one of its four `sg13g2_buf_4` (run record R17).
 
 The layout figures are R17's: R16's build up to the route (flow of 721aba5), then `make
-eco`, `make views` and `make signoff SIGNOFF_ARGS=--record` at 08ec8a9. No clean build of
-1.0.2 has been run to the end: a clean clone of 08ec8a9 gave `1_synth.v` and `6_place.def`
-byte for byte equal to R16's (the later stages are in the run record).
+eco`, `make views` and `make signoff SIGNOFF_ARGS=--record` at 08ec8a9. A clean clone of
+08ec8a9 with an empty build folder then ran `make eco` and `make views` (2 h 55 min): its
+synthesized and final netlists, every placed and routed DEF and the eight committed views
+are equal byte for byte to R17's, and its GDS is equal to R17's in KLayout's comparison
+(`runs/r17/clean_build.txt`). The sign-off command was not run again on that build.
 
 | Release | Commit | Run | Verdict of the release run | To rebuild it |
 |---|---|---|---|---|
 | 1.0 | bea7b66 (release run on 1036d20) | R12 | `SIGNOFF PASS gourami_dpd: 31 passed; not applicable: frozen, levels, faults` | check out bea7b66, then `make views` and `make signoff`; that commit's `make signoff` alone does not build the views, and a clean build of it failed `rebuilt` for that reason (the two-step form has not been run from a clean build) |
 | 1.0.1 | fc1ff13 | R13 | `SIGNOFF PASS gourami_dpd: 31 passed; not applicable: frozen, levels, faults` | check out fc1ff13, then `make signoff` |
-| 1.0.2 | 08ec8a9 | R17 | `SIGNOFF PASS gourami_dpd: 30 passed; not applicable: frozen, levels, faults, record` | check out 08ec8a9, then `make signoff`; R17 itself reused R16's build up to the route, and a clean build has reproduced it only as far as the record says |
+| 1.0.2 | 08ec8a9 | R17 | `SIGNOFF PASS gourami_dpd: 30 passed; not applicable: frozen, levels, faults, record` | check out 08ec8a9, then `make signoff`; R17 reused R16's build up to the route, and a clean build reproduced R17's layout and views (the sign-off command was not run on it) |
 
 Commits after 08ec8a9 that change only documents, the run table, `signoff/pending` or the
 generator of the Liberty revision table carry the design of 1.0.2. The table below gives
