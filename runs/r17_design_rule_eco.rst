@@ -127,11 +127,11 @@ A clean clone of 08ec8a9 with an empty build folder ran ``make eco`` (2 h 45 min
 ``make views`` (9 minutes) while the sign-off above ran (``r17/clean_build.txt``).
 ``1_synth.v``, ``6_place.def``, ``9_route.def``, both ECO plans, ``10_eco_1.def``,
 ``10_eco_2.def`` and ``final.v`` are equal byte for byte to those of R16's and R17's build,
-the extractions differ only in their date line, the GDS files only in their header's date
-(KLayout's ``LayoutDiff`` finds the layouts equal), and the eight views built there equal
-the committed ones. The global route took 80.1 minutes and the detailed route 27.3, against
-92 and 37 in R16's build. The sign-off command
-was not run on that build.
+the extractions differ only in their date line, the GDS files first differ at byte 18,
+in the library header, and KLayout's ``LayoutDiff`` finds the layouts equal; the eight
+views built there equal the committed ones. The global route took 80.1 minutes and the
+detailed route 27.3, against 92 and 37 in R16's build. The sign-off command was not run on
+that build.
 
 What is open
 ------------
