@@ -289,8 +289,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs
 simulation and its run on a bad input, the residual proof and its run on a wrong clamp, the flow from synthesis through detailed placement
 (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), `signoff run --early` on the placed database, and the floorplan
-check with its run on a damaged layout that must fail. It took 25 minutes from a clean clone
-of main at 721aba5.
+check with its run on a damaged layout that must fail. It took 12 to 16 minutes from a
+clean clone of main at 1153bd8 and 9618afe, with an empty `HOME`.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views,
 runs the whole `signoff run signoff/gourami_dpd.toml`, and then the project's own scripts:
