@@ -537,7 +537,9 @@ every 1.6 ms, so about 14% of the sets are lost at L = 4 and nearly all at
 L = 7. Between slides the same drift turns the phase of the link response
 by a fraction of a sample. The averager measures that phase from each set
 with broadband traffic. A set that it cannot measure writes nothing once a
-set has been measured since the core reset (specification, Delay slope).
+set has passed the check and been kept since the core reset or since the
+last change of OBS_DELAY by more than 7 samples, and is turned by the
+identity phasor before that (specification, Delay slope).
 
 Scan
 ----
