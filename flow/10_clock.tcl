@@ -1,7 +1,7 @@
 # Clock ECO on the routed layout: ECO_FROM names the routed database and its extraction,
 # ECO_TO the result. The clock trees that the tree and repair stages built on placement
 # estimates are set right on the extracted wires, and the changed clock nets are routed
-# again. A timing ECO round follows it.
+# again.
 #
 # Design review, case 11: no group of flops is clocked apart, and only the SRAM clock pins
 # are scheduled. The targets are the requirements' insertion delay (3.0 ns on clk_core, 2.7
@@ -12,14 +12,12 @@
 #     branch is padded back to the clock's mean latency.
 #  2. The repair stage's schedule_skew buffers, which delay three schedule copies' clock
 #     for setup, are taken out.
-#  3. The buffer that buffer_ports put on scan_clk, which the other clock ports do not
-#     have, is taken out: the port drives the four clock muxes itself.
-#  4. Padding buffers that the tree stage sized on placement estimates are taken out, one
+#  3. Padding buffers that the tree stage sized on placement estimates are taken out, one
 #     at a time, where the registers below them came out late on the routed wires.
-#  5. A clock buffer above a register still over its clock's limit, with loads on the far
+#  4. A clock buffer above a register still over its clock's limit, with loads on the far
 #     side of an SRAM, gets a copy there for those loads.
-#  6. A leaf whose registers would come before the early floor gets one stage.
-#  7. A scan input that an edit would leave short of hold gets a delay cell in front.
+#  5. A leaf whose registers would come before the early floor gets one stage.
+#  6. A scan input that an edit would leave short of hold gets a delay cell in front.
 # Each edit that moves registers' clocks is estimated first, with the setup and hold of
 # the paths into and out of those registers read path by path, and refused where they
 # would fall under the margins below.
@@ -52,9 +50,8 @@ set padding_floor 2.50
 # An edit must leave this much setup slack at the slow corner, and hold slack at the fast
 # corner, on the paths into and out of the registers it moves, after every earlier edit.
 # The hold margin is the timing ECO's hold floor. Setup may fall to -0.2 ns in the flow's
-# view, which times the cells with the kit's Liberty (revision 0.1.4), about 3% slower
-# than sign-off's (revision 0.1.3), and the timing ECO round after this stage resizes
-# what it can.
+# view, which times the cells with the kit's Liberty (revision 0.1.4): that view read the
+# block's worst path 0.289 ns worse than sign-off does with revision 0.1.3 (run R17).
 set setup_margin -0.20
 set hold_margin 0.03
 # A scan input whose hold slack would fall under this gets a delay cell in front of it;
@@ -215,29 +212,7 @@ foreach inst [$block getInsts] {
   puts $plan [format "remove %s: schedule skew, %d registers %.3f ns earlier" $name [llength $pins] $slow]
 }
 
-# ---------------------------------------------------------------- 3. scan_clk port buffer
-set scan_port [$block findBTerm scan_clk]
-if {$scan_port eq "NULL"} { error "clock_eco: no port scan_clk" }
-set scan_buffer ""
-foreach iterm [[$scan_port getNet] getITerms] {
-  set inst [$iterm getInst]
-  if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} { set scan_buffer [$inst getName] }
-}
-if {$scan_buffer ne ""} {
-  set muxes 0
-  foreach iterm [[[[$block findInst $scan_buffer] findITerm X] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      if {![regexp {^sg13g2_mux2} [[[$iterm getInst] getMaster] getName]]} {
-        error "clock_eco: the scan_clk port buffer $scan_buffer drives [[$iterm getInst] getName], not a clock mux"
-      }
-      incr muxes
-    }
-  }
-  lappend removals $scan_buffer
-  puts $plan "remove $scan_buffer: scan_clk port buffer, the port drives the $muxes clock muxes"
-}
-
-# ---------------------------------------------------------------- 4. padding
+# ---------------------------------------------------------------- 3. padding
 # Estimated latency after the edits so far
 proc estimate {pin} {
   global latency shift
@@ -384,7 +359,7 @@ foreach entry $late {
     if {[try_shift $cell [dict get $below $cell] $slow $fast "remove $cell: padding"]} { lappend removals $cell }
   }
 }
-# 5. A register still over its clock's limit, with no padding left above it, may hang on
+# 4. A register still over its clock's limit, with no padding left above it, may hang on
 # a clock buffer whose net crosses an SRAM, as the moved gate's did: the buffer stands on
 # one side of the macro and some of its loads on the other, so that its wire runs round
 # the macro. Those loads then get a buffer of their own, a copy placed at their centroid
@@ -451,7 +426,7 @@ foreach entry $late {
     break
   }
 }
-# 6. The registers of a leaf with one before the early floor get one sg13g2_buf_8 stage,
+# 5. The registers of a leaf with one before the early floor get one sg13g2_buf_8 stage,
 # if its latest register stays 0.02 ns within the clock's limit, so that the shift mode's skew over
 # all four trees stays within its limit; the stage is taken as 0.1 ns at the slow corner
 # and 0.045 ns at the fast one
@@ -789,6 +764,7 @@ check_supplies clock_eco
 check_macros clock_eco
 write_db $flow_dir/$to.odb
 write_def $flow_dir/$to.def
+save_image -resolution 2.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports_dir/$to.png
 
 # Extract the new wires for the next stage only after the database is written, as the
 # router must not read wires that an extraction has seen. Each factor applies to the
