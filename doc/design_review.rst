@@ -132,12 +132,13 @@ that the fix holds.
      - All four trees share one insertion target at the flops, about
        2.3 ns, with the small trees padded at their roots. No group of flops
        is clocked apart, and only the SRAM clock pins are scheduled.
-     - Clock script, both modes, on the routed database. Since run R15 the
-       repair stage delays the clock of three of the schedule's four cycle
-       copies (30 registers, up to 0.4 ns) to meet setup, against this fix;
-       the clock script counts them in the skew and fails on run R17, where
-       a capture gate's wire round accumulator 2 also makes its registers
-       the latest (3.537 ns)
+     - Clock script, both modes, on the routed database. The repair stage
+       delays the clock of three of the schedule's four cycle copies (30
+       registers) to meet setup, against this fix; the clock ECO after the
+       route takes those buffers out, so on run R18 no group of flops is
+       clocked apart. The skews pass there (0.487 ns in ``clk_core`` and in
+       shift mode); ``clk_core`` misses its insertion by 25 ps and
+       ``scan_clk`` by 0.483 ns
    * - 12
      - The turned accumulator macros could not be built as one column. Two
        40 µm halos filled each 50 µm channel and left no sites for capture

@@ -16,7 +16,7 @@ Views
 -----
 
 Every view is built by ``make views`` from the routed database after the ECO,
-``build/flow/10_eco_2.odb``, the second round's.
+``build/flow/10_clock.odb``, the clock ECO's after the two timing rounds.
 The LEF, the four Liberty views, the two SDC files and the pin order are also committed in
 ``views/``, and sign-off compares the committed copies with the ones just built.
 
@@ -58,9 +58,8 @@ that is the largest difference of the table, and it can reach the limit. Clock-t
 latest, so hold at the outputs also reads better than flat timing. Where your margin at a
 port is less than these differences, time the chip flat with the netlist and the SPEF.
 
-The three views over the limit are so at the reset inputs ``rst_core_n``, ``rst_fh_n`` and
-``rst_dac_n`` alone, whose arcs do not express the block's bound on them (Resets in the
-views). Every other port is within its limit.
+Every port of every view is within its limit, the reset inputs among them (Resets in the
+views).
 
 Placement and pins
 ------------------
@@ -222,8 +221,9 @@ with a budget:
 What this means for your timing of the block's ports:
 
 - Revision 0.1.4 is the more pessimistic of the two on this block at both corners: its cells
-  are slower at the slow corner and give less hold at the fast one. The clock arrivals
-  differ by 3.2 ps at most, so the latencies in the SDC views hold for both revisions.
+  are slower at the slow corner and give less hold at the fast one. The clock arrivals that
+  the port budgets count from differ between the revisions by up to 0.052 ns (run R18), so
+  a chip timed with revision 0.1.3 should allow that much against the SDC views' latencies.
 - A chip timed with revision 0.1.4 reads the views consistently with its own cells. A chip
   timed with revision 0.1.3 reads the views' port arcs pessimistic by up to the changes in
   the table, except for a few scan ports in shift mode, where 0.1.3 reads up to 20 ps less
@@ -234,7 +234,8 @@ What this means for your timing of the block's ports:
   flat, with the netlist and the SPEF, in revision 0.1.4 sees that miss; the Liberty views
   hold no internal path and do not show it. The block's fix is open.
 - Hold passes in both revisions at every port; the scan inputs in shift mode at the fast
-  corner are the closest, ``scan_in[1]`` at +0.051 ns in revision 0.1.4.
+  corner are the closest, ``scan_in[1]`` at +0.048 ns in revision 0.1.4; the block's own hold
+  there is +0.005 ns in revision 0.1.4 and +0.050 ns in 0.1.3.
 
 Resets in the views
 -------------------
@@ -245,19 +246,21 @@ without the clock latencies, and gives ``rst_core_n``, ``rst_fh_n`` and ``rst_da
 launch clock of zero input delay (``clk_core``, and ``clk_dac`` for ``rst_dac_n``) so that
 the bound times the two synchronizers that sample a raw reset at a data input. ``rst_obs_n``
 has the bound and no launch clock. Release is synchronized in each domain, so no hold or
-removal check applies at the ports.
+removal check applies at the ports. In shift mode the bound is 40 ns, one ``scan_clk``
+period, with ``scan_clk`` as the launch clock.
 
-The Liberty views cannot carry that bound. ``write_timing_model`` turns each of the three
-into a setup arc against the port's clock, which counts the capture clock's latency inside
-the block and, for ``rst_dac_n``, the ``clk_dac`` period: at the slow corner the functional
-view reads 8.378, 9.372 and 32.853 ns of slack at ``rst_core_n``, ``rst_fh_n`` and
-``rst_dac_n``, where flat timing of the bound reads 6.652, 6.981 and 6.758 ns. So do not
-time the resets with the views' arcs. Bound each reset net at the chip from its source to
-the block's pin by one ``clk_core`` period less the block's share: at the slow corner the
-path from the pin to the synchronizer takes 1.486 ns for ``rst_core_n``, 1.157 ns for
-``rst_fh_n`` and 1.380 ns for ``rst_dac_n``, so the chip's part must stay under 6.65 ns,
-6.98 ns and 6.75 ns. The SDC view ``gourami_dpd_func.sdc`` holds the block's own bound, for
-flat timing.
+``write_timing_model`` alone would write each of the three as a setup arc against each
+capture clock whose value counts that clock's latency inside the block, and a chip checks
+such an arc against the clocks' own edges, which for ``rst_dac_n`` is the ``clk_dac``
+period: up to 26 ns looser than the bound. The view generator therefore sets these arcs
+itself, in each view's own session: each arc is the setup relationship between the port's
+launch clock and the capture clock, less the capture clock's setup uncertainty, less the
+block's slack under the bound, for rising and falling data. A chip that launches the reset
+at an edge of that clock, with the block's clocks and uncertainties, then reads the block's
+own slack at the pin, less the difference between its driver and the block's. The
+read-back above compares these ports like every other. ``rst_obs_n`` has no launch clock,
+so neither the block nor the views time it from the port. The SDC view
+``gourami_dpd_func.sdc`` holds the block's own bound, for flat timing.
 
 Latency and the DAC phase
 -------------------------
@@ -276,25 +279,22 @@ measured latency is in the sign-off table above.
 What is not met
 ---------------
 
-Sign-off passes on the routed database of the figures above (run R17, ``SIGNOFF PASS``).
-The table of failed sign-off items, generated from that run's report, is therefore empty:
+The block is not signed off. The sign-off command passes on the routed database of the
+figures above (run R18, ``SIGNOFF PASS``), so the table of failed sign-off items, generated
+from that run's report, is empty:
 
 .. include:: integration_figures.inc
    :start-after: .. begin misses
    :end-before: .. end misses
 
-What is not met lies outside sign-off. The block's own clock report fails its insertion
-limits: ``clk_core`` reaches its registers at up to 3.537 ns against 3.0 ns, with 1.003 ns of
-skew against 0.6 ns, ``clk_fh`` at 2.938 ns and ``clk_obs`` at 2.766 ns against 2.7 ns, and
-``scan_clk`` at up to 3.695 ns with 1.004 ns of skew in shift mode, as the clock table
-shows; the latest ``clk_core`` registers are 80 of the averager's capture registers behind
-one clock gate whose output wire runs round an accumulator, and the next are three copies
-of the schedule's cycle count, whose clock is delayed on purpose to meet setup. The SDC
-views give the latencies as built, so a chip balancing its own clocks against the block
-should use them and not the targets. The views' read-back is over its limit at the three
-reset inputs (Resets in the views) and within it at every other port. With the kit's cell
-Liberty of the views the block's own worst setup is -0.286 ns, where sign-off's earlier
-revision reads +0.003 ns (Liberty revisions).
+The block's own clock report fails two insertion limits at the slow corner, as the clock
+table shows: ``clk_core`` reaches 18 registers of the update pass below accumulator 2 at
+3.025 ns against 3.0 ns, and ``scan_clk`` reaches its latest registers in shift mode at
+3.183 ns against 2.7 ns, since it passes through the clock muxes to every tree. The skews,
+the small trees and the SRAM offsets are within their limits. The SDC views give the
+latencies as built, so a chip balancing its own clocks against the block should use them
+and not the targets. With the kit's cell Liberty of the views the block's own worst setup
+is -0.286 ns, where sign-off's earlier revision reads +0.003 ns (Liberty revisions).
 
 Refreshing the views and this guide
 -----------------------------------
@@ -303,8 +303,8 @@ From a new routed database, run::
 
     make views views-check
     make views-commit
-    make integration-notes VIEWS_RUN=R17 SIGNOFF_REPORT=build/signoff/gourami_dpd/report.json
-    make liberty-revisions VIEWS_RUN=R17
+    make integration-notes VIEWS_RUN=R18 SIGNOFF_REPORT=build/signoff/gourami_dpd/report.json
+    make liberty-revisions VIEWS_RUN=R18
 
 ``views-commit`` copies the LEF, Liberty, SDC and pin order into ``views/``, and
 ``integration-notes`` rewrites ``doc/integration_figures.inc``, which holds every figure of

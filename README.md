@@ -8,9 +8,9 @@ IHP SG13G2 at 122.88 MHz, with ten SRAM macros, five clocks, and functional and 
 modes. Since the block has no hardened partitions, its sign-off timing is already flat
 timing of the whole block.
 
-![Routed layout](runs/r17/routed.png)
+![Routed layout](runs/r18/routed.png)
 
-The picture shows the routed design of run R17, release 1.0.2 (see [runs](runs/README.rst)):
+The picture shows the routed design of run R18, release 1.0.3 (see [runs](runs/README.rst)):
 the FFT delay lines in the north-west, the spectrum ping-pong and coefficient memory on the
 north edge, the three accumulators on the east edge, each above a channel of its own, and
 the input, output and observation buffers on the south edge beside the framer, DAC and ADC
@@ -18,92 +18,64 @@ pins.
 
 ## Status
 
-Release 1.0.2 (commit 08ec8a9, run R17) is signed off: `signoff run
-signoff/gourami_dpd.toml --record` on it ends `SIGNOFF PASS gourami_dpd: 30 passed; not
-applicable: frozen, levels, faults, record`. Every layout, timing and sign-off figure below
-is that run's unless it names another. Two of the project's own scripts fail: the clock
-script's insertion and skew limits, and the views' read-back on the three reset inputs
-(What is open). Against release 1.0.1 it carries:
+Release 1.0.3 (commit 3271cc9, run R18) is not signed off. `signoff run
+signoff/gourami_dpd.toml --record` on it ends `SIGNOFF PASS gourami_dpd: 30 passed; not applicable: frozen, levels, faults, record`, and of the project's own scripts
+the clock script fails: `clk_core` reaches its latest registers at 3.025 ns against 3.0 ns,
+and `scan_clk` in shift mode at 3.183 ns against 2.7 ns (What is open). Every other script
+passes, the views' read-back among them. Every layout, timing and sign-off figure below is
+R18's unless it names another. Release 1.0.3 carries the RTL of release 1.0.2 with a clock
+ECO on its routed layout and new hand-off views (Release notes, 1.0.3).
 
-- RTL mends of seven defects of 1.0.1: the observation window is placed in the measured DAC
-  launch cycle; observations whose 256 output samples the DAC side did not all send are
-  marked bad; the reference window and a `clk_obs` reset are kept across a restart; every
-  discard reason gates the mark of a passed set; once a set has passed the slope check, a
-  set that fails it writes nothing, at any `clk_obs` offset; the FIFO's core side, the DAC
-  side and both core copies of the far-side resets are asserted at an edge of their own
-  clock, and the FIFO's framer side is cleared by its core side's clear, so the core never
-  sees the framer side's cleared pointer first; and the DAC port clears at the third
-  `clk_dac` edge after a reset, so the DAC takes whole samples only. The interface and the
-  specification state the new rules.
-- Document fixes in the interface and the specification (latency with a drifting `clk_fh`,
-  late beats, when each CONTROL field is taken, when a coefficient word reaches the inactive
-  copy, which sets a change or a reset discards).
-- New testbench runs: `obsdrift`, `dacreset`, `windowphase`, `delayrestart`, `stalehold` and
-  `dacresetcycle` fail on the RTL of 1.0.1 and pass on 1.0.2; `slowdrift` (`clk_obs` 0.46 and
-  0.69 ppm off, tone-only sets after broadband ones) fails on the held-angle RTL of bdeb890
-  with the RMS ratio at 5.23 and passes on 1.0.2 at 1.21; `fhresetcycle` passes on both,
-  since a zero-delay simulation cannot show a clear inside a capture window (its bad input,
-  a replayed COMMIT, fails). `restartpass` now requires a set that spans a restart to be
-  discarded.
-- A new layout. Run R16 placed and routed the mended RTL with the flow of commit 721aba5,
-  whose stages up to the route equal 1.0.2's: each clock net above the leaves that crosses an
-  SRAM is split by side, each global-route round ends with a design repair, and the global
-  placement pads every cell by one site on each side (without the padding the global route
-  diverged, run record R16). Run R17 ran the ECO again on R16's route with a new step that
-  buffers every net over 2.2 ns of slew or over its capacitance limit at its driver: R16's
-  one sign-off miss, a 3.362 ns edge at multiplier 4's `b_q[8]` behind an `sg13g2_a22oi_1`
-  that has no larger size, is mended by one of its four `sg13g2_buf_4` (run record R17).
+The layout figures are R18's: R17's build up to its second ECO round (flow of 08ec8a9,
+whose stages up to there equal main's), then `make eco`, `make views` and `make signoff
+SIGNOFF_ARGS=--record` at 3271cc9. No clean build of 3271cc9 was run; a clean clone of ed3b4ba ran
+that commit's clock ECO (variant e of run record R18) on a copy of R17's database and
+repeated its plan, DEF and extraction byte for byte.
 
-The layout figures are R17's: R16's build up to the route (flow of 721aba5), then `make
-eco`, `make views` and `make signoff SIGNOFF_ARGS=--record` at 08ec8a9. A clean clone of
-08ec8a9 with an empty build folder then ran `make eco` and `make views` (2 h 55 min): its
-synthesized and final netlists, every placed and routed DEF and the eight committed views
-are equal byte for byte to R17's, and its GDS is equal to R17's in KLayout's comparison
-(`runs/r17/clean_build.txt`). The sign-off command was not run again on that build.
+| Release | Commit | Run | Verdict of the release run | Project's scripts | Signed off | To rebuild it |
+|---|---|---|---|---|---|---|
+| 1.0 | bea7b66 (release run on 1036d20) | R12 | `SIGNOFF PASS gourami_dpd: 31 passed; not applicable: frozen, levels, faults` | clock script fails (`clk_dac` 2.718, `clk_obs` 2.730 ns; `scan_clk` 3.064 ns); floorplan check, scan shift and four-state reset pass; the views' read-back was not in that run | no | check out bea7b66, then `make views` and `make signoff`; that commit's `make signoff` alone does not build the views, and a clean build of it failed `rebuilt` for that reason (the two-step form has not been run from a clean build) |
+| 1.0.1 | fc1ff13 | R13 | `SIGNOFF PASS gourami_dpd: 31 passed; not applicable: frozen, levels, faults` | clock script fails (`clk_dac` 2.718, `clk_obs` 2.730 ns; `scan_clk` 3.064 ns); the rest pass | no | check out fc1ff13, then `make signoff` |
+| 1.0.2 | 08ec8a9 | R17 | `SIGNOFF PASS gourami_dpd: 30 passed; not applicable: frozen, levels, faults, record` | clock script (`clk_core` 3.537 ns, 1.003 ns skew, and more) and views' read-back (reset inputs) fail; the rest pass | no | check out 08ec8a9, then `make signoff`; R17 reused R16's build up to the route, and a clean build reproduced R17's layout and views (the sign-off command was not run on it) |
+| 1.0.3 | 3271cc9 | R18 | `SIGNOFF PASS gourami_dpd: 30 passed; not applicable: frozen, levels, faults, record` | clock script fails (`clk_core` 3.025 ns against 3.0, `scan_clk` 3.183 ns against 2.7); the rest pass | no | check out 3271cc9, then `make signoff`; R18 reused R17's build up to its second ECO round; no clean build of it was run |
 
-| Release | Commit | Run | Verdict of the release run | To rebuild it |
-|---|---|---|---|---|
-| 1.0 | bea7b66 (release run on 1036d20) | R12 | `SIGNOFF PASS gourami_dpd: 31 passed; not applicable: frozen, levels, faults` | check out bea7b66, then `make views` and `make signoff`; that commit's `make signoff` alone does not build the views, and a clean build of it failed `rebuilt` for that reason (the two-step form has not been run from a clean build) |
-| 1.0.1 | fc1ff13 | R13 | `SIGNOFF PASS gourami_dpd: 31 passed; not applicable: frozen, levels, faults` | check out fc1ff13, then `make signoff` |
-| 1.0.2 | 08ec8a9 | R17 | `SIGNOFF PASS gourami_dpd: 30 passed; not applicable: frozen, levels, faults, record` | check out 08ec8a9, then `make signoff`; R17 reused R16's build up to the route, and a clean build reproduced R17's layout and views (the sign-off command was not run on it) |
-
-Commits after 08ec8a9 that change only documents, the run table, `signoff/pending` or the
-generator of the Liberty revision table carry the design of 1.0.2. The table below gives
-release 1.0.2's figures; those of 1.0.1 are in run record R13.
+Commits after 3271cc9 that change only documents, the run table or `signoff/pending` carry the
+design of 1.0.3. The table below gives release 1.0.3's figures; those of 1.0.2 are in run
+record R17 and those of 1.0.1 in run record R13.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | 896 core cycles per 224 samples | 896 | bench, run workload, R17 |
-| Framer-to-DAC latency | at most 2,048 core cycles | 1,823 | bench, run latency, R17 |
-| Latency spread over beats and resets | with a phase-stable `clk_fh`, at most 4 core cycles; with a `clk_fh` that drifts against `clk_core`, up to one `clk_fh` period between the beats of a run and every beat within 1,817 to 1,826 core cycles | 3 with a phase-stable `clk_fh`; no run judges the drifting case | bench, run latency, R17 |
-| Bench runs | every run passes | 19 of 19 (twelve runs, 55 s in all) | sign-off bench check, R17 |
+| Throughput | 896 core cycles per 224 samples | 896 | bench, run workload, R18 |
+| Framer-to-DAC latency | at most 2,048 core cycles | 1,823 | bench, run latency, R18 |
+| Latency spread over beats and resets | with a phase-stable `clk_fh`, at most 4 core cycles; with a `clk_fh` that drifts against `clk_core`, up to one `clk_fh` period between the beats of a run and every beat within 1,817 to 1,826 core cycles | 3 with a phase-stable `clk_fh`; no run judges the drifting case | bench, run latency, R18 |
+| Bench runs | every run passes | 19 of 19 (twelve runs, 49 s in all) | sign-off bench check, R18 |
 | Adaptation at every clock phase | RMS ratio at most 1.5 | 24 of 24 seeds, 1.1435 to 1.1456 | `make adapt-sweep` at 59acca0, whose RTL is 1.0.2's |
-| Coverage, lines and branches | 90% | 100% and 99.84% (630 of 631 branches; not `rtl/averager.sv:867`) | sign-off coverage check, R17 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 90.0%, 4 survivors listed below | sign-off mutants check, R17 |
-| Equivalence of the final netlist | proved | pass; against the RTL, 9 of 33,285 compare points rest on 20,000 random cycles rather than a proof (sign-off's note) | sign-off equiv and rtl checks, R17 |
-| Gate simulation, synthesized and final netlists | every run | 24 of 24 | sign-off, R17 |
-| Setup slack, every mode and corner | at least 0 | +0.003 ns, func at the slow corner, `first_pass` to `scaled_sum_e3[29]` of the spectral unit | sign-off, R17 |
-| Hold slack, every mode and corner | at least 0 | +0.061 ns at the fast corner in both modes (`increment_y_re[0]` to `increment_y_re[9]`'s scan input) | sign-off, R17 |
-| Clock insertion, slow corner | 3.0 ns `clk_core`, 2.7 ns others and `scan_clk` | `clk_core` 2.743 ns mean, 3.537 ns latest; `clk_fh` 2.938, `clk_dac` 2.623, `clk_obs` 2.766 ns latest; `scan_clk` 2.899 ns mean, 3.695 ns latest | clock script, R17 (fails) |
-| Clock skew | 0.6 ns `clk_core`, 0.5 ns others | 1.003 ns `clk_core`, 0.08 to 0.28 ns others, 1.004 ns `scan_clk` in shift | clock script, R17 (fails) |
-| SRAM offsets | within 150 ps of plan, at most 1.5 ns | 14 of 14 within | clock script, R17 |
-| Hold buffers | under 8% of cell area | 2.43% | clock script, R17 |
-| Clock-pin slew at typical | at most 150 ps | 84.2 ps at worst | sign-off, R17 |
-| Slew, capacitance, fanout | Liberty and SDC limits | no miss | sign-off, R17 |
-| Parasitics of every net | complete | complete at all three corners | sign-off, R17 |
-| Constraints: sdc, constrained, exceptions | pass | 24 of 24, 19 of 19, 3 of 3 (34 exceptions) | sign-off, R17 |
-| Static IR drop | 3% per rail | 0.15% on VDD, 0.09% on VSS | sign-off, R17 |
-| Power on the workload | none | 141.30 mW (typical corner) | sign-off, R17 |
-| Routing markers, shorts and opens | none | none | sign-off, R17 |
-| Antenna | none | pass | sign-off, R17 |
-| DRC | no marker | none, 862 rules (density not checked by sign-off) | sign-off, R17 |
-| LVS | clean | clean (the SRAMs are black boxes) | sign-off, R17 |
-| Hand-off views read back | within 2% of the period | fails on the three reset inputs in three of the four views; every other port within (largest +0.314 ns at `fh_valid` against 0.326 ns) | `make views-check`, R17 |
-| Scan shift simulation | every chain | 8 of 8 chains of 1,279 flops | `make scan-shift`, R17 |
-| Four-state reset simulation | no control output unknown | pass, 5,412 core cycles | `make reset-four-state`, R17 |
+| Coverage, lines and branches | 90% | 100% and 99.84% (630 of 631 branches; not `rtl/averager.sv:867`) | sign-off coverage check, R18 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 90.0%, 4 survivors listed below | sign-off mutants check, R18 |
+| Equivalence of the final netlist | proved | pass; against the RTL, 9 of 33,285 compare points rest on 20,000 random cycles rather than a proof (sign-off's note) | sign-off equiv and rtl checks, R18 |
+| Gate simulation, synthesized and final netlists | every run | 24 of 24 | sign-off, R18 |
+| Setup slack, every mode and corner | at least 0 | +0.003 ns, func at the slow corner, `first_pass` to `scaled_sum_e3[29]` of the spectral unit | sign-off, R18 |
+| Hold slack, every mode and corner | at least 0 | +0.050 ns at the fast corner in both modes (schedule copy `sched_cycle_copy[38]` to the FFT twiddle's `real_scaled_q[0]` scan input) | sign-off, R18 |
+| Clock insertion, slow corner | 3.0 ns `clk_core`, 2.7 ns others and `scan_clk` | `clk_core` 2.734 ns mean, 3.025 ns latest; `clk_fh` 2.675, `clk_dac` 2.646, `clk_obs` 2.654 ns latest; `scan_clk` 2.888 ns mean, 3.183 ns latest | clock script, R18 (fails on `clk_core` and `scan_clk`) |
+| Clock skew | 0.6 ns `clk_core`, 0.5 ns others | 0.487 ns `clk_core`, 0.07 to 0.10 ns others, 0.487 ns `scan_clk` in shift | clock script, R18 |
+| SRAM offsets | within 150 ps of plan, at most 1.5 ns | 14 of 14 within | clock script, R18 |
+| Hold buffers | under 8% of cell area | 2.43% | clock script, R18 |
+| Clock-pin slew at typical | at most 150 ps | 84.2 ps at worst | sign-off, R18 |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss (worst slew 0.552 ns at accumulator 0's `A_DIN[2]` against 0.595 ns); every input port buffered | sign-off, R18 |
+| Parasitics of every net | complete | complete at all three corners | sign-off, R18 |
+| Constraints: sdc, constrained, exceptions | pass | pass; 34 exceptions with reasons, 43,155 timed endpoints | sign-off, R18 |
+| Static IR drop | 3% per rail | 0.15% on VDD, 0.09% on VSS | sign-off, R18 |
+| Power on the workload | none | 140.79 mW (typical corner) | sign-off, R18 |
+| Routing markers, shorts and opens | none | none | sign-off, R18 |
+| Antenna | none | pass | sign-off, R18 |
+| DRC | no marker | none, 862 rules (density not checked by sign-off) | sign-off, R18 |
+| LVS | clean | clean (the SRAMs are black boxes) | sign-off, R18 |
+| Hand-off views read back | within 2% of the period | every port of the four views within; largest +0.310 ns at `fh_valid` against 0.326 ns; the reset inputs at most +0.104 ns in func slow | `make views-check`, R18 |
+| Scan shift simulation | every chain | 8 of 8 chains of 1,279 flops | `make scan-shift`, R18 |
+| Four-state reset simulation | no control output unknown | pass, 5,412 core cycles | `make reset-four-state`, R18 |
 | Residual rewrite | equal to the former form | proved for every input | `make residual-proof` at 59acca0 |
-| Cells | first estimate 33,000; corrected plan 90,000; sign-off allows 1.5 times | 107,013 synthesized, 89,914 without buffers and ties, 99,604 placed, 108,720 in the routed layout | sign-off and the placement stage, R16 and R17 |
-| Outline | frozen 2,865.24 x 1,432.62 um | die 2,865.24 x 1,432.62 um (4.105 mm2), 59.45% placed | floorplan check, R17 |
+| Cells | first estimate 33,000; corrected plan 90,000; sign-off allows 1.5 times | 107,013 synthesized, 89,914 without buffers and ties, 99,604 placed, 108,688 in the routed layout | sign-off and the placement stage, R16 and R18 |
+| Outline | frozen 2,865.24 x 1,432.62 um | die 2,865.24 x 1,432.62 um (4.105 mm2), 59.45% placed | floorplan check, R18 |
 
 Mutant survivors of the present draw on the RTL of 1.0.2: `rtl/spectral.sv:142` (`step[6]` stuck at
 0), `rtl/ingress_parser.sv:122` (no reset of `beat_valid`), `rtl/averager.sv:752`
@@ -126,43 +98,35 @@ and the update pass's two residuals formed from `pair_sum` directly, with the ne
 the offset beside the range test, since the two saturations in series made R7's worst setup
 path (run record R8). `make residual-proof` shows the new form equal to the old one for every
 input, and rejects a copy with a wrong clamp. After release 1.0.1 the RTL took the mends
-listed under Status, each with a testbench run that fails on the RTL of 1.0.1 where a
+listed under Release notes, 1.0.2, each with a testbench run that fails on the RTL of 1.0.1 where a
 zero-delay simulation can show the defect.
 
 ## What is open
 
 Every open item stands in `signoff/pending` with its figure. In short:
 
-- Clock trees (`clock_script`). In R17 `clk_core` reaches its registers at up to 3.537 ns
-  against 3.0 ns, with 1.003 ns of skew against 0.6 ns, and `scan_clk` in shift mode at up to
-  3.695 ns with 1.004 ns of skew; `clk_fh` (2.938 ns) and `clk_obs` (2.766 ns) end over
-  2.7 ns, since they are padded to the `clk_core` mean of 2.743 ns. The latest registers are
-  the averager's 80 capture registers behind one clock gate, whose output wire runs round
-  accumulator 2 from the channel above it to its first buffer below it: 0.189 pF on an
-  `sg13g2_slgcp_1`, a 1.188 ns edge, and 0.953 ns in the gate alone
-  (`runs/r17/clock_latest_branch.txt`). Next come schedule copies 0, 2 and 3 at up to
-  3.213 ns, whose clock the repair stage delays on purpose to meet setup: they break the
-  design review's rule that no group of flops is clocked apart (case 11), so they count in
-  the skew. R13 met `clk_core`'s limits (2.911 ns, 0.490 ns) and missed the small trees by 18
-  to 30 ps and `scan_clk` by 0.36 ns. The clock trunk stays at default width on all signal
-  layers (`clock_trunk_rule`).
-- The views' read-back (`views_readback`). `make views-check` fails in three of its four
-  views on `rst_core_n`, `rst_fh_n` and `rst_dac_n` only: the block bounds each by
-  `set_max_delay 8.138 -ignore_clock_latency` from the port to its synchronizer (flat slack
-  6.65 to 6.98 ns at the slow corner), while the Liberty view carries a setup arc against
-  the port's clock, which reads 1.7 to 2.4 ns more slack for `rst_core_n` and `rst_fh_n` and
-  26.1 ns more for `rst_dac_n`, timed against the `clk_dac` period. The ports took their
-  launch clocks after release 1.0.1, so R13's read-back did not meet them. A chip must bound
-  the resets itself (integration guide, section Resets in the views); every other port
-  reads back within 2% of its period.
+- Clock trees (`clock_script`). In R18 `clk_core` reaches its latest registers at 3.025 ns
+  against 3.0 ns: 18 registers of the update stage gate below accumulator 2, whose branch
+  reaches the macro's south side only round its west end, on a net with loads on both
+  sides. `scan_clk` reaches every register through its port buffer and the clock muxes
+  0.158 ns after that register's own clock, so in shift mode it reaches them at up to
+  3.183 ns against 2.7 ns; that limit would need every `clk_core` register under about
+  2.54 ns, where their mean is 2.734 ns. Without the port buffer the offset was 0.03 ns
+  and `scan_clk` read 3.058 ns, but sign-off's electrical check requires a buffer between
+  every input port and its logic (`port_buffers`), and failed on that layout. The skews
+  (0.487 ns in `clk_core` and 0.487 ns in shift mode), the small trees (`clk_fh`
+  2.675, `clk_dac` 2.646, `clk_obs` 2.654 ns), the SRAM offsets and the fast corner pass.
+  The variants of R18's clock ECO reached 3.025 to 3.156 ns for `clk_core` (run record
+  R18); R13 reached 3.064 ns for `scan_clk`. The clock trunk stays at default width on all
+  signal layers (`clock_trunk_rule`).
 - Setup in the kit's cell Liberty (`kit_revision_setup`). The flow and the hand-off views
   time the cells with the kit's Liberty, revision 0.1.4, and sign-off with the flow
   platform's earlier revision 0.1.3. In revision 0.1.4 the block's worst setup is -0.286 ns
-  (the spectral unit's `first_pass` to `scaled_sum_e3[29]`), where sign-off reads +0.003 ns
-  on the same path; a chip that times the block flat with revision 0.1.4 sees that miss
-  (`make liberty-revisions`; the integration guide, section Liberty revisions). Hold now
-  passes in both revisions: R13's -0.049 ns at `scan_in[0]` in revision 0.1.4 reads
-  +0.051 ns at `scan_in[1]`, the worst scan input, in R17.
+  (the spectral unit's `first_pass` to `scaled_sum_e3[29]`), where revision 0.1.3 reads
+  +0.003 ns on the same path; a chip that times the block flat with revision 0.1.4 sees that
+  miss (`make liberty-revisions`; the integration guide, section Liberty revisions). Hold
+  passes in both revisions, thinly in 0.1.4: +0.005 ns for the block at the fast corner
+  (0.1.3: +0.050 ns), +0.048 ns at `scan_in[1]`, the worst port.
 - The delay slope converges at all 24 clock phases. Of its review, cases 20 and 22 are open
   and case 19 in part: until a set passes after a core reset the pass still writes with the
   identity phasor. The reference model has no rule for the turn at a change of OBS_DELAY.
@@ -180,9 +144,14 @@ Every open item stands in `signoff/pending` with its figure. In short:
   -1.90 ns after rounds 2 and 3), and the stage keeps round 1 after 92 minutes. Setup at
   sign-off is +0.003 ns, with no margin left for a change of the layout.
 
+Closed since R17: the views' read-back at the three reset inputs (`views_readback`), whose
+arcs now carry the block's bound; and, of the clock script's items, `clk_core`'s skew
+(1.003 to 0.487 ns), `clk_fh` (2.938 to 2.675 ns), `clk_obs` (2.766 to 2.654 ns) and
+`scan_clk`'s skew (1.004 to 0.487 ns), by the clock ECO (run record R18).
+
 Closed since R16: the slew miss at multiplier 4's `b_q[8]` (3.362 ns against 2.507 ns), by
 the ECO's design-rule buffers (run record R17), and with it the layout of the RTL mends
-(`mended_layout`), which now signs off.
+(`mended_layout`), on which the sign-off command now passes.
 
 Closed since R11: setup, from -0.120 ns at 3 endpoints to +0.095 ns (run record R12). The
 ECO's plan had chosen its resizes with the resizer, which replaces the extracted wires of
@@ -210,14 +179,65 @@ the clock insertion means (3.38 to 3.41 ns down to 2.50 to 2.61 ns), the `obsres
 and the mutant in the turn of the held angle. Setup, which passed in R5 at +0.109 ns, misses on
 the RTL of the delay-slope review's fixes.
 
+## Release notes, 1.0.3
+
+Release 1.0.3 is commit 3271cc9, run R18. It is not signed off: its sign-off command ends
+`SIGNOFF PASS gourami_dpd: 30 passed; not applicable: frozen, levels, faults, record`, and the clock script fails on `clk_core`'s and `scan_clk`'s insertion. It
+carries the RTL, documents and bench runs of 1.0.2. Changed since 1.0.2:
+
+- A clock ECO on the routed database, `flow/10_clock.tcl`, after the second timing ECO
+  round (run record R18): the capture gate whose output wire ran round accumulator 2 stands
+  beside its load; the repair stage's delay of three schedule copies is taken out, so that
+  no group of flops is clocked apart (design review, case 11); 55 padding buffers sized on
+  placement estimates are taken out where their registers came out late, and the registers
+  of 16 early leaves get a stage; a buffer whose net ran round accumulator 2 gets a copy on
+  the far side for its loads there; 35 scan inputs get a delay cell for hold. `clk_core`
+  goes from 3.537 to 3.025 ns latest and from 1.003 to 0.487 ns of skew, `clk_fh` from
+  2.938 to 2.675 ns, `clk_obs` from 2.766 to 2.654 ns, `clk_dac` from 2.623 to 2.646 ns,
+  and `scan_clk` from 3.695 to 3.183 ns with 1.004 to 0.487 ns of skew.
+- Liberty views whose arcs at `rst_core_n`, `rst_fh_n` and `rst_dac_n` carry the block's own
+  bound on them (integration guide, Resets in the views): the read-back passes all four
+  views, where 1.0.2's failed three on those ports. The integration guide no longer asks a
+  chip to bound the resets itself.
+- Sign-off on R18: setup +0.003 ns (1.0.2: +0.003 ns) and hold +0.050 ns (1.0.2: +0.061
+  ns); power on the workload 140.79 mW (1.0.2: 141.30 mW); 108,688 cells in the routed
+  layout (1.0.2: 108,720).
+- The interface's sentence on sets that the averager cannot measure states the rule as the
+  specification's Delay slope section does: such a set writes nothing once a set has passed
+  the check and been kept since the core reset or the last change of OBS_DELAY by more than
+  7 samples.
+- The README and the integration guide call a release signed off only when its sign-off
+  command ends `SIGNOFF PASS` and the project's scripts pass; no release so far is.
+
 ## Release notes, 1.0.2
 
-Release 1.0.2 is commit 08ec8a9, signed off on run R17 (`SIGNOFF PASS`, `signoff run
-signoff/gourami_dpd.toml --record`). Changed since 1.0.1:
+Release 1.0.2 is commit 08ec8a9, run R17. It is not signed off: its sign-off command
+(`signoff run signoff/gourami_dpd.toml --record`) ends `SIGNOFF PASS`, but the clock script
+and the views' read-back fail. Changed since 1.0.1:
 
-- The RTL mends, documents and bench runs listed under Status. The ports and their places
-  are those of 1.0.1 (the committed pin order differs only in its header); the interface
-  states the new rules for the observation window, restarts and resets.
+- RTL mends of seven defects of 1.0.1: the observation window is placed in the measured DAC
+  launch cycle; observations whose 256 output samples the DAC side did not all send are
+  marked bad; the reference window and a `clk_obs` reset are kept across a restart; every
+  discard reason gates the mark of a passed set; once a set has passed the slope check, a
+  set that fails it writes nothing, at any `clk_obs` offset; the FIFO's core side, the DAC
+  side and both core copies of the far-side resets are asserted at an edge of their own
+  clock, and the FIFO's framer side is cleared by its core side's clear, so the core never
+  sees the framer side's cleared pointer first; and the DAC port clears at the third
+  `clk_dac` edge after a reset, so the DAC takes whole samples only. The interface and the
+  specification state the new rules.
+- Document fixes in the interface and the specification (latency with a drifting `clk_fh`,
+  late beats, when each CONTROL field is taken, when a coefficient word reaches the inactive
+  copy, which sets a change or a reset discards).
+- New testbench runs: `obsdrift`, `dacreset`, `windowphase`, `delayrestart`, `stalehold` and
+  `dacresetcycle` fail on the RTL of 1.0.1 and pass on 1.0.2; `slowdrift` (`clk_obs` 0.46 and
+  0.69 ppm off, tone-only sets after broadband ones) fails on the held-angle RTL of bdeb890
+  with the RMS ratio at 5.23 and passes on 1.0.2 at 1.21; `fhresetcycle` passes on both,
+  since a zero-delay simulation cannot show a clear inside a capture window (its bad input,
+  a replayed COMMIT, fails). `restartpass` now requires a set that spans a restart to be
+  discarded.
+- The ports and their places are those of 1.0.1 (the committed pin order differs only in
+  its header); the interface states the new rules for the observation window, restarts and
+  resets.
 - A new layout (runs R16 and R17): the clock nets that cross an SRAM are split by side, each
   global-route round ends with a design repair, the global placement pads each cell by one
   site on each side, and each ECO round buffers the nets over 2.2 ns of slew or over their
@@ -225,9 +245,11 @@ signoff/gourami_dpd.toml --record`). Changed since 1.0.1:
 - New hand-off views from R17's database. Setup at sign-off is +0.003 ns (1.0.1: +0.095 ns)
   and hold +0.061 ns (1.0.1: +0.003 ns); power on the workload 141.30 mW (1.0.1:
   136.59 mW); 108,720 cells in the routed layout (1.0.1: 109,387).
-- The clock script fails more than in 1.0.1: `clk_core` now misses its insertion and skew
-  limits, and the views' read-back fails on the reset inputs (What is open). With the kit's cell Liberty the block's setup reads -0.286 ns, and
-  hold at the scan inputs passes in both Liberty revisions.
+- The clock script fails more than in 1.0.1: `clk_core` 3.537 ns latest with 1.003 ns of
+  skew, `clk_fh` 2.938 ns, `clk_obs` 2.766 ns, `scan_clk` 3.695 ns with 1.004 ns of skew.
+  The views' read-back fails on the three reset inputs. With the kit's cell Liberty the
+  block's setup reads -0.286 ns, and hold at the scan inputs passes in both Liberty
+  revisions.
 - `scripts/liberty_revisions.py` leaves out of a column the ports with no path of that kind
   (the three reset inputs have no hold path since their mends) and lists them under its
   table; it had stopped on them.
@@ -235,8 +257,10 @@ signoff/gourami_dpd.toml --record`). Changed since 1.0.1:
 ## Release notes, 1.0.1
 
 Release 1.0.1 carries the design of release 1.0 unchanged: run R13 rebuilt it from a clean
-checkout, and its placement, routing, netlist and GDS equal R12's. Signed off: yes,
-`SIGNOFF PASS` from one `make signoff` in a clean build. Changed since 1.0:
+checkout, and its placement, routing, netlist and GDS equal R12's. Signed off: no. One
+`make signoff` in a clean build gave `SIGNOFF PASS`, and the clock script failed there, as
+on 1.0 (`clk_dac` 2.718 ns and `clk_obs` 2.730 ns latest against 2.7 ns, `scan_clk`
+3.064 ns in shift mode). Changed since 1.0:
 
 - `make signoff` builds every hand-off view from the signed-off database before the
   sign-off command, which compares them with the committed views, and runs `views-check`
@@ -255,8 +279,8 @@ checkout, and its placement, routing, netlist and GDS equal R12's. Signed off: y
 ## Release notes, 1.0
 
 Release 1.0 is commit bea7b66. Its figures come from run R12 (sign-off at b91b49d,
-recorded in 1036d20). Signed off: yes, `SIGNOFF PASS` from `make signoff`. Open with
-their best figures: the clock script (`clk_dac` 2.718 ns and `clk_obs` 2.730 ns latest
+recorded in 1036d20). Signed off: no: `make signoff` gave `SIGNOFF PASS`, and the clock
+script failed. Open with their best figures: the clock script (`clk_dac` 2.718 ns and `clk_obs` 2.730 ns latest
 against 2.7 ns, `scan_clk` 3.064 ns in shift mode), the clock trunk's routing rule (default
 width on all signal layers, not the planned double width on Metal4 and Metal5), and cases
 19 (in part), 20 and 22 of the delay slope's review. Thin margins: hold +0.003 ns in shift
@@ -289,19 +313,21 @@ The test command is `make ci`, which `.ci/run` calls. It runs
 simulation and its run on a bad input, the residual proof and its run on a wrong clamp, the flow from synthesis through detailed placement
 (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), `signoff run --early` on the placed database, and the floorplan
-check with its run on a damaged layout that must fail. It took 12 to 16 minutes from a
-clean clone of main at 1153bd8 and 9618afe, with an empty `HOME`.
+check with its run on a damaged layout that must fail. It took 17 minutes from a clean
+clone of main at 3271cc9, with an empty `HOME`, while the sign-off of run R18 ran beside it.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views,
 runs the whole `signoff run signoff/gourami_dpd.toml`, and then the project's own scripts:
 the floorplan check, the clock script, the scan shift and four-state reset simulations and
 the views' read-back, each with its run on a bad input. It took 3 h 21 min from a clean
-build in run R13, on release 1.0.1, and runs outside CI. In run R17, which reused run R16's
-stages up to the route, `make eco` took 36 minutes, `make views` 13, and `make signoff` 1 h
-43 min (the sign-off command 91 minutes, DRC running for 74 of them, then 11 minutes of scripts).
+build in run R13, on release 1.0.1, and runs outside CI. In run R18, which reused run R17's
+stages up to its second ECO round, `make eco` (the clock ECO) took 9.9 minutes, `make views`
+12, and `make signoff` 1 h 42 min (the sign-off command 90 minutes, DRC running for 88 of
+them beside other checks, then about 12 minutes of scripts).
 
 You need these tools on the machine: `signoff` (the project's sign-off, which judges every
-check; only its SIGNOFF PASS counts as signed off), Yosys with `read_slang`, OpenROAD,
+check; the design is signed off when one run of it gives SIGNOFF PASS and the project's own
+scripts, which `make signoff` runs after it, all pass), Yosys with `read_slang`, OpenROAD,
 Verilator, Icarus Verilog 13, KLayout with its Python module, Python 3 with NumPy, and the
 IHP SG13G2 kit under `$PDK_ROOT` with OpenROAD-flow-scripts' platform under `$FLOW_HOME`.
 Outputs go to `build/`.
@@ -311,7 +337,7 @@ Outputs go to `build/`.
 | `make synth` ... `make place`, `make cts`, `make repair`, `make route`, `make eco`, `make gds` | one flow stage each, from its checkpoint |
 | `make netlist` | the final netlist, `build/flow/final.v` |
 | `make check`, `make check-bad` | floorplan and scan targets on the placed design, and on a damaged copy |
-| `make eco` | the ECO on the routed database in two rounds, each an extraction, a choice of resizes with the extracted wires kept, then the resizes with their nets routed again; `build/flow/10_eco_2.odb` is the database that GDS, netlist, views and sign-off read |
+| `make eco` | the ECO on the routed database: two timing rounds, each an extraction, a choice of resizes with the extracted wires kept, then the resizes with their nets routed again; then the clock ECO (`flow/10_clock.tcl`); `build/flow/10_clock.odb` is the database that GDS, netlist, views and sign-off read |
 | `make -k clocks`, `make clocks-bad` | insertion, skew, SRAM offsets and hold buffers in both modes at both corners, and a run on a layout without trees that must fail |
 | `make scan-shift`, `make scan-shift-bad` | a pattern flushed through all eight chains of the final netlist, and a run with a broken chain |
 | `make residual-proof`, `make residual-proof-bad` | the SAT proof that the update pass's residuals equal their former form, and a run with a wrong clamp that must fail |
@@ -319,13 +345,13 @@ Outputs go to `build/`.
 | `make early` | `signoff run --early` on the placed database |
 | `make views`, `make views-commit` | hand-off views in `build/views` (GDS, netlist, abstract LEF with antenna areas, Liberty of both modes at the slow and fast corners, one session each, SPEF at maximum and minimum RC, SDC of both modes with the built trees, pin order), and the copy of the committed ones into `views/` |
 | `make views-check`, `make views-check-bad` | each Liberty view read back at a top level against flat timing of the routed block, and a run with a view of the wrong corner that must fail |
-| `make integration-notes VIEWS_RUN=R17 SIGNOFF_REPORT=...` | the generated figures of the integration guide |
-| `make liberty-revisions VIEWS_RUN=R17` | the routed block timed with the flow platform's cell Liberty beside the kit's, port by port, for the integration guide |
+| `make integration-notes VIEWS_RUN=R18 SIGNOFF_REPORT=...` | the generated figures of the integration guide |
+| `make liberty-revisions VIEWS_RUN=R18` | the routed block timed with the flow platform's cell Liberty beside the kit's, port by port, for the integration guide |
 | `make adapt-sweep` | the adaptation run at 24 clock-phase seeds, outside CI |
 | `make adapt-extra`, `make adapt-extra-bad` | restarts, core resets and `clk_obs` offsets during adaptation at seeds 1 and 2, outside CI, and runs with bad inputs that every check must reject |
 | `make correlate` | the flow's global-route wires against sign-off's extraction on the worst nets, with a fit per layer |
 | `make global-route` | the global route with its repair, `build/flow/9_global_route.odb` |
-| `openroad -exit scripts/fifo_reset_paths.tcl` | a report of the two paths of the FIFO's reset order on `build/flow/10_eco_2.odb`, the core side's clear to the framer side's synchronizer and `rst_fh_n` to the core side's; a report without a limit, not a check |
+| `openroad -exit scripts/fifo_reset_paths.tcl` | a report of the two paths of the FIFO's reset order on `build/flow/10_clock.odb`, the core side's clear to the framer side's synchronizer and `rst_fh_n` to the core side's; a report without a limit, not a check |
 
 ## Documents
 
