@@ -25,7 +25,7 @@ endef
 
 .PHONY: synth floorplan scan pdn place cts repair global-route route eco check check-bad early ci signoff clean
 .PHONY: clocks clocks-bad reset-four-state reset-four-state-bad residual-proof residual-proof-bad scan-shift scan-shift-bad adapt-sweep
-.PHONY: adapt-extra adapt-extra-bad
+.PHONY: adapt-extra adapt-extra-bad antenna antenna-bad
 .PHONY: gds lef lib netlist spef sdc pinorder correlate
 
 # ---------------------------------------------------------------- flow
@@ -196,6 +196,31 @@ adapt-extra:
 adapt-extra-bad:
 	scripts/adapt_extra.sh --bad
 
+# Antenna ratios of the GDS in a strict copy of the kit's deck, which counts a driver or
+# diode only from the metal that joins it and sees the SRAMs' own metal and gates. It takes
+# about half an hour.
+ANTENNA_DIR := build/antenna
+antenna: $(FLOW)/final.gds scripts/antenna_strict.py
+	@echo "== antenna"
+	$(PYTHON) scripts/antenna_strict.py $(FLOW)/final.gds gourami_dpd $(ANTENNA_DIR)/final 4
+
+# It must reject an inverter whose input carries a Metal1 plate with no diode, or with a
+# diode that only Metal2 joins, and pass it with a diode on Metal1
+antenna-bad: scripts/antenna_strict.py scripts/antenna_cases.py
+	@echo "== antenna-bad"
+	@$(PYTHON) scripts/antenna_cases.py $(ANTENNA_DIR)/cases
+	@for case in bare metal2; do \
+	  if $(PYTHON) scripts/antenna_strict.py $(ANTENNA_DIR)/cases/$$case.gds antenna_case $(ANTENNA_DIR)/cases/$$case 1 \
+	    > $(ANTENNA_DIR)/cases/$$case.log 2>&1; then \
+	    echo "antenna-bad: the check passed the case $$case"; exit 1; \
+	  fi; \
+	  grep -q '^antenna: Ant.b_Metal1, ratio 8[0-9][0-9]\.' $(ANTENNA_DIR)/cases/$$case.log || { tail -3 $(ANTENNA_DIR)/cases/$$case.log; exit 1; }; \
+	  echo "antenna-bad: the check rejected the case $$case, as it must: $$(grep -m1 '^antenna: Ant.b_Metal1' $(ANTENNA_DIR)/cases/$$case.log)"; \
+	done
+	@$(PYTHON) scripts/antenna_strict.py $(ANTENNA_DIR)/cases/metal1.gds antenna_case $(ANTENNA_DIR)/cases/metal1 1 \
+	  > $(ANTENNA_DIR)/cases/metal1.log 2>&1 || { echo "antenna-bad: the check rejected the diode on Metal1"; tail -3 $(ANTENNA_DIR)/cases/metal1.log; exit 1; }
+	@echo "antenna-bad: the check passed the diode joined on Metal1, as it must"
+
 early: $(FLOW)/6_place.odb
 	signoff run $(CONFIG) --early $(FLOW)/6_place.odb
 
@@ -221,7 +246,7 @@ clean:
 signoff: $(FLOW)/final.gds $(FLOW)/final.v views
 	@status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	for check in check clocks scan-shift scan-shift-bad reset-four-state reset-four-state-bad views-check views-check-bad; do \
+	for check in check clocks scan-shift scan-shift-bad reset-four-state reset-four-state-bad views-check views-check-bad antenna antenna-bad; do \
 	  $(MAKE) -k $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
