@@ -25,19 +25,19 @@ SRAMs' own metal and gates. On R18's layout, rebuilt here (``10_clock.def`` thro
 =====================================  ================================  =====================
 SRAM                                   Gate                              Ratio, first over
 =====================================  ================================  =====================
-input buffer (2P 512x16)               x 483.93 um, ``A_BIST_ADDR[1]``   223.9 on Metal2, 230.8 on Metal3
-spectrum ping-pong (2P 512x32)         x 1393.01 um, ``A_ADDR[5]``       227.9 on Metal3
+input buffer (2P 512x16)               x 483.93 um                       223.9 on Metal2, 230.8 on Metal3
+spectrum ping-pong (2P 512x32)         x 1393.01 um                      227.9 on Metal3
 FFT stage 0 line (2P 256x32)           x 488.93 um                       204.0 on Metal3
 FFT stage 1 line (2P 256x32)           x 665.73 um                       202.8 on Metal3
 spectrum ping-pong (2P 512x32)         x 1689.15 um                      201.8 on Metal3
 =====================================  ================================  =====================
 
-The pin names of the first two rows are those that a measurement of this layout outside the
-project gave for the same two gates (232 and 229 on Metal3); the check names the instance
-and the gate's place, not the pin. On the input buffer's ``A_BIST_ADDR[1]``, a tie's net,
-the route runs 60 um of Metal2 up from the pin through the 40 um halo and joins the tie and
-the diodes only on Metal3; its small gate makes each um of that Metal2 worth about 3 of the
-ratio.
+The check names the instance and the gate's place, not the pin. The input buffer's gate
+lies under the pins of the tie net ``_096523__81_net`` (``A_BIST_ADDR[1]``, ``[2]``, ``[3]``
+and ``[7]``, read from the database). On the first layout with diodes (variant 1 below)
+that net's route runs 60 um of Metal2 up from the pins through the 40 um halo and joins the
+tie and the diodes only on Metal3; its small gate makes each um of that Metal2 worth about
+3 of the ratio.
 
 ``make antenna-bad`` draws an inverter whose input carries a 20 x 10 um Metal1 plate: with no
 diode, and with a diode that only Metal2 joins, the check fails at 836.1 on Metal1; with the
