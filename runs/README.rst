@@ -75,8 +75,9 @@ R12    b91b49d   GDS, whole          +0.095      0           +0.003  0         0
                  sign-off                                                                            wires; two ECO rounds, 46
                                                                                                      upsizes; SIGNOFF PASS
 R13    86fe758   GDS, whole          +0.095      0           +0.003  0         0      99,192       a clean build reproduces R12
-                 sign-off, clean                                                                     byte for byte and signs off in
-                 build                                                                               one make signoff (3 h 21 min)
+                 sign-off, clean                                                                     byte for byte and gives SIGNOFF
+                 build                                                                               PASS in one make signoff (3 h 21
+                                                                                                     min); the clock script fails
 R14    3f95bab   global route        -8.636 at   n/a         -0.248  1,109     n/a    99,678       the mended RTL; legalization
                  (round 1 of 3)      global                  at GR                                   after the first repair moved
                                      route                                                           packed residual logic by up to

@@ -9,8 +9,8 @@ hand-off views, then ran the whole sign-off and the project's scripts. The excer
 Cause
 -----
 
-Release 1.0 signed off on run R12, which reused R10's routed database and the views of an
-earlier ``make views``. ``make signoff`` depended on the GDS and netlist only, so in a clean
+Release 1.0's sign-off command passed on run R12, which reused R10's routed database and
+the views of an earlier ``make views``. ``make signoff`` depended on the GDS and netlist only, so in a clean
 build sign-off started before any view existed, and its ``rebuilt`` check failed within a
 second with "there is no file build/views/gourami_dpd.lef". R6's record shows the same
 failure.

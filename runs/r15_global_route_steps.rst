@@ -118,7 +118,7 @@ What is next
 The flow on main is variant g's. Its global route stage keeps round 3 at -0.390 ns of
 setup and +0.017 ns of hold, with no overflow (``r15/global_route_kept_paths.txt``): a
 multiplier product, three schedule copies and the update pass's phase to gain path, the
-path that release 1.0.1 signed off on. Release 1.0.1 carried -0.493 ns into its detailed
+path whose setup release 1.0.1's sign-off command passed. Release 1.0.1 carried -0.493 ns into its detailed
 route. Variant g took f's repair databases, which ``flow/8_repair.tcl`` of 57b02eb writes,
 so ``make global-route`` on that commit repeats it from R14's placement. The detailed route
 and the ECO of this database are in the next section.
@@ -132,7 +132,7 @@ The flow's own stages ran on g's database in its clone (``flow/9_route.tcl``,
 - Detailed route: 34.3 minutes at 12 threads, no violations after the router, antenna rounds down to 0
   nets over the ratio (32, then 2, then none). The picture is ``r15/routed.png``.
 - Extracted: setup -0.390 ns, TNS -3.87 ns, hold +0.038 ns. Release 1.0.1's routed
-  database read -0.568 ns here (run R13), and signed off at +0.095 ns after its ECO, as
+  database read -0.568 ns here (run R13), and passed sign-off's slack check at +0.095 ns after its ECO, as
   sign-off reads the flow platform's Liberty 0.1.3, about 0.23 ns better on that path.
 - The first ECO plan kept 18 resizes of 155 tried, with 6 endpoints that no resize helps,
   and planned -0.289 ns. Its routed result read -0.298 ns, TNS -0.5 ns, hold +0.038 ns.
