@@ -3,7 +3,7 @@ source flow/settings.tcl
 
 set mode [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "func"}]
 set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "slow"}]
-set layout [expr {[info exists ::env(CHECK_LAYOUT)] ? $::env(CHECK_LAYOUT) : "$flow_dir/10_eco_3.odb"}]
+set layout [expr {[info exists ::env(CHECK_LAYOUT)] ? $::env(CHECK_LAYOUT) : "$flow_dir/10_clock_late.odb"}]
 puts "clock: $mode mode, $corner corner, reading $layout"
 
 # Views and capacitance scale of each corner

@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/10_eco_3.odb"
-def = "build/flow/10_eco_3.def"
+odb = "build/flow/10_clock_late.odb"
+def = "build/flow/10_clock_late.def"
 gds = "build/flow/final.gds"
 
 [[mode]]
