@@ -16,8 +16,8 @@ Views
 -----
 
 Every view is built by ``make views`` from the routed database after the ECO,
-``build/flow/10_eco_3.odb``, the third timing round's after the clock ECO and the diodes at
-the SRAMs' edges.
+``build/flow/10_clock_late.odb``, that of the clock ECO on the late registers after the
+third timing round.
 The LEF, the four Liberty views, the two SDC files and the pin order are also committed in
 ``views/``, and sign-off compares the committed copies with the ones just built.
 
@@ -227,15 +227,15 @@ What this means for your timing of the block's ports:
   a chip timed with revision 0.1.3 should allow that much against the SDC views' latencies.
 - A chip timed with revision 0.1.4 reads the views consistently with its own cells. A chip
   timed with revision 0.1.3 reads the views' port arcs pessimistic by up to the changes in
-  the table, except for a few scan ports in shift mode, where 0.1.3 reads up to 21 ps less
-  slack than the views (run R19).
+  the table, except for a few scan ports in shift mode, where 0.1.3 reads up to 13 ps less
+  slack than the views (run R20).
 - Inside the block, revision 0.1.4 reads a worst setup of -0.286 ns in functional mode at the
   slow corner, on the spectral unit's ``first_pass`` to ``scaled_sum_e3[29]``, where
   sign-off's revision 0.1.3 reads +0.003 ns on the same path. A chip that times the block
   flat, with the netlist and the SPEF, in revision 0.1.4 sees that miss; the Liberty views
   hold no internal path and do not show it. The block's fix is open.
 - Hold passes in both revisions at every port; the scan inputs in shift mode at the fast
-  corner are the closest, ``scan_in[2]`` at +0.047 ns in revision 0.1.4 (run R19); the block's own hold
+  corner are the closest, ``scan_in[2]`` at +0.048 ns in revision 0.1.4 (run R20); the block's own hold
   there is +0.005 ns in revision 0.1.4 and +0.050 ns in 0.1.3.
 
 Resets in the views
@@ -281,7 +281,7 @@ What is not met
 ---------------
 
 The block is not signed off. The sign-off command passes on the routed database of the
-figures above (run R19, ``SIGNOFF PASS``), so the table of failed sign-off items, generated
+figures above (run R20, ``SIGNOFF PASS``), so the table of failed sign-off items, generated
 from that run's report, is empty:
 
 .. include:: integration_figures.inc
@@ -294,11 +294,11 @@ reads one gate over its limit in the GDS: 201.9 against 200 on Metal3 at the coe
 memory's ``A_DIN[51]``. Sign-off's antenna item, OpenROAD's check, passes; the kit's own
 deck was not run on this GDS.
 
-The block's own clock report fails two insertion limits at the slow corner, as the clock
-table shows: ``clk_core`` reaches its latest registers at 3.026 ns against 3.0 ns, and
-``scan_clk`` reaches its latest registers in shift mode at 3.184 ns against 2.7 ns, since
-it passes through the clock muxes to every tree. The skews,
-the small trees and the SRAM offsets are within their limits. The SDC views give the
+The block's own clock report fails one insertion limit at the slow corner, as the clock
+table shows: ``scan_clk`` reaches its latest registers in shift mode at 3.032 ns against
+2.7 ns, since it passes through its port buffer and the clock muxes to every tree.
+``clk_core`` reaches its latest registers at 2.916 ns, within its 3.0 ns. The skews, the
+small trees and the SRAM offsets are within their limits. The SDC views give the
 latencies as built, so a chip balancing its own clocks against the block should use them
 and not the targets. With the kit's cell Liberty of the views the block's own worst setup
 is -0.286 ns, where sign-off's earlier revision reads +0.003 ns (Liberty revisions).
@@ -310,8 +310,8 @@ From a new routed database, run::
 
     make views views-check
     make views-commit
-    make integration-notes VIEWS_RUN=R19 SIGNOFF_REPORT=build/signoff/gourami_dpd/report.json
-    make liberty-revisions VIEWS_RUN=R19
+    make integration-notes VIEWS_RUN=R20 SIGNOFF_REPORT=build/signoff/gourami_dpd/report.json
+    make liberty-revisions VIEWS_RUN=R20
 
 ``views-commit`` copies the LEF, Liberty, SDC and pin order into ``views/``, and
 ``integration-notes`` rewrites ``doc/integration_figures.inc``, which holds every figure of

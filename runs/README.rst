@@ -110,6 +110,11 @@ R19    fa057c0   GDS, whole          +0.003      0           +0.050  0         0
                  build                                                                               setup: strict antenna check
                                                                                                      from five gates over 200 to one
                                                                                                      (201.9), release 1.0.4
+R20    0aa5cd3   GDS, whole          +0.003      0           +0.050  0         0      109,861      clock ECO on the late registers:
+                 sign-off                                                                            spine and padding buffers out,
+                                                                                                     clk_core 3.026 to 2.916 ns,
+                                                                                                     scan_clk 3.184 to 3.032 ns;
+                                                                                                     SIGNOFF PASS, release 1.0.5
 =====  ========  ==================  ==========  ==========  ======  ========  =====  ===========  =================================
 
 A commit with ``+`` means the work tree held uncommitted unit RTL on top of it, and ``-``
@@ -120,9 +125,9 @@ The records are ``s1_first_synthesis.rst``, ``p1_placement_without_repair.rst``,
 ``p2_placement_with_repair.rst``, ``p3_operand_timing.rst``,
 ``p4_scan_chains_and_channel.rst``, ``c1_clock_trees.rst``, ``r1_first_route.rst``,
 ``r2_second_route.rst``, ``r3_third_route.rst``, ``r4_accumulator_channels.rst``,
-``p5_control_replication.rst``, ``p6_wire_correlation.rst``, ``r5_fitted_wires.rst``, ``c2_clock_roots.rst``, ``r6_final_rtl.rst``, ``r7_slew_target.rst``, ``r8_residual_rewrite.rst``, ``c3_clock_splits.rst``, ``r9_clock_splits_routed.rst`` ``r10_held_antenna_rounds.rst``, ``r11_eco_resizes.rst``, ``r12_eco_rounds.rst``, ``r13_clean_release.rst``, ``r14_mended_rtl.rst``, ``r15_global_route_steps.rst``, ``r16_padded_placement.rst``, ``r17_design_rule_eco.rst``, ``r18_clock_eco.rst`` and ``r19_sram_diodes.rst``. R3's
+``p5_control_replication.rst``, ``p6_wire_correlation.rst``, ``r5_fitted_wires.rst``, ``c2_clock_roots.rst``, ``r6_final_rtl.rst``, ``r7_slew_target.rst``, ``r8_residual_rewrite.rst``, ``c3_clock_splits.rst``, ``r9_clock_splits_routed.rst`` ``r10_held_antenna_rounds.rst``, ``r11_eco_resizes.rst``, ``r12_eco_rounds.rst``, ``r13_clean_release.rst``, ``r14_mended_rtl.rst``, ``r15_global_route_steps.rst``, ``r16_padded_placement.rst``, ``r17_design_rule_eco.rst``, ``r18_clock_eco.rst``, ``r19_sram_diodes.rst`` and ``r20_late_clock_registers.rst``. R3's
 figures are the ECO stage's own extraction, and its flow is commit 248d057 without that
 commit's accumulator floorplan and Metal4 blockage. C1's figures are on placement estimates. C2 ran on R5's RTL with the Icarus rewrites of
-21eb7d7, and only part of the sign-off ran on it. R7 took up R6's database after the tree and its repair. R8's commit had the global-route stage's clock prints added. R10's sign-off ran at dd17406; R12's flow is commit 05376e9. R14's and R15's figures are the flow's own (kit Liberty 0.1.4, global-route parasitics), and its row gives round 1 of the global route. R15's row gives variant g, the flow of 57b02eb on R14's placement, after its two ECO rounds (hold from the same database, overflow from its kept global-route round); its other variants are in its record. R16's row gives the flow's view after its second ECO round, with the main figures of a partial sign-off on that database. R17 reused R16's build up to the route, so its cells are R16's placed cells; its timing is the whole sign-off's. R18 reused R17's build up to its second ECO round, so its cells are R16's placed cells too. R19's cells are those of its routed layout, from sign-off. Overflow is the global
+21eb7d7, and only part of the sign-off ran on it. R7 took up R6's database after the tree and its repair. R8's commit had the global-route stage's clock prints added. R10's sign-off ran at dd17406; R12's flow is commit 05376e9. R14's and R15's figures are the flow's own (kit Liberty 0.1.4, global-route parasitics), and its row gives round 1 of the global route. R15's row gives variant g, the flow of 57b02eb on R14's placement, after its two ECO rounds (hold from the same database, overflow from its kept global-route round); its other variants are in its record. R16's row gives the flow's view after its second ECO round, with the main figures of a partial sign-off on that database. R17 reused R16's build up to the route, so its cells are R16's placed cells; its timing is the whole sign-off's. R18 reused R17's build up to its second ECO round, so its cells are R16's placed cells too. R19's cells are those of its routed layout, from sign-off, and so are R20's; R20 reused R19's build up to its third timing round. Overflow is the global
 route's after routing starts from R1 on. Report excerpts and the layout
 picture of a run are in the folder of its name.

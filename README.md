@@ -8,9 +8,9 @@ IHP SG13G2 at 122.88 MHz, with ten SRAM macros, five clocks, and functional and 
 modes. Since the block has no hardened partitions, its sign-off timing is already flat
 timing of the whole block.
 
-![Routed layout](runs/r19/routed.png)
+![Routed layout](runs/r20/routed.png)
 
-The picture shows the routed design of run R19, release 1.0.4 (see [runs](runs/README.rst)):
+The picture shows the routed design of run R20, release 1.0.5 (see [runs](runs/README.rst)):
 the FFT delay lines in the north-west, the spectrum ping-pong and coefficient memory on the
 north edge, the three accumulators on the east edge, each above a channel of its own, and
 the input, output and observation buffers on the south edge beside the framer, DAC and ADC
@@ -18,21 +18,20 @@ pins.
 
 ## Status
 
-Release 1.0.4 (commit fa057c0, run R19) is not signed off. `signoff run
-signoff/gourami_dpd.toml --record` on it ends `SIGNOFF PASS gourami_dpd: 30 passed; not applicable: frozen, levels, faults, record`, and of the project's own scripts
-two fail: the clock script (`clk_core` reaches its latest registers at 3.026 ns against
-3.0 ns, and `scan_clk` in shift mode at 3.184 ns against 2.7 ns), and the strict antenna
-check (`make antenna`), which reads 201.9 against 200 on Metal3 at the coefficient memory's
-`A_DIN[51]` (What is open). Every other script passes. Every layout, timing and sign-off
-figure below is R19's unless it names another. Release 1.0.4 carries the RTL of release
-1.0.2 with diodes at the SRAMs' edges on its routed layout, the strict antenna check and
-new hand-off views (Release notes, 1.0.4).
+Release 1.0.5 (commit 0aa5cd3, run R20) is not signed off. `signoff run
+signoff/gourami_dpd.toml --record` on it ends `SIGNOFF PASS gourami_dpd: 30 passed; not
+applicable: frozen, levels, faults, record`, and of the project's own scripts two fail: the
+clock script, on `scan_clk`'s insertion in shift mode (3.032 ns against 2.7 ns), and the
+strict antenna check (`make antenna`), which reads 201.9 against 200 on Metal3 at the
+coefficient memory's `A_DIN[51]` (What is open). `clk_core` reaches its latest registers at
+2.916 ns and meets its 3.0 ns target. Every other script passes. Every layout, timing and
+sign-off figure below is R20's unless it names another. Release 1.0.5 carries the RTL of
+release 1.0.2 and the layout of 1.0.4 with a clock ECO on its late registers (Release
+notes, 1.0.5).
 
-R19 is a build from an empty build folder on a new machine: `make eco`, `make views`,
-`make views-commit` and `make signoff SIGNOFF_ARGS=--record`, at the flow of fa057c0. Its
-stages up to the clock ECO are those of release 1.0.3; the first ECO round's plan and the
-clock ECO's timing in the flow's view equal R18's records (run record R19), and no byte
-comparison with R18's files was possible.
+R20 reuses R19's build up to the third timing round, whose inputs are unchanged, and runs
+the new stage, `make views`, `make views-commit` and `make signoff SIGNOFF_ARGS=--record`
+at 0aa5cd3. R19 was a build from an empty build folder on a new machine.
 
 | Release | Commit | Run | Verdict of the release run | Project's scripts | Signed off | To rebuild it |
 |---|---|---|---|---|---|---|
@@ -41,45 +40,47 @@ comparison with R18's files was possible.
 | 1.0.2 | 08ec8a9 | R17 | `SIGNOFF PASS gourami_dpd: 30 passed; not applicable: frozen, levels, faults, record` | clock script (`clk_core` 3.537 ns, 1.003 ns skew, and more) and views' read-back (reset inputs) fail; the rest pass | no | check out 08ec8a9, then `make signoff`; R17 reused R16's build up to the route, and a clean build reproduced R17's layout and views (the sign-off command was not run on it) |
 | 1.0.3 | 3271cc9 | R18 | `SIGNOFF PASS gourami_dpd: 30 passed; not applicable: frozen, levels, faults, record` | clock script fails (`clk_core` 3.025 ns against 3.0, `scan_clk` 3.183 ns against 2.7); the rest pass; the strict antenna check, added in 1.0.4, reads five gates over 200 on its layout (230.8 at most) | no | check out 3271cc9, then `make signoff`; R18 reused R17's build up to its second ECO round; run R19 rebuilt its stages from an empty build folder (no byte comparison with R18's files) |
 | 1.0.4 | fa057c0 | R19 | `SIGNOFF PASS gourami_dpd: 30 passed; not applicable: frozen, levels, faults, record` | clock script fails (`clk_core` 3.026 ns against 3.0, `scan_clk` 3.184 ns against 2.7); strict antenna check fails (201.9 against 200 at one gate); the rest pass | no | check out fa057c0, then `make signoff`; R19 ran from an empty build folder |
+| 1.0.5 | 0aa5cd3 | R20 | `SIGNOFF PASS gourami_dpd: 30 passed; not applicable: frozen, levels, faults, record` | clock script fails on `scan_clk` only (3.032 ns against 2.7; `clk_core` 2.916 ns passes); strict antenna check fails (201.9 against 200 at one gate, as 1.0.4); the rest pass | no | check out 0aa5cd3, then `make signoff`; R20 reused R19's build up to the third timing round |
 
-Commits after fa057c0 that change only documents, the run table or `signoff/pending` carry the
-design of 1.0.4. The table below gives release 1.0.4's figures; those of 1.0.3 are in run
-record R18, those of 1.0.2 in run record R17 and those of 1.0.1 in run record R13.
+Commits after 0aa5cd3 that change only documents, the run table or `signoff/pending` carry the
+design of 1.0.5. The table below gives release 1.0.5's figures; those of 1.0.4 are in run
+record R19, those of 1.0.3 in run record R18, those of 1.0.2 in run record R17 and those of
+1.0.1 in run record R13.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | 896 core cycles per 224 samples | 896 | bench, run workload, R19 |
-| Framer-to-DAC latency | at most 2,048 core cycles | 1,823 | bench, run latency, R19 |
-| Latency spread over beats and resets | with a phase-stable `clk_fh`, at most 4 core cycles; with a `clk_fh` that drifts against `clk_core`, up to one `clk_fh` period between the beats of a run and every beat within 1,817 to 1,826 core cycles | 3 with a phase-stable `clk_fh`; no run judges the drifting case | bench, run latency, R19 |
-| Bench runs | every run passes | 19 of 19 (twelve runs) | sign-off bench check, R19 |
+| Throughput | 896 core cycles per 224 samples | 896 | bench, run workload, R20 |
+| Framer-to-DAC latency | at most 2,048 core cycles | 1,823 | bench, run latency, R20 |
+| Latency spread over beats and resets | with a phase-stable `clk_fh`, at most 4 core cycles; with a `clk_fh` that drifts against `clk_core`, up to one `clk_fh` period between the beats of a run and every beat within 1,817 to 1,826 core cycles | 3 with a phase-stable `clk_fh`; no run judges the drifting case | bench, run latency, R20 |
+| Bench runs | every run passes | 19 of 19 (twelve runs) | sign-off bench check, R20 |
 | Adaptation at every clock phase | RMS ratio at most 1.5 | 24 of 24 seeds, 1.1435 to 1.1456 | `make adapt-sweep` at 59acca0, whose RTL is 1.0.2's |
-| Coverage, lines and branches | 90% | 100% and 99.84% (630 of 631 branches; not `rtl/averager.sv:867`) | sign-off coverage check, R19 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 90.0%, 4 survivors listed below | sign-off mutants check, R19 |
-| Equivalence of the final netlist | proved | pass; against the RTL, 9 of 33,285 compare points rest on 20,000 random cycles rather than a proof (sign-off's note) | sign-off equiv and rtl checks, R19 |
-| Gate simulation, synthesized and final netlists | every run | 24 of 24 | sign-off, R19 |
-| Setup slack, every mode and corner | at least 0 | +0.003 ns, func at the slow corner, `first_pass` to `scaled_sum_e3[29]` of the spectral unit | sign-off, R19 |
-| Hold slack, every mode and corner | at least 0 | +0.050 ns at the fast corner in both modes (schedule copy `sched_cycle_copy[38]` to the FFT twiddle's `real_scaled_q[0]` scan input) | sign-off, R19 |
-| Clock insertion, slow corner | 3.0 ns `clk_core`, 2.7 ns others and `scan_clk` | `clk_core` 2.735 ns mean, 3.026 ns latest; `clk_fh` 2.675, `clk_dac` 2.646, `clk_obs` 2.654 ns latest; `scan_clk` 2.888 ns mean, 3.184 ns latest | clock script, R19 (fails on `clk_core` and `scan_clk`) |
-| Clock skew | 0.6 ns `clk_core`, 0.5 ns others | 0.488 ns `clk_core`, 0.07 to 0.10 ns others, 0.488 ns `scan_clk` in shift | clock script, R19 |
-| SRAM offsets | within 150 ps of plan, at most 1.5 ns | 14 of 14 within | clock script, R19 |
-| Hold buffers | under 8% of cell area | 2.43% | clock script, R19 |
-| Clock-pin slew at typical | at most 150 ps | 84.2 ps at worst | sign-off, R19 |
-| Slew, capacitance, fanout | Liberty and SDC limits | no miss (worst slew 0.552 ns at accumulator 0's `A_DIN[2]` against 0.595 ns); every input port buffered | sign-off, R19 |
-| Parasitics of every net | complete | complete at all three corners | sign-off, R19 |
-| Constraints: sdc, constrained, exceptions | pass | pass; 34 exceptions with reasons, 43,155 timed endpoints | sign-off, R19 |
-| Static IR drop | 3% per rail | 0.15% on VDD, 0.09% on VSS | sign-off, R19 |
-| Power on the workload | none | 140.85 mW (typical corner) | sign-off, R19 |
-| Routing markers, shorts and opens | none | none | sign-off, R19 |
-| Antenna | none | pass | sign-off (OpenROAD's check), R19 |
-| Antenna, strict copy of the kit's deck | 200 on metal, 20 on vias, counted from the metal that joins a driver or diode | one gate over: 201.9 on Metal3 at the coefficient memory's `A_DIN[51]` (R18's layout: five gates, 230.8 at most) | `make antenna`, R19 (fails) |
-| DRC | no marker | none, 862 rules (density not checked by sign-off) | sign-off, R19 |
-| LVS | clean | clean (the SRAMs are black boxes) | sign-off, R19 |
-| Hand-off views read back | within 2% of the period | every port of the four views within; largest +0.311 ns at `fh_valid` against 0.326 ns; the reset inputs at most +0.104 ns in func slow | `make views-check`, R19 |
-| Scan shift simulation | every chain | 8 of 8 chains of 1,279 flops | `make scan-shift`, R19 |
-| Four-state reset simulation | no control output unknown | pass, 5,412 core cycles | `make reset-four-state`, R19 |
+| Coverage, lines and branches | 90% | 100% and 99.84% (630 of 631 branches; not `rtl/averager.sv:867`) | sign-off coverage check, R20 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 90.0%, 4 survivors listed below | sign-off mutants check, R20 |
+| Equivalence of the final netlist | proved | pass; against the RTL, 9 of 33,285 compare points rest on 20,000 random cycles rather than a proof (sign-off's note) | sign-off equiv and rtl checks, R20 |
+| Gate simulation, synthesized and final netlists | every run | 24 of 24 | sign-off, R20 |
+| Setup slack, every mode and corner | at least 0 | +0.003 ns, func at the slow corner, `first_pass` to `scaled_sum_e3[29]` of the spectral unit | sign-off, R20 |
+| Hold slack, every mode and corner | at least 0 | +0.050 ns at the fast corner in both modes (schedule copy `sched_cycle_copy[38]` to the FFT twiddle's `real_scaled_q[0]` scan input) | sign-off, R20 |
+| Clock insertion, slow corner | 3.0 ns `clk_core`, 2.7 ns others and `scan_clk` | `clk_core` 2.718 ns mean, 2.916 ns latest; `clk_fh` 2.675, `clk_dac` 2.646, `clk_obs` 2.650 ns latest; `scan_clk` 2.830 ns mean, 3.032 ns latest | clock script, R20 (fails on `scan_clk`) |
+| Clock skew | 0.6 ns `clk_core`, 0.5 ns others | 0.422 ns `clk_core`, 0.07 to 0.10 ns others, 0.422 ns `scan_clk` in shift | clock script, R20 |
+| SRAM offsets | within 150 ps of plan, at most 1.5 ns | 14 of 14 within | clock script, R20 |
+| Hold buffers | under 8% of cell area | 2.42%; with the clock ECOs' 153 delay cells at scan inputs, which the script does not count, 2.55% (a probe session on R20's database) | clock script, R20 |
+| Clock-pin slew at typical | at most 150 ps | 84.2 ps at worst | sign-off, R20 |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss (worst slew 0.552 ns at accumulator 0's `A_DIN[2]` against 0.595 ns); every input port buffered | sign-off, R20 |
+| Parasitics of every net | complete | complete at all three corners | sign-off, R20 |
+| Constraints: sdc, constrained, exceptions | pass | pass; 34 exceptions with reasons, 43,155 timed endpoints | sign-off, R20 |
+| Static IR drop | 3% per rail | 0.15% on VDD, 0.09% on VSS | sign-off, R20 |
+| Power on the workload | none | 140.79 mW (typical corner) | sign-off, R20 |
+| Routing markers, shorts and opens | none | none | sign-off, R20 |
+| Antenna | none | pass | sign-off (OpenROAD's check), R20 |
+| Antenna, strict copy of the kit's deck | 200 on metal, 20 on vias, counted from the metal that joins a driver or diode | one gate over: 201.9 on Metal3 at the coefficient memory's `A_DIN[51]` (as R19; R18's layout: five gates, 230.8 at most) | `make antenna`, R20 (fails) |
+| DRC | no marker | none, 862 rules (density not checked by sign-off) | sign-off, R20 |
+| LVS | clean | clean (the SRAMs are black boxes) | sign-off, R20 |
+| Hand-off views read back | within 2% of the period | every port of the four views within; largest +0.312 ns at `fh_valid` against 0.326 ns; the reset inputs at most +0.104 ns in func slow | `make views-check`, R20 |
+| Scan shift simulation | every chain | 8 of 8 chains of 1,279 flops | `make scan-shift`, R20 |
+| Four-state reset simulation | no control output unknown | pass, 5,412 core cycles | `make reset-four-state`, R20 |
 | Residual rewrite | equal to the former form | proved for every input | `make residual-proof` at 59acca0 |
-| Cells | first estimate 33,000; corrected plan 90,000; sign-off allows 1.5 times | 107,013 synthesized, 89,914 without buffers and ties, 99,604 placed, 109,747 in the routed layout (1,059 of them diodes of the diode and trim stages) | sign-off and the placement stage, R16 and R19 |
-| Outline | frozen 2,865.24 x 1,432.62 um | die 2,865.24 x 1,432.62 um (4.105 mm2), 59.45% placed | floorplan check, R19 |
+| Cells | first estimate 33,000; corrected plan 90,000; sign-off allows 1.5 times | 107,013 synthesized, 89,914 without buffers and ties, 99,604 placed, 109,861 in the routed layout (1,059 of them diodes of the diode and trim stages) | sign-off and the placement stage, R16 and R20 |
+| Outline | frozen 2,865.24 x 1,432.62 um | die 2,865.24 x 1,432.62 um (4.105 mm2), 59.45% placed | floorplan check, R20 |
 
 Mutant survivors of the present draw on the RTL of 1.0.2: `rtl/spectral.sv:142` (`step[6]` stuck at
 0), `rtl/ingress_parser.sv:122` (no reset of `beat_valid`), `rtl/averager.sv:752`
@@ -113,26 +114,24 @@ Every open item stands in `signoff/pending` with its figure. In short:
   OpenROAD's check, which sees neither the SRAMs' own metal and gates nor where a driver
   joins a net; `make antenna` runs a strict copy of the kit's KLayout deck on the GDS,
   which counts a driver or diode only from the metal that joins it. On R18's layout it
-  read five gates over 200 (230.8 at most); R19 adds diodes at the SRAMs' edges and reads
-  one: 201.9 on Metal3 against 200 at the coefficient memory's `A_DIN[51]`, whose diode
-  the stage took out again because its wire cost multiplier 0's paths setup (run record
-  R19). 354 nets at the SRAMs have no diode of the stage: 77 whose SRAM pin was near its
+  read five gates over 200 (230.8 at most); with the diodes at the SRAMs' edges of R19 it
+  reads one, in R19 and R20 alike: 201.9 on Metal3 against 200 at the coefficient memory's
+  `A_DIN[51]`, whose diode the stage took out again because its wire cost multiplier 0's
+  paths setup (run record R19). 354 nets at the SRAMs have no diode of the stage: 77 whose SRAM pin was near its
   slew or setup limit, 88 whose diode found no free site within 60 um, and 189 taken out
   for setup; the strict check judges them all with the rest.
-- Clock trees (`clock_script`). In R19 `clk_core` reaches its latest registers at 3.026 ns
-  against 3.0 ns (R18: 3.025 ns): 18 registers of the update stage gate below accumulator 2, whose branch
-  reaches the macro's south side only round its west end, on a net with loads on both
-  sides. `scan_clk` reaches every register through its port buffer and the clock muxes
-  0.158 ns after that register's own clock, so in shift mode it reaches them at up to
-  3.184 ns against 2.7 ns; that limit would need every `clk_core` register under about
-  2.54 ns, where their mean is 2.735 ns. Without the port buffer the offset was 0.03 ns
-  and `scan_clk` read 3.058 ns, but sign-off's electrical check requires a buffer between
-  every input port and its logic (`port_buffers`), and failed on that layout. The skews
-  (0.488 ns in `clk_core` and 0.488 ns in shift mode), the small trees (`clk_fh`
-  2.675, `clk_dac` 2.646, `clk_obs` 2.654 ns), the SRAM offsets and the fast corner pass.
-  The variants of R18's clock ECO reached 3.025 to 3.156 ns for `clk_core` (run record
-  R18); R13 reached 3.064 ns for `scan_clk`. The clock trunk stays at default width on all
-  signal layers (`clock_trunk_rule`).
+- `scan_clk`'s insertion (`clock_script`). In shift mode `scan_clk` reaches its latest
+  registers at 3.032 ns against 2.7 ns (R19: 3.184 ns). It reaches every register through
+  its port buffer and a clock mux, about 0.12 ns after that register's own `clk_core`, so
+  the limit would need every `clk_core` register under about 2.58 ns, where their mean is
+  2.718 ns. The tree stage still lays a spine buffer every 450 um or less in front of each
+  clock gate; the clock ECO on the late registers takes out only those above late
+  registers (run record R20). Without the port buffer `scan_clk` read 3.058 ns on R18's variant e, but
+  sign-off's electrical check requires a buffer between every input port and its logic
+  (`port_buffers`). `clk_core` meets its target at 2.916 ns latest, and the skews (0.422 ns
+  in `clk_core` and in shift mode), the small trees (`clk_fh` 2.675, `clk_dac` 2.646,
+  `clk_obs` 2.650 ns), the SRAM offsets and the fast corner pass. The clock trunk stays at
+  default width on all signal layers (`clock_trunk_rule`).
 - Setup in the kit's cell Liberty (`kit_revision_setup`). The flow and the hand-off views
   time the cells with the kit's Liberty, revision 0.1.4, and sign-off with the flow
   platform's earlier revision 0.1.3. In revision 0.1.4 the block's worst setup is -0.286 ns
@@ -140,7 +139,7 @@ Every open item stands in `signoff/pending` with its figure. In short:
   +0.003 ns on the same path; a chip that times the block flat with revision 0.1.4 sees that
   miss (`make liberty-revisions`; the integration guide, section Liberty revisions). Hold
   passes in both revisions, thinly in 0.1.4: +0.005 ns for the block at the fast corner
-  (0.1.3: +0.050 ns), +0.047 ns at `scan_in[2]`, the worst port (R19).
+  (0.1.3: +0.050 ns), +0.048 ns at `scan_in[2]`, the worst port (R20).
 - The delay slope converges at all 24 clock phases. Of its review, cases 20 and 22 are open
   and case 19 in part: until a set passes after a core reset the pass still writes with the
   identity phasor. The reference model has no rule for the turn at a change of OBS_DELAY.
@@ -158,9 +157,12 @@ Every open item stands in `signoff/pending` with its figure. In short:
   -1.90 ns after rounds 2 and 3), and the stage keeps round 1 after 92 minutes. Setup at
   sign-off is +0.003 ns, with no margin left for a change of the layout.
 
+Closed since R19: `clk_core`'s insertion (3.026 to 2.916 ns latest), by the clock ECO on
+the late registers (run record R20); `scan_clk` went from 3.184 to 3.032 ns with it, under
+the 3.064 ns of release 1.0.1, and stays open against 2.7 ns.
+
 Since R18 the strict antenna check, new in R19, went from five gates over 200 (230.8 at
-most, on R18's layout) to one (201.9), by the diodes at the SRAMs' edges; nothing else
-closed or opened.
+most, on R18's layout) to one (201.9), by the diodes at the SRAMs' edges.
 
 Closed since R17: the views' read-back at the three reset inputs (`views_readback`), whose
 arcs now carry the block's bound; and, of the clock script's items, `clk_core`'s skew
@@ -196,6 +198,29 @@ parasitics, accumulator 1's `A_DOUT[9]` capacitance, slew, the SRAM offsets (12 
 the clock insertion means (3.38 to 3.41 ns down to 2.50 to 2.61 ns), the `obsreset` bench run
 and the mutant in the turn of the held angle. Setup, which passed in R5 at +0.109 ns, misses on
 the RTL of the delay-slope review's fixes.
+
+## Release notes, 1.0.5
+
+Release 1.0.5 is commit 0aa5cd3, run R20. It is not signed off: its sign-off command ends
+`SIGNOFF PASS gourami_dpd: 30 passed; not applicable: frozen, levels, faults, record`, the
+clock script fails on `scan_clk`'s insertion only, and the strict antenna check fails at
+the gate of 1.0.4 (201.9 against 200). It carries the RTL, documents and bench runs of
+1.0.2. Changed since 1.0.4:
+
+- A clock ECO on the late registers, `flow/10_clock_late.tcl`, after the third timing
+  round (run record R20). Each `clk_core` register later than 2.92 ns loses a padding
+  buffer or a spine buffer of the tree stage above it, and a buffer whose driver stands
+  across an SRAM from it gets a copy of that driver of its own; every edit is estimated and
+  checked path by path for setup and hold as in the clock ECO, and 118 scan inputs get a
+  delay cell for hold. The `scan_clk` port buffer becomes an `sg13g2_buf_8`. Two spine
+  buffers and six padding buffers went, and one driver was copied. `clk_core` goes from
+  3.026 to 2.916 ns latest and from 0.488 to 0.422 ns of skew, and `scan_clk` from 3.184 to
+  3.032 ns.
+- Sign-off on R20: setup +0.003 ns and hold +0.050 ns (1.0.4: +0.003 and +0.050 ns); power
+  on the workload 140.79 mW (1.0.4: 140.85 mW); 109,861 cells in the routed layout (1.0.4:
+  109,747).
+- New hand-off views from R20's database; GDS, netlist, views, scripts and sign-off read
+  `build/flow/10_clock_late.odb`.
 
 ## Release notes, 1.0.4
 
@@ -360,8 +385,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs
 simulation and its run on a bad input, the residual proof and its run on a wrong clamp, the flow from synthesis through detailed placement
 (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), `signoff run --early` on the placed database, and the floorplan
-check with its run on a damaged layout that must fail. It took 9 minutes from a clean
-clone of main at fa057c0, with an empty `HOME`, while the sign-off of run R19 ran beside it.
+check with its run on a damaged layout that must fail. It took 8 minutes from a clean
+clone of main at 0aa5cd3, with an empty `HOME`, while the sign-off of run R20 ran beside it.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views,
 runs the whole `signoff run signoff/gourami_dpd.toml`, and then the project's own scripts:
@@ -369,7 +394,8 @@ the floorplan check, the clock script, the scan shift and four-state reset simul
 the views' read-back and the strict antenna check, each with its run on a bad input. It
 runs outside CI. In run R19, from an empty build folder, synthesis to the clock ECO took
 1 h 41 min (global route 32 minutes, detailed route 23), the diode, trim and third timing
-stages 25 minutes, `make views` 10, and `make signoff` 1 h 15 min (the sign-off command about 60 minutes, DRC 56 of them beside
+stages 25 minutes, the clock ECO on the late registers 11 minutes (run R20), `make views`
+10, and `make signoff` 1 h 15 min (the sign-off command about 60 minutes, DRC 56 of them beside
 the other checks; the strict antenna check about 15 minutes); R13 took 3 h 21 min for the
 whole of `make signoff` from a clean build on a slower machine.
 
@@ -385,7 +411,7 @@ Outputs go to `build/`.
 | `make synth` ... `make place`, `make cts`, `make repair`, `make route`, `make eco`, `make gds` | one flow stage each, from its checkpoint |
 | `make netlist` | the final netlist, `build/flow/final.v` |
 | `make check`, `make check-bad` | floorplan and scan targets on the placed design, and on a damaged copy |
-| `make eco` | the ECO on the routed database: two timing rounds, each an extraction, a choice of resizes with the extracted wires kept, then the resizes with their nets routed again; the clock ECO (`flow/10_clock.tcl`); the diodes at the SRAMs' edges (`flow/10_diodes.tcl`) and their trim (`flow/10_diodes_trim.tcl`); a third timing round; `build/flow/10_eco_3.odb` is the database that GDS, netlist, views and sign-off read |
+| `make eco` | the ECO on the routed database: two timing rounds, each an extraction, a choice of resizes with the extracted wires kept, then the resizes with their nets routed again; the clock ECO (`flow/10_clock.tcl`); the diodes at the SRAMs' edges (`flow/10_diodes.tcl`) and their trim (`flow/10_diodes_trim.tcl`); a third timing round; the clock ECO on the late registers (`flow/10_clock_late.tcl`); `build/flow/10_clock_late.odb` is the database that GDS, netlist, views and sign-off read |
 | `make antenna`, `make antenna-bad` | the strict antenna check of `build/flow/final.gds` (about 15 minutes), and its three small cases, two of which must fail |
 | `make -k clocks`, `make clocks-bad` | insertion, skew, SRAM offsets and hold buffers in both modes at both corners, and a run on a layout without trees that must fail |
 | `make scan-shift`, `make scan-shift-bad` | a pattern flushed through all eight chains of the final netlist, and a run with a broken chain |
@@ -400,7 +426,7 @@ Outputs go to `build/`.
 | `make adapt-extra`, `make adapt-extra-bad` | restarts, core resets and `clk_obs` offsets during adaptation at seeds 1 and 2, outside CI, and runs with bad inputs that every check must reject |
 | `make correlate` | the flow's global-route wires against sign-off's extraction on the worst nets, with a fit per layer |
 | `make global-route` | the global route with its repair, `build/flow/9_global_route.odb` |
-| `openroad -exit scripts/fifo_reset_paths.tcl` | a report of the two paths of the FIFO's reset order on `build/flow/10_eco_3.odb`, the core side's clear to the framer side's synchronizer and `rst_fh_n` to the core side's; a report without a limit, not a check |
+| `openroad -exit scripts/fifo_reset_paths.tcl` | a report of the two paths of the FIFO's reset order on `build/flow/10_clock_late.odb`, the core side's clear to the framer side's synchronizer and `rst_fh_n` to the core side's; a report without a limit, not a check |
 
 ## Documents
 
