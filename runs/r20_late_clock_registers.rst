@@ -153,6 +153,15 @@ integration guide's figures.
 ``.ci/run`` with an empty ``HOME`` on a clean clone of 0aa5cd3 passed in 8 minutes, beside
 the sign-off run.
 
+Repeat
+------
+
+A second run of the stage, started by hand at its fixed thread counts in another checkout
+of 0aa5cd3 on copies of R19's ``10_eco_3.odb`` and its extraction, wrote a plan and a
+``10_clock_late.def`` equal to this build's byte for byte. That session stopped at the
+layout picture, since it was started outside make without the offscreen display setting,
+so its database and extraction were not compared.
+
 What is open
 ------------
 
