@@ -51,7 +51,7 @@ Edit                                               Registers  Estimate      Setu
 =================================================  =========  ============  ==========================
 spine buffer above the update stage gate 0 out     594        -0.075 ns     +0.187, +0.051
 spine buffer above the multiplier gate out         843        -0.087 ns     -0.184, +0.072
-six padding buffers out (free registers, a leaf   3 to 94    -0.10 to      +0.175 or more, +0.112
+six padding buffers out (free registers, a leaf    3 to 94    -0.10 to      +0.175 or more, +0.112
 of the multiplier gate, the observe-even gate,                -0.121 ns     or more
 probe-table entry 7's amplitude gate)
 own driver for ``clock_eco_side_0``                18         -0.059 ns     +0.216, +0.171
