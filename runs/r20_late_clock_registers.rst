@@ -51,14 +51,14 @@ Edit                                               Registers  Estimate      Setu
 =================================================  =========  ============  ==========================
 spine buffer above the update stage gate 0 out     594        -0.075 ns     +0.187, +0.051
 spine buffer above the multiplier gate out         843        -0.087 ns     -0.184, +0.072
-six padding buffers out (free registers, a leaf    3 to 94    -0.10 to      +0.175 or more, +0.112
-of the multiplier gate, the observe-even gate,                -0.121 ns     or more
-probe-table entry 7's amplitude gate)
+six padding buffers out                            3 to 94    -0.10 to      +0.175 or more,
+                                                              -0.121 ns     +0.112 or more
 own driver for ``clock_eco_side_0``                18         -0.059 ns     +0.216, +0.171
 scan_clk port buffer to ``sg13g2_buf_8``           all        -0.036 ns     (shift mode only)
 =================================================  =========  ============  ==========================
 
-Refused: the padding above multiplier registers whose setup would fall to -0.374 ns (22
+The six padding buffers stood above free registers, a leaf of the multiplier gate, the
+observe-even gate and probe-table entry 7's amplitude gate. Refused: the padding above multiplier registers whose setup would fall to -0.374 ns (22
 registers, on paths among the block's worst in the flow's view), and further spine buffers of the
 two gates, whose earliest registers would pass the 2.50 ns floor. 118 scan inputs got an
 ``sg13g2_dlygate4sd1_1``, 105 of them for the two spine buffers. The stage took 11.1
