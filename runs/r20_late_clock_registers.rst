@@ -58,13 +58,13 @@ scan_clk port buffer to ``sg13g2_buf_8``           all        -0.036 ns     (shi
 =================================================  =========  ============  ==========================
 
 The six padding buffers stood above free registers, a leaf of the multiplier gate, the
-observe-even gate and probe-table entry 7's amplitude gate. Refused: the padding above multiplier registers whose setup would fall to -0.374 ns (22
-registers, on paths among the block's worst in the flow's view), and further spine buffers of the
-two gates, whose earliest registers would pass the 2.50 ns floor. 118 scan inputs got an
+observe-even gate and probe-table entry 7's amplitude gate. Refused: the padding above
+multiplier registers whose setup would fall to -0.374 ns (22 registers, on paths among the
+block's worst in the flow's view), and further spine buffers of the two gates, whose
+earliest registers would pass the 2.50 ns floor. 118 scan inputs got an
 ``sg13g2_dlygate4sd1_1``, 105 of them for the two spine buffers. The stage took 11.1
-minutes: 256 nets changed, three nets over the antenna ratio after the first route and
-none after the repair round; the flow's view is unchanged (setup -0.286 ns, hold +0.005
-ns).
+minutes: 256 nets changed, three nets over the antenna ratio after the first route and none
+after the repair round; the flow's view is unchanged (setup -0.286 ns, hold +0.005 ns).
 
 The first attempt stopped at legalization: a delay cell in the packed rows beside the probe
 table found its site 122 um away, over the stage's 100 um bound for clock cells. Delay cells
